@@ -17,11 +17,12 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "frc_tb",
-    "files": ["tb/fakeram_256x64.sv", "tb/frc_tb.sv"],
+    "files": ["tb/fakeram_256x64.sv", "tb/frc_model.sv", "tb/frc_fill_source.sv", "tb/frc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload"],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/frc_model.sv",
