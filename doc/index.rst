@@ -1,0 +1,9 @@
+Saluzzo-FRC
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review
