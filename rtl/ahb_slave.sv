@@ -1,7 +1,6 @@
 // AHB-Lite slave port with no wait states and a two-cycle ERROR response.
 module ahb_slave (
   input  logic       hclk,
-  input  logic       hrst_n,
   input  logic       hsel,
   input  logic [7:0] haddr,
   input  logic [1:0] htrans,
@@ -25,8 +24,9 @@ module ahb_slave (
   assign word_size = hsize == 3'b010;
 
   // The phase flops take no reset. The master drives IDLE while hresetn is
-  // low, and a transfer in the two cycles after its release, while the
-  // synchronized reset is still low, must complete normally.
+  // low, which clears them on the first edge, and a transfer in the two
+  // cycles after its release, while the synchronized reset is still low,
+  // must complete normally.
   always_ff @(posedge hclk) begin
     write_active <= transfer & word_size & hwrite;
     read_active <= transfer & word_size & ~hwrite;
@@ -41,7 +41,7 @@ module ahb_slave (
   end
 
   // RESPONSE
-  assign hreadyout = ~error_first | ~hrst_n;
-  assign hresp = (error_first | error_second) & hrst_n;
+  assign hreadyout = ~error_first;
+  assign hresp = error_first | error_second;
 
 endmodule

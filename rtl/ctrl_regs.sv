@@ -81,7 +81,6 @@ module ctrl_regs
   // BUS PORT
   ahb_slave u_bus (
     .hclk         (hclk),
-    .hrst_n       (hrst_n),
     .hsel         (hsel),
     .haddr        (haddr[7:0]),
     .htrans       (htrans),
