@@ -82,8 +82,7 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # TEST PORTS, SOUTH EDGE
 # Each test port takes half the period of the clock that its flops run on.
-# Half of hclk would not fit into one core_clk cycle when the flow leaves the
-# controls live.
+# Half of hclk is longer than a core cycle, so the core chains cannot take it.
 set core_test_budget [expr {ceil(0.50 * $core_period * 10.0) / 10.0}]
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
 set core_test_inputs [get_ports [concat test_mode scan_en [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
@@ -96,6 +95,13 @@ set_input_delay {*}$fabric -max $ahb_budget [get_ports {scan_in[16]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$fabric -max $ahb_budget [get_ports {scan_out[16]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[16]}]
+
+if {$scan_controls_free} {
+  # Left live in the flow only. The tester changes both controls while the
+  # clocks are stopped, so their paths get one hclk period, which also covers
+  # test_mode through the gate of scan_out[16].
+  set_max_delay -ignore_clock_latency -from [get_ports {test_mode scan_en}] $fabric_period
+}
 
 # RESETS
 # core_rst_n asserts at any time and is released through its synchronizer, so
