@@ -4,27 +4,29 @@ module blend (
   input  logic        advance,
   input  logic [29:0] prev_sample,
   input  logic [29:0] next_sample,
-  input  logic [8:0]  prev_weight,            // 256 - next_weight
-  input  logic [8:0]  next_weight,            // 0 to 256
+  input  logic [7:0]  phase,
+  input  logic        covered,
+  input  logic        uncovered,
   output logic [29:0] pixel
 );
 
-  logic [17:0] weighted_sum [3];
+  logic signed [10:0] difference [3];
+  logic signed [19:0] weighted_sum [3];
+  logic [29:0]        mixed;
 
-  // A covered cell comes with a next weight of 0 and an uncovered one with
-  // 256, which returns the one sample exactly.
+  // (256 - PHASE) Sp + PHASE Sn is taken as 256 Sp + PHASE (Sn - Sp), which
+  // halves the partial products of the multiply.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      weighted_sum[c] = prev_weight * prev_sample[10*c +: 10] + next_weight * next_sample[10*c +: 10]
-                        + 18'd128;
+      difference[c] = signed'({1'b0, next_sample[10*c +: 10]}) - signed'({1'b0, prev_sample[10*c +: 10]});
+      weighted_sum[c] = signed'({2'b0, prev_sample[10*c +: 10], 8'd128}) + signed'({1'b0, phase}) * difference[c];
+      mixed[10*c +: 10] = weighted_sum[c][17:8];
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      for (int c = 0; c < 3; c++) begin
-        pixel[10*c +: 10] <= weighted_sum[c][17:8];
-      end
+      pixel <= covered ? prev_sample : (uncovered ? next_sample : mixed);
     end
   end
 

@@ -23,16 +23,17 @@ module blend_out
   logic                move;
   logic                last_beat;
   logic                bottom_row;             // beat of the cell's second pixel row
-  logic [8:0]          next_weight;
 
   logic                h_valid;
   logic                h_last;
-  logic [8:0]          h_prev_weight;
-  logic [8:0]          h_next_weight;
+  logic [7:0]          h_phase;
+  logic                h_covered;
+  logic                h_uncovered;
   logic                v_valid;
   logic                v_last;
-  logic [8:0]          v_prev_weight;
-  logic [8:0]          v_next_weight;
+  logic [7:0]          v_phase;
+  logic                v_covered;
+  logic                v_uncovered;
   logic                b_valid;
   logic                b_last;
 
@@ -69,15 +70,6 @@ module blend_out
 
   assign in_ready = move & last_beat;
 
-  // BLEND WEIGHTS
-  always_comb begin
-    case (in_cell.cls)
-      CLASS_COVERED: next_weight = 9'd0;
-      CLASS_UNCOVERED: next_weight = 9'd256;
-      default: next_weight = {1'b0, in_cell.phase};
-    endcase
-  end
-
   // SIDEBAND PIPELINE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,11 +86,13 @@ module blend_out
   always_ff @(posedge clk) begin
     if (move) begin
       h_last <= in_cell.eof & last_beat;
-      h_prev_weight <= 9'd256 - next_weight;
-      h_next_weight <= next_weight;
+      h_phase <= in_cell.phase;
+      h_covered <= (in_cell.cls == CLASS_COVERED);
+      h_uncovered <= (in_cell.cls == CLASS_UNCOVERED);
       v_last <= h_last;
-      v_prev_weight <= h_prev_weight;
-      v_next_weight <= h_next_weight;
+      v_phase <= h_phase;
+      v_covered <= h_covered;
+      v_uncovered <= h_uncovered;
       b_last <= v_last;
     end
   end
@@ -145,8 +139,9 @@ module blend_out
       .advance     (move),
       .prev_sample (prev_sample[lane]),
       .next_sample (next_sample[lane]),
-      .prev_weight (v_prev_weight),
-      .next_weight (v_next_weight),
+      .phase       (v_phase),
+      .covered     (v_covered),
+      .uncovered   (v_uncovered),
       .pixel       (blended[30*lane +: 30])
     );
   end

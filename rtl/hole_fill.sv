@@ -126,8 +126,10 @@ module hole_fill
   logic         v_valid;
   candidate_t   v_forward_pick [3];
   candidate_t   v_backward_pick [3];
-  field_entry_t v_own_forward;
-  field_entry_t v_own_backward;
+  logic         v_own_forward_valid;
+  logic [19:0]  v_own_forward;            // {vx, vy}
+  logic         v_own_backward_valid;
+  logic [19:0]  v_own_backward;
   logic [3:0]   v_forward_count;
   logic [3:0]   v_backward_count;
   logic         v_any_occ;
@@ -319,8 +321,10 @@ module hole_fill
     if (emit) begin
       v_forward_pick <= forward_pick;
       v_backward_pick <= backward_pick;
-      v_own_forward <= s1.centre.fwd;
-      v_own_backward <= s1.centre.bwd;
+      v_own_forward_valid <= s1.centre.fwd.valid;
+      v_own_forward <= {s1.centre.fwd.vx, s1.centre.fwd.vy};
+      v_own_backward_valid <= s1.centre.bwd.valid;
+      v_own_backward <= {s1.centre.bwd.vx, s1.centre.bwd.vy};
       v_forward_count <= forward_count;
       v_backward_count <= backward_count;
       v_any_occ <= any_occ;
@@ -337,10 +341,10 @@ module hole_fill
   assign backward_best = lowest(v_backward_pick[0], v_backward_pick[1], v_backward_pick[2]);
 
   // With no valid neighbour the best is all zero, which is the zero vector.
-  assign result.fwd_vx = v_own_forward.valid ? v_own_forward.vx : forward_best.vx;
-  assign result.fwd_vy = v_own_forward.valid ? v_own_forward.vy : forward_best.vy;
-  assign result.bwd_vx = v_own_backward.valid ? v_own_backward.vx : backward_best.vx;
-  assign result.bwd_vy = v_own_backward.valid ? v_own_backward.vy : backward_best.vy;
+  assign {result.fwd_vx, result.fwd_vy} = v_own_forward_valid ? v_own_forward
+                                                                : {forward_best.vx, forward_best.vy};
+  assign {result.bwd_vx, result.bwd_vy} = v_own_backward_valid ? v_own_backward
+                                                                 : {backward_best.vx, backward_best.vy};
   assign result.cx = v_cx;
   assign result.cy = v_cy;
   assign result.sof = v_sof;
@@ -348,7 +352,7 @@ module hole_fill
   assign result.cfg = v_cfg;
 
   always_comb begin
-    if (~v_any_occ & v_own_forward.valid & v_own_backward.valid) begin
+    if (~v_any_occ & v_own_forward_valid & v_own_backward_valid) begin
       result.cls = CLASS_NORMAL;
     end else if (v_forward_count > v_backward_count) begin
       result.cls = CLASS_COVERED;
