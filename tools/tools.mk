@@ -23,6 +23,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 # SYNTHESIS
 SYNTH_DIR ?= build/synth
+SLVT_LIMIT_PCT := 25
 SYNTH_NETLIST := $(SYNTH_DIR)/frc.synth.v
 
 .PHONY: synth
@@ -34,6 +35,9 @@ $(SYNTH_NETLIST): tools/synth.tcl constraints/frc_func.sdc design.json $(RTL_FIL
 	  $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log
+	awk -v limit=$(SLVT_LIMIT_PCT) '$$3 ~ /_ASAP7_75t_/ {all += $$1} $$3 ~ /_ASAP7_75t_SL$$/ {slvt += $$1} \
+	  END {share = all ? 100 * slvt / all : 100; printf "SLVT %d of %d cells (%.1f%%)\n", slvt, all, share; exit share > limit}' \
+	  $(SYNTH_DIR)/cells.txt
 
 # LAYOUT
 # Words for the stock flow's make call: the layout tool stands in for
