@@ -1,0 +1,61 @@
+# DESIGN
+export DESIGN_NAME     = frc
+export DESIGN_NICKNAME = frc
+export PLATFORM        = asap7
+
+FRC_FLOW  := $(abspath $(dir $(DESIGN_CONFIG)))
+FRC_ROOT  ?= $(abspath $(FRC_FLOW)/..)
+
+export SYNTH_NETLIST_FILES ?= $(FRC_ROOT)/build/synth/frc.synth.v
+export SDC_FILE            ?= $(FRC_ROOT)/constraints/frc_func.sdc
+export FRC_SDC             := $(SDC_FILE)
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Outline from the cell area with scan at 58%, 1.4:1. The macro columns,
+# pin channels and bands are derived in doc/floorplan.rst.
+export FLOORPLAN_UTILIZATION  = 0.58
+export FLOORPLAN_ASPECT       = 1.4
+export FLOORPLAN_MARGIN       = 2.16
+export FLOORPLAN_CELL_AREA   ?=
+export FLOORPLAN_REGION_DENSITY = 0.65
+export FLOORPLAN_CHANNEL_FLOPS  = field 1600 cache 2000
+export FLOORPLAN_REGION_AREA    = west 700 centre 3300 east 200 north 3500 south 2300
+export PRE_FLOORPLAN_TCL    = $(FRC_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL        = $(FRC_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL  = $(FRC_FLOW)/macros.tcl
+export POST_FLOORPLAN_TCL  ?= $(wildcard $(FRC_FLOW)/scan_swap.tcl)
+export MACRO_ROWS_HALO_X    = 0.54
+export MACRO_ROWS_HALO_Y    = 0.54
+
+export PDN_TCL              = $(FRC_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY        = 0.65
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FRC_FLOW)/place.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL ?= $(wildcard $(FRC_FLOW)/scan_stitch.tcl)
+
+# CLOCK TREE
+export PRE_CTS_TCL          = $(FRC_FLOW)/cts_pre.tcl
+export POST_CTS_TCL         = $(FRC_FLOW)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_DISTANCE     = 60
+export HOLD_SLACK_MARGIN    = 10
+export SETUP_SLACK_MARGIN   = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER    = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FRC_FLOW)/grt.tcl
+export SKIP_REPORT_METRICS  = 1

@@ -1,0 +1,78 @@
+FRC_ROOT   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    = $(FRC_ROOT)/build/flow
+FLOW_STAMPS = $(FLOW_DIR)/stamps
+FLOW_OUT    = $(FLOW_DIR)/results/asap7/frc/base
+FLOW_CORES  = 8
+
+include $(FRC_ROOT)/tools/pnr.mk
+
+# Settings that change a run without changing a file are hashed with it.
+FLOW_NETLIST ?= $(FRC_ROOT)/build/synth/frc.synth.v
+FLOW_SDC     ?= $(FRC_ROOT)/constraints/frc_func.sdc
+FLOW_ARGS    ?=
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FRC_ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+  NUM_CORES=$(FLOW_CORES) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  $(FLOW_TOOL_VARS) $(FLOW_ARGS)
+
+# STAGE RUNNER
+# A stage runs again only when the hash of its inputs, which includes the
+# previous stage's hash, differs from the one stored after its last run.
+# $(1) stage, $(2) previous stage, $(3) input files, $(4) flow targets
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { cat $(if $(2),$(FLOW_STAMPS)/$(2).hash) $(3) $(FRC_ROOT)/flow/config.mk $(FRC_ROOT)/tools/pnr.mk; \
+	    echo '$(FLOW_MAKE)'; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(FLOW_STAMPS)/$(1).hash ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1).hash)" ]; then \
+	  echo "flow: $(1) is up to date"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1).hash; \
+	  start=$$(date +%s); \
+	  $(FLOW_MAKE) $(4) || exit 1; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1) $$seconds" >> $(FLOW_STAMPS)/times.txt; \
+	  echo "flow: $(1) took $$seconds s"; \
+	  echo "$$hash" > $(FLOW_STAMPS)/$(1).hash; \
+	fi
+endef
+
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-image
+
+flow-synth:
+	@test -f $(FLOW_NETLIST) || { echo "flow: no netlist $(FLOW_NETLIST)"; exit 1; }
+	@test -f $(FLOW_SDC) || { echo "flow: no constraints $(FLOW_SDC)"; exit 1; }
+	@mkdir -p $(FLOW_OUT)
+	@cmp -s $(FLOW_NETLIST) $(FLOW_OUT)/1_2_yosys.v || cp $(FLOW_NETLIST) $(FLOW_OUT)/1_2_yosys.v
+	@cmp -s $(FLOW_SDC) $(FLOW_OUT)/1_2_yosys.sdc || cp $(FLOW_SDC) $(FLOW_OUT)/1_2_yosys.sdc
+	$(call flow_stage,synth,,$(FLOW_NETLIST) $(FLOW_SDC),do-1_synth)
+
+flow-floorplan: flow-synth
+	$(call flow_stage,floorplan,synth,$(addprefix $(FRC_ROOT)/flow/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) \
+	  $(wildcard $(FRC_ROOT)/flow/scan_swap.tcl),do-floorplan)
+
+flow-place: flow-floorplan
+	$(call flow_stage,place,floorplan,$(FRC_ROOT)/flow/place.tcl $(wildcard $(FRC_ROOT)/flow/scan_stitch.tcl),do-place)
+
+flow-cts: flow-place
+	$(call flow_stage,cts,place,$(FRC_ROOT)/flow/cts_pre.tcl $(FRC_ROOT)/flow/cts.tcl,do-cts)
+
+flow-grt: flow-cts
+	$(call flow_stage,grt,cts,$(FRC_ROOT)/flow/grt.tcl,do-5_1_grt)
+
+flow-route: flow-grt
+	$(call flow_stage,route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+flow-finish: flow-route
+	$(call flow_stage,finish,route,,do-finish $(FLOW_OUT)/6_final.gds)
+	@mkdir -p $(FLOW_DIR)/results
+	cp $(FLOW_OUT)/6_final.def $(FLOW_DIR)/results/final.def
+	cp $(FLOW_OUT)/6_final.gds $(FLOW_DIR)/results/final.gds
+
+# LAYOUT PICTURE
+FLOW_IMAGE_STAGE ?= 3_place
+flow-image:
+	FLOW_DB=$(FLOW_OUT)/$(FLOW_IMAGE_STAGE).odb FLOW_DEF=$(FLOW_DIR)/$(FLOW_IMAGE_STAGE).def \
+	  $(FLOW_DEF_WRITER) $(FRC_ROOT)/flow/write_def.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DEF=$(FLOW_DIR)/$(FLOW_IMAGE_STAGE).def \
+	  FLOW_IMAGE_PNG=$(FLOW_DIR)/$(FLOW_IMAGE_STAGE).png \
+	  openroad -exit -no_init $(FRC_ROOT)/flow/image.tcl
