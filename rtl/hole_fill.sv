@@ -88,11 +88,13 @@ module hole_fill
   logic [4:0]   write_row;
   logic [1:0]   slice_column;
   logic [4:0]   slice_row;
+  logic [CELL_ROWS-1:0] slice_select;     // slice_row, one-hot
   logic [1:0]   lead;
   column_info_t slice_info;
   logic         slice_last;
   logic         accept;
   window_cell_t incoming;
+  window_cell_t buffer_read [2];
 
   // WINDOW
   slice_t       s0;                       // row below the centre
@@ -103,6 +105,7 @@ module hole_fill
   slice_t       s1;                       // centre row
   logic         s1_valid;
   logic [4:0]   s1_row;
+  logic         s1_first;
   logic         s1_last;
   column_info_t s1_info;
   slice_t       s2;                       // row above the centre
@@ -217,13 +220,27 @@ module hole_fill
     if (!rst_n) begin
       slice_column <= '0;
       slice_row <= '0;
+      slice_select <= CELL_ROWS'(1);
     end else if (produce) begin
       if (slice_last) begin
         slice_column <= slice_column + 2'd1;
         slice_row <= '0;
+        slice_select <= CELL_ROWS'(1);
       end else begin
         slice_row <= slice_row + 5'd1;
+        slice_select <= slice_select << 1;
       end
+    end
+  end
+
+  // The buffers are read through an AND-OR of a one-hot row, because a
+  // binary row index would drive about 1,900 mux selects per bit.
+  always_comb begin
+    buffer_read[0] = '0;
+    buffer_read[1] = '0;
+    for (int row = 0; row < CELL_ROWS; row++) begin
+      buffer_read[0] = buffer_read[0] | (slice_select[row] ? column_cells[0][row] : '0);
+      buffer_read[1] = buffer_read[1] | (slice_select[row] ? column_cells[1][row] : '0);
     end
   end
 
@@ -239,8 +256,8 @@ module hole_fill
 
   always_ff @(posedge clk) begin
     if (produce) begin
-      s0.left <= column_cells[~slice_column[0]][slice_row];
-      s0.centre <= column_cells[slice_column[0]][slice_row];
+      s0.left <= buffer_read[~slice_column[0]];
+      s0.centre <= buffer_read[slice_column[0]];
       s0.right <= incoming;
       s0_parity <= slice_column[0];
       s0_row <= slice_row;
@@ -255,13 +272,14 @@ module hole_fill
       s2 <= s1;
       s1 <= s0;
       s1_row <= s0_row;
+      s1_first <= (s0_row == 5'd0);
       s1_last <= s0_last;
       s1_info <= column_info[s0_parity];
     end
   end
 
   // WINDOW MASKS
-  assign row_enable[0] = (s1_row != 5'd0);
+  assign row_enable[0] = ~s1_first;
   assign row_enable[1] = 1'b1;
   assign row_enable[2] = ~s1_last;
   assign col_enable[0] = ~s1_info.first_col;
@@ -330,7 +348,7 @@ module hole_fill
       v_any_occ <= any_occ;
       v_cx <= s1_info.cx;
       v_cy <= {s1_info.strip, s1_row};
-      v_sof <= s1_info.sof & (s1_row == 5'd0);
+      v_sof <= s1_info.sof & s1_first;
       v_eof <= s1_info.eof & s1_last;
       v_cfg <= s1_info.cfg;
     end
