@@ -36,7 +36,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-image
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-image flow-regions
 
 flow-synth:
 	@test -f $(FLOW_NETLIST) || { echo "flow: no netlist $(FLOW_NETLIST)"; exit 1; }
@@ -76,3 +76,7 @@ flow-image:
 	QT_QPA_PLATFORM=offscreen FLOW_IMAGE_DEF=$(FLOW_DIR)/$(FLOW_IMAGE_STAGE).def \
 	  FLOW_IMAGE_PNG=$(FLOW_DIR)/$(FLOW_IMAGE_STAGE).png \
 	  openroad -exit -no_init $(FRC_ROOT)/flow/image.tcl
+
+# REGION DENSITY
+flow-regions:
+	FLOW_DB=$(FLOW_OUT)/$(FLOW_IMAGE_STAGE).odb $(FLOW_DEF_WRITER) $(FRC_ROOT)/flow/regions.tcl
