@@ -105,7 +105,8 @@ if {$scan_controls_free} {
 
 # RESETS
 # core_rst_n asserts at any time and is released through its synchronizer, so
-# only its setup to the synchronizer and the output gating is bounded, to one core cycle.
+# its recovery there, and the scan bypass when test_mode is live, are bounded
+# to one core cycle.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 # Removal at the synchronizer is settled by its two stages, not by timing.
 set_false_path -hold -from [get_ports core_rst_n]
