@@ -58,6 +58,7 @@ module frc
 
   // RESETS
   logic core_rst_n_sync;
+  logic port_rst_n_sync;                  // output gating only
   logic fabric_rst_n_sync;
 
   reset_sync u_core_reset (
@@ -65,6 +66,17 @@ module frc
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n_sync)
+  );
+
+  // A second synchronizer of the core reset gates the port handshakes, so
+  // that the gating net stays short and apart from the core's reset tree.
+  // It releases within a cycle of the first, and a late release only holds
+  // a valid or ready low for one more cycle.
+  reset_sync u_port_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (port_rst_n_sync)
   );
 
   reset_sync u_fabric_reset (
@@ -206,12 +218,12 @@ module frc
   // OUTPUT GATING
   // The unit flops reset synchronously, so a ready or valid would stay high
   // for the first edge of a reset. The synchronized reset asserts at once.
-  assign vec_ready = front_vec_ready & core_rst_n_sync;
-  assign prev_fill_req_valid = gather_prev_req_valid & core_rst_n_sync;
-  assign prev_fill_rsp_ready = gather_prev_rsp_ready & core_rst_n_sync;
-  assign next_fill_req_valid = gather_next_req_valid & core_rst_n_sync;
-  assign next_fill_rsp_ready = gather_next_rsp_ready & core_rst_n_sync;
-  assign pix_valid = out_pix_valid & core_rst_n_sync;
+  assign vec_ready = front_vec_ready & port_rst_n_sync;
+  assign prev_fill_req_valid = gather_prev_req_valid & port_rst_n_sync;
+  assign prev_fill_rsp_ready = gather_prev_rsp_ready & port_rst_n_sync;
+  assign next_fill_req_valid = gather_next_req_valid & port_rst_n_sync;
+  assign next_fill_rsp_ready = gather_next_rsp_ready & port_rst_n_sync;
+  assign pix_valid = out_pix_valid & port_rst_n_sync;
 
   // SCAN
   // Chains are stitched in the layout, each output behind an AND with

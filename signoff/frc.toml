@@ -14,3 +14,7 @@ sdc = ["constraints/frc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/frc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
