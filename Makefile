@@ -1,0 +1,58 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include scripts/checks.mk
+include $(wildcard model/*.mk eco/eco.mk)
+
+SIGNOFF_CONFIG := signoff/frc.toml
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+.PHONY: help bench function layout early layout-checks ci signoff clean-build
+
+help:
+	@echo "make bench      testbench on the RTL through the sign-off command"
+	@echo "make function   testbench, coverage and mutants"
+	@echo "make layout     synthesis and the layout flow through GDS"
+	@echo "make ci         what CI runs on every landing"
+	@echo "make signoff    clean rebuild of every result and the full sign-off"
+	@echo "make model      the protocol models (outside CI)"
+
+# FUNCTION
+bench:
+	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff/bench
+
+function:
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# LAYOUT
+layout: synth
+	$(MAKE) flow-finish flow-image
+
+early: synth
+	$(MAKE) flow-place
+	$(SIGNOFF_RUN) --early $(CHECK_DEF) --out build/signoff/early
+
+layout-checks:
+	$(SIGNOFF_RUN) --only placement,macros,grid,routing,sdc,constrained,exceptions,slack --out build/signoff/layout
+
+# CI
+ci:
+	$(MAKE) function
+	$(MAKE) layout
+	$(MAKE) early
+	$(MAKE) layout-checks
+	$(MAKE) eqcheck
+	$(MAKE) check-targets
+
+# SIGN-OFF
+clean-build:
+	rm -rf build/synth build/flow build/eco build/signoff build/eqcheck build/checks
+
+signoff: clean-build
+	$(MAKE) layout
+	$(MAKE) eqcheck
+	$(MAKE) check-targets check-reset-x check-scan
+	$(SIGNOFF_RUN) --out build/signoff/frc
