@@ -308,6 +308,12 @@ proc overlap_area { lx ly ux uy box } {
   set dy [expr {min($uy, [$box yMax]) - max($ly, [$box yMin])}]
   return [expr {$dx > 0 && $dy > 0 ? [um $dx] * [um $dy] : 0.0}]
 }
+set cell_centres {}
+foreach inst $cells {
+  set box [$inst getBBox]
+  lappend cell_centres [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [expr {[um [$box getDX]] * [um [$box getDY]]}]
+}
 set worst_region ""
 set worst_density 0.0
 foreach region $regions {
@@ -317,12 +323,9 @@ foreach region $regions {
     set room [expr {$room + [overlap_area $lx $ly $ux $uy [$row getBBox]]}]
   }
   set used 0.0
-  foreach inst $cells {
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach {x y area} $cell_centres {
     if { $x >= $lx && $x < $ux && $y >= $ly && $y < $uy } {
-      set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
+      set used [expr {$used + $area}]
     }
   }
   if { $room <= 0.0 } {
@@ -482,159 +485,12 @@ target "supply pins" [expr {$supply_pins == "" ? "none" : [join $supply_pins /]}
   [expr {$supply_pins == "M9"}]
 
 # SCAN CHAINS
-# scan_in[k] is followed through buffers, inverters and the test_mode AND to
-# the SI pin of the next scan flop, from its QN on to the next, and so on to
-# scan_out[k]. Other loads on those nets are functional and are left alone.
-set test_mode_net [[$block findBTerm test_mode] getNet]
-proc inverting { master } {
-  return [regexp {^(INV|NAND|CKINV)} $master]
-}
-proc passing { master } {
-  return [regexp {^(INV|BUF|HB|CKINV|AND2|NAND2)} $master]
-}
-proc scan_flop { master } {
-  return [regexp {^SDF} $master]
-}
-
-proc next_in_chain { net } {
-  set found {}
-  set nets [list [list $net 0]]
-  while { [llength $nets] > 0 } {
-    lassign [lindex $nets 0] net inversions
-    set nets [lrange $nets 1 end]
-    foreach bterm [$net getBTerms] {
-      if { [$bterm getIoType] == "OUTPUT" && [regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> index] } {
-        lappend found [list port $index $inversions]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if { [scan_flop $master] } {
-        if { $pin == "SI" } {
-          lappend found [list flop $inst $inversions]
-        }
-        continue
-      }
-      if { ![passing $master] } {
-        continue
-      }
-      # A two-input gate passes only with test_mode on its other input.
-      set output NULL
-      set gated [regexp {^N?AND2} $master]
-      foreach other [$inst getITerms] {
-        if { [$other isOutputSignal] } {
-          set output [$other getNet]
-        } elseif { $gated && [$other isInputSignal] && $other != $iterm && [$other getNet] != $::test_mode_net } {
-          set output NULL
-          break
-        }
-      }
-      if { $output != "NULL" && $output != "" } {
-        lappend nets [list $output [expr {$inversions + [inverting $master]}]]
-      }
-    }
-  }
-  return $found
-}
-
-# Clock domain of a flop: its clock net followed back through buffers,
-# inverters and clock gates to a clock port.
-set domain_of_net [dict create]
-proc clock_domain { net } {
-  set start $net
-  set path {}
-  while { 1 } {
-    if { [dict exists $::domain_of_net [$net getName]] } {
-      set domain [dict get $::domain_of_net [$net getName]]
-      break
-    }
-    lappend path [$net getName]
-    set ports [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] == "INPUT" ? [$bterm getName] : [continue]}}]
-    if { [llength $ports] > 0 } {
-      set domain [lindex $ports 0]
-      break
-    }
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || $driver == "" } {
-      set domain undriven
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set input NULL
-    if { [regexp {^ICG} $master] } {
-      set input [[$inst findITerm CLK] getNet]
-    } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
-      foreach iterm [$inst getITerms] {
-        if { [$iterm isInputSignal] } {
-          set input [$iterm getNet]
-        }
-      }
-    }
-    if { $input == "NULL" || $input == "" } {
-      set domain "from $master"
-      break
-    }
-    set net $input
-  }
-  foreach name $path {
-    dict set ::domain_of_net $name $domain
-  }
-  return $domain
-}
-
-set on_chain [dict create]
-set chains {}
-set broken {}
-for { set index 0 } { $index < 17 } { incr index } {
-  set port [$block findBTerm "scan_in\[$index\]"]
-  if { $port == "NULL" || [$port getNet] == "NULL" } {
-    lappend broken "scan_in\[$index\] is missing or unconnected"
-    continue
-  }
-  set net [$port getNet]
-  set flops 0
-  set inversions 0
-  set domains {}
-  set end ""
-  while { 1 } {
-    set found [next_in_chain $net]
-    if { [llength $found] != 1 } {
-      set end "[llength $found] successors after $flops flops"
-      break
-    }
-    lassign [lindex $found 0] kind what steps
-    incr inversions $steps
-    if { $kind == "port" } {
-      set end [expr {$what == $index ? "" : "ends at scan_out\[$what\]"}]
-      break
-    }
-    if { [dict exists $on_chain [$what getName]] } {
-      set end "loops at [$what getName]"
-      break
-    }
-    dict set on_chain [$what getName] $index
-    incr flops
-    incr inversions
-    lappend domains [clock_domain [[$what findITerm CLK] getNet]]
-    set net [[$what findITerm QN] getNet]
-    if { $net == "NULL" || $net == "" } {
-      set end "[$what getName] has no QN net"
-      break
-    }
-  }
-  set domains [lsort -unique $domains]
-  if { $end != "" } {
-    lappend broken "chain $index: $end"
-  }
-  lappend chains [list $index $flops [expr {$inversions % 2}] $domains]
+source [file join [file dirname [info script]] scan_trace.tcl]
+lassign [trace_scan_chains $block] chains on_chain broken
+foreach chain $chains {
+  lassign $chain index flops parity domains
   puts [format "      chain %2d  %6d flops  %s  %s" $index $flops [join $domains /] \
-    [expr {$inversions % 2 ? "inverting" : "non-inverting"}]]
+    [expr {$parity ? "inverting" : "non-inverting"}]]
 }
 target "scan chains connected" "[llength $broken] broken" "scan_in\[k\] to scan_out\[k\], k = 0 to 16" \
   [expr {[llength $broken] == 0}]
