@@ -46,6 +46,8 @@ module ctrl_regs
   localparam logic [5:0] WORD_ID = 6'h07;
 
   logic        write_active;
+  logic        reset_at_address;
+  logic        write_enable;
   logic        read_active;
   logic [5:0]  word_addr;
   logic        cfg_valid;
@@ -95,10 +97,17 @@ module ctrl_regs
   );
 
   // WRITABLE REGISTERS
-  // A write wins over the synchronized reset, which is still low for the two
-  // cycles after hresetn releases.
+  // The synchronized reset is still low for two cycles after hresetn
+  // releases, and a write in those cycles must complete, so a write wins over
+  // it. A write whose address phase came before the reset is dropped.
   always_ff @(posedge hclk) begin
-    if (write_active && word_addr == WORD_CTRL) begin
+    reset_at_address <= ~hrst_n;
+  end
+
+  assign write_enable = write_active & (hrst_n | reset_at_address);
+
+  always_ff @(posedge hclk) begin
+    if (write_enable && word_addr == WORD_CTRL) begin
       cfg_valid <= hwdata[0];
       irq_en <= hwdata[1];
     end else if (!hrst_n) begin
@@ -108,7 +117,7 @@ module ctrl_regs
   end
 
   always_ff @(posedge hclk) begin
-    if (write_active && word_addr == WORD_FRAME_SIZE) begin
+    if (write_enable && word_addr == WORD_FRAME_SIZE) begin
       width <= hwdata[11:0];
       height <= hwdata[27:16];
     end else if (!hrst_n) begin
@@ -118,7 +127,7 @@ module ctrl_regs
   end
 
   always_ff @(posedge hclk) begin
-    if (write_active && word_addr == WORD_PHASE) begin
+    if (write_enable && word_addr == WORD_PHASE) begin
       phase <= hwdata[7:0];
       occ_thresh <= hwdata[15:8];
     end else if (!hrst_n) begin
@@ -133,8 +142,8 @@ module ctrl_regs
       frame_done_flag <= 1'b0;
       sof_error_flag <= 1'b0;
     end else begin
-      frame_done_flag <= frame_event | (frame_done_flag & ~(write_active && word_addr == WORD_STATUS && hwdata[1]));
-      sof_error_flag <= sof_event | (sof_error_flag & ~(write_active && word_addr == WORD_STATUS && hwdata[2]));
+      frame_done_flag <= frame_event | (frame_done_flag & ~(write_enable && word_addr == WORD_STATUS && hwdata[1]));
+      sof_error_flag <= sof_event | (sof_error_flag & ~(write_enable && word_addr == WORD_STATUS && hwdata[2]));
     end
   end
 
