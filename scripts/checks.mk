@@ -33,15 +33,15 @@ $(CHECK_CELLS): $(CHECK_CELL_SOURCES)
 
 # FLOORPLAN AND SCAN TARGETS
 # Utilization and region density are targets of the first placement, so the
-# check reads the DEF of the global placement after scan stitching.
-CHECK_PLACE_DB ?= build/flow/results/asap7/frc/base/3_3_place_gp.odb
-CHECK_DEF ?= $(CHECKS_DIR)/place_gp.def
+# check reads the DEF of the legal placement after scan stitching.
+CHECK_PLACE_DB ?= $(or $(FLOW_OUT),build/flow/results/asap7/frc/base)/3_place.odb
+CHECK_DEF ?= $(CHECKS_DIR)/place.def
 CHECK_FLOW_CONFIG ?= flow/config.mk
 
-$(CHECKS_DIR)/place_gp.def: $(CHECK_PLACE_DB)
+$(CHECKS_DIR)/place.def: $(CHECK_PLACE_DB)
 	@test -n "$(FLOW_DEF_WRITER)" || { echo "checks: FLOW_DEF_WRITER is not set"; exit 1; }
 	mkdir -p $(CHECKS_DIR)
-	FLOW_DB=$< FLOW_DEF=$@ $(FLOW_DEF_WRITER) flow/write_def.tcl > $(CHECKS_DIR)/place_gp_def.log 2>&1
+	FLOW_DB=$< FLOW_DEF=$@ $(FLOW_DEF_WRITER) flow/write_def.tcl > $(CHECKS_DIR)/place_def.log 2>&1
 
 check-targets: $(CHECK_DEF)
 	mkdir -p $(CHECKS_DIR)

@@ -10,7 +10,7 @@ proc scan_passing { master } {
   return [regexp {^(INV|BUF|HB|CKINV|AND2|NAND2)} $master]
 }
 
-proc next_in_chain { net test_mode_net } {
+proc next_in_chain { net test_mode_nets } {
   set found {}
   set nets [list [list $net 0]]
   while { [llength $nets] > 0 } {
@@ -45,7 +45,7 @@ proc next_in_chain { net test_mode_net } {
         if { [$other isOutputSignal] } {
           set output [$other getNet]
         } elseif { $gated && [$other isInputSignal] && $other != $iterm \
-                   && [$other getNet] != $test_mode_net } {
+                   && ![dict exists $test_mode_nets [$other getNet]] } {
           set output NULL
           break
         }
@@ -114,13 +114,31 @@ proc clock_domain { net } {
 # by name, and a line for each chain that does not run from scan_in[k] to
 # scan_out[k].
 proc trace_scan_chains { block } {
-  set test_mode [$block findBTerm test_mode]
-  set test_mode_net [expr {$test_mode == "NULL" ? "NULL" : [$test_mode getNet]}]
   set on_chain [dict create]
   set chains {}
   set broken {}
-  if { $test_mode_net == "NULL" } {
+
+  # test_mode and the buffers that repeat it
+  set test_mode [$block findBTerm test_mode]
+  set test_mode_nets [dict create]
+  if { $test_mode == "NULL" || [$test_mode getNet] == "NULL" } {
     lappend broken "test_mode is missing or unconnected"
+  } else {
+    set nets [list [$test_mode getNet]]
+    while { [llength $nets] > 0 } {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      dict set test_mode_nets $net 1
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
+          foreach output [[$iterm getInst] getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
   }
   for { set index 0 } { $index < 17 } { incr index } {
     set port [$block findBTerm "scan_in\[$index\]"]
@@ -135,7 +153,7 @@ proc trace_scan_chains { block } {
     set domains {}
     set end ""
     while { 1 } {
-      set found [next_in_chain $net $test_mode_net]
+      set found [next_in_chain $net $test_mode_nets]
       if { [llength $found] != 1 } {
         set end "[llength $found] successors after $flops flops"
         break
