@@ -1,5 +1,5 @@
 CHECKS_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-include $(CHECKS_ROOT)/tools/poppy.mk
+include $(CHECKS_ROOT)/tools/sim.mk
 
 CHECKS_DIR     = build/checks
 CHECK_THREADS  = 2
