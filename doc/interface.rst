@@ -348,7 +348,9 @@ same bit fall in the same cycle, the bit stays set.
 
 The counters and the status bits of the core are copied to the fabric clock by
 a handshake. A read returns a copy that is at most 64 ``hclk`` cycles old. The
-counters wrap at 2^32 and restart from 0 at a core reset.
+counters wrap at 2^32 and restart from 0 at a core reset. They follow the
+core, so a fabric reset does not change them. A FRAME_DONE or SOF_ERROR event
+in the last few ``hclk`` cycles before a core reset may be lost.
 
 Resets
 ------
@@ -363,7 +365,9 @@ cleared, ``vec_ready`` is 0. While the core is in reset, ``pix_valid``,
 ``core_rst_n`` falls, before any clock edge. A core reset drops all frames in
 flight and the cached blocks. The next beat after the reset starts a frame. The
 fill sources and the pixel sink are reset with the core. Registers keep their
-values, STATUS.CORE_RESET reads 1, and the counters restart at 0.
+values and the counters restart at 0. STATUS.CORE_RESET reads 1 from a few
+``hclk`` cycles after ``core_rst_n`` falls until a few ``hclk`` cycles after it
+rises, and a reset shorter than an ``hclk`` cycle is still seen.
 
 A fabric reset alone returns the registers to their reset values. The core
 finishes the frame it is working on with its snapshot, and takes no further
