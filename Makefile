@@ -33,6 +33,7 @@ layout: synth
 
 early: synth
 	$(MAKE) flow-place
+	$(MAKE) $(CHECK_DEF)
 	$(SIGNOFF_RUN) --early $(CHECK_DEF) --out build/signoff/early
 
 layout-checks:
@@ -40,6 +41,7 @@ layout-checks:
 
 # CI
 ci:
+	$(MAKE) check-cases
 	$(MAKE) function
 	$(MAKE) layout
 	$(MAKE) early

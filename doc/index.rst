@@ -7,3 +7,5 @@ Saluzzo-FRC
    specification
    interface
    design_review
+   floorplan
+   checks
