@@ -1,0 +1,358 @@
+set platform $::env(ECO_PLATFORM)
+set kit $::env(ECO_KIT)
+set results $::env(ECO_RESULTS)
+set rules [file join $kit rcx_patterns.rules]
+set extract_args [expr {[info exists ::env(ECO_EXTRACT_ARGS)] ? $::env(ECO_EXTRACT_ARGS) : ""}]
+file mkdir $results
+set_thread_count $::env(ECO_THREADS)
+set started [clock seconds]
+source [file join [file dirname [info script]] count_banned.tcl]
+
+# LIBRARIES BY CORNER
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach name [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                    OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
+                    SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner [file join $platform lib NLDM asap7sc7p5t_$name]
+    }
+  }
+  read_liberty -corner $corner [file join $platform lib NLDM fakeram_256x64.lib]
+}
+
+# BASE DATABASE
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+
+# UPDATED WIRE VALUES
+source [file join $kit setRC.tcl]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# TIMING ON EXTRACTED WIRES
+# The timer takes the extraction through a SPEF file, one per stage.
+proc extract_and_report {label} {
+  global block results rules extract_args
+  extract_parasitics -ext_model_file $rules {*}$extract_args
+  write_spef [file join $results $label.spef]
+  read_spef [file join $results $label.spef]
+  set figures [dict create]
+  foreach corner {slow fast} {
+    set scene [sta::find_corner $corner]
+    dict set figures $corner setup_wns [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+    dict set figures $corner setup_tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]
+    dict set figures $corner hold_wns [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+    dict set figures $corner hold_tns [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]
+    puts [format "eco: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+      [dict get $figures $corner setup_wns] [dict get $figures $corner setup_tns] \
+      [dict get $figures $corner hold_wns] [dict get $figures $corner hold_tns]]
+  }
+  puts "eco: $label slew [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count],\
+    fanout [sta::max_fanout_violation_count] violations"
+  return $figures
+}
+
+set banned [read_banned [file join $kit banned_cells.txt]]
+set banned_before [report_banned [count_banned_block $banned $block] start]
+set before [extract_and_report start]
+
+# STATE OF THE START
+# Every instance's master and place and every net's pins are kept, so that
+# the nets whose wires no longer fit can be found after the edits.
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set start_insts [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} {
+    dict set start_insts [$inst getName] [inst_state $inst]
+  }
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_nets [$net getName] [net_pins $net]
+  }
+}
+set macro_places [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_places [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+}
+
+# CELLS BARRED FROM REPAIR
+# The flow's own bars stay, and the kit update adds its list.
+set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*} [dict keys $banned]]
+
+# REPLACEMENT CELLS
+# A banned cell takes the allowed cell of the same function at the nearest
+# drive at or above its own, its own flavour first, then LVT and RVT. A
+# drive-1 SLVT cell so becomes the LVT cell of the same footprint, and a
+# sub-unit inverter the drive-1 inverter of its flavour. On a path with less
+# than the critical slack, the cell keeps its flavour at the next drive up
+# where the library has one, because LVT costs about a tenth of its delay.
+# The hold buffers have no larger drive and become buffers.
+set critical_slack [expr {0.05 * [get_property [get_clocks core_clk] period]}]
+proc drive_value {drive} {
+  if {[regexp {^xp([0-9]+)$} $drive -> digits]} {
+    return "0.$digits"
+  }
+  regexp {^x([0-9]+)(p([0-9]+))?f?$} $drive -> whole fraction digits
+  return [expr {$whole + ($digits eq "" ? 0 : "0.$digits")}]
+}
+set pattern {^(.+?)(x[0-9]+(?:p[0-9]+)?f?|xp[0-9]+)_ASAP7_75t_(L|R|SL)$}
+set masters [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[regexp $pattern $name -> function drive flavour] && ![dict exists $banned $name]
+        && ![regexp {x1p|xp} $drive] && [get_lib_cells -quiet */$name] ne ""} {
+      dict lappend masters $function [list $name [drive_value $drive] $flavour]
+    }
+  }
+}
+proc replacement {name critical} {
+  global pattern masters
+  if {![regexp $pattern $name -> function drive flavour]} {
+    return ""
+  }
+  set drive [drive_value $drive]
+  if {[regexp {^HB[0-9]+$} $function]} {
+    set function BUF
+  }
+  if {![dict exists $masters $function]} {
+    return ""
+  }
+  set rank [dict create $flavour 0 L 1 R 2 SL 3]
+  set best ""
+  foreach candidate [dict get $masters $function] {
+    lassign $candidate candidate_name candidate_drive candidate_flavour
+    if {$candidate_drive < $drive} {
+      continue
+    }
+    set key [list $candidate_drive [dict get $rank $candidate_flavour]]
+    if {$critical} {
+      set key [list [expr {$candidate_flavour ne $flavour}] $candidate_drive]
+    }
+    if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+        || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+      set best $candidate_name
+      set best_key $key
+    }
+  }
+  return $best
+}
+proc output_slack {inst} {
+  set pins [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  if {$pins eq ""} {
+    return 1e30
+  }
+  set slack [get_property [lindex $pins 0] slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e30}]
+}
+
+# SWAP OF BANNED CELLS
+# Fillers go first: banned decaps leave with them and the legalizer gets
+# their room. Every other cell is swapped in place.
+remove_fillers
+set swapped [dict create]
+set failed 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![dict exists $banned $name]} {
+    continue
+  }
+  set new_name [replacement $name [expr {[output_slack $inst] < $critical_slack}]]
+  if {$new_name eq ""} {
+    puts "eco: no allowed cell for [$inst getName] ($name)"
+    incr failed
+    continue
+  }
+  if {![replace_cell [get_cells -quiet [$inst getName]] $new_name]} {
+    puts "eco: [$inst getName] could not take $new_name"
+    incr failed
+    continue
+  }
+  dict incr swapped "$name $new_name"
+}
+foreach pair [lsort [dict keys $swapped]] {
+  puts [format "eco: %-26s -> %-26s %d" {*}$pair [dict get $swapped $pair]]
+}
+if {$failed > 0} {
+  error "eco: $failed banned instances found no replacement"
+}
+
+# LEGALIZATION WITH THE START LOCKED
+# Only the swapped cells and what repair adds may move. Cells that were
+# placed go back to PLACED afterwards, so the database stays editable.
+proc legalize {} {
+  global block start_insts
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_insts $name]} {
+      continue
+    }
+    if {[lindex [dict get $start_insts $name] 0] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize
+
+# REPAIR WITH THE NEW WIRE VALUES
+# Repair times the start's nets on the extraction with the updated rules and
+# the new nets on their global routes.
+global_route -start_incremental -allow_congestion
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+legalize
+global_route -end_incremental
+
+# WIRES OF TOUCHED NETS
+# A net loses its wires when a cell on it moved or changed footprint, or
+# when its pins changed. Flavour swaps keep every pin shape in place.
+set touched_insts [dict create]
+set cells_changed 0
+set cells_added 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![dict exists $start_insts $name]} {
+    dict set touched_insts $name 1
+    incr cells_added
+    continue
+  }
+  lassign [dict get $start_insts $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr cells_changed
+    set old [[ord::get_db] findMaster $master]
+    if {[$old getWidth] != [[$inst getMaster] getWidth]} {
+      dict set touched_insts $name 1
+    }
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    dict set touched_insts $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [net_pins $net]
+  set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne $pins}]
+  foreach pin $pins {
+    if {[dict exists $touched_insts [lindex [split $pin /] 0]]} {
+      set touched 1
+      break
+    }
+  }
+  if {$touched} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "eco: $cells_changed cells changed, $cells_added added, $rerouted nets rerouted"
+
+# DETAILED ROUTE AND FILL
+detailed_route -output_drc [file join $results eco_drc.rpt] -verbose 1
+set fill {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    if {![dict exists $banned ${cell}_ASAP7_75t_$vt]} {
+      lappend fill ${cell}_ASAP7_75t_$vt
+    }
+  }
+}
+filler_placement $fill
+global_connect
+check_placement
+
+# OUTLINE, PINS AND MACROS
+# The frozen outline and pins are judged by sign-off. The macros are
+# checked here, since their placement is no key of its own there.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set place [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    if {![dict exists $macro_places [$inst getName]] || [dict get $macro_places [$inst getName]] ne $place} {
+      error "eco: macro [$inst getName] moved"
+    }
+  }
+}
+
+# FIGURES
+set banned_after [report_banned [count_banned_block $banned $block] end]
+set after [extract_and_report end]
+set drc_count 0
+if {[file exists [file join $results eco_drc.rpt]]} {
+  set channel [open [file join $results eco_drc.rpt] r]
+  set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+}
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [$master isBlock] || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > [file join $results setup_slow.rpt]
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > [file join $results hold_fast.rpt]
+set seconds [expr {[clock seconds] - $started}]
+set channel [open [file join $results figures.txt] w]
+puts $channel "banned_before $banned_before"
+puts $channel "banned_after $banned_after"
+foreach corner {slow fast} {
+  foreach figure {setup_wns setup_tns hold_wns hold_tns} {
+    puts $channel [format "%s_%s_before %.1f" $corner $figure [dict get $before $corner $figure]]
+    puts $channel [format "%s_%s_after %.1f" $corner $figure [dict get $after $corner $figure]]
+  }
+}
+puts $channel "cells_changed $cells_changed"
+puts $channel "cells_added $cells_added"
+puts $channel "nets_rerouted $rerouted"
+puts $channel "router_drc $drc_count"
+puts $channel [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+puts $channel "seconds $seconds"
+close $channel
+puts "eco: router DRC $drc_count, $seconds s"
+
+# RESULTS
+write_db [file join $results eco.odb]
+write_def [file join $results eco.def]
+write_verilog [file join $results eco.v]
+write_sdc [file join $results eco.sdc]
+if {$banned_after != 0} {
+  error "eco: $banned_after banned instances are left"
+}
