@@ -41,13 +41,7 @@ layout-checks:
 
 # CI
 ci:
-	$(MAKE) check-cases
-	$(MAKE) function
-	$(MAKE) layout
-	$(MAKE) early
-	$(MAKE) layout-checks
-	$(MAKE) eqcheck
-	$(MAKE) check-targets
+	scripts/ci.sh
 
 # SIGN-OFF
 clean-build:

@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+# Runs every CI step, prints one line per step and a closing count, and
+# fails when any step fails.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+steps=(check-cases function layout early layout-checks eqcheck check-targets)
+passed=0
+failed=0
+for step in "${steps[@]}"; do
+  start=$(date +%s)
+  if make --no-print-directory "$step" > "build/ci/$step.log" 2>&1; then
+    result=PASS
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  echo "$result $step ($(( $(date +%s) - start )) s)"
+  if [ "$result" = FAIL ]; then
+    tail -25 "build/ci/$step.log"
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
