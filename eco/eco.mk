@@ -10,6 +10,8 @@ include $(FRC_ROOT)/tools/eco.mk
 
 ECO_START ?= $(FRC_ROOT)/build/flow/results/asap7/frc/base/6_final.odb
 ECO_SDC   ?= $(FRC_ROOT)/constraints/frc_func.sdc
+ECO_BASE_DEF ?= $(FRC_ROOT)/build/flow/results/final.def
+ECO_MACROS = fakeram_256x64
 ECO_BASE  ?= flow-finish
 ECO_KIT_INPUTS = $(FRC_ROOT)/eco/kit_update.tcl $(ECO_PLATFORM)/setRC.tcl $(ECO_PLATFORM)/rcx_patterns.rules \
   $(wildcard $(ECO_PLATFORM)/lef/asap7sc7p5t_28_*_1x_*.lef)
@@ -47,8 +49,11 @@ eco-kit:
 # ECO ON THE ROUTED BASE
 eco: eco-kit $(ECO_BASE)
 	@test -f $(ECO_START) || { echo "eco: no routed base $(ECO_START)"; exit 1; }
-	$(call eco_stage,eco,kit,$(FRC_ROOT)/eco/eco.tcl $(FRC_ROOT)/eco/count_banned.tcl $(ECO_START) $(ECO_SDC), \
+	@test -f $(ECO_BASE_DEF) || { echo "eco: no base DEF $(ECO_BASE_DEF)"; exit 1; }
+	$(call eco_stage,eco,kit,$(FRC_ROOT)/eco/eco.tcl $(FRC_ROOT)/eco/count_banned.tcl $(FRC_ROOT)/eco/base_frame.tcl \
+	    $(ECO_START) $(ECO_BASE_DEF) $(ECO_SDC), \
 	  rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	  tclsh $(FRC_ROOT)/eco/base_frame.tcl $(ECO_BASE_DEF) $(ECO_DIR)/base_frame.def $(ECO_MACROS) && \
 	  ECO_PLATFORM=$(ECO_PLATFORM) ECO_KIT=$(ECO_KIT) ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(ECO_THREADS) \
 	  ECO_START=$(ECO_START) ECO_SDC=$(ECO_SDC) ECO_EXTRACT_ARGS='$(ECO_EXTRACT_ARGS)' SCAN_CONTROLS_FREE=1 \
 	  $(ECO_TOOL) $(FRC_ROOT)/eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
@@ -69,6 +74,8 @@ eco-cases: eco-kit
 	$(call eco_fails,1,banned.def)
 	$(call eco_fails,2,cut.def)
 	$(call eco_fails,2,missing.def)
+	@rc=0; tclsh $(FRC_ROOT)/eco/base_frame.tcl $(FRC_ROOT)/tests/cases/eco/cut.def $(ECO_DIR)/cut_frame.def $(ECO_MACROS) || rc=$$?; \
+	  test $$rc -eq 2 || { echo "eco: frame gave $$rc on cut.def, not 2"; exit 1; }
 
 # $(1) exit code that the count must give, $(2) case
 define eco_fails

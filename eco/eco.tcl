@@ -294,9 +294,8 @@ filler_placement $fill
 global_connect
 check_placement
 
-# OUTLINE, PINS AND MACROS
-# The frozen outline and pins are judged by sign-off. The macros are
-# checked here, since their placement is no key of its own there.
+# MACROS
+# A moved macro stops the run here, ahead of sign-off.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set place [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]

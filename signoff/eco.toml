@@ -4,9 +4,9 @@ def = "build/eco/results/eco.def"
 gds = "build/eco/results/eco.gds"
 
 [frozen]
-start = "build/flow/results/final.def"
-keep = ["outline", "pins", "pin_order", "ports"]
-reason = "The kit update swaps cells, and repair resizes them, adds buffers and may rebuild a cone, so placement and logic are not kept. Equivalence with the synthesized netlist still holds the function. The macros have no key of their own here, so the ECO script compares their places with the start and stops when one differs."
+start = "build/eco/base_frame.def"
+keep = ["outline", "pins", "pin_order", "ports", "placement"]
+reason = "The start is the frame of the base DEF (outline, rows, pins and macros), because the base holds banned cells that the updated cell views cannot read. Placement so covers the macros alone: standard cells are swapped, resized and added by the ECO, and equivalence with the synthesized netlist holds the function."
 
 # UPDATED EXTRACTION
 [[corner]]
