@@ -10,6 +10,9 @@ export SYNTH_NETLIST_FILES ?= $(FRC_ROOT)/build/synth/frc.synth.v
 export SDC_FILE            ?= $(FRC_ROOT)/constraints/frc_func.sdc
 export FRC_SDC             := $(SDC_FILE)
 
+# Both test controls stay live in the flow, so the shift paths get hold repair.
+export SCAN_CONTROLS_FREE  = 1
+
 # LIBRARIES AND CORNERS
 export ASAP7_USE_VT   = LVT RVT SLVT
 export CORNER         = WC
@@ -59,3 +62,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FRC_FLOW)/grt.tcl
 export SKIP_REPORT_METRICS  = 1
+
+# FINISH
+# The stock drop analysis stops on M8 and M9, which have no resistance in
+# the platform. The final hook sets it and runs the analysis with the SRAM
+# power and the M9 pins as sources.
+export PWR_NETS_VOLTAGES    =
+export GND_NETS_VOLTAGES    =
+export POST_FINAL_REPORT_TCL = $(FRC_FLOW)/final.tcl

@@ -1,80 +1,127 @@
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
-# SRAM CLOCK PINS ON THE REGISTER TREE
-# Each macro takes the net that feeds the leaf buffer nearest to it, a
-# level above the flops, about one buffer delay (50 ps at the fast corner
-# with the wire to the macro) ahead of them. That meets the macros' input
-# hold with few buffers.
-proc tree_buffer { inst } {
-  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
-}
-proc inst_centre { inst } {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-foreach {sram root_name} $::sram_clock_nets {
-  set leaves {}
-  set nets [list [$block findNet $root_name]]
-  while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set drives_sink 0
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set load [$iterm getInst]
-      if { [tree_buffer $load] } {
-        foreach output [$load getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend nets [$output getNet]
-          }
-        }
-      } else {
-        set drives_sink 1
-      }
-    }
-    if { $drives_sink } {
-      lappend leaves $net
-    }
-  }
-
-  set sram_inst [$block findInst $sram]
-  lassign [inst_centre $sram_inst] sx sy
-  set best_net [$block findNet $root_name]
-  set best_distance -1
-  foreach leaf $leaves {
-    set driver [$leaf getFirstOutput]
-    if { $driver == "NULL" } {
-      continue
-    }
-    set buffer [$driver getInst]
-    lassign [inst_centre $buffer] bx by
-    set distance [expr {abs($bx - $sx) + abs($by - $sy)}]
-    if { $best_distance < 0 || $distance < $best_distance } {
-      foreach term [$buffer getITerms] {
-        if { [$term isInputSignal] } {
-          set best_net [$term getNet]
-        }
-      }
-      set best_distance $distance
-    }
-  }
-  [$sram_inst findITerm clk] connect $best_net
-}
-puts "cts: [dict size $::sram_clock_nets] SRAM clock pins back on the register tree"
-
-# TIMING AFTER THE TREE
+# CONSTRAINTS AFTER THE TREE
 # Port budgets follow the tree, so the constraints are read again now.
 set ::clock_tree_built 1
 read_sdc $::env(FRC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM CLOCK TAPS
+# Each macro gets a buffer of its own, placed beside a tree buffer whose input
+# it shares. The tap is the one whose arrival at the fast corner, with the
+# buffer and the wire to the macro, comes nearest to 50 ps ahead of the mean
+# flop arrival. That meets the macros' 50 ps input hold with few hold buffers
+# and gives the read path the same 50 ps. The second pass aims again, since
+# the taps' load moves the flops a little.
+# The port net and the first tree level are left out, and a tree net takes
+# at most six taps: more load there would move every flop.
+set sram_lead 50.0
+set tap_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+
+proc inverting { inst } {
+  return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
+}
+
+# Tree buffer inputs on true-phase nets, by walking down from the root.
+set taps {}
+set root_net [$block findNet [lindex [dict values $::sram_clock_nets] 0]]
+set queue [list [list $root_net 0 0]]
+while { [llength $queue] > 0 } {
+  lassign [lindex $queue 0] net inverted level
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { ![regexp {^(BUF|INV|CKINV)} [[$load getMaster] getName]] } {
+      continue
+    }
+    if { !$inverted && $level >= 2 } {
+      lassign [$iterm getAvgXY] found x y
+      lappend taps [list $net [get_pins [iterm_name $iterm]] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    set output [$load getFirstOutput]
+    if { $output != "NULL" && [$output getNet] != "NULL" } {
+      lappend queue [list [$output getNet] [expr {$inverted ^ [inverting $load]}] [expr {$level + 1}]]
+    }
+  }
+}
+
+# Buffer and wire delay at the fast corner, fitted on the trial layout.
+proc tap_delay { distance } {
+  return [expr {16.0 + 0.75 * $distance}]
+}
+
+set sram_buffer [dict create]
+set index 0
+foreach sram [lsort [dict keys $::sram_clock_nets]] {
+  set inst [$block findInst $sram]
+  set buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
+  set net [odb::dbNet_create $block sram_clock_tap_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  dict set sram_buffer $sram $buffer
+  incr index
+}
+
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+  set sram_target [expr {[mean_arrival [register_clock_pins core_clk] min] - $sram_lead}]
+  set tap_arrival [lmap tap $taps {pin_arrival [lindex $tap 1] min}]
+  set tap_count [dict create]
+  dict for {sram buffer} $sram_buffer {
+    set clock_pin [[$block findInst $sram] findITerm clk]
+    lassign [$clock_pin getAvgXY] found px py
+    set px [expr {$px / double($dbu)}]
+    set py [expr {$py / double($dbu)}]
+    set best_score -1
+    foreach tap $taps arrival $tap_arrival {
+      lassign $tap net pin x y
+      if { [dict exists $tap_count $net] && [dict get $tap_count $net] >= 6 } {
+        continue
+      }
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      set estimate [expr {$arrival + [tap_delay $distance]}]
+      set score [expr {abs($estimate - $sram_target) + 0.05 * $distance}]
+      if { $best_score < 0 || $score < $best_score } {
+        set best_score $score
+        set best [list $net $pin $x $y $distance]
+      }
+    }
+    lassign $best net pin x y distance
+    dict incr tap_count $net
+    set input [$buffer findITerm A]
+    if { [$input getNet] != $net } {
+      $input disconnect
+      $input connect $net
+    }
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+
+  set worst 0.0
+  dict for {sram buffer} $sram_buffer {
+    set arrival [pin_arrival [get_pins [iterm_name [[$block findInst $sram] findITerm clk]]] min]
+    set worst [expr {max($worst, abs($arrival - $sram_target))}]
+  }
+  puts [format "cts: SRAM tap pass %d, target %.1f ps, worst miss %.1f ps" $pass $sram_target $worst]
+}
+global_connect
+
+# TIMING REPAIR
+estimate_parasitics -placement
+report_clock_arrivals
+set cells_before [llength [$block getInsts]]
 repair_timing_helper
+puts "cts: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_clock_skew
+report_clock_arrivals
 report_worst_slack -max
 report_worst_slack -min

@@ -1,5 +1,5 @@
 FRC_ROOT   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-FLOW_DIR    = $(FRC_ROOT)/build/flow
+FLOW_DIR   ?= $(FRC_ROOT)/build/flow
 FLOW_STAMPS = $(FLOW_DIR)/stamps
 FLOW_OUT    = $(FLOW_DIR)/results/asap7/frc/base
 FLOW_CORES  = 8
@@ -10,10 +10,23 @@ include $(FRC_ROOT)/tools/pnr.mk
 FLOW_NETLIST ?= $(FRC_ROOT)/build/synth/frc.synth.v
 FLOW_SDC     ?= $(FRC_ROOT)/constraints/frc_func.sdc
 FLOW_ARGS    ?=
+
+# CELLS KEPT FROM REPAIR
+# The list replaces the platform's, which bars every xp cell and the scan
+# flops and clock gates that the netlist needs. It holds the cells that the
+# kit update bans, so that the ECO finds none, and the flops without a scan twin.
+FLOW_KIT_DIR      = $(FLOW_DIR)/kit
+FLOW_BANNED_CELLS = $(FLOW_KIT_DIR)/banned_cells.txt
+FLOW_DONT_USE     = $(shell cat $(FLOW_BANNED_CELLS)) DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+
+$(FLOW_BANNED_CELLS): $(FRC_ROOT)/eco/kit_update.tcl
+	mkdir -p $(FLOW_KIT_DIR)
+	tclsh $< $(FLOW_HOME)/platforms/asap7 $(FLOW_KIT_DIR) > $(FLOW_KIT_DIR).log
+
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FRC_ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
   NUM_CORES=$(FLOW_CORES) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
-  $(FLOW_TOOL_VARS) $(FLOW_ARGS)
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_VARS) $(FLOW_ARGS)
 
 # STAGE RUNNER
 # A stage runs again only when the hash of its inputs, which includes the
@@ -21,7 +34,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(1) stage, $(2) previous stage, $(3) input files, $(4) flow targets
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$( { cat $(if $(2),$(FLOW_STAMPS)/$(2).hash) $(3) $(FRC_ROOT)/flow/config.mk $(FRC_ROOT)/tools/pnr.mk; \
+	@hash=$$( { cat $(if $(2),$(FLOW_STAMPS)/$(2).hash) $(3) $(FRC_ROOT)/flow/config.mk $(FRC_ROOT)/tools/pnr.mk \
+	    $(FLOW_BANNED_CELLS); \
 	    echo '$(FLOW_MAKE)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(FLOW_STAMPS)/$(1).hash ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1).hash)" ]; then \
 	  echo "flow: $(1) is up to date"; \
@@ -38,7 +52,7 @@ endef
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-image flow-regions
 
-flow-synth:
+flow-synth: $(FLOW_BANNED_CELLS)
 	@test -f $(FLOW_NETLIST) || { echo "flow: no netlist $(FLOW_NETLIST)"; exit 1; }
 	@test -f $(FLOW_SDC) || { echo "flow: no constraints $(FLOW_SDC)"; exit 1; }
 	@mkdir -p $(FLOW_OUT)
@@ -54,7 +68,7 @@ flow-place: flow-floorplan
 	$(call flow_stage,place,floorplan,$(FRC_ROOT)/flow/place.tcl $(wildcard $(FRC_ROOT)/flow/scan_stitch.tcl),do-place)
 
 flow-cts: flow-place
-	$(call flow_stage,cts,place,$(FRC_ROOT)/flow/cts_pre.tcl $(FRC_ROOT)/flow/cts.tcl,do-cts)
+	$(call flow_stage,cts,place,$(addprefix $(FRC_ROOT)/flow/,cts_pre.tcl cts.tcl clock_arrivals.tcl),do-cts)
 
 flow-grt: flow-cts
 	$(call flow_stage,grt,cts,$(FRC_ROOT)/flow/grt.tcl,do-5_1_grt)
@@ -63,10 +77,11 @@ flow-route: flow-grt
 	$(call flow_stage,route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 flow-finish: flow-route
-	$(call flow_stage,finish,route,,do-finish $(FLOW_OUT)/6_final.gds)
+	$(call flow_stage,finish,route,$(addprefix $(FRC_ROOT)/flow/,final.tcl clock_arrivals.tcl),do-finish $(FLOW_OUT)/6_final.gds)
 	@mkdir -p $(FLOW_DIR)/results
 	cp $(FLOW_OUT)/6_final.def $(FLOW_DIR)/results/final.def
 	cp $(FLOW_OUT)/6_final.gds $(FLOW_DIR)/results/final.gds
+	cp $(FLOW_OUT)/6_final.v $(FLOW_DIR)/results/final.v
 
 # LAYOUT PICTURE
 FLOW_IMAGE_STAGE ?= 3_place

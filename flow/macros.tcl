@@ -41,7 +41,14 @@ proc bank_column { banks unit indexes } {
 set field_column_fwd [bank_column $banks u_field_fwd {0 1 2 3}]
 set field_column_bwd [bank_column $banks u_field_bwd {0 1 2 3}]
 set column_banks 4
-set column_height [expr {$column_banks * $macro_height}]
+
+# Stacked macros stand two M4 tracks apart. The pins nearest the top and
+# bottom edges are 0.048 um inside, and the wide-metal spacing to the next
+# macro's M4 obstruction is 0.072 um, so abutted macros leave every wire into
+# those pins short of spacing. The gap lies inside the row halo.
+set stack_gap 0.096
+set stack_pitch [expr {$macro_height + $stack_gap}]
+set column_height [expr {$column_banks * $macro_height + ($column_banks - 1) * $stack_gap}]
 
 # Channel widths from the flops each channel holds: a scan flop and as
 # much again in its enable, select and buffer cells, at the region density.
@@ -104,7 +111,7 @@ foreach column $columns {
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     [$block findInst $name] setPlacementStatus FIRM
-    set y [expr {$y + $macro_height}]
+    set y [expr {$y + $stack_pitch}]
   }
 }
 

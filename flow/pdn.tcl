@@ -13,7 +13,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 4.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.098
 
 # SRAM GRID
 # The M4 supply pins of each macro join M5 stripes over the macro, these
@@ -24,6 +24,6 @@ define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -h
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.97 -pitch 4.18 -offset 1.5
 add_pdn_stripe -grid sram -layer M8 -width 0.8 -spacing 4.45 -pitch 10.5 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.098
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
