@@ -221,11 +221,16 @@ legalize
 
 # REPAIR WITH THE NEW WIRE VALUES
 # Repair times the start's nets on the extraction with the updated rules and
-# the new nets on their global routes.
+# the new nets on their global routes. Setup is repaired in functional
+# operation, with both test controls held low by the constraints. Hold
+# repair frees them, so that the shift paths keep their margin as in the flow.
 global_route -start_incremental -allow_congestion
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 5
+set test_controls [get_ports {test_mode scan_en}]
+unset_case_analysis $test_controls
 repair_timing -hold -hold_margin 10
+set_case_analysis 0 $test_controls
 legalize
 global_route -end_incremental
 
