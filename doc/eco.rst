@@ -1,0 +1,153 @@
+Kit update ECO
+==============
+
+After the base sign-off the block takes a kit update as an ECO on the frozen
+database. The update bars some cells and makes the wires slower:
+
+* every inverter, buffer and hold buffer below drive 1 (``INVxp33``,
+  ``INVxp67``, ``HB1xp67`` to ``HB4xp67``), in all four flavours;
+* every SLVT cell of drive 1 (``*x1_ASAP7_75t_SL``, 41 cells, from
+  ``INVx1`` to the scan flops, ties, clock gate and ``DECAPx1``);
+* 10% more wire capacitance on M1 to M4 and 6% more on M5 to M7.
+
+That is 65 cells in all. The RTL, the constraints, the flow scripts and the
+outline stay as they are, so ``make layout`` still rebuilds the base
+database, and the ECO runs as a script on that database.
+
+Derivation
+----------
+
+``eco/kit_update.tcl`` derives the update from the installed kit
+(``make eco-kit``, into ``build/eco/kit/``):
+
+* ``banned_cells.txt`` lists the barred cells found in the kit's cell LEFs;
+* the four cell LEFs are written again without the barred macros;
+* ``setRC.tcl`` carries the layer capacitances times 1.10 (M1 to M4) and
+  1.06 (M5 to M7), and the average signal and clock wire values times 1.10
+  and 1.06, since signals run mostly on M2 to M4 and clock trunks on M5 and
+  up;
+* ``rcx_patterns.rules`` carries the coupling and fringe columns of every
+  capacitance table of M1 to M7 times the same factors; resistance tables
+  are unchanged.
+
+The script stops if it finds no barred cell, scales fewer than seven layers
+or no extraction row.
+
+ECO stage
+---------
+
+``make eco`` runs ``eco/eco.tcl`` in the router on the base's final
+database, with 4 threads, and writes ``build/eco/results/``: ``eco.odb``,
+``eco.def``, ``eco.v``, ``eco.sdc``, ``eco.gds``, the extracted SPEF before
+and after, the router's DRC report and ``figures.txt``. The steps are:
+
+#. Read the slow and fast libraries of all three flavours, the base
+   database and the functional constraints, then the updated layer values.
+#. Extract with the updated rules and record banned instances, setup and
+   hold at both corners and limit violations.
+#. Bar the update's cells on top of the flow's own bars.
+#. Remove the fillers, which takes out the barred ``DECAPx1`` cells, and
+   swap every other banned instance in place. A cell takes the allowed cell
+   of the same function at the nearest drive at or above its own, in its own
+   flavour first, then LVT and RVT. A drive-1 SLVT cell so becomes the LVT
+   cell of the same footprint, and a sub-unit inverter becomes the drive-1
+   inverter. A cell with less than 5% of the period of setup slack keeps
+   SLVT at the next drive up where the library has one, because LVT made
+   a carry chain of drive-1 cells about 15% slower on the trial. The
+   hold buffers have no larger drive and become ``BUFx2`` of their flavour.
+#. Legalize with every unchanged cell locked, so that only swapped cells
+   that no longer fit move.
+#. Open an incremental global route, repair slew and load, repair setup in
+   functional operation with 5 ps of margin, then hold with the test
+   controls free and 10 ps of margin at both corners, as the flow does.
+   Legalize again in the same way and close the global route.
+#. Remove the wires of every net whose pins changed or whose cells moved
+   or changed footprint. Flavour swaps keep every pin shape, so their nets
+   keep their wires.
+#. Route in detail, place fillers without barred cells, connect supplies,
+   check the placement and stop if a macro moved.
+#. Extract again, record the same figures with the cells changed and added,
+   the nets rerouted, the router's DRC count, the SLVT share and the run
+   time, and write the results. The run fails if a banned instance is left.
+
+The make rule then streams the GDS with KLayout from the DEF and the updated
+cell LEFs, and counts banned instances once more in the written DEF with
+``eco/count_banned.tcl``, which fails unless the count is 0.
+``make eco-cases`` shows that count failing on a DEF with two banned
+instances, on a cut DEF and on a missing one (``tests/cases/eco/``).
+
+Both stages rerun only when the hash of their inputs changes, as in the
+flow: the kit files and the update script for ``eco-kit``, and the ECO
+scripts, the base database and DEF, the constraints and the make includes
+for ``eco``.
+
+Sign-off
+--------
+
+``signoff run signoff/frc.toml -D variant=eco`` judges the ECO with the same
+limits as the base. ``signoff/eco.toml`` gives its own files, the updated
+extraction rules at SS, TT and FF, and the technology LEF with the cell LEFs
+without barred cells, so that a banned instance left in the layout has no
+view and fails placement.
+
+The frozen start is the frame of the base DEF (outline, rows, tracks, pins
+and the 40 macros), which ``eco/base_frame.tcl`` writes. The base DEF itself
+cannot serve, because it holds banned cells that the updated views cannot
+read. Outline, pins, pin order and ports are kept, and frozen placement
+covers the macros alone. Cell swaps, resizing and buffers are expected, so
+the logic and placement of standard cells are not frozen, and equivalence
+with the synthesized netlist holds the function. The sign-off figures
+``cells_added`` and ``nets_rerouted`` count against the frame, so the ECO's
+own figures are in ``figures.txt``.
+
+Results
+-------
+
+The base's routed database was not ready for this note, so the figures below
+come from the trial netlist (about 13,000 cells and the 40 SRAMs, at the
+full outline) routed by the flow, and are recorded in
+``runs/eco-2-flowtrial.rst``. Slack is in ps, from the router's extraction
+with the updated rules, in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - ECO
+   * - Banned instances
+     - 232
+     - 0
+   * - Setup WNS, SS
+     - -13.3
+     - -13.3
+   * - Setup TNS, SS
+     - -51.6
+     - -51.6
+   * - Hold WNS, SS
+     - 21.4
+     - 34.3
+   * - Setup WNS, FF
+     - 87.0
+     - 87.0
+   * - Hold WNS, FF
+     - 6.9
+     - 13.1
+   * - Cells changed / added
+     -
+     - 404 / 286
+   * - Nets rerouted
+     -
+     - 1,040
+   * - Router DRC violations
+     - 0
+     - 0
+   * - Run time in the router
+     -
+     - 7 s
+
+The setup miss is the base's own (the core reset synchronizer's output into
+``next_fill_rsp_ready``, launched 46 ps after the mean clock arrival
+that the port budget counts from) and is
+unchanged by the ECO. Figures for the full design will replace these once
+its base is routed.
