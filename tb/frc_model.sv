@@ -208,7 +208,7 @@ package frc_model_pkg;
     endfunction
 
     // SAMPLING
-    function bit [29:0] image_at(int which, int x, int y);
+    virtual function bit [29:0] image_at(int which, int x, int y);
       return image_pixel(image_key, which, clamp(x, 0, 2 * width - 1), clamp(y, 0, 2 * height - 1));
     endfunction
 

@@ -238,6 +238,7 @@ module frc_tb;
   endfunction
 
   // VECTOR SOURCE
+  int source_beats_left = 0;
   // Reset is taken at the clock edge, so valid stays high into the first edge
   // of a core reset.
   always @(posedge core_clk) begin
@@ -245,13 +246,14 @@ module frc_tb;
       vec_valid <= 1'b0;
       vec_queue.delete();
       source_frames.delete();
+      source_beats_left = 0;
       frames_started = 0;
       key_of_seq = '{-1, -1};
       width_of_seq = '{-1, -1};
       height_of_seq = '{-1, -1};
     end else begin
       if (vec_valid && vec_ready === 1'b1) begin
-        if (vec_data[56]) begin
+        if (source_beats_left == 0) begin
           frc_frame frame;
           int seq;
           frame = source_frames.pop_front();
@@ -259,8 +261,10 @@ module frc_tb;
           key_of_seq[seq] = frame.image_key;
           width_of_seq[seq] = frame.width;
           height_of_seq[seq] = frame.height;
+          source_beats_left = frame.width * frame.height;
           frames_started++;
         end
+        source_beats_left--;
         void'(vec_queue.pop_front());
         beats_accepted++;
       end else if (checks_armed && vec_ready !== 1'b0 && vec_ready !== 1'b1) begin
@@ -329,8 +333,8 @@ module frc_tb;
               real figure;
               figure = real'((frame.width * frame.height - STRIP_ROWS * frame.width) * 4)
                        / real'(LANES * (core_cycle - strip_start_cycle + 1));
-              $display("frame %0d: %0d pixels per lane cycle x 1000 over its second strip on",
-                       frames_done, int'($floor(figure * 1000.0)));
+              $display("frame %0d: %0.4f pixels per lane cycle over its second strip", frames_done,
+                       figure);
               if (figure < figure_min) figure_min = figure;
               figure_frames++;
             end
@@ -366,22 +370,25 @@ module frc_tb;
   end
 
   // AHB-LITE MASTER
-  // Each task starts just after a rising hclk edge and returns just after one.
+  // The master drives its signals 0.1 ns after a rising hclk edge, never at
+  // the edge, because the core clock's edges can fall in the same time step.
+  // ahb_access is entered at such a time and returns at one.
   task automatic ahb_access(input bit write, input bit [31:0] address, input bit [31:0] wdata,
                             input bit [2:0] size, output bit [31:0] rdata, output bit error);
     int waits;
-    hsel <= 1'b1;
-    haddr <= address;
-    htrans <= 2'b10;
-    hwrite <= write;
-    hsize <= size;
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = size;
     @(posedge hclk);
     while (hreadyout !== 1'b1) @(posedge hclk);
-    hsel <= 1'b0;
-    htrans <= 2'b00;
-    hwrite <= 1'b0;
-    hsize <= 3'b010;
-    if (write) hwdata <= wdata;
+    #0.1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    if (write) hwdata = wdata;
     waits = 0;
     @(posedge hclk);
     while (hreadyout !== 1'b1) begin
@@ -391,21 +398,29 @@ module frc_tb;
     end
     rdata = hrdata;
     error = hresp;
+    #0.1;
     if (size == 3'b010) begin
-      if (error || waits != 0) fail($sformatf("word access at %h got hresp %b after %0d waits", address, error, waits));
+      if (error !== 1'b0 || waits != 0) fail($sformatf("word access at %h got hresp %b after %0d waits", address, error, waits));
     end else begin
-      if (!error || waits != 1) fail($sformatf("non-word access at %h got hresp %b after %0d waits", address, error, waits));
+      if (error !== 1'b1 || waits != 1) fail($sformatf("non-word access at %h got hresp %b after %0d waits", address, error, waits));
     end
+  endtask
+
+  task automatic ahb_sync();
+    @(posedge hclk);
+    #0.1;
   endtask
 
   task automatic reg_write(bit [31:0] address, bit [31:0] data);
     bit [31:0] rdata;
     bit error;
+    ahb_sync();
     ahb_access(1'b1, address, data, 3'b010, rdata, error);
   endtask
 
   task automatic reg_read(input bit [31:0] address, output bit [31:0] data);
     bit error;
+    ahb_sync();
     ahb_access(1'b0, address, 32'h0, 3'b010, data, error);
     if (^data === 1'bx) fail($sformatf("read of %h is unknown", address));
   endtask
@@ -420,21 +435,25 @@ module frc_tb;
 
   // Back-to-back writes of one word, one data phase ending in every cycle.
   task automatic reg_write_stream(bit [31:0] address, bit [31:0] data, int count);
-    hsel <= 1'b1;
-    haddr <= address;
-    htrans <= 2'b10;
-    hwrite <= 1'b1;
-    hsize <= 3'b010;
+    ahb_sync();
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'b010;
     for (int i = 0; i < count; i++) begin
       @(posedge hclk);
-      hwdata <= data;
+      if (hreadyout !== 1'b1) fail("wait state in a write stream");
+      #0.1;
+      hwdata = data;
       if (i == count - 1) begin
-        hsel <= 1'b0;
-        htrans <= 2'b00;
-        hwrite <= 1'b0;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwrite = 1'b0;
       end
     end
     @(posedge hclk);
+    #0.1;
   endtask
 
   task automatic hclk_wait(int cycles);
@@ -532,14 +551,6 @@ module frc_tb;
 
   // RESETS
   // Each reset is released just after a rising edge of its own clock.
-  task automatic core_reset_pulse(int hold_cycles);
-    core_rst_n = 1'b0;
-    core_wait(hold_cycles);
-    #0.05;
-    core_rst_n = 1'b1;
-    expected_drops = 0;
-  endtask
-
   task automatic start_up();
     #1;
     core_rst_n = 1'b0;
@@ -552,6 +563,51 @@ module frc_tb;
     #0.05;
     core_rst_n = 1'b1;
     @(posedge hclk);
+  endtask
+
+  int frames_queued = 0;                 // since the last core reset
+
+  // Queues a frame, first writing its configuration once every frame queued
+  // before it has taken its snapshot.
+  task automatic queue_frame(frc_frame frame, bit reconfigure = 1'b1, bit irq_enable = 1'b1);
+    if (reconfigure) begin
+      wait_frames_started(frames_queued);
+      configure(frame.width, frame.height, frame.phase, frame.occ_thresh, irq_enable);
+    end
+    send_frame(frame);
+    frames_queued++;
+  endtask
+
+  function automatic frc_frame random_frame(int width, int height, int phase, int occ_thresh, int key,
+                                            int max_motion, int wild_pct);
+    frc_frame frame;
+    frame = new(width, height, phase, occ_thresh, key);
+    fill_random(frame, max_motion, wild_pct);
+    return frame;
+  endfunction
+
+  function automatic frc_frame pan_frame(int width, int height, int phase, int occ_thresh, int key,
+                                         int vx, int vy, int cost);
+    frc_frame frame;
+    frame = new(width, height, phase, occ_thresh, key);
+    fill_pan(frame, vx, vy, cost);
+    return frame;
+  endfunction
+
+  // Waits for vec_ready after a core reset and checks the field clear.
+  task automatic check_clear_time();
+    int cycles;
+    cycles = 0;
+    while (vec_ready !== 1'b1) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles > 5000) begin
+        fail("vec_ready did not rise after the core reset");
+        return;
+      end
+    end
+    $display("vec_ready rose %0d cycles after the core reset", cycles);
+    if (cycles < 256) fail($sformatf("vec_ready rose %0d cycles after the core reset", cycles));
   endtask
 
   // TESTS
@@ -573,12 +629,344 @@ module frc_tb;
     if (figure_min < 1.0) fail($sformatf("throughput %0.4f is below 1.0", figure_min));
   endtask
 
+  task automatic test_stress();
+    vec_valid_pct = 70;
+    pix_ready_pct = 60;
+    fill_latency_min = 1;
+    fill_latency_max = 32;
+    fill_req_ready_pct = 50;
+    fill_rsp_valid_pct = 70;
+    queue_frame(random_frame(64, 48, 77, 12, 11, 160, 4));
+    queue_frame(random_frame(40, 40, 200, 30, 12, 200, 6));
+
+    // a long sink stall in mid-frame
+    wait_cells_checked(1000);
+    pix_ready_pct = 0;
+    core_wait(600);
+    pix_ready_pct = 60;
+    wait_frames_done(2);
+    check_counters(2);
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] data;
+    bit [31:0] rdata;
+    bit error;
+    int base_strays;
+    int base_beats;
+    int cycles;
+    fill_latency_min = 1;
+    fill_latency_max = 32;
+    pix_ready_pct = 90;
+    queue_frame(random_frame(64, 48, 100, 16, 21, 120, 2));
+    queue_frame(random_frame(64, 48, 150, 16, 22, 120, 2));
+
+    // reset in mid-traffic, long enough to read CORE_RESET
+    wait_cells_checked(1000);
+    #0.13;
+    core_rst_n = 1'b0;
+    settle();
+    reg_expect(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET);
+    @(posedge core_clk);
+    #0.05;
+    core_rst_n = 1'b1;
+    frames_queued = 0;
+    expected_drops = 0;
+    cells_checked = 0;
+
+    // stray beats on both ports, then an AHB access at once
+    base_strays = prev_strays + next_strays;
+    prev_stray_request = ~prev_stray_request;
+    next_stray_request = ~next_stray_request;
+    vec_hold = 1'b1;
+    ahb_sync();
+    ahb_access(1'b0, REG_ID, 32'h0, 3'b010, rdata, error);
+    if (rdata !== ID_VALUE) fail($sformatf("ID reads %h in the first access after the core reset", rdata));
+    cycles = 0;
+    while (prev_strays + next_strays < base_strays + 2) begin
+      @(posedge core_clk);
+      cycles++;
+      if (cycles == 1000) fail("stray fill beats not taken within 1000 cycles");
+      if (prev_outstanding + next_outstanding > 0) fail("fill request made before the stray beats were taken");
+    end
+    vec_hold = 1'b0;
+    queue_frame(random_frame(64, 48, 100, 16, 23, 120, 2));
+    wait_frames_done(1);
+    check_counters(1, 2);
+    base_beats = beats_accepted;
+    queue_frame(random_frame(64, 48, 40, 24, 24, 120, 2));
+
+    // reset falling just before a clock edge while vec_valid is high
+    while (beats_accepted < base_beats + 1500) @(posedge core_clk);
+    @(posedge core_clk);
+    while (vec_valid !== 1'b1) @(posedge core_clk);
+    #(core_period_ns - 0.02);
+    core_rst_n = 1'b0;
+    core_wait(12);
+    #0.05;
+    core_rst_n = 1'b1;
+    frames_queued = 0;
+    expected_drops = 0;
+    fork
+      check_clear_time();
+      begin
+        ahb_sync();
+        ahb_access(1'b0, REG_CTRL, 32'h0, 3'b010, rdata, error);
+        if (rdata !== (CTRL_CFG_VALID | CTRL_IRQ_EN)) fail($sformatf("CTRL reads %h after the core reset", rdata));
+        queue_frame(random_frame(48, 40, 180, 16, 25, 120, 2));
+      end
+    join
+    queue_frame(random_frame(32, 36, 20, 16, 26, 120, 2));
+    wait_frames_done(2);
+    check_counters(2);
+    reg_expect(REG_STATUS, 32'h0, STATUS_CORE_RESET);
+  endtask
+
+  task automatic test_fabric_reset();
+    bit [31:0] rdata;
+    bit error;
+    frc_frame second;
+    queue_frame(random_frame(64, 48, 90, 16, 31, 120, 2));
+
+    // fabric reset in mid-frame, then an access in the first cycle after it
+    while (beats_accepted < 1500) @(posedge core_clk);
+    #0.37;
+    hresetn = 1'b0;
+    hclk_wait(3);
+    #0.1;
+    hresetn = 1'b1;
+    ahb_access(1'b0, REG_FRAME_SIZE, 32'h0, 3'b010, rdata, error);
+    if (rdata !== 32'h0870_0F00) fail($sformatf("FRAME_SIZE reads %h after the fabric reset", rdata));
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_PHASE, 32'h0000_1080);
+    reg_expect(REG_ID, ID_VALUE);
+
+    // the next frame waits for CFG_VALID
+    second = random_frame(40, 40, 170, 20, 32, 120, 2);
+    send_frame(second);
+    frames_queued++;
+    while (beats_accepted < 64 * 48) @(posedge core_clk);
+    core_wait(400);
+    if (frames_started != 1) fail("a frame started with CFG_VALID at 0 after the fabric reset");
+    wait_frames_done(1);
+    settle();
+    reg_expect(REG_STATUS, STATUS_FRAME_DONE, STATUS_FRAME_DONE);
+    if (irq !== 1'b0) fail("irq is set with IRQ_EN at its reset value");
+    configure(second.width, second.height, second.phase, second.occ_thresh);
+    wait_frames_done(2);
+    check_counters(2);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] rdata;
+    bit error;
+    bit irq_seen;
+    frc_frame frame;
+    bit [31:0] unmapped[5] = '{32'h20, 32'h24, 32'h40, 32'h80, 32'hFC};
+
+    // reset values
+    settle();
+    reg_expect(REG_CTRL, 32'h0);
+    reg_expect(REG_FRAME_SIZE, 32'h0870_0F00);
+    reg_expect(REG_PHASE, 32'h0000_1080);
+    reg_expect(REG_STATUS, 32'h0);
+    reg_expect(REG_FRAME_COUNT, 32'h0);
+    reg_expect(REG_DROP_COUNT, 32'h0);
+    reg_expect(REG_STRAY_COUNT, 32'h0);
+    reg_expect(REG_ID, ID_VALUE);
+    if (irq !== 1'b0) fail("irq is set after reset");
+
+    // unmapped offsets and the decode of haddr[7:0]
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'h0);
+    end
+    reg_expect(32'h0000_0104, 32'h0870_0F00);
+    reg_expect(32'hFFFF_FF1C, ID_VALUE);
+
+    // read-write fields
+    reg_write(REG_FRAME_SIZE, 32'hFFFF_FFFF);
+    reg_expect(REG_FRAME_SIZE, 32'h0FFF_0FFF, 32'h0FFF_0FFF);
+    reg_write(REG_FRAME_SIZE, 32'h0123_0456);
+    reg_expect(REG_FRAME_SIZE, 32'h0123_0456, 32'h0FFF_0FFF);
+    reg_write(REG_PHASE, 32'hFFFF_FFFF);
+    reg_expect(REG_PHASE, 32'h0000_FFFF, 32'h0000_FFFF);
+    reg_write(REG_PHASE, 32'h0000_5AA5);
+    reg_expect(REG_PHASE, 32'h0000_5AA5, 32'h0000_FFFF);
+    reg_write(REG_CTRL, 32'h2);
+    reg_expect(REG_CTRL, 32'h2, 32'h3);
+    reg_write(REG_CTRL, 32'h0);
+    reg_expect(REG_CTRL, 32'h0, 32'h3);
+
+    // read-only registers ignore writes
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_FRAME_COUNT, 32'h5);
+    reg_write(REG_DROP_COUNT, 32'h5);
+    reg_write(REG_STRAY_COUNT, 32'h5);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    settle();
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_FRAME_COUNT, 32'h0);
+    reg_expect(REG_DROP_COUNT, 32'h0);
+    reg_expect(REG_STRAY_COUNT, 32'h0);
+    reg_expect(REG_STATUS, 32'h0);
+
+    // non-word accesses get ERROR and change nothing
+    reg_write(REG_CTRL, 32'h3);
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        ahb_sync();
+        ahb_access(1'b1, REG_CTRL, 32'h0, 3'(size), rdata, error);
+        ahb_access(1'b0, REG_CTRL, 32'h0, 3'(size), rdata, error);
+      end
+    end
+    reg_expect(REG_CTRL, 32'h3);
+    reg_write(REG_CTRL, 32'h0);
+
+    // FRAME_DONE, irq and W1C
+    frame = random_frame(16, 8, 60, 8, 41, 80, 5);
+    queue_frame(frame);
+    wait_frames_done(1);
+    settle();
+    reg_expect(REG_STATUS, STATUS_FRAME_DONE);
+    if (irq !== 1'b1) fail("irq is not set with FRAME_DONE and IRQ_EN");
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, STATUS_FRAME_DONE);
+    reg_write(REG_STATUS, STATUS_FRAME_DONE);
+    reg_expect(REG_STATUS, 32'h0);
+    hclk_wait(2);
+    if (irq !== 1'b0) fail("irq stays set after FRAME_DONE is cleared");
+    check_counters(1);
+
+    // SOF_ERROR on a missing and on an extra sof, and irq masked by IRQ_EN
+    frame = random_frame(16, 8, 200, 40, 42, 80, 5);
+    frame.beat[0][56] = 1'b0;
+    frame.beat[37][56] = 1'b1;
+    queue_frame(frame, 1'b1, 1'b0);
+    wait_frames_done(2);
+    settle();
+    reg_expect(REG_STATUS, STATUS_FRAME_DONE | STATUS_SOF_ERROR);
+    if (irq !== 1'b0) fail("irq is set with IRQ_EN at 0");
+    reg_write(REG_CTRL, CTRL_CFG_VALID | CTRL_IRQ_EN);
+    hclk_wait(2);
+    if (irq !== 1'b1) fail("irq is not set after IRQ_EN is written");
+    reg_write(REG_STATUS, STATUS_SOF_ERROR);
+    reg_expect(REG_STATUS, STATUS_FRAME_DONE);
+    reg_write(REG_STATUS, STATUS_FRAME_DONE);
+    check_counters(2);
+
+    // W1C writes in every cycle across a frame end: the event must survive
+    // the write of its own cycle, so irq is seen high at least once.
+    frame = random_frame(16, 8, 128, 16, 43, 80, 5);
+    queue_frame(frame);
+    wait_cells_checked(3 * 16 * 8 - 16);
+    irq_seen = 1'b0;
+    fork
+      reg_write_stream(REG_STATUS, STATUS_FRAME_DONE, 150);
+      repeat (152) begin
+        @(posedge hclk);
+        if (irq === 1'b1) irq_seen = 1'b1;
+      end
+    join
+    if (frames_done != 3) fail("the frame did not end within the W1C writes");
+    if (!irq_seen) fail("FRAME_DONE lost to a W1C write in the cycle of its event");
+    reg_expect(REG_STATUS, 32'h0);
+    check_counters(3);
+  endtask
+
+  task automatic test_frames();
+    fill_latency_min = 8;
+    fill_latency_max = 32;
+    queue_frame(random_frame(64, 40, 64, 20, 51, 120, 2));
+    queue_frame(pan_frame(48, 48, 192, 8, 52, -100, 40, 30));
+    queue_frame(random_frame(32, 36, 0, 16, 53, 120, 2));
+    queue_frame(random_frame(40, 34, 255, 16, 54, 120, 2));
+    queue_frame(random_frame(8, 33, 128, 16, 55, 200, 2));
+    queue_frame(random_frame(2, 2, 100, 16, 56, 40, 0));
+    wait_frames_done(6);
+    check_counters(6);
+  endtask
+
+  // Moving object, collisions, holes and motion past the limits in one frame.
+  task automatic test_projection();
+    frc_frame frame;
+    int cls;
+    frame = new(64, 40, 128, 16, 61);
+    fill_pan(frame, 0, 0, 100);
+
+    // object moving 16 pixels right, costs below the background
+    for (int cy = 4; cy < 12; cy++) begin
+      for (int cx = 20; cx < 28; cx++) frame.set_cell(cx, cy, 64, 0, 20, 0, 0, 100);
+      for (int cx = 28; cx < 36; cx++) frame.set_cell(cx, cy, 0, 0, 100, -64, 0, 20);
+    end
+
+    // three forward candidates on cell (10,20): costs 50, 30, then 30 again
+    frame.set_cell(10, 20, 0, 0, 50, 0, 0, 100);
+    frame.set_cell(6, 20, 64, 0, 30, 0, 0, 100);
+    frame.set_cell(14, 20, -64, 0, 30, 0, 0, 100);
+
+    // three backward candidates on cell (10,24): costs 50, 60, then 10
+    frame.set_cell(10, 24, 0, 0, 100, 0, 0, 50);
+    frame.set_cell(6, 24, 0, 0, 100, 64, 0, 60);
+    frame.set_cell(14, 24, 0, 0, 100, -64, 0, 10);
+
+    // past the horizontal limit, at it, and out of the strip vertically
+    for (int cx = 40; cx < 51; cx++) frame.set_cell(cx, 33, 400, 0, 10, -400, 0, 10);
+    for (int cx = 10; cx < 15; cx++) frame.set_cell(cx, 36, 384, 0, 10, -8, 0, 10);
+    for (int cx = 50; cx < 60; cx++) frame.set_cell(cx, 1, 0, -64, 10, 0, 64, 10);
+    frame.compute();
+
+    // the scene must show what it is meant to
+    for (int cy = 4; cy < 12; cy++) begin
+      for (int cx = 26; cx < 30; cx++) begin
+        cls = frame.cell_class[frame.beat_index(cx, cy)];
+        if (cls != CLASS_NORMAL || frame.cell_occ[frame.beat_index(cx, cy)])
+          fail($sformatf("model: object body cell (%0d,%0d) is class %0d", cx, cy, cls));
+      end
+      if (frame.cell_class[frame.beat_index(21, cy)] != CLASS_UNCOVERED)
+        fail($sformatf("model: trailing edge cell (21,%0d) is not uncovered", cy));
+      if (frame.cell_class[frame.beat_index(34, cy)] != CLASS_COVERED)
+        fail($sformatf("model: leading edge cell (34,%0d) is not covered", cy));
+    end
+    $display("projection scene: %0d candidates dropped", frame.drops);
+    queue_frame(frame);
+
+    // right pan at the frame edge: the next strip's left columns stay holes
+    queue_frame(pan_frame(64, 48, 128, 16, 62, 32, 0, 50));
+    wait_frames_done(2);
+    check_counters(2);
+  endtask
+
+  // Fill latency from 1 to 32, on frames whose last block column shares its
+  // cache sets with the first.
+  task automatic test_fill_sweep();
+    int latency;
+    for (int i = 0; i < 8; i++) begin
+      latency = (i == 0) ? 1 : 4 * i + 4;
+      wait_frames_started(frames_queued);
+      fill_latency_min = latency;
+      fill_latency_max = latency;
+      if (i % 2 == 0) queue_frame(pan_frame(36, 40, 96 + 8 * i, 16, 71 + i, 48 * (i - 3), 8, 40));
+      else queue_frame(random_frame(68, 36, 160 - 8 * i, 16, 71 + i, 100, 1));
+      wait_frames_done(i);
+    end
+    wait_frames_done(8);
+    check_counters(8);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("test %s", test_name);
     start_up();
     case (test_name)
       "workload": test_workload();
+      "stress": test_stress();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "registers": test_registers();
+      "frames": test_frames();
+      "projection": test_projection();
+      "fill_sweep": test_fill_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(20);
