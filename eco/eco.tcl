@@ -299,6 +299,7 @@ foreach vt {L R SL} {
 filler_placement $fill
 global_connect
 check_placement
+set antenna_nets [check_antennas]
 
 # MACROS
 # A moved macro stops the run here, ahead of sign-off.
@@ -348,6 +349,7 @@ puts $channel "cells_changed $cells_changed"
 puts $channel "cells_added $cells_added"
 puts $channel "nets_rerouted $rerouted"
 puts $channel "router_drc $drc_count"
+puts $channel "antenna_nets $antenna_nets"
 puts $channel [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 puts $channel "seconds $seconds"
 close $channel
