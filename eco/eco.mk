@@ -21,11 +21,12 @@ ECO_GDS_FILES = $(foreach vt,L R SL,$(ECO_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220
 # STAGE RUNNER
 # As in the flow: a stage runs again only when the hash of its inputs,
 # which includes the previous stage's hash, differs from the stored one.
-# $(1) stage, $(2) previous stage, $(3) input files, $(4) commands
+# $(1) stage, $(2) previous stage, $(3) input files, $(4) commands,
+# $(5) settings that change a run without changing a file
 define eco_stage
 	@mkdir -p $(ECO_STAMPS)
 	@hash=$$( { cat $(if $(2),$(ECO_STAMPS)/$(2).hash) $(3) $(FRC_ROOT)/eco/eco.mk $(FRC_ROOT)/tools/eco.mk; \
-	    echo '$(ECO_THREADS) $(ECO_START) $(ECO_SDC)'; } | sha256sum | cut -d' ' -f1 ); \
+	    echo '$(5)'; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(ECO_STAMPS)/$(1).hash ] && [ "$$hash" = "$$(cat $(ECO_STAMPS)/$(1).hash)" ]; then \
 	  echo "eco: $(1) is up to date"; \
 	else \
@@ -64,7 +65,8 @@ eco: eco-kit $(ECO_BASE)
 	    -rd in_files="$(ECO_GDS_FILES)" -rd seal_file="" -rd out_file=$(ECO_RESULTS)/eco.gds \
 	    -rd tech_file=$(ECO_RESULTS)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }; \
-	  tclsh $(FRC_ROOT)/eco/count_banned.tcl $(ECO_KIT)/banned_cells.txt $(ECO_RESULTS)/eco.def)
+	  tclsh $(FRC_ROOT)/eco/count_banned.tcl $(ECO_KIT)/banned_cells.txt $(ECO_RESULTS)/eco.def, \
+	  $(ECO_THREADS) $(ECO_START) $(ECO_BASE_DEF) $(ECO_SDC))
 	@cat $(ECO_RESULTS)/figures.txt
 
 # BANNED COUNT ON ITS CASES
