@@ -315,12 +315,13 @@ foreach inst [$block getInsts] {
 # FIGURES
 set banned_after [report_banned [count_banned_block $banned $block] end]
 set after [extract_and_report end]
-set drc_count 0
-if {[file exists [file join $results eco_drc.rpt]]} {
-  set channel [open [file join $results eco_drc.rpt] r]
-  set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
-  close $channel
+set drc_report [file join $results eco_drc.rpt]
+if {![file exists $drc_report]} {
+  error "eco: the router wrote no DRC report"
 }
+set channel [open $drc_report r]
+set drc_count [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
