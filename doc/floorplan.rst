@@ -53,7 +53,11 @@ Macro columns
 -------------
 
 The SRAM pins are all on M4 along one long edge, so the macros stand in
-columns of four, abutted vertically, as R0 (pins west) or MY (pins east).
+columns of four, as R0 (pins west) or MY (pins east). Stacked macros stand
+0.096 um (two M4 tracks) apart. The pins nearest the top and bottom edges lie
+0.048 um inside the macro, and M4 asks 0.072 um between a wire and the wide
+obstruction of the next macro, so abutted macros left every wire into those
+pins short of spacing. The gap lies inside the row halo.
 Two columns face each other across a pin channel, which holds the address,
 write-buffer and read registers of the eight banks of that pair. Back-to-back
 columns abut, since no pins lie between them.
@@ -203,14 +207,31 @@ Signals route on M1 to M7, and the supply uses M1, M2, M8 and M9.
   M8 straps. A 16.72 um macro is always crossed by at least one M9 strap of
   each net.
 
-The static drop target is 3% per rail with every SRAM drawing 3 mW.
+M8 stays over the macros. It runs along the rows, so an M8 strap over the
+rows would cut the stacks of every rail of the other net beneath it.
+
+The via arrays of the stacks have a 0.098 um cut pitch, and those between M8
+and M9 a 0.114 um pitch. The default arrays put V6 cuts 34 nm apart, under
+the 45 nm that the stream checks ask for.
+
+The static drop target is 3% per rail with every SRAM drawing 3 mW. The
+flow's finish reports the drop with that SRAM power, the cells' power at the
+slow corner and sources along the M9 pins. The worst drop is in the cache
+channels, whose 14.4 um width holds at most one M9 strap of each net.
 
 Clock
 -----
 
 The ``core_clk`` pin is at the centre of the south edge, and the tree grows
 from there. The SRAM clock pins are taken off the clock net before the tree
-is built and are then connected to the net that feeds the leaf buffer nearest
-each macro, one level above the flops. That clocks the macros ahead of the
-registers around them, which meets the macros' 50 ps input hold with few
-buffers. ``hclk`` clocks only the registers in the south band.
+is built. Each macro then gets a buffer of its own, driven from the tree
+buffer input whose arrival at the fast corner, with the buffer and the wire
+to the macro, comes nearest to 50 ps ahead of the mean flop arrival. That
+meets the macros' 50 ps input hold with few buffers and gives the read path
+the same time. A tree net takes at most six such buffers, because more load
+there moves every flop. ``hclk`` clocks only the registers in the south band.
+
+Every register on a port path must arrive within 37 ps (5% of the period)
+of the mean flop arrival at each corner. The tree is balanced, so the north
+registers need no branch of their own. The flow prints the SRAM lead and the
+port registers' distance from the mean after the tree and at the finish.

@@ -10,8 +10,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM CLOCK TAPS
-# Each macro gets a buffer of its own, placed beside a tree buffer whose input
-# it shares. The tap is the one whose arrival at the fast corner, with the
+# Each macro gets a buffer of its own, placed 4 um from a tree buffer whose
+# input it shares, toward the macro, so that taps of one net do not pile up
+# on one stretch of rail. The tap is the one whose arrival at the fast corner, with the
 # buffer and the wire to the macro, comes nearest to 50 ps ahead of the mean
 # flop arrival. That meets the macros' 50 ps input hold with few hold buffers
 # and gives the read path the same 50 ps. The second pass aims again, since
@@ -99,6 +100,9 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
       $input disconnect
       $input connect $net
     }
+    set step [expr {min(1.0, 4.0 / max($distance, 1.0))}]
+    set x [expr {$x + $step * ($px - $x)}]
+    set y [expr {$y + $step * ($py - $y)}]
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
   }

@@ -8,6 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 along the rows, straps on M9 above all signal layers,
 # and one via stack from each M2 rail to each M9 strap that crosses it. The
 # stacks are two cuts wide, to leave M3 to M7 tracks beside them.
+# M8 cannot run over the rows: a horizontal strap would cut the stacks of
+# the rails of the other net under it.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
