@@ -1,3 +1,7 @@
+# CELLS KEPT FROM REPAIR
+# The stock floorplan step repairs timing before any step sets the list.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # OUTLINE FROM THE CELL AREA
 # A frozen outline comes in as DIE_AREA and CORE_AREA and is kept as it is.
 if { [info exists ::env(DIE_AREA)] && $::env(DIE_AREA) != "" } {

@@ -19,6 +19,13 @@ FLOW_KIT_DIR      = $(FLOW_DIR)/kit
 FLOW_BANNED_CELLS = $(FLOW_KIT_DIR)/banned_cells.txt
 FLOW_DONT_USE     = $(shell cat $(FLOW_BANNED_CELLS)) DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
 
+# The platform's fill list, less DECAPx1 in SLVT, a cell of drive 1 that the
+# kit update bans. The platform appends to a list set in the design's
+# settings, so this one goes on the command line too.
+FLOW_FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt)) \
+  DECAPx1_ASAP7_75t_R DECAPx1_ASAP7_75t_L
+
 $(FLOW_BANNED_CELLS): $(FRC_ROOT)/eco/kit_update.tcl
 	mkdir -p $(FLOW_KIT_DIR)
 	tclsh $< $(FLOW_HOME)/platforms/asap7 $(FLOW_KIT_DIR) > $(FLOW_KIT_DIR).log
@@ -26,7 +33,7 @@ $(FLOW_BANNED_CELLS): $(FRC_ROOT)/eco/kit_update.tcl
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FRC_ROOT)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
   NUM_CORES=$(FLOW_CORES) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
-  DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_VARS) $(FLOW_ARGS)
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" FILL_CELLS="$(FLOW_FILL_CELLS)" $(FLOW_TOOL_VARS) $(FLOW_ARGS)
 
 # STAGE RUNNER
 # A stage runs again only when the hash of its inputs, which includes the

@@ -33,7 +33,7 @@ against the flop mean after the first round of taps.
      - -135 to +20 ps
      - +11 to +89 ps
    * - Hold buffers
-     - 3,030 after CTS
+     - 3,030 after CTS (sub-unit buffers then allowed)
      - 2,803 at the finish
    * - North port registers from the mean
      - not measured

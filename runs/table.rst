@@ -62,3 +62,19 @@ DRC the detailed router's.
      - 0
      - 32,623
      - :doc:`003-supply-grid`
+   * - 005
+     - trial
+     - GDS, repair cells barred at the floorplan, fill without DECAPx1 SLVT
+     - -32.9
+     - -125
+     - 10.4
+     - 1 track
+     - 0
+     - 32,597
+     - :doc:`003-supply-grid`
+
+Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
+global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
+holds no cell that the kit update bans. The flow's drop analysis gave 19.6 mV
+on VDD (3.1%) and 22.3 mV on VSS (3.5%) at the slow corner. The sign-off
+checks of placement, macros, grid and routing passed on run 004.
