@@ -191,7 +191,9 @@ foreach line $bad_masters {
 # MACRO COLUMNS
 # Macros that share their left and right edges form a column. Each must be
 # abutted to the next, and columns face each other in pairs: pins east,
-# channel, pins west.
+# channel, pins west. A gap of up to 0.1 um counts as abutted, because the
+# pins nearest a macro's top and bottom edges need 0.096 um of M4 spacing to
+# the next macro, which leaves no room for a track between them.
 set columns [dict create]
 foreach inst $macros {
   set box [$inst getBBox]
@@ -206,7 +208,8 @@ foreach key [lsort -integer -index 0 [dict keys $columns]] {
   for { set index 1 } { $index < [llength $stack] } { incr index } {
     set below [[lindex $stack [expr {$index - 1}]] getBBox]
     set above [[lindex $stack $index] getBBox]
-    if { [$above yMin] != [$below yMax] } {
+    set gap [expr {[$above yMin] - [$below yMax]}]
+    if { $gap < 0 || $gap > round(0.1 * $dbu) } {
       incr gaps
     }
   }
