@@ -1,0 +1,227 @@
+// Field readout in beat order with the occlusion flag.
+module readout
+  import frc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  frame_cfg_t [1:0] frame_cfg,
+  input  logic [1:0]       frame_live,
+  output logic             retire,
+  output logic             retire_seq,
+
+  // READ REQUESTS TO BOTH DIRECTIONS
+  input  logic [7:0]       done_fwd,
+  input  logic [7:0]       done_bwd,
+  output logic             req_push,
+  input  logic             req_ready_fwd,
+  input  logic             req_ready_bwd,
+  output logic [5:0]       req_slot,
+  output logic [3:0]       req_word,
+  output logic             req_column_end,
+
+  // FIELD WORDS
+  input  logic             word_valid_fwd,
+  input  logic             word_valid_bwd,
+  input  logic [63:0]      word_fwd,
+  input  logic [63:0]      word_bwd,
+  output logic             word_pop,
+
+  // CELLS
+  output logic             ro_valid,
+  input  logic             ro_ready,
+  output readout_cell_t    ro_cell
+);
+
+  // READ WALKER
+  logic        read_seq;
+  logic [11:0] read_cx;
+  logic [11:0] read_cy;
+  logic [4:0]  read_row;
+  logic [7:0]  read_column;
+  logic        read_first;
+  logic        read_column_end;
+  logic        read_frame_end;
+  frame_cfg_t  read_cfg;
+  logic [11:0] read_columns_left;
+  logic [4:0]  need;                      // source columns still to come after this one
+  logic        stepped;
+  logic        ready_to_read;
+
+  assign read_cfg = frame_cfg[read_seq];
+  assign read_columns_left = read_cfg.width - 12'd1 - read_cx;
+
+  frame_walker #(
+    .STEP (2)
+  ) u_read_walker (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .advance    (req_push),
+    .width      (read_cfg.width),
+    .height     (read_cfg.height),
+    .seq        (read_seq),
+    .cx         (read_cx),
+    .cy         (read_cy),
+    .row        (read_row),
+    .column     (read_column),
+    .first      (read_first),
+    .column_end (read_column_end),
+    .frame_end  (read_frame_end)
+  );
+
+  // Column k waits until source column min(k+24, last) is written back. The
+  // distance is registered, so it is a column old after each step, which is
+  // larger within a strip. The cycle after a step is skipped, because at a
+  // strip start the old distance is too small.
+  always_ff @(posedge clk) begin
+    need <= (read_columns_left > 12'(PROJ_LIMIT)) ? 5'(PROJ_LIMIT) : read_columns_left[4:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stepped <= 1'b1;
+    end else begin
+      stepped <= req_push & read_column_end;
+    end
+  end
+
+  assign ready_to_read = frame_live[read_seq] & ~stepped &
+                         (8'(done_fwd - read_column) > 8'(need)) &
+                         (8'(done_bwd - read_column) > 8'(need));
+  assign req_push = ready_to_read & req_ready_fwd & req_ready_bwd;
+  assign req_slot = read_column[5:0];
+  assign req_word = read_row[4:1];
+  assign req_column_end = read_column_end;
+
+  // OUTPUT WALKER
+  logic        out_seq;
+  logic [11:0] out_cx;
+  logic [11:0] out_cy;
+  logic [4:0]  out_row;
+  logic [7:0]  out_column;
+  logic        out_first;
+  logic        out_column_end;
+  logic        out_frame_end;
+  frame_cfg_t  out_cfg;
+  logic        advance;
+  logic        form;
+
+  assign out_cfg = frame_cfg[out_seq];
+
+  frame_walker #(
+    .STEP (1)
+  ) u_out_walker (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .advance    (form),
+    .width      (out_cfg.width),
+    .height     (out_cfg.height),
+    .seq        (out_seq),
+    .cx         (out_cx),
+    .cy         (out_cy),
+    .row        (out_row),
+    .column     (out_column),
+    .first      (out_first),
+    .column_end (out_column_end),
+    .frame_end  (out_frame_end)
+  );
+
+  // CELL PIPELINE
+  // Stage one selects the cells and adds the vectors, stage two compares
+  // with the threshold. Both hold while the output is stalled.
+  logic          cell_valid;
+  field_entry_t  cell_fwd;
+  field_entry_t  cell_bwd;
+  logic signed [10:0] cell_sum_x;
+  logic signed [10:0] cell_sum_y;
+  logic [11:0]   cell_cx;
+  logic [11:0]   cell_cy;
+  logic          cell_last_row;
+  logic          cell_sof;
+  logic          cell_eof;
+  logic          cell_seq;
+
+  logic [31:0]   entry_fwd;
+  logic [31:0]   entry_bwd;
+  logic [7:0]    threshold;
+  logic          far_x;
+  logic          far_y;
+
+  assign advance = ~ro_valid | ro_ready;
+  assign form = advance & word_valid_fwd & word_valid_bwd;
+  assign word_pop = form & (out_row[0] | out_column_end);
+
+  assign entry_fwd = out_row[0] ? word_fwd[63:32] : word_fwd[31:0];
+  assign entry_bwd = out_row[0] ? word_bwd[63:32] : word_bwd[31:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cell_valid <= 1'b0;
+      ro_valid <= 1'b0;
+    end else if (advance) begin
+      cell_valid <= form;
+      ro_valid <= cell_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (form) begin
+      cell_fwd <= '{vx: entry_fwd[31:22], vy: entry_fwd[21:12], cost: entry_fwd[11:4], valid: entry_fwd[3]};
+      cell_bwd <= '{vx: entry_bwd[31:22], vy: entry_bwd[21:12], cost: entry_bwd[11:4], valid: entry_bwd[3]};
+      cell_sum_x <= $signed({entry_fwd[31], entry_fwd[31:22]}) + $signed({entry_bwd[31], entry_bwd[31:22]});
+      cell_sum_y <= $signed({entry_fwd[21], entry_fwd[21:12]}) + $signed({entry_bwd[21], entry_bwd[21:12]});
+      cell_cx <= out_cx;
+      cell_cy <= out_cy;
+      cell_last_row <= out_column_end;
+      cell_sof <= out_first;
+      cell_eof <= out_frame_end;
+      cell_seq <= out_seq;
+    end
+  end
+
+  // OCCLUSION FLAG
+  assign threshold = frame_cfg[cell_seq].occ_thresh;
+  assign far_x = (cell_sum_x > $signed({3'b000, threshold})) | (cell_sum_x < -$signed({3'b000, threshold}));
+  assign far_y = (cell_sum_y > $signed({3'b000, threshold})) | (cell_sum_y < -$signed({3'b000, threshold}));
+
+  field_entry_t  out_fwd;
+  field_entry_t  out_bwd;
+  logic          out_occ;
+  logic [11:0]   out_cell_cx;
+  logic [11:0]   out_cell_cy;
+  logic          out_last_row;
+  logic          out_sof;
+  logic          out_eof;
+  logic          out_cell_seq;
+
+  always_ff @(posedge clk) begin
+    if (advance && cell_valid) begin
+      out_fwd <= cell_fwd;
+      out_bwd <= cell_bwd;
+      out_occ <= cell_fwd.valid & cell_bwd.valid & (far_x | far_y);
+      out_cell_cx <= cell_cx;
+      out_cell_cy <= cell_cy;
+      out_last_row <= cell_last_row;
+      out_sof <= cell_sof;
+      out_eof <= cell_eof;
+      out_cell_seq <= cell_seq;
+    end
+  end
+
+  // The snapshot stays in its slot until the frame's last cell has left.
+  always_comb begin
+    ro_cell.fwd = out_fwd;
+    ro_cell.bwd = out_bwd;
+    ro_cell.occ = out_occ;
+    ro_cell.cx = out_cell_cx;
+    ro_cell.cy = out_cell_cy;
+    ro_cell.last_row = out_last_row;
+    ro_cell.sof = out_sof;
+    ro_cell.eof = out_eof;
+    ro_cell.cfg = frame_cfg[out_cell_seq];
+  end
+
+  assign retire = ro_valid & ro_ready & out_eof;
+  assign retire_seq = out_cell_seq;
+
+endmodule

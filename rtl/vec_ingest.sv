@@ -1,0 +1,256 @@
+// West edge vector input, frame counters and configuration snapshots.
+module vec_ingest
+  import frc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // VECTOR BEATS
+  input  logic                  vec_valid,
+  output logic                  vec_ready,
+  input  logic [63:0]           vec_data,
+
+  // CONFIGURATION
+  output logic                  cfg_req,
+  input  logic                  cfg_done,
+  input  frame_cfg_t            cfg_in,
+  output frame_cfg_t [1:0]      frame_cfg,          // snapshot per sequence bit
+  output logic [1:0]            frame_live,
+  input  logic                  retire,             // last cell of a frame has left
+  input  logic                  retire_seq,
+
+  // FLOW CONTROL FROM THE PROJECTION
+  input  logic                  room_fwd,
+  input  logic                  room_bwd,
+  input  logic [7:0]            cleared_fwd,
+  input  logic [7:0]            cleared_bwd,
+
+  // FIELD INITIALIZATION
+  output logic                  sweep,
+  output logic [7:0]            sweep_addr,
+
+  // DECODED BEATS
+  output logic                  take,               // a beat leaves the input this cycle
+  output logic                  beat_valid,
+  output logic [55:0]           beat_vectors,
+  output logic [7:0]            beat_phase,
+  output logic [4:0]            beat_left,          // columns to the strip's left edge, at most 24
+  output logic [4:0]            beat_right,
+  output logic [4:0]            beat_row,
+  output logic [4:0]            beat_down,          // rows below in the strip
+  output logic [7:0]            beat_column,        // position in the column stream
+  output logic                  beat_column_end,
+
+  output logic                  sof_error
+);
+
+  localparam int WINDOW_GATE = FIELD_COLS - PROJ_LIMIT;
+
+  // EDGE REGISTER AND SKID BUFFER
+  // The edge register takes every transfer. The two-entry buffer behind it
+  // holds what is in flight when vec_ready falls, so vec_ready comes from a flop.
+  logic        edge_valid;
+  logic [56:0] edge_data;
+  logic [56:0] skid_data [2];
+  logic        skid_write;
+  logic        skid_read;
+  logic [1:0]  skid_count;
+  logic [1:0]  skid_count_next;
+  logic        ready_q;
+
+  logic        head_valid;
+  logic [56:0] head;
+  logic        push;
+  logic        pop;
+
+  assign vec_ready = ready_q;
+  assign head_valid = (skid_count != 2'd0) | edge_valid;
+  assign head = (skid_count != 2'd0) ? skid_data[skid_read] : edge_data;
+  assign pop = take & (skid_count != 2'd0);
+  assign push = edge_valid & ~(take & (skid_count == 2'd0));
+  assign skid_count_next = skid_count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    edge_data <= vec_data[56:0];
+    if (push) begin
+      skid_data[skid_write] <= edge_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_valid <= 1'b0;
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
+      skid_count <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      edge_valid <= vec_valid & ready_q;
+      skid_write <= skid_write ^ push;
+      skid_read <= skid_read ^ pop;
+      skid_count <= skid_count_next;
+      ready_q <= ~sweep & (32'(skid_count_next) + 32'(vec_valid & ready_q) < 2);
+    end
+  end
+
+  // INITIALIZATION SWEEP
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep <= 1'b1;
+      sweep_addr <= '0;
+    end else if (sweep) begin
+      sweep_addr <= sweep_addr + 8'd1;
+      if (sweep_addr == 8'hff) begin
+        sweep <= 1'b0;
+      end
+    end
+  end
+
+  // FRAME STATE
+  logic        frame_start;               // the head beat starts a frame
+  logic        have_cfg;
+  logic        seq_next;                  // sequence bit of the frame that starts next
+  logic [7:0]  phase;
+  logic [11:0] width_m1;
+  logic [11:0] cx;
+  logic [11:0] columns_left;
+  logic [4:0]  row;
+  logic [4:0]  rows_below;
+  logic [4:0]  strip_rows_m1;
+  logic [11:0] frame_rows_left;           // rows from the top of the strip to the frame's end
+  logic [7:0]  column;
+
+  logic        column_end;
+  logic        last_column;
+  logic        last_strip;
+  logic [11:0] next_rows_left;
+  logic [4:0]  next_strip_rows_m1;
+  logic [4:0]  first_strip_rows_m1;
+  logic        window_open;
+  logic        want_cfg;
+
+  assign column_end = rows_below == 5'd0;
+  assign last_column = columns_left == 12'd0;
+  assign last_strip = frame_rows_left <= 12'd32;
+  assign next_rows_left = frame_rows_left - 12'd32;
+  assign next_strip_rows_m1 = (next_rows_left >= 12'd32) ? 5'd31 : 5'(next_rows_left - 12'd1);
+  assign first_strip_rows_m1 = (cfg_in.height >= 12'd32) ? 5'd31 : 5'(cfg_in.height - 12'd1);
+
+  // projection of a column waits for the clears of the column that shares its slot
+  assign window_open = (8'(column - cleared_fwd) < 8'(WINDOW_GATE)) &
+                       (8'(column - cleared_bwd) < 8'(WINDOW_GATE));
+
+  assign take = head_valid & ~sweep & room_fwd & room_bwd & window_open &
+                (~frame_start | have_cfg);
+
+  assign want_cfg = head_valid & frame_start & ~have_cfg & ~frame_live[seq_next] & ~sweep;
+
+  // SNAPSHOT HANDSHAKE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_req <= 1'b0;
+    end else begin
+      cfg_req <= want_cfg & ~cfg_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      if (cfg_done && seq_next == slot[0]) begin
+        frame_cfg[slot] <= cfg_in;
+        frame_cfg[slot].seq <= slot[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_live <= '0;
+    end else begin
+      for (int slot = 0; slot < 2; slot++) begin
+        if (cfg_done && seq_next == slot[0]) begin
+          frame_live[slot] <= 1'b1;
+        end else if (retire && retire_seq == slot[0]) begin
+          frame_live[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // COUNTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_start <= 1'b1;
+      have_cfg <= 1'b0;
+      seq_next <= 1'b0;
+      column <= '0;
+    end else if (cfg_done) begin
+      have_cfg <= 1'b1;
+    end else if (take) begin
+      frame_start <= 1'b0;
+      if (column_end) begin
+        column <= column + 8'd1;
+        if (last_column && last_strip) begin
+          frame_start <= 1'b1;
+          have_cfg <= 1'b0;
+          seq_next <= ~seq_next;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_done) begin
+      phase <= cfg_in.phase;
+      width_m1 <= cfg_in.width - 12'd1;
+      cx <= '0;
+      columns_left <= cfg_in.width - 12'd1;
+      row <= '0;
+      rows_below <= first_strip_rows_m1;
+      strip_rows_m1 <= first_strip_rows_m1;
+      frame_rows_left <= cfg_in.height;
+    end else if (take) begin
+      if (!column_end) begin
+        row <= row + 5'd1;
+        rows_below <= rows_below - 5'd1;
+      end else if (!last_column) begin
+        row <= '0;
+        rows_below <= strip_rows_m1;
+        cx <= cx + 12'd1;
+        columns_left <= columns_left - 12'd1;
+      end else begin
+        row <= '0;
+        rows_below <= next_strip_rows_m1;
+        strip_rows_m1 <= next_strip_rows_m1;
+        frame_rows_left <= next_rows_left;
+        cx <= '0;
+        columns_left <= width_m1;
+      end
+    end
+  end
+
+  // BEAT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      sof_error <= 1'b0;
+    end else begin
+      beat_valid <= take;
+      sof_error <= take & (head[56] != frame_start);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      beat_vectors <= head[55:0];
+      beat_phase <= phase;
+      beat_left <= (cx > 12'(PROJ_LIMIT)) ? 5'(PROJ_LIMIT) : cx[4:0];
+      beat_right <= (columns_left > 12'(PROJ_LIMIT)) ? 5'(PROJ_LIMIT) : columns_left[4:0];
+      beat_row <= row;
+      beat_down <= rows_below;
+      beat_column <= column;
+      beat_column_end <= column_end;
+    end
+  end
+
+endmodule
