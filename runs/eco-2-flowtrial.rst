@@ -71,5 +71,18 @@ A partial sign-off of the ECO with the ECO's configuration (trial netlist as
 Hold at FF was 13.3 ps, the same as in the router. The parasitics and
 frozen faults come from the flow's SRAM clock taps, whose buffer and net
 have the same name; they are the same in the base. The 0.15 ps setup miss
-at the fill input reads +0.4 ps in the router. Equivalence, antennas, the
-power grid and the decks were not run.
+at the fill input reads +0.4 ps in the router.
+
+A second partial run took the grid, antennas and DRC on the ECO's GDS::
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  grid         7 of 7 items passed
+   FAIL  drc          3 of 4 items passed, 579 s
+         fail rule/M6.W.2: 117 of 'Max. vertical width of M6 : 640nm' at (249.91, 100.51) ...
+
+Each marker lies on an M6 patch of the supply grid's via stacks
+(``+ SHAPE DRCFILL``, for example ``( 249912 100142 ) ( 249912 100882 )``),
+and the base DEF holds the same 29,969 such shapes. The fault is the grid's
+and needs a fix in the flow, not in the ECO. The GDS stream itself passed
+the check that it is the database's. Equivalence, LVS and power were not
+run.
