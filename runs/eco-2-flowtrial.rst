@@ -83,6 +83,6 @@ A second partial run took the grid, antennas and DRC on the ECO's GDS::
 Each marker lies on an M6 patch of the supply grid's via stacks
 (``+ SHAPE DRCFILL``, for example ``( 249912 100142 ) ( 249912 100882 )``),
 and the base DEF holds the same 29,969 such shapes. The fault is the grid's
-and needs a fix in the flow, not in the ECO. The GDS stream itself passed
-the check that it is the database's. Equivalence, LVS and power were not
+and needs a fix in the flow, not in the ECO. The GDS held every wire, via
+and pin of the database and the same cells. Equivalence, LVS and power were not
 run.
