@@ -51,4 +51,6 @@ signoff: clean-build
 	$(MAKE) layout
 	$(MAKE) eqcheck
 	$(MAKE) check-targets check-reset-x check-scan
-	$(SIGNOFF_RUN) --out build/signoff/frc
+	$(SIGNOFF_RUN) --out build/signoff/frc-base
+	$(MAKE) eco
+	$(SIGNOFF_RUN) -D variant=eco --out build/signoff/frc-eco

@@ -9,3 +9,4 @@ Saluzzo-FRC
    design_review
    floorplan
    checks
+   eco

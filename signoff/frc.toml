@@ -1,11 +1,10 @@
-include = "signoff/frc.limits.toml"
+include = ["signoff/frc.limits.toml", "signoff/$variant.toml"]
+name = "frc-$variant"
 design = "design.json"
 patience = 3
 
-[files]
-synth = "build/synth/frc.synth.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"
