@@ -40,7 +40,8 @@ module frc_front
   logic        take;
   logic        beat_valid;
   logic [55:0] beat_vectors;
-  logic [7:0]  beat_phase;
+  logic [8:0]  beat_phase_fwd;
+  logic [8:0]  beat_phase_bwd;
   logic [4:0]  beat_left;
   logic [4:0]  beat_right;
   logic [4:0]  beat_row;
@@ -70,7 +71,8 @@ module frc_front
     .take            (take),
     .beat_valid      (beat_valid),
     .beat_vectors    (beat_vectors),
-    .beat_phase      (beat_phase),
+    .beat_phase_fwd  (beat_phase_fwd),
+    .beat_phase_bwd  (beat_phase_bwd),
     .beat_left       (beat_left),
     .beat_right      (beat_right),
     .beat_row        (beat_row),
@@ -81,10 +83,6 @@ module frc_front
   );
 
   // PROJECTION
-  // The forward vector moves by PHASE/256 of itself, the backward vector by
-  // the rest of the interval.
-  logic [8:0]       phase_fwd;
-  logic [8:0]       phase_bwd;
   logic             drop_fwd;
   logic             drop_bwd;
   logic [7:0]       done_fwd;
@@ -111,9 +109,6 @@ module frc_front
   logic [3:0][63:0] wdata_bwd;
   logic [3:0][63:0] rdata_bwd;
 
-  assign phase_fwd = {1'b0, beat_phase};
-  assign phase_bwd = 9'd256 - {1'b0, beat_phase};
-
   proj u_proj_fwd (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -123,7 +118,7 @@ module frc_front
     .in_vx          (beat_vectors[9:0]),
     .in_vy          (beat_vectors[19:10]),
     .in_cost        (beat_vectors[27:20]),
-    .in_phase       (phase_fwd),
+    .in_phase       (beat_phase_fwd),
     .in_left        (beat_left),
     .in_right       (beat_right),
     .in_row         (beat_row),
@@ -159,7 +154,7 @@ module frc_front
     .in_vx          (beat_vectors[37:28]),
     .in_vy          (beat_vectors[47:38]),
     .in_cost        (beat_vectors[55:48]),
-    .in_phase       (phase_bwd),
+    .in_phase       (beat_phase_bwd),
     .in_left        (beat_left),
     .in_right       (beat_right),
     .in_row         (beat_row),

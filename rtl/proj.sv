@@ -304,58 +304,76 @@ module proj
   end
 
   // READOUT REQUESTS
-  logic [1:0]  request_bank [2];
-  logic [7:0]  request_addr [2];
-  logic        request_end [2];
-  logic [1:0]  request_count;
-  logic        request_read;
-  logic        request_write;
-  logic        read_out;
-  logic [1:0]  read_bank;
-  logic [7:0]  read_addr;
-  logic [2:0]  prefetch_count;
-  logic        pipe1_valid;
-  logic [1:0]  pipe1_bank;
-  logic        pipe2_valid;
-  logic [1:0]  pipe2_bank;
+  // Two entries, the head always in entry 0, with the bank one-hot so that
+  // the readout grant is a flat AND-OR over the banks.
+  logic [1:0]       request_valid;
+  logic [1:0][3:0]  request_bank;
+  logic [1:0][7:0]  request_addr;
+  logic [1:0]       request_end;
+  logic [3:0]       push_bank;
+  logic [3:0]       bank_free;
+  logic [3:0]       read_hit;
+  logic             read_out;
+  logic [7:0]       read_addr;
+  logic [2:0]       prefetch_count;
+  logic             pipe1_valid;
+  logic [3:0]       pipe1_bank;
+  logic             pipe2_valid;
+  logic [3:0]       pipe2_bank;
+  logic [63:0]      pipe2_data;
 
   logic [1:0]  clear_valid [4];
   logic [7:0]  clear_addr [4][2];
   logic [3:0]  clear_write;
 
-  assign req_ready = request_count != 2'd2;
-  assign read_bank = request_bank[request_read];
-  assign read_addr = request_addr[request_read];
+  assign req_ready = ~request_valid[1];
+  assign push_bank = 4'b0001 << (req_word[1:0] + req_slot[1:0]);
+  assign read_addr = request_addr[0];
 
   // A readout read keeps off the banks of the write-back and of the address
   // stage, and waits while its bank has no room for the clear.
-  assign read_out = (request_count != 2'd0) &
-                    ~(write_back & (m_bank == read_bank)) &
-                    ~(a_valid & a.live & (a.bank == read_bank)) &
-                    (clear_valid[read_bank] != 2'b11) &
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_free[bank] = ~(write_back & (m_bank == 2'(bank))) &
+                        ~(a_valid & a.live & (a.bank == 2'(bank))) &
+                        (clear_valid[bank] != 2'b11);
+    end
+  end
+
+  assign read_out = request_valid[0] & |(request_bank[0] & bank_free) &
                     (32'(prefetch_count) + 32'(pipe1_valid) + 32'(pipe2_valid) < PREFETCH);
+  assign read_hit = request_bank[0] & {4{read_out}};
 
   always_ff @(posedge clk) begin
+    if (read_out) begin
+      request_bank[0] <= request_valid[1] ? request_bank[1] : push_bank;
+      request_addr[0] <= request_valid[1] ? request_addr[1] : {req_slot, req_word[3:2]};
+      request_end[0] <= request_valid[1] ? request_end[1] : req_column_end;
+    end else if (!request_valid[0]) begin
+      request_bank[0] <= push_bank;
+      request_addr[0] <= {req_slot, req_word[3:2]};
+      request_end[0] <= req_column_end;
+    end
     if (req_push) begin
-      request_bank[request_write] <= req_word[1:0] + req_slot[1:0];
-      request_addr[request_write] <= {req_slot, req_word[3:2]};
-      request_end[request_write] <= req_column_end;
+      request_bank[1] <= push_bank;
+      request_addr[1] <= {req_slot, req_word[3:2]};
+      request_end[1] <= req_column_end;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_read <= 1'b0;
-      request_write <= 1'b0;
-      request_count <= '0;
+      request_valid <= '0;
       cleared_column <= '0;
       pipe1_valid <= 1'b0;
       pipe2_valid <= 1'b0;
     end else begin
-      request_read <= request_read ^ read_out;
-      request_write <= request_write ^ req_push;
-      request_count <= request_count + 2'(req_push) - 2'(read_out);
-      if (read_out && request_end[request_read]) begin
+      case ({req_push, read_out})
+        2'b10: request_valid <= {request_valid[0], 1'b1};
+        2'b01: request_valid <= {1'b0, request_valid[1]};
+        default: request_valid <= request_valid;
+      endcase
+      if (read_out && request_end[0]) begin
         cleared_column <= cleared_column + 8'd1;
       end
       pipe1_valid <= read_out;
@@ -364,8 +382,15 @@ module proj
   end
 
   always_ff @(posedge clk) begin
-    pipe1_bank <= read_bank;
+    pipe1_bank <= request_bank[0];
     pipe2_bank <= pipe1_bank;
+  end
+
+  always_comb begin
+    pipe2_data = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      pipe2_data = pipe2_data | (ram_rdata[bank] & {64{pipe2_bank[bank]}});
+    end
   end
 
   // PREFETCH BUFFER
@@ -378,7 +403,7 @@ module proj
 
   always_ff @(posedge clk) begin
     if (pipe2_valid) begin
-      prefetch[prefetch_write] <= ram_rdata[pipe2_bank];
+      prefetch[prefetch_write] <= pipe2_data;
     end
   end
 
@@ -410,7 +435,7 @@ module proj
       clear_write[bank] = clear_valid[bank][0] & ~sweep &
                           ~(write_back & (m_bank == 2'(bank))) &
                           ~(a_valid & a.live & (a.bank == 2'(bank))) &
-                          ~(read_out & (read_bank == 2'(bank)));
+                          ~read_hit[bank];
     end
   end
 
@@ -428,7 +453,7 @@ module proj
           clear_addr[bank][0] <= clear_addr[bank][1];
         end else if (cancel_hit[bank][1]) begin
           clear_valid[bank][1] <= 1'b0;
-        end else if (read_out && read_bank == 2'(bank)) begin
+        end else if (read_hit[bank]) begin
           if (!clear_valid[bank][0]) begin
             clear_valid[bank][0] <= 1'b1;
             clear_addr[bank][0] <= read_addr;
@@ -459,7 +484,7 @@ module proj
         ram_ce[bank] = 1'b1;
         ram_we[bank] = 1'b0;
         ram_addr[bank] = a.addr;
-      end else if (read_out && read_bank == 2'(bank)) begin
+      end else if (read_hit[bank]) begin
         ram_ce[bank] = 1'b1;
         ram_we[bank] = 1'b0;
         ram_addr[bank] = read_addr;

@@ -33,7 +33,8 @@ module vec_ingest
   output logic                  take,               // a beat leaves the input this cycle
   output logic                  beat_valid,
   output logic [55:0]           beat_vectors,
-  output logic [7:0]            beat_phase,
+  output logic [8:0]            beat_phase_fwd,     // PHASE, 0 to 255
+  output logic [8:0]            beat_phase_bwd,     // 256 - PHASE
   output logic [4:0]            beat_left,          // columns to the strip's left edge, at most 24
   output logic [4:0]            beat_right,
   output logic [4:0]            beat_row,
@@ -110,7 +111,8 @@ module vec_ingest
   logic        frame_start;               // the head beat starts a frame
   logic        have_cfg;
   logic        seq_next;                  // sequence bit of the frame that starts next
-  logic [7:0]  phase;
+  logic [8:0]  phase_fwd;
+  logic [8:0]  phase_bwd;
   logic [11:0] width_m1;
   logic [11:0] cx;
   logic [11:0] columns_left;
@@ -201,7 +203,8 @@ module vec_ingest
 
   always_ff @(posedge clk) begin
     if (cfg_done) begin
-      phase <= cfg_in.phase;
+      phase_fwd <= {1'b0, cfg_in.phase};
+      phase_bwd <= 9'd256 - {1'b0, cfg_in.phase};
       width_m1 <= cfg_in.width - 12'd1;
       cx <= '0;
       columns_left <= cfg_in.width - 12'd1;
@@ -243,7 +246,8 @@ module vec_ingest
   always_ff @(posedge clk) begin
     if (take) begin
       beat_vectors <= head[55:0];
-      beat_phase <= phase;
+      beat_phase_fwd <= phase_fwd;
+      beat_phase_bwd <= phase_bwd;
       beat_left <= (cx > 12'(PROJ_LIMIT)) ? 5'(PROJ_LIMIT) : cx[4:0];
       beat_right <= (columns_left > 12'(PROJ_LIMIT)) ? 5'(PROJ_LIMIT) : columns_left[4:0];
       beat_row <= row;
