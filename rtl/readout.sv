@@ -36,12 +36,9 @@ module readout
   // READ WALKER
   logic        read_seq;
   logic [11:0] read_cx;
-  logic [11:0] read_cy;
   logic [4:0]  read_row;
   logic [7:0]  read_column;
-  logic        read_first;
   logic        read_column_end;
-  logic        read_frame_end;
   frame_cfg_t  read_cfg;
   logic [11:0] read_columns_left;
   logic [4:0]  need;                      // source columns still to come after this one
@@ -61,12 +58,12 @@ module readout
     .height     (read_cfg.height),
     .seq        (read_seq),
     .cx         (read_cx),
-    .cy         (read_cy),
+    .cy         (),
     .row        (read_row),
     .column     (read_column),
-    .first      (read_first),
+    .first      (),
     .column_end (read_column_end),
-    .frame_end  (read_frame_end)
+    .frame_end  ()
   );
 
   // Column k waits until source column min(k+24, last) is written back. The
@@ -98,7 +95,6 @@ module readout
   logic [11:0] out_cx;
   logic [11:0] out_cy;
   logic [4:0]  out_row;
-  logic [7:0]  out_column;
   logic        out_first;
   logic        out_column_end;
   logic        out_frame_end;
@@ -120,7 +116,7 @@ module readout
     .cx         (out_cx),
     .cy         (out_cy),
     .row        (out_row),
-    .column     (out_column),
+    .column     (),
     .first      (out_first),
     .column_end (out_column_end),
     .frame_end  (out_frame_end)
