@@ -10,7 +10,7 @@ SIGNOFF_CONFIG := signoff/frc.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-.PHONY: help bench function layout early layout-checks ci signoff clean-build
+.PHONY: help bench function layout early layout-checks ci signoff clean-build model
 
 help:
 	@echo "make bench      testbench on the RTL through the sign-off command"
@@ -19,6 +19,9 @@ help:
 	@echo "make ci         what CI runs on every landing"
 	@echo "make signoff    clean rebuild of every result and the full sign-off"
 	@echo "make model      the protocol models (outside CI)"
+
+# PROTOCOL MODELS
+model: model-proj model-cache
 
 # FUNCTION
 bench:

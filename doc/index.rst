@@ -7,6 +7,8 @@ Saluzzo-FRC
    specification
    interface
    design_review
+   model_proj
+   model_cache
    floorplan
    checks
    eco
