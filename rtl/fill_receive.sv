@@ -1,0 +1,245 @@
+// Fill response path of one tile cache: edge register, skid buffer, fan-out and bank write buffers.
+module fill_receive (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // RESPONSE PORT
+  input  logic              rsp_valid,
+  output logic              rsp_ready,
+  input  logic [255:0]      rsp_data,
+  output logic              stray,
+
+  // REQUEST ORDER
+  input  logic              sent,
+  input  logic [6:0]        head_set,
+  output logic              head_done,
+
+  // BANK WRITES
+  output logic [15:0]       write_valid,
+  output logic [15:0][7:0]  write_addr,
+  output logic [15:0][63:0] write_data,
+  input  logic [15:0]       write_taken,
+
+  // BLOCK COMPLETION
+  output logic              clear_valid,
+  output logic [6:0]        clear_set
+);
+
+  // EDGE REGISTERS
+  // Nothing but the flops sits on the pins. A beat counts when rsp_ready was
+  // high in the cycle in which it was sampled.
+  logic         edge_valid;
+  logic [255:0] edge_data;
+  logic         ready_last;
+  logic         beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_valid <= 1'b0;
+      ready_last <= 1'b0;
+    end else begin
+      edge_valid <= rsp_valid;
+      ready_last <= rsp_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    edge_data <= rsp_data;
+  end
+
+  assign beat = edge_valid & ready_last;
+
+  // OUTSTANDING BEATS
+  // A beat with no request outstanding is left over from before a reset.
+  logic [8:0] outstanding;
+  logic       accepted;
+
+  assign stray = beat & (outstanding == 9'd0);
+  assign accepted = beat & !stray;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 9'd0;
+    end else begin
+      outstanding <= outstanding + (sent ? 9'd8 : 9'd0) - {8'd0, accepted};
+    end
+  end
+
+  // SKID BUFFER
+  logic [255:0] skid [2];
+  logic [1:0]   skid_count;
+  logic         skid_head;
+  logic         candidate_valid;
+  logic [255:0] candidate;
+  logic         launch;
+  logic         to_skid;
+  logic         from_skid;
+  logic [1:0]   skid_next;
+  logic [2:0]   row;                      // beat index within the block
+  logic [15:0]  reserved;
+  logic [15:0][6:0] reserved_set;
+
+  assign candidate_valid = (skid_count != 2'd0) | accepted;
+  assign candidate = (skid_count != 2'd0) ? skid[skid_head] : edge_data;
+  assign launch = candidate_valid & !reserved[{row, 1'b0}] & !reserved[{row, 1'b1}];
+  assign from_skid = launch & (skid_count != 2'd0);
+  assign to_skid = accepted & ((skid_count != 2'd0) | !launch);
+  assign skid_next = skid_count + {1'b0, to_skid} - {1'b0, from_skid};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+      skid_head <= 1'b0;
+      rsp_ready <= 1'b0;
+    end else begin
+      skid_count <= skid_next;
+      if (from_skid) begin
+        skid_head <= !skid_head;
+      end
+      // two beats can still arrive after the ready falls
+      rsp_ready <= skid_next == 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (to_skid) begin
+      skid[skid_head ^ (skid_count == 2'd1)] <= edge_data;
+    end
+  end
+
+  // FAN-OUT STAGES
+  logic         stage1_valid;
+  logic [255:0] stage1_data;
+  logic [6:0]   stage1_set;
+  logic [2:0]   stage1_row;
+  logic         stage2_valid;
+  logic [255:0] stage2_data;
+  logic [6:0]   stage2_set;
+  logic [2:0]   stage2_row;
+
+  assign head_done = launch & (row == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+      row <= 3'd0;
+    end else begin
+      stage1_valid <= launch;
+      stage2_valid <= stage1_valid;
+      if (launch) begin
+        row <= row + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      stage1_data <= candidate;
+      stage1_set <= head_set;
+      stage1_row <= row;
+    end
+    if (stage1_valid) begin
+      stage2_data <= stage1_data;
+      stage2_set <= stage1_set;
+      stage2_row <= stage1_row;
+    end
+  end
+
+  // BANK WRITE BUFFERS
+  // Beat row k holds words 0 and 2 for bank {k, 0} and words 1 and 3 for
+  // bank {k, 1}. A bank takes a new pair only when its last pair is written.
+  logic [15:0][1:0]  buffer_valid;
+  logic [15:0][6:0]  buffer_set;
+  logic [15:0][63:0] buffer_low;          // bank address {set, 0}
+  logic [15:0][63:0] buffer_high;         // bank address {set, 1}
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      write_valid[b] = buffer_valid[b] != 2'b00;
+      write_addr[b] = {buffer_set[b], !buffer_valid[b][0]};
+      write_data[b] = buffer_valid[b][0] ? buffer_low[b] : buffer_high[b];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= '0;
+      reserved <= '0;
+    end else begin
+      for (int b = 0; b < 16; b++) begin
+        if (stage2_valid && (stage2_row == 3'(b >> 1))) begin
+          buffer_valid[b] <= 2'b11;
+        end else if (write_taken[b]) begin
+          buffer_valid[b] <= buffer_valid[b][0] ? 2'b10 : 2'b00;
+        end
+        if (launch && (row == 3'(b >> 1))) begin
+          reserved[b] <= 1'b1;
+        end else if (write_taken[b] && (buffer_valid[b] == 2'b10)) begin
+          reserved[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 16; b++) begin
+      if (launch && (row == 3'(b >> 1))) begin
+        reserved_set[b] <= head_set;
+      end
+      if (stage2_valid && (stage2_row == 3'(b >> 1))) begin
+        buffer_set[b] <= stage2_set;
+        buffer_low[b] <= stage2_data[64 * (b % 2) +: 64];
+        buffer_high[b] <= stage2_data[64 * (b % 2 + 2) +: 64];
+      end
+    end
+  end
+
+  // BLOCK COMPLETION
+  // Blocks finish in order. The oldest is complete once no bank holds or
+  // expects a word of its set.
+  logic       finish_valid;
+  logic [6:0] finish_set;
+  logic       finish_pop;
+  logic       finish_busy;
+
+  always_comb begin
+    finish_busy = 1'b0;
+    for (int b = 0; b < 16; b++) begin
+      if (reserved[b] && (reserved_set[b] == finish_set)) begin
+        finish_busy = 1'b1;
+      end
+    end
+  end
+
+  assign finish_pop = finish_valid & !finish_busy;
+
+  stream_fifo #(
+    .WIDTH (7),
+    .DEPTH (4)
+  ) u_finish (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (head_done),
+    .push_data (head_set),
+    .pop       (finish_pop),
+    .valid     (finish_valid),
+    .data      (finish_set),
+    .count     ()
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_valid <= 1'b0;
+    end else begin
+      clear_valid <= finish_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish_pop) begin
+      clear_set <= finish_set;
+    end
+  end
+
+endmodule

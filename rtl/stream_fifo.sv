@@ -1,0 +1,49 @@
+// Synchronous FIFO in flops with the head read from the array.
+module stream_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic                       valid,
+  output logic [WIDTH-1:0]           data,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0]      memory [DEPTH];
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+
+  assign valid = count != '0;
+  assign data = memory[read_index];
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (push) begin
+      memory[write_index] <= push_data;
+    end
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
+      end
+      if (pop) begin
+        read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+      end
+      count <= count + push - pop;
+    end
+  end
+
+endmodule
