@@ -40,6 +40,7 @@ module frc_fill_source
   logic stray_seen;
   bit stray_pending;
   bit stray_active;
+  bit reset_seen;                          // no output is judged before the first reset
 
   initial begin
     req_ready = 1'b0;
@@ -55,6 +56,7 @@ module frc_fill_source
     stray_seen = 1'b0;
     stray_pending = 1'b0;
     stray_active = 1'b0;
+    reset_seen = 1'b0;
   end
 
   function automatic int pick(int low, int high);
@@ -82,9 +84,10 @@ module frc_fill_source
       stray_pending = 1'b0;
       stray_active = 1'b0;
       stray_seen = stray_request;
+      reset_seen = 1'b1;
       req_ready <= 1'b0;
       rsp_valid <= 1'b0;
-    end else begin
+    end else if (reset_seen) begin
       cycle++;
 
       // request accepted at this edge
