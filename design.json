@@ -2,20 +2,36 @@
   "top": "frc",
   "files": [
     "rtl/frc_pkg.sv",
-    "rtl/sram_256x64.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
+    "rtl/gather_pkg.sv",
     "rtl/ahb_slave.sv",
-    "rtl/cfg_snapshot_fabric.sv",
-    "rtl/cfg_snapshot_core.sv",
-    "rtl/status_snapshot_core.sv",
-    "rtl/status_snapshot_fabric.sv",
-    "rtl/ctrl_regs.sv",
-    "rtl/hole_fill.sv",
     "rtl/bilinear.sv",
     "rtl/blend.sv",
     "rtl/blend_out.sv",
+    "rtl/cache_tags.sv",
+    "rtl/cell_queue.sv",
+    "rtl/cfg_snapshot_core.sv",
+    "rtl/cfg_snapshot_fabric.sv",
+    "rtl/clock_gate.sv",
+    "rtl/ctrl_regs.sv",
+    "rtl/field_bank.sv",
+    "rtl/fill_receive.sv",
+    "rtl/fill_request.sv",
+    "rtl/footprint_read.sv",
+    "rtl/frame_walker.sv",
+    "rtl/frc_front.sv",
+    "rtl/gather.sv",
+    "rtl/hole_fill.sv",
+    "rtl/proj.sv",
+    "rtl/readout.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sample_position.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/status_snapshot_core.sv",
+    "rtl/status_snapshot_fabric.sv",
+    "rtl/stream_fifo.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/tile_cache.sv",
+    "rtl/vec_ingest.sv",
     "rtl/frc.sv"
   ],
   "inc": [],
@@ -45,11 +61,25 @@
   ],
   "bench": {
     "top": "frc_tb",
-    "files": ["tb/fakeram_256x64.sv", "tb/frc_model.sv", "tb/frc_fill_source.sv", "tb/frc_tb.sv"],
+    "files": [
+      "tb/fakeram_256x64.sv",
+      "tb/frc_model.sv",
+      "tb/frc_fill_source.sv",
+      "tb/frc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=stress", "+test=core_reset", "+test=fabric_reset", "+test=registers", "+test=frames", "+test=projection", "+test=fill_sweep"],
+    "plusargs": [
+      "+test=workload",
+      "+test=stress",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=frames",
+      "+test=projection",
+      "+test=fill_sweep"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
