@@ -587,7 +587,7 @@ begin
     wire.block.set := 0;
     wire.block.tag := 0;
     wire.block.frame := 1;
-    wire.beat := 1;
+    wire.beat := BEATS - 1;
     wire.stale := true;
   end;
   receive_beat := 0;
@@ -625,3 +625,10 @@ invariant "last-use count equals the queued references"
 
 invariant "requests are sent in allocation order"
   request_sent <= request_count;
+
+-- DEADLOCK
+-- From every state the core can drain, with the source offering nothing.
+-- The proof is run at a reduced size, see model/cache.mk.
+liveness "drains"
+  !lookup_valid & queue_count = 0 & !read_valid & request_count = 0 &
+  write_count = 0 & finish_count = 0;
