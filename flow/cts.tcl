@@ -62,7 +62,7 @@ set index 0
 foreach sram [lsort [dict keys $::sram_clock_nets]] {
   set inst [$block findInst $sram]
   set buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$index]
-  set net [odb::dbNet_create $block sram_clock_tap_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   [$inst findITerm clk] connect $net
