@@ -61,25 +61,11 @@
   ],
   "bench": {
     "top": "frc_tb",
-    "files": [
-      "tb/fakeram_256x64.sv",
-      "tb/frc_model.sv",
-      "tb/frc_fill_source.sv",
-      "tb/frc_tb.sv"
-    ],
+    "files": ["tb/fakeram_256x64.sv", "tb/frc_model.sv", "tb/frc_fill_source.sv", "tb/frc_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=stress",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=registers",
-      "+test=frames",
-      "+test=projection",
-      "+test=fill_sweep"
-    ],
+    "plusargs": ["+test=workload", "+test=stress", "+test=core_reset", "+test=fabric_reset", "+test=registers", "+test=frames", "+test=projection", "+test=fill_sweep", "+test=proj_hazards"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -79,14 +79,25 @@ module frc_fill_source
       queue_key.delete();
       queue_due.delete();
       beat_index = 0;
+      if (rsp_valid && stray_active) stray_pending = 1'b1;
       cycle = 0;
       outstanding = 0;
-      stray_pending = 1'b0;
       stray_active = 1'b0;
-      stray_seen = stray_request;
       reset_seen = 1'b1;
       req_ready <= 1'b0;
       rsp_valid <= 1'b0;
+
+      // a stray beat asked for during the reset is offered at once and held
+      if (stray_request != stray_seen) begin
+        stray_seen = stray_request;
+        stray_pending = 1'b1;
+      end
+      if (stray_pending) begin
+        stray_pending = 1'b0;
+        stray_active = 1'b1;
+        rsp_valid <= 1'b1;
+        rsp_data <= {8{32'hDEAD_BEEF}};
+      end
     end else if (reset_seen) begin
       cycle++;
 

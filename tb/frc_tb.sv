@@ -128,6 +128,8 @@ module frc_tb;
   frc_frame source_frames[$];            // queued at the vector source, in order
   frc_frame sink_frames[$];              // expected at the pixel sink, in order
   bit [63:0] vec_queue[$];
+  int vec_gap[$];                        // cycles with valid low before each beat
+  int frame_gaps[int];                   // gaps of the next frame sent, by beat index
   int frames_started = 0;                // since the last core reset
   int frames_done = 0;
   int beats_accepted = 0;
@@ -245,6 +247,7 @@ module frc_tb;
     if (!core_rst_n) begin
       vec_valid <= 1'b0;
       vec_queue.delete();
+      vec_gap.delete();
       source_frames.delete();
       source_beats_left = 0;
       frames_started = 0;
@@ -266,13 +269,17 @@ module frc_tb;
         end
         source_beats_left--;
         void'(vec_queue.pop_front());
+        void'(vec_gap.pop_front());
         beats_accepted++;
       end else if (checks_armed && vec_ready !== 1'b0 && vec_ready !== 1'b1) begin
         fail("vec_ready is unknown");
       end
 
       if (!(vec_valid && vec_ready !== 1'b1)) begin
-        if (vec_queue.size() > 0 && !vec_hold && chance(vec_valid_pct)) begin
+        if (vec_queue.size() > 0 && vec_gap[0] > 0) begin
+          vec_gap[0]--;
+          vec_valid <= 1'b0;
+        end else if (vec_queue.size() > 0 && !vec_hold && chance(vec_valid_pct)) begin
           vec_valid <= 1'b1;
           vec_data <= vec_queue[0];
         end else begin
@@ -476,7 +483,11 @@ module frc_tb;
     frame.compute();
     source_frames.push_back(frame);
     sink_frames.push_back(frame);
-    foreach (frame.beat[i]) vec_queue.push_back(frame.beat[i]);
+    foreach (frame.beat[i]) begin
+      vec_queue.push_back(frame.beat[i]);
+      vec_gap.push_back(frame_gaps.exists(i) ? frame_gaps[i] : 0);
+    end
+    frame_gaps.delete();
     expected_drops += frame.drops;
   endtask
 
@@ -661,10 +672,14 @@ module frc_tb;
     queue_frame(random_frame(64, 48, 100, 16, 21, 120, 2));
     queue_frame(random_frame(64, 48, 150, 16, 22, 120, 2));
 
-    // reset in mid-traffic, long enough to read CORE_RESET
+    // reset in mid-traffic, long enough to read CORE_RESET, with a stray beat
+    // on each fill port offered during the reset and held after it
     wait_cells_checked(1000);
     #0.13;
     core_rst_n = 1'b0;
+    base_strays = prev_strays + next_strays;
+    prev_stray_request = ~prev_stray_request;
+    next_stray_request = ~next_stray_request;
     settle();
     reg_expect(REG_STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET);
     @(posedge core_clk);
@@ -674,22 +689,23 @@ module frc_tb;
     expected_drops = 0;
     cells_checked = 0;
 
-    // stray beats on both ports, then an AHB access at once
-    base_strays = prev_strays + next_strays;
-    prev_stray_request = ~prev_stray_request;
-    next_stray_request = ~next_stray_request;
-    vec_hold = 1'b1;
-    ahb_sync();
-    ahb_access(1'b0, REG_ID, 32'h0, 3'b010, rdata, error);
-    if (rdata !== ID_VALUE) fail($sformatf("ID reads %h in the first access after the core reset", rdata));
-    cycles = 0;
-    while (prev_strays + next_strays < base_strays + 2) begin
-      @(posedge core_clk);
-      cycles++;
-      if (cycles == 1000) fail("stray fill beats not taken within 1000 cycles");
-      if (prev_outstanding + next_outstanding > 0) fail("fill request made before the stray beats were taken");
-    end
-    vec_hold = 1'b0;
+    // an AHB access and a frame at once
+    fork
+      begin
+        ahb_sync();
+        ahb_access(1'b0, REG_ID, 32'h0, 3'b010, rdata, error);
+        if (rdata !== ID_VALUE) fail($sformatf("ID reads %h in the first access after the core reset", rdata));
+      end
+      begin
+        cycles = 0;
+        while (prev_strays + next_strays < base_strays + 2) begin
+          @(posedge core_clk);
+          cycles++;
+          if (cycles == 1000) fail("stray fill beats not taken within 1000 cycles");
+          if (prev_outstanding + next_outstanding > 0) fail("fill request taken before the stray beats");
+        end
+      end
+    join
     queue_frame(random_frame(64, 48, 100, 16, 23, 120, 2));
     wait_frames_done(1);
     check_counters(1, 2);
@@ -875,8 +891,8 @@ module frc_tb;
   endtask
 
   task automatic test_frames();
-    fill_latency_min = 8;
-    fill_latency_max = 32;
+    fill_latency_min = 1;
+    fill_latency_max = 120;
     queue_frame(random_frame(64, 40, 64, 20, 51, 120, 2));
     queue_frame(pan_frame(48, 48, 192, 8, 52, -100, 40, 30));
     queue_frame(random_frame(32, 36, 0, 16, 53, 120, 2));
@@ -937,8 +953,82 @@ module frc_tb;
     check_counters(2);
   endtask
 
-  // Fill latency from 1 to 32, on frames whose last block column shares its
-  // cache sets with the first.
+  // Read-modify-write hazards of the projection pipeline: two candidates for
+  // one word at each valid gap and cost order, then the field window at its
+  // limit under sink stalls.
+  task automatic test_proj_hazards();
+    frc_frame frame;
+    int cx;
+    int index;
+    int costs[3] = '{10, 60, 30};
+
+    // pairs of beats (cx,2) and (cx,3) whose forward candidates both land on
+    // cell (cx,2), the second with a lower, higher or equal cost
+    frame = new(64, 8, 128, 16, 81);
+    fill_pan(frame, 0, 0, 200);
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int order = 0; order < 3; order++) begin
+        cx = 4 * (3 * gap + order) + 2;
+        frame.set_cell(cx, 2, 0, 0, 30, 0, 0, 30);
+        frame.set_cell(cx, 3, 0, -16, costs[order], 0, -16, costs[order]);
+        frame_gaps[frame.beat_index(cx, 3)] = gap;
+      end
+    end
+    frame.compute();
+    for (int order = 0; order < 3; order++) begin
+      cx = 4 * order + 2;
+      if ((frame.fwd[cx * 8 + 2].vy != 0) != (order == 0) || (frame.bwd[cx * 8 + 2].vy != 0) != (order == 0))
+        fail($sformatf("model: collision of cost order %0d resolved the wrong way", order));
+    end
+    queue_frame(frame);
+
+    // candidates 24 columns to the right, with the sink stalled until ingest
+    // stops and then released
+    frame = pan_frame(64, 32, 128, 16, 82, 384, 0, 40);
+    for (int cy = 0; cy < 32; cy++) begin
+      for (int cx2 = 0; cx2 < 64; cx2++) frame.set_cell(cx2, cy, 384, 0, 40, 384, 0, 40);
+    end
+    queue_frame(frame);
+    wait_frames_done(1);
+    for (int stall = 0; stall < 3; stall++) begin
+      int low_cycles;
+      pix_ready_pct = 0;
+      low_cycles = 0;
+      while (low_cycles < 100 && vec_queue.size() > 0) begin
+        @(posedge core_clk);
+        low_cycles = (vec_valid && vec_ready === 1'b0) ? low_cycles + 1 : 0;
+      end
+      pix_ready_pct = 100;
+      index = cells_checked + 400;
+      while (cells_checked < index && frames_done < 2) @(posedge core_clk);
+    end
+    wait_frames_done(2);
+
+    // row 0 of every column into word 15 of the slot just read out, busy
+    // banks elsewhere, and the sink released one column at a time
+    frame = new(64, 32, 128, 16, 83);
+    for (int cx2 = 0; cx2 < 64; cx2++) begin
+      frame.set_cell(cx2, 0, 384, 480, 1, 384, 480, 1);
+      for (int cy = 1; cy < 32; cy++) begin
+        frame.set_cell(cx2, cy, int'($urandom_range(128)) - 64, int'($urandom_range(64)) - 32,
+                       int'($urandom_range(2)), int'($urandom_range(128)) - 64,
+                       int'($urandom_range(64)) - 32, int'($urandom_range(2)));
+      end
+    end
+    queue_frame(frame);
+    while (frames_done < 3) begin
+      pix_ready_pct = 0;
+      core_wait(80);
+      pix_ready_pct = 100;
+      index = cells_checked + 32;
+      while (cells_checked < index && frames_done < 3) @(posedge core_clk);
+    end
+    check_counters(3);
+  endtask
+
+  // Fill latency from 1 to 32 on frames whose last block column shares its
+  // cache sets with the first, a 48-pixel pan across a strip boundary with
+  // such aliasing, and fills slower than the cell queue is deep.
   task automatic test_fill_sweep();
     int latency;
     for (int i = 0; i < 8; i++) begin
@@ -947,11 +1037,19 @@ module frc_tb;
       fill_latency_min = latency;
       fill_latency_max = latency;
       if (i % 2 == 0) queue_frame(pan_frame(36, 40, 96 + 8 * i, 16, 71 + i, 48 * (i - 3), 8, 40));
-      else queue_frame(random_frame(68, 36, 160 - 8 * i, 16, 71 + i, 100, 1));
+      else queue_frame(random_frame(36, 40, 160 - 8 * i, 16, 71 + i, 100, 1));
       wait_frames_done(i);
     end
-    wait_frames_done(8);
-    check_counters(8);
+    wait_frames_started(frames_queued);
+    fill_latency_min = 32;
+    fill_latency_max = 32;
+    queue_frame(pan_frame(68, 48, 128, 16, 79, 192, 0, 40));
+    wait_frames_done(9);
+    fill_latency_min = 80;
+    fill_latency_max = 100;
+    queue_frame(random_frame(36, 40, 128, 16, 80, 100, 2));
+    wait_frames_done(10);
+    check_counters(10);
   endtask
 
   initial begin
@@ -967,6 +1065,7 @@ module frc_tb;
       "frames": test_frames();
       "projection": test_projection();
       "fill_sweep": test_fill_sweep();
+      "proj_hazards": test_proj_hazards();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(20);
