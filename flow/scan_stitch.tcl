@@ -225,10 +225,14 @@ set sinks {}
 dict for {name inst} $flops {
   lappend sinks [list {*}[scan_centre $inst] [$inst findITerm SE]]
 }
+# Ties and buffers are removed inside the loop, so the gates are listed first.
+set clock_gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
   }
+}
+foreach inst $clock_gates {
   set enable [$inst findITerm SE]
   set net [$enable getNet]
   if {$net ne "NULL" && $net ne ""} {
