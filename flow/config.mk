@@ -40,6 +40,8 @@ export MACRO_ROWS_HALO_X    = 0.54
 export MACRO_ROWS_HALO_Y    = 0.54
 
 export PDN_TCL              = $(FRC_FLOW)/pdn.tcl
+export SUPPLY_STRAP_PITCH   = 7.2
+export SUPPLY_STRAP_OFFSET  = 2.7
 
 # PLACEMENT
 export PLACE_DENSITY        = 0.65

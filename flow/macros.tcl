@@ -102,10 +102,34 @@ foreach {unit start} {u_cache_prev 0 u_cache_next 1} {
   }
 }
 
+# Back-to-back columns meet midway between two M9 straps. A strap over the
+# seam would land vias on the M8 strap ends of both macros 0.13 um apart,
+# which breaks V8 cut spacing and M8 minimum step. The pair moves to the
+# nearest gap, at most a quarter of the strap pitch.
+set strap_pitch $::env(SUPPLY_STRAP_PITCH)
+set strap_offset $::env(SUPPLY_STRAP_OFFSET)
+set half_pitch [expr {$strap_pitch / 2.0}]
+set pair_gap [expr {0.432 * ceil($macro_width / 0.432) - $macro_width}]
 set previous_edge 0
-foreach column $columns {
-  lassign $column x orient names
-  set x [expr {0.432 * ceil(max($x, $previous_edge) / 0.432 - 1e-6)}]
+set pair_second 0
+set shifts {}
+for { set index 0 } { $index < [llength $columns] } { incr index } {
+  lassign [lindex $columns $index] x orient names
+  set raw_x $x
+  set x [expr {$pair_second ? $previous_edge : max($x, $previous_edge)}]
+  set pair_second 0
+  set next_x [lindex $columns [expr {$index + 1}] 0]
+  if { $next_x != "" && abs($next_x - $raw_x - $macro_width) < 1e-6 } {
+    set x [expr {0.432 * ceil($x / 0.432 - 1e-6)}]
+    set seam [expr {$x + $macro_width + $pair_gap / 2}]
+    set from [expr {$core_lx + $strap_offset + $half_pitch / 2}]
+    set gap [expr {$from + $half_pitch * round(($seam - $from) / $half_pitch)}]
+    set shifted [expr {max(0.432 * round(($x + $gap - $seam) / 0.432), $previous_edge)}]
+    lappend shifts [format %.2f [expr {$shifted - $x}]]
+    set x $shifted
+    set pair_second 1
+  }
+  set x [expr {0.432 * ceil($x / 0.432 - 1e-6)}]
   set previous_edge [expr {$x + $macro_width}]
   set y $column_y
   foreach name $names {
@@ -118,6 +142,7 @@ foreach column $columns {
 puts [format "macros: channels %.2f um (field) and %.2f um (cache), west %.2f, centre %.2f, east %.2f um" \
   $field_channel $cache_channel $west_width $centre_width \
   [expr {$free_width - $west_width - $centre_width}]]
+puts "macros: back-to-back pairs moved by $shifts um to fall between M9 straps"
 puts [format "macros: columns from y %.2f to %.2f um, south band %.2f um, north band %.2f um" \
   $column_y [expr {$column_y + $column_height}] [expr {$column_y - $core_ly}] \
   [expr {$core_uy - $column_y - $column_height}]]

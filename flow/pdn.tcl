@@ -13,7 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 4.6 -pitch 10.8 -offset 2.7
+set strap_pitch $::env(SUPPLY_STRAP_PITCH)
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing [expr {$strap_pitch / 2 - 0.8}] \
+  -pitch $strap_pitch -offset $::env(SUPPLY_STRAP_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.098
 
@@ -26,6 +28,9 @@ define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -h
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 1.97 -pitch 4.18 -offset 1.5
 add_pdn_stripe -grid sram -layer M8 -width 0.8 -spacing 4.45 -pitch 10.5 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.098
+# Four rows of cuts keep the stack's M6 patch 0.44 um tall. The 0.8 um
+# strap would give it 0.74 um, over the 0.64 um that M6 allows across its
+# direction.
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.098 -max_rows 4
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
