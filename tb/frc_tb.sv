@@ -266,6 +266,7 @@ module frc_tb;
           height_of_seq[seq] = frame.height;
           source_beats_left = frame.width * frame.height;
           frames_started++;
+          $display("frame %0d started at cycle %0d", frames_started - 1, core_cycle);
         end
         source_beats_left--;
         void'(vec_queue.pop_front());
@@ -367,13 +368,18 @@ module frc_tb;
     assert (next_fill_rsp_ready === 1'b0) else $error("next_fill_rsp_ready is not 0 in core reset (%s)", where);
   endtask
 
+  // A reset that falls in the time step of a clock edge is judged 1 ps later,
+  // once its asynchronous assertion has spread, and not at that edge.
+  realtime reset_fall_time = -1.0;
+
   always @(negedge core_rst_n) begin
+    reset_fall_time = $realtime;
     #0.001;
     if (checks_armed && !core_rst_n) check_reset_ports("at the fall");
   end
 
   always @(posedge core_clk or negedge core_clk) begin
-    if (checks_armed && !core_rst_n) check_reset_ports("at a clock edge");
+    if (checks_armed && !core_rst_n && $realtime != reset_fall_time) check_reset_ports("at a clock edge");
   end
 
   // AHB-LITE MASTER
@@ -660,6 +666,8 @@ module frc_tb;
   endtask
 
   task automatic test_core_reset();
+    real reset_lead_ns;
+    int reset_hold_cycles;
     bit [31:0] data;
     bit [31:0] rdata;
     bit error;
@@ -669,6 +677,8 @@ module frc_tb;
     fill_latency_min = 1;
     fill_latency_max = 32;
     pix_ready_pct = 90;
+    if (!$value$plusargs("reset_lead_ns=%f", reset_lead_ns)) reset_lead_ns = 0.02;
+    if (!$value$plusargs("reset_hold=%d", reset_hold_cycles)) reset_hold_cycles = 12;
     queue_frame(random_frame(64, 48, 100, 16, 21, 120, 2));
     queue_frame(random_frame(64, 48, 150, 16, 22, 120, 2));
 
@@ -716,9 +726,9 @@ module frc_tb;
     while (beats_accepted < base_beats + 1500) @(posedge core_clk);
     @(posedge core_clk);
     while (vec_valid !== 1'b1) @(posedge core_clk);
-    #(core_period_ns - 0.02);
+    #(core_period_ns - reset_lead_ns);
     core_rst_n = 1'b0;
-    core_wait(12);
+    core_wait(reset_hold_cycles);
     #0.05;
     core_rst_n = 1'b1;
     frames_queued = 0;
