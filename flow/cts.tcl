@@ -74,6 +74,7 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
   set sram_target [expr {[mean_arrival [register_clock_pins core_clk] min] - $sram_lead}]
   set tap_arrival [lmap tap $taps {pin_arrival [lindex $tap 1] min}]
   set tap_count [dict create]
+  set tap_spots {}
   dict for {sram buffer} $sram_buffer {
     set clock_pin [[$block findInst $sram] findITerm clk]
     lassign [$clock_pin getAvgXY] found px py
@@ -100,10 +101,26 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
       $input disconnect
       $input connect $net
     }
-    set step [expr {min(1.0, 4.0 / max($distance, 1.0))}]
-    set x [expr {$x + $step * ($px - $x)}]
-    set y [expr {$y + $step * ($py - $y)}]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    # Two taps at one spot draw their current from one short stretch of
+    # rail, which gave the worst drop of the trial, so a later one moves on.
+    set reach 4.0
+    while 1 {
+      set step [expr {min(1.0, $reach / max($distance, 1.0))}]
+      set bx [expr {$x + $step * ($px - $x)}]
+      set by [expr {$y + $step * ($py - $y)}]
+      set crowded 0
+      foreach spot $tap_spots {
+        if { abs([lindex $spot 0] - $bx) + abs([lindex $spot 1] - $by) < 2.0 } {
+          set crowded 1
+        }
+      }
+      if { !$crowded || $step >= 1.0 } {
+        break
+      }
+      set reach [expr {$reach + 2.0}]
+    }
+    lappend tap_spots [list $bx $by]
+    $buffer setLocation [expr {round($bx * $dbu)}] [expr {round($by * $dbu)}]
     $buffer setPlacementStatus PLACED
   }
   estimate_parasitics -placement
