@@ -30,21 +30,26 @@ export FLOORPLAN_ASPECT       = 1.4
 export FLOORPLAN_MARGIN       = 2.16
 export FLOORPLAN_CELL_AREA   ?=
 export FLOORPLAN_REGION_DENSITY = 0.65
-export FLOORPLAN_CHANNEL_FLOPS  = field 1600 cache 2000
-export FLOORPLAN_REGION_AREA    = west 700 centre 3300 east 200 north 3500 south 2300
+export FLOORPLAN_CHANNEL_FLOPS  = field 1000 cache 2000
+export FLOORPLAN_REGION_AREA    = west 1100 centre 7300 east 200 north 6300 south 4900
 export PRE_FLOORPLAN_TCL    = $(FRC_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL        = $(FRC_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(FRC_FLOW)/macros.tcl
 export POST_FLOORPLAN_TCL  ?= $(wildcard $(FRC_FLOW)/scan_swap.tcl)
 export MACRO_ROWS_HALO_X    = 0.54
 export MACRO_ROWS_HALO_Y    = 0.54
+# Cells keep 1.08 um off the macros for pin access. The platform's 10 um
+# halo became soft blockages of 4.1 um that took 8 um of each channel.
+export MACRO_PLACE_HALO     = 1.08 1.08
 
 export PDN_TCL              = $(FRC_FLOW)/pdn.tcl
 export SUPPLY_STRAP_PITCH   = 7.2
 export SUPPLY_STRAP_OFFSET  = 2.7
 
 # PLACEMENT
-export PLACE_DENSITY        = 0.65
+# The rows hold 67% of cells on average once scan, ties and repair buffers
+# are in, so a 65% target cannot be met.
+export PLACE_DENSITY        = 0.72
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FRC_FLOW)/place.tcl

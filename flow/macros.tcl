@@ -10,7 +10,7 @@ set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 set density $::env(FLOORPLAN_REGION_DENSITY)
-set halo $::env(MACRO_ROWS_HALO_X)
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 
 # Banks by unit and index
 set sram_master [[ord::get_db] findMaster fakeram_256x64]
@@ -51,7 +51,8 @@ set stack_pitch [expr {$macro_height + $stack_gap}]
 set column_height [expr {$column_banks * $macro_height + ($column_banks - 1) * $stack_gap}]
 
 # Channel widths from the flops each channel holds: a scan flop and as
-# much again in its enable, select and buffer cells, at the region density.
+# much again in its enable, select and buffer cells, at the region density,
+# plus the placement halo on both sides.
 set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set flop_area [expr {[$scan_flop getWidth] * [$scan_flop getHeight] / double($dbu * $dbu)}]
 set channel_flops [dict create {*}$::env(FLOORPLAN_CHANNEL_FLOPS)]

@@ -40,6 +40,7 @@ foreach span [lsort -real -index 0 $spans] {
 lappend regions [list [lindex $strip_names $index] $edge $band_ly $core_ux $band_uy]
 
 set cell_area [dict create]
+set flop_count [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
@@ -52,16 +53,20 @@ foreach inst [$block getInsts] {
     lassign $region name lx ly ux uy
     if { $x >= $lx && $x < $ux && $y >= $ly && $y < $uy } {
       dict incr cell_area $name [expr {round([$master getWidth] * [$master getHeight] / $dbu / $dbu * 1000)}]
+      if { [$master isSequential] } {
+        dict incr flop_count $name
+      }
       break
     }
   }
 }
 
-puts [format "%-16s %8s %8s %8s %8s" region width height cells density]
+puts [format "%-16s %8s %8s %8s %8s %8s" region width height cells flops density]
 foreach region $regions {
   lassign $region name lx ly ux uy
   set area [expr {($ux - $lx) * ($uy - $ly)}]
   set cells [expr {[dict exists $cell_area $name] ? [dict get $cell_area $name] / 1000.0 : 0}]
-  puts [format "%-16s %8.2f %8.2f %8.0f %7.1f%%" $name [expr {$ux - $lx}] [expr {$uy - $ly}] \
-    $cells [expr {100.0 * $cells / $area}]]
+  set flops [expr {[dict exists $flop_count $name] ? [dict get $flop_count $name] : 0}]
+  puts [format "%-16s %8.2f %8.2f %8.0f %8d %7.1f%%" $name [expr {$ux - $lx}] [expr {$uy - $ly}] \
+    $cells $flops [expr {100.0 * $cells / $area}]]
 }
