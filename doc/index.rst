@@ -6,6 +6,7 @@ Saluzzo-FRC
 
    specification
    interface
+   verification
    design_review
    model_proj
    model_cache
