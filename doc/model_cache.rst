@@ -1,16 +1,16 @@
 Tile cache model
 ================
 
-The miss, fill, prefetch, last-use count and reallocation rules of one tile
-cache are modelled in Murphi (``model/cache.m``) before their RTL. The core
-side moves in whole clock cycles. In each cycle the model takes an offered
-cell or none and a free slot behind the data read or none, and then moves
-every stage from the state at the start of the cycle, as registers do:
+The miss, fill, prefetch, last-use and reallocation rules of one tile cache
+are modelled in Murphi (``model/cache.m``) before their RTL. The core side
+moves in whole clock cycles. In each cycle the model takes an offered cell or
+none and a free slot behind the data read or none, and then moves every stage
+from the state at the start of the cycle, as registers do:
 
-- the lookup, which reads and writes the tags, counts and pending bits in one
-  cycle;
+- the lookup, which reads and writes the tags, last-use stamps and pending
+  bits in one cycle;
 - the cell queue, whose head leaves when none of its blocks is pending and
-  decrements the counts of its sets;
+  frees the sets it was the last to use;
 - the data read one cycle after the head leaves, which checks what the banks
   hold;
 - the fill receive path with its skid buffer, the write buffer that drains in
@@ -23,8 +23,8 @@ The checks are:
 
 - ownership: a set whose block a queued cell uses, or whose fill is in flight
   or buffered, keeps that block, and an allocation never meets such a set;
-- last-use count: each count equals the number of queued cells that use its
-  set;
+- last use: a set is marked live exactly while a queued cell uses it, and a
+  live set holds the number of the last such cell;
 - data: every word a cell reads was written by the fill of the block it looked
   up, in its own frame;
 - order: every beat belongs to the oldest request that is not yet answered,
@@ -35,10 +35,33 @@ The checks are:
   buffers, and no state has only transitions back to itself.
 
 ``make model-cache`` runs the model twice. The full-size run leaves out the
-liveness proof and explores 642,000 states in about 85 seconds on three
+liveness proof and explores 642,000 states in about two minutes on three
 threads. The liveness run keeps one queued cell and one beat per block, since
 the proof did not finish within five minutes at full size, and explores
-97,000 states in about 70 seconds. Both report no error.
+97,000 states in about a minute and a half. Both report no error.
+
+Last-use stamps
+---------------
+
+Each set has a live bit and a stamp. A cell is numbered by its queue slot.
+When the lookup commits a cell, every set that the cell uses gets the cell's
+number as its stamp and becomes live. When the queue head leaves, each of its
+sets whose stamp still holds the head's number stops being live, because no
+later cell uses it. A set is busy while it is valid and live or pending.
+
+The first version kept a 7-bit count of the queued cells per set, which the
+lookup raised and the queue head lowered in the same cycle. Every one of the
+128 sets then needed its own adder and a compare against six lookup and four
+release ports, and the counts were two thirds of the tag logic and held the
+worst timing paths. A stamp is written through one port per tag array, since
+the four blocks of a footprint lie in four different arrays, and the head
+compares one stamp per array, taken from registers before it leaves.
+
+The queue head counts against the queue depth, so a slot is not given to a
+new cell while the cell that held it is still the head, and a stamp never
+names two cells. The model numbers its cells the same way. Because numbers
+are only compared, the model counts them from the oldest queued cell, which
+merges states that differ by a rotation of the numbers.
 
 Size
 ----
@@ -47,9 +70,10 @@ The model is the smallest cache in which requests collide: two sets, two tags
 per set, two frames, two cells in the queue, two allocated fills, two beats
 per block of one word each, a write buffer of one word and a skid buffer of
 one beat. A cell demands one block and may prefetch one on the other set, or
-only prefetches, which is how the strip-start prefetch enters the lookup. This
-gives a demand miss and a prefetch on the same set, a prefetch of a block that
-a queued cell still uses, and a frame start with fills in flight.
+only prefetches, which is how the strip-start prefetch and its retries enter
+the lookup. This gives a demand miss and a prefetch on the same set, a
+prefetch of a block that a queued cell still uses, and a frame start with
+fills in flight.
 
 Decisions
 ---------
@@ -59,22 +83,22 @@ RTL follows them.
 
 - The lookup reads and writes the line state in the same cycle, so the next
   cell sees every allocation and no bypass is needed.
-- A set is busy while it is valid and its count is not 0 or its fill is
-  pending. A pending fill is a reference of its own, not a count.
+- A pending fill is a reference of its own, apart from the live bit.
 - A demand miss on a busy set stalls the whole cell, with no partial update,
   and retries in the next cycle. A prefetch never stalls. It allocates only a
   set that is not busy and is otherwise dropped.
-- A cell commits only when the request list has room for every block it could
-  allocate, six in the RTL.
-- The counts are decremented when a cell leaves the queue. Its bank read is
-  issued in the next cycle, while a new fill of the same set needs at least
-  six cycles from allocation to its first bank write.
+- A cell that allocates commits only when the request list has room for four
+  blocks, one per tag array, and its blocks enter the list one per cycle.
+- A set is freed in the cycle its last user leaves the queue. Its bank read
+  is issued in the next cycle, while a new fill of the same set needs at
+  least six cycles from allocation to its first bank write.
 - A block stops being pending when its last beat has arrived and neither a
   write buffer nor the fan-out stages hold a word of its set. Blocks finish in
   request order.
 - The first cell of a frame waits until the queue is empty and no fill is
-  pending, prefetches included, and then invalidates every tag. Requests take
-  the sequence bit of the frame at allocation.
+  pending, prefetches included, and then invalidates every tag. A request
+  takes the sequence bit of the frame when it leaves, which is the frame of
+  its allocation because a frame starts with no fill pending.
 - A fill beat is dropped as stray when no request is outstanding. This relies
   on beats left from before a core reset arriving before the source takes the
   first request after it. The field initialization keeps ``vec_ready`` low for
@@ -88,19 +112,31 @@ next strip's first columns cannot be computed from their own vectors in time.
 We take them from the current strip instead. While the lookup passes column 0
 of a strip it keeps the bounding box of the blocks that those cells use. When
 it reaches the first cell of column ``W - 8`` (column 1 for ``W`` up to 9), and
-the frame has a further strip, it fetches that box moved down by eight block
-rows (one strip), limited to three block columns, ten block rows and the
-frame. Under a uniform pan this is the exact set of blocks the next strip
-starts with. The box goes through the lookup as prefetch-only cells that cover
-three block columns and two block rows each, so a strip costs at most five
-lookup cycles. The block-column prefetch of the first real cells then takes
-over.
+the frame has a further strip, it fetches two block columns from the left of
+that box, moved down by eight block rows (one strip) and limited to ten block
+rows and the frame. Under a uniform pan this covers the blocks that the next
+strip starts with and the column after them. The box goes through the lookup
+as prefetch-only cells of two block columns and two block rows each, which
+take the lookup only in cycles in which the request list has room.
+
+The end of a strip often uses sets that the start of the next one needs. A
+strip block is therefore not allocated while its set is busy, nor while the
+set holds a block of this strip's rows within two block columns of the cells,
+which they may not have queued yet. Such a block is kept in a short list, two
+per tag array, and looked up again as a single prefetch once its set is free
+and the block in it is no longer near the cells. Without the list, the first
+cells of each strip in a 48-pixel pan waited for one fill latency.
 
 Left out
 --------
 
-- Four demand ports and two prefetch ports per cell. The model has one of each,
-  which exercises the same stall and allocation rules for a single set.
+- Four demand ports and four ports for the column ahead per cell, with one
+  allocation per tag array and cycle. The model has one port of each kind,
+  which exercises the same stall and allocation rules for a single set. A
+  block ahead that meets a demand miss in its array is dropped, which is a
+  prefetch drop the model covers.
+- The deferred strip blocks and their retries. They reach the lookup as
+  prefetch-only cells, which the source of the model offers at any time.
 - The request edge register and its ready. The source takes a request
   atomically.
 - Positions, bank mapping, the crossbar and pixel values. The data check works
@@ -146,3 +182,13 @@ for the testbench, which compares every cell with the reference model.
      - A cell reads a word that was never filled (under 1 s)
      - Random vectors with fill latency above the queue depth and the pixel
        sink always ready.
+   * - A leaving cell frees every set it used, whatever the stamp
+     - A set that a later queued cell still uses is reallocated under it
+       (14 steps)
+     - Random vectors with small motion, so that successive cells share
+       blocks, and fill latency up to 120 cycles.
+   * - Cells are numbered modulo one less than the queue depth
+     - A stamp names both a leaving cell and a queued one, and the set is
+       freed under the queued one (14 steps)
+     - A full queue behind a head that waits for a fill of 120 cycles, so
+       that every slot is in use when the head leaves.

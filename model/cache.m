@@ -1,4 +1,4 @@
--- Tile cache: lookup, last-use counts, fills, prefetch and reallocation.
+-- Tile cache: lookup, last-use stamps, fills, prefetch and reallocation.
 -- The core advances in whole clock cycles (rule "cycle"), the fill source
 -- and the wires between them move on their own.
 
@@ -6,6 +6,7 @@ const
   SETS: 2;
   TAGS: 2;
   QUEUE_DEPTH: 2;                         -- cells between lookup and data read
+  NUMBERS: QUEUE_DEPTH;                   -- cells are numbered by queue slot
   REQUEST_DEPTH: 2;                       -- allocated fills, sent or not
   BEATS: 2;                               -- beats per block, one word each
   WRITE_DEPTH: 1;                         -- write buffer words
@@ -17,6 +18,7 @@ type
   beat_t: 0..BEATS-1;
   frame_t: 0..1;
   count_t: 0..QUEUE_DEPTH;
+  number_t: 0..NUMBERS-1;
   queue_index_t: 0..QUEUE_DEPTH-1;
   request_index_t: 0..REQUEST_DEPTH-1;
   port_t: enum { NO_PORT, DEMAND, PREFETCH };
@@ -27,6 +29,7 @@ type
     tag: array [set_t] of tag_t;
     sof: boolean;
     frame: frame_t;
+    number: number_t;                     -- given at the queue push
   end;
 
   data_t: record                          -- what a word of a set holds
@@ -56,12 +59,14 @@ type
     valid: boolean;
     tag: tag_t;
     pending: boolean;
-    count: count_t;
+    live: boolean;                        -- a queued cell uses the block
+    stamp: number_t;                      -- the last such cell
   end;
 
 var
-  -- TAGS AND COUNTS
+  -- TAGS AND STAMPS
   line: array [set_t] of line_t;
+  push_number: number_t;
   seq: frame_t;
   flushed: boolean;                       -- the waiting sof cell has invalidated
 
@@ -112,7 +117,7 @@ end;
 
 function busy(s: set_t): boolean;
 begin
-  return line[s].valid & (line[s].count > 0 | line[s].pending);
+  return line[s].valid & (line[s].live | line[s].pending);
 end;
 
 function hit(s: set_t; t: tag_t): boolean;
@@ -128,6 +133,20 @@ begin
     if i < queue_count then
       if queue[i].port[s] = DEMAND then
         n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+-- the queued cell that last used the set
+function last_user(s: set_t): number_t;
+var n: number_t;
+begin
+  for i: queue_index_t do
+    if i < queue_count then
+      if queue[i].port[s] = DEMAND then
+        n := queue[i].number;
       end;
     end;
   end;
@@ -178,6 +197,29 @@ begin
   end;
 end;
 
+-- Numbers are only compared for equality, so they are counted from the
+-- oldest cell in flight, which merges states that differ by a rotation.
+procedure renumber();
+var base: number_t;
+begin
+  if queue_count > 0 then
+    base := queue[0].number;
+  else
+    base := push_number;
+  end;
+  for i: queue_index_t do
+    if i < queue_count then
+      queue[i].number := (queue[i].number + NUMBERS - base) % NUMBERS;
+    end;
+  end;
+  for s: set_t do
+    if line[s].live then
+      line[s].stamp := (line[s].stamp + NUMBERS - base) % NUMBERS;
+    end;
+  end;
+  push_number := (push_number + NUMBERS - base) % NUMBERS;
+end;
+
 procedure tidy();
 begin
   for i: queue_index_t do
@@ -212,6 +254,7 @@ begin
     undefine read;
   else
     undefine read.sof;
+    undefine read.number;
   end;
   if !lookup_valid then
     undefine lookup;
@@ -223,12 +266,16 @@ begin
     if !line[s].valid then
       undefine line[s].tag;
     end;
+    if !line[s].live then
+      undefine line[s].stamp;
+    end;
     for b: beat_t do
       if !written[s][b] then
         undefine memory[s][b];
       end;
     end;
   end;
+  renumber();
 end;
 
 
@@ -249,8 +296,8 @@ var
   do_commit: boolean;
   stall: boolean;
   allocate: array [set_t] of boolean;
-  increment: array [set_t] of boolean;
-  decrement: array [set_t] of boolean;
+  reference: array [set_t] of boolean;
+  release: array [set_t] of boolean;
   do_pop: boolean;
   popped: cell_t;
   do_receive: boolean;
@@ -268,8 +315,8 @@ begin
   do_commit := false;
   for s: set_t do
     allocate[s] := false;
-    increment[s] := false;
-    decrement[s] := false;
+    reference[s] := false;
+    release[s] := false;
   end;
   if lookup_valid then
     if lookup.sof & !flushed then
@@ -289,10 +336,10 @@ begin
       for s: set_t do
         if lookup.port[s] = DEMAND then
           if hit(s, lookup.tag[s]) then
-            increment[s] := true;
+            reference[s] := true;
           elsif !busy(s) then
             allocate[s] := true;
-            increment[s] := true;
+            reference[s] := true;
           else
             stall := true;
           end;
@@ -306,7 +353,7 @@ begin
       if !do_commit then
         for s: set_t do
           allocate[s] := false;
-          increment[s] := false;
+          reference[s] := false;
         end;
       end;
     end;
@@ -319,10 +366,12 @@ begin
                   queue[0].port[s] = DEMAND & line[s].pending
                 endexists);
   end;
+  -- A leaving cell frees a set unless a later cell has stamped it since.
   if do_pop then
     popped := queue[0];
     for s: set_t do
-      decrement[s] := popped.port[s] = DEMAND;
+      release[s] := popped.port[s] = DEMAND & line[s].live &
+                    line[s].stamp = popped.number;
     end;
   end;
 
@@ -463,17 +512,20 @@ begin
       request[n].frame := seq;
       request_count := request_count + 1;
     end;
-    if increment[s] & !decrement[s] then
-      line[s].count := line[s].count + 1;
-    elsif decrement[s] & !increment[s] then
-      line[s].count := line[s].count - 1;
+    if reference[s] then
+      line[s].live := true;
+      line[s].stamp := push_number;
+    elsif release[s] then
+      line[s].live := false;
     end;
   end;
 
   if do_commit then
     if has_demand(lookup) then
       queue[queue_count] := lookup;
+      queue[queue_count].number := push_number;
       queue_count := queue_count + 1;
+      push_number := (push_number + 1) % NUMBERS;
     end;
     if lookup.sof then
       flushed := false;
@@ -564,12 +616,13 @@ begin
   for s: set_t do
     line[s].valid := false;
     line[s].pending := false;
-    line[s].count := 0;
+    line[s].live := false;
     for b: beat_t do
       written[s][b] := false;
     end;
   end;
   seq := 0;
+  push_number := 0;
   flushed := false;
   source_frame := 0;
   source_started := false;
@@ -603,7 +656,7 @@ invariant "ownership: queued cell keeps its block"
   forall i: queue_index_t do
     i < queue_count ->
       forall s: set_t do
-        queue[i].port[s] = DEMAND -> (hit(s, queue[i].tag[s]) & line[s].count > 0)
+        queue[i].port[s] = DEMAND -> (hit(s, queue[i].tag[s]) & line[s].live)
       endforall
   endforall;
 
@@ -618,9 +671,14 @@ invariant "ownership: buffered words belong to a pending block"
     i < write_count -> line[write_buffer[i].set].pending
   endforall;
 
-invariant "last-use count equals the queued references"
+invariant "stamp: a set is live exactly while a queued cell uses it"
   forall s: set_t do
-    line[s].count = references(s)
+    line[s].live = (references(s) > 0)
+  endforall;
+
+invariant "stamp: a live set holds the number of its last user"
+  forall s: set_t do
+    line[s].live -> line[s].stamp = last_user(s)
   endforall;
 
 invariant "requests are sent in allocation order"

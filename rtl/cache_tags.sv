@@ -1,4 +1,4 @@
-// Block tags, last-use counts, miss and prefetch allocation of one tile cache.
+// Block tags, last-use stamps, miss and prefetch allocation of one tile cache.
 module cache_tags
   import gather_pkg::*;
 #(
@@ -17,36 +17,35 @@ module cache_tags
   output logic                      queue_push,
   output sample_t                   queue_sample,
   output logic [SIDE_BITS-1:0]      queue_side,
+  input  logic [5:0]                queue_number,   // number of the next pushed cell
   input  logic                      queue_full,
   input  logic                      queue_empty,
   input  logic                      release_cell,
-  input  logic [3:0]                release_valid,
+  input  logic [3:0]                release_valid,  // per tag array
   input  logic [3:0][6:0]           release_set,
+  input  logic [5:0]                release_number,
 
   // FILL REQUESTS AND COMPLETION
   input  logic                      request_room,
-  output logic [5:0]                allocate,
-  output logic [5:0][6:0]           allocate_set,
-  output logic [5:0][12:0]          allocate_tag,
+  output logic [3:0]                allocate,       // per tag array
+  output logic [3:0][6:0]           allocate_set,
+  output logic [3:0][12:0]          allocate_tag,
   output logic                      seq,
   input  logic                      clear_valid,
   input  logic [6:0]                clear_set,
   output logic [127:0]              pending
 );
 
-  localparam int PORTS = 6;
-
   // LINE STATE
+  // Set {bx[2:0], by[3:0]} lies in tag array {bx[0], by[0]}. A footprint
+  // has at most one block in each array, and so has its column ahead.
   logic [127:0]       line_valid;
   logic [12:0]        line_tag [128];
-  logic [6:0]         line_count [128];
+  logic [127:0]       line_live;          // a queued cell uses the block
+  logic [5:0]         line_stamp [128];   // number of the last such cell
   logic [127:0]       line_busy;
 
-  always_comb begin
-    for (int s = 0; s < 128; s++) begin
-      line_busy[s] = line_valid[s] & ((line_count[s] != 7'd0) | pending[s]);
-    end
-  end
+  assign line_busy = line_valid & (line_live | pending);
 
   // LOOKUP REGISTER
   logic                 held_valid;
@@ -59,62 +58,133 @@ module cache_tags
   // lower, a few columns before the strip ends.
   logic       box_valid;
   logic [9:0] box_left;
-  logic [9:0] box_right;
   logic [9:0] box_top;
   logic [9:0] box_bottom;
-  logic       triggered;
   logic       strip_active;
-  blocks_t    strip_blocks;
+  logic [9:0] strip_left;
+  logic       strip_two_columns;
+  logic [9:0] strip_top;
+  logic       strip_two_rows;
   logic [9:0] strip_last_row;
+  blocks_t    strip_blocks;
 
-  // LOOKUP PORTS
-  // Ports 0 to 3 are the footprint's blocks, ports 4 and 5 the block column
-  // ahead. A strip prefetch uses all six as prefetches.
-  blocks_t             blocks;
-  logic                demand;
-  logic                active;
-  logic [PORTS-1:0]    port_valid;
-  logic [PORTS-1:0][9:0] port_column;
-  logic [PORTS-1:0][9:0] port_row;
-  logic [PORTS-1:0][6:0] port_set;
-  logic [PORTS-1:0][12:0] port_tag;
-  logic [PORTS-1:0]    port_hit;
-  logic [PORTS-1:0]    port_busy;
-  logic [PORTS-1:0]    port_stall;
-  logic [PORTS-1:0]    port_allocate;
+  // DEFERRED PREFETCH
+  // A strip block whose set is still in use is kept, two per tag array, and
+  // looked up again once the set is free and the block in it is no longer
+  // near the cells. The end of a strip often uses sets that the start of the
+  // next one needs.
+  logic [3:0][1:0]      deferred;
+  logic [3:0][1:0][9:0] deferred_column;
+  logic [3:0][1:0][9:0] deferred_row;
+  logic [3:0][1:0][9:0] deferred_owner;   // block column held in the set
+  logic [3:0][1:0]      deferred_near;    // its row is one of this strip
+  logic            retry_valid;
+  logic [9:0]      retry_column;
+  logic [9:0]      retry_row;
+  blocks_t         retry_blocks;
 
-  assign blocks = strip_active ? strip_blocks : held.blocks;
-  assign demand = !strip_active;
-  assign active = strip_active | (held_valid & (!held.sof | flushed));
+  // LOOKUP SOURCE
+  // A prefetch takes the lookup only in cycles in which the request list has
+  // room, so cells that hit keep moving while its blocks drain.
+  blocks_t blocks;
+  logic    prefetch_turn;
+  logic    strip_turn;
+  logic    demand;
+  logic    active;
 
-  assign port_valid[0] = 1'b1;
-  assign port_valid[1] = blocks.two_columns;
-  assign port_valid[2] = blocks.two_rows;
-  assign port_valid[3] = blocks.two_columns & blocks.two_rows;
-  assign port_valid[4] = blocks.ahead_valid;
-  assign port_valid[5] = blocks.ahead_valid & blocks.two_rows;
+  assign prefetch_turn = (strip_active | retry_valid) & request_room;
+  assign strip_turn = strip_active & request_room;
+  assign blocks = strip_turn ? strip_blocks : prefetch_turn ? retry_blocks : held.blocks;
+  assign demand = !prefetch_turn;
+  assign active = prefetch_turn | (held_valid & (!held.sof | flushed));
 
-  assign port_column[0] = blocks.left;
-  assign port_column[1] = blocks.right;
-  assign port_column[2] = blocks.left;
-  assign port_column[3] = blocks.right;
-  assign port_column[4] = blocks.ahead;
-  assign port_column[5] = blocks.ahead;
-  assign port_row[0] = blocks.top;
-  assign port_row[1] = blocks.top;
-  assign port_row[2] = blocks.bottom;
-  assign port_row[3] = blocks.bottom;
-  assign port_row[4] = blocks.top;
-  assign port_row[5] = blocks.bottom;
+  // PORTS PER TAG ARRAY
+  // The demand block and the block ahead of one array lie in the same block
+  // row, so the entries of that row are selected once for both.
+  logic [3:0]       demand_valid;
+  logic [3:0][6:0]  demand_set;
+  logic [3:0][12:0] demand_tag;
+  logic [3:0]       ahead_valid;
+  logic [3:0][6:0]  ahead_set;
+  logic [3:0][12:0] ahead_tag;
+  logic [3:0][2:0]  row_index;
+  logic [3:0][9:0]  port_column;
+  logic [3:0][9:0]  port_row;
 
   always_comb begin
-    for (int k = 0; k < PORTS; k++) begin
-      port_set[k] = {port_column[k][2:0], port_row[k][3:0]};
-      port_tag[k] = {port_column[k][9:3], port_row[k][9:4]};
-      port_hit[k] = line_valid[port_set[k]] & (line_tag[port_set[k]] == port_tag[k]);
-      port_busy[k] = line_busy[port_set[k]];
-      port_stall[k] = port_valid[k] & demand & (k < 4) & !port_hit[k] & port_busy[k];
-      port_allocate[k] = port_valid[k] & !port_hit[k] & !port_busy[k];
+    for (int a = 0; a < 4; a++) begin
+      logic [9:0] column;
+      logic [9:0] row;
+      logic       row_used;
+      row = (blocks.top[0] == 1'(a)) ? blocks.top : blocks.bottom;
+      row_used = (blocks.top[0] == 1'(a)) | blocks.two_rows;
+      column = (blocks.left[0] == 1'(a >> 1)) ? blocks.left : blocks.right;
+      row_index[a] = row[3:1];
+      port_column[a] = column;
+      port_row[a] = row;
+      demand_valid[a] = row_used & ((blocks.left[0] == 1'(a >> 1)) | blocks.two_columns);
+      demand_set[a] = {column[2:1], 1'(a >> 1), row[3:1], 1'(a)};
+      demand_tag[a] = {column[9:3], row[9:4]};
+      ahead_valid[a] = row_used & blocks.ahead_valid & (blocks.ahead[0] == 1'(a >> 1));
+      ahead_set[a] = {blocks.ahead[2:1], 1'(a >> 1), row[3:1], 1'(a)};
+      ahead_tag[a] = {blocks.ahead[9:3], row[9:4]};
+    end
+  end
+
+  // HIT AND BUSY
+  // A prefetch also keeps a block that the cells use now or reach next,
+  // which may not be queued yet: its column lies within two of theirs and
+  // its row within the rows of this strip.
+  function automatic logic near_column(logic [9:0] column);
+    return (column >= held.blocks.left) && (column <= held.blocks.left + 10'd2);
+  endfunction
+
+  function automatic logic near_row(logic [9:0] row);
+    return (row >= box_top) && (row <= box_bottom);
+  endfunction
+
+  logic [3:0][3:0]       row_valid;       // [array][bx[2:1]]
+  logic [3:0][3:0]       row_busy;
+  logic [3:0][3:0][12:0] row_tag;
+  logic [3:0]            demand_hit;
+  logic [3:0]            demand_busy;
+  logic [3:0]            demand_new;
+  logic [3:0]            ahead_new;
+  logic [3:0]            stall;
+  logic [3:0]            kept;
+  logic [3:0]            dropped;
+  logic [3:0][9:0]       owner;           // block column now in the demand set
+  logic [3:0]            owner_row_near;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      for (int c = 0; c < 4; c++) begin
+        logic [6:0] set;
+        set = {2'(c), 1'(a >> 1), row_index[a], 1'(a)};
+        row_valid[a][c] = line_valid[set];
+        row_busy[a][c] = line_busy[set];
+        row_tag[a][c] = line_tag[set];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      logic [1:0] demand_column;
+      logic [1:0] ahead_column;
+      logic       ahead_hit;
+      demand_column = demand_set[a][6:5];
+      ahead_column = ahead_set[a][6:5];
+      demand_hit[a] = row_valid[a][demand_column] & (row_tag[a][demand_column] == demand_tag[a]);
+      demand_busy[a] = row_busy[a][demand_column];
+      ahead_hit = row_valid[a][ahead_column] & (row_tag[a][ahead_column] == ahead_tag[a]);
+      owner[a] = {row_tag[a][demand_column][12:6], demand_set[a][6:4]};
+      owner_row_near[a] = near_row({row_tag[a][demand_column][5:0], demand_set[a][3:0]});
+      kept[a] = demand_busy[a] | (!demand & row_valid[a][demand_column] & near_column(owner[a]) & owner_row_near[a]);
+      stall[a] = demand & demand_valid[a] & !demand_hit[a] & demand_busy[a];
+      dropped[a] = !demand & demand_valid[a] & !demand_hit[a] & kept[a];
+      demand_new[a] = demand_valid[a] & !demand_hit[a] & !kept[a];
+      ahead_new[a] = ahead_valid[a] & !ahead_hit & !row_busy[a][ahead_column];
     end
   end
 
@@ -123,24 +193,25 @@ module cache_tags
   logic flush;
   logic load;
   logic start_strip;
-  logic any_pending;
 
-  assign any_pending = |pending;
-  assign commit = active & !(|port_stall) & request_room & !(demand & queue_full);
-  assign flush = held_valid & !strip_active & held.sof & !flushed & queue_empty & !any_pending;
-  assign load = !strip_active & (!held_valid | (commit & demand));
-  assign start_strip = load & in_valid & in_cell.trigger & !triggered & box_valid & (box_top + 10'd8 <= in_cell.last_row);
-  assign in_take = load & in_valid & !start_strip;
+  assign commit = active & !(|stall) & (request_room | !(|{demand_new, ahead_new})) & !(demand & queue_full);
+  assign flush = held_valid & !strip_active & held.sof & !flushed & queue_empty & !(|pending);
+  assign load = !held_valid | (commit & demand);
+  assign in_take = load & in_valid;
+  assign start_strip = in_take & in_cell.trigger & !strip_active & box_valid & (box_top + 10'd8 <= in_cell.last_row);
 
   assign queue_push = commit & demand;
   assign queue_sample = held.sample;
   assign queue_side = held_side;
 
+  // One block per array and cycle is allocated. A block ahead that meets a
+  // demand miss in its array is dropped, and the next cell of the column
+  // asks for it again.
   always_comb begin
-    for (int k = 0; k < PORTS; k++) begin
-      allocate[k] = commit & port_allocate[k];
-      allocate_set[k] = port_set[k];
-      allocate_tag[k] = port_tag[k];
+    for (int a = 0; a < 4; a++) begin
+      allocate[a] = commit & (demand_new[a] | ahead_new[a]);
+      allocate_set[a] = demand_new[a] ? demand_set[a] : ahead_set[a];
+      allocate_tag[a] = demand_new[a] ? demand_tag[a] : ahead_tag[a];
     end
   end
 
@@ -151,7 +222,7 @@ module cache_tags
       seq <= 1'b0;
     end else begin
       if (load) begin
-        held_valid <= in_take;
+        held_valid <= in_valid;
       end
       if (flush) begin
         flushed <= 1'b1;
@@ -169,33 +240,31 @@ module cache_tags
     end
   end
 
-  // TAG AND COUNT UPDATE
+  // RELEASE
+  // The queue head frees a set as it leaves, unless a later cell has stamped
+  // the set since. The head is registered, so the stamp compare is ready
+  // before the pop.
+  logic [3:0] release_match;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      release_match[a] = release_cell & release_valid[a] & (line_stamp[release_set[a]] == release_number);
+    end
+  end
+
+  // LINE UPDATE
   logic [127:0] write_line;
-  logic [127:0] increment;
-  logic [127:0] decrement;
+  logic [127:0] stamp_line;
+  logic [127:0] free_line;
   logic [127:0] clear_line;
-  logic [12:0]  write_tag [128];
 
   always_comb begin
     for (int s = 0; s < 128; s++) begin
-      write_line[s] = 1'b0;
-      increment[s] = 1'b0;
-      decrement[s] = 1'b0;
-      write_tag[s] = port_tag[0];
-      for (int k = 0; k < PORTS; k++) begin
-        if (allocate[k] && (port_set[k] == 7'(s))) begin
-          write_line[s] = 1'b1;
-          write_tag[s] = port_tag[k];
-        end
-        if ((k < 4) && commit && demand && port_valid[k] && (port_set[k] == 7'(s))) begin
-          increment[s] = 1'b1;
-        end
-      end
-      for (int j = 0; j < 4; j++) begin
-        if (release_cell && release_valid[j] && (release_set[j] == 7'(s))) begin
-          decrement[s] = 1'b1;
-        end
-      end
+      int a;
+      a = 2 * ((s >> 4) % 2) + s % 2;
+      write_line[s] = allocate[a] & (allocate_set[a] == 7'(s));
+      stamp_line[s] = queue_push & demand_valid[a] & (demand_set[a] == 7'(s));
+      free_line[s] = release_match[a] & (release_set[a] == 7'(s));
       clear_line[s] = clear_valid & (clear_set == 7'(s));
     end
   end
@@ -203,10 +272,8 @@ module cache_tags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_valid <= '0;
+      line_live <= '0;
       pending <= '0;
-      for (int s = 0; s < 128; s++) begin
-        line_count[s] <= 7'd0;
-      end
     end else begin
       for (int s = 0; s < 128; s++) begin
         if (flush) begin
@@ -214,15 +281,15 @@ module cache_tags
         end else if (write_line[s]) begin
           line_valid[s] <= 1'b1;
         end
+        if (stamp_line[s]) begin
+          line_live[s] <= 1'b1;
+        end else if (free_line[s]) begin
+          line_live[s] <= 1'b0;
+        end
         if (write_line[s]) begin
           pending[s] <= 1'b1;
         end else if (clear_line[s]) begin
           pending[s] <= 1'b0;
-        end
-        if (increment[s] && !decrement[s]) begin
-          line_count[s] <= line_count[s] + 7'd1;
-        end else if (decrement[s] && !increment[s]) begin
-          line_count[s] <= line_count[s] - 7'd1;
         end
       end
     end
@@ -230,17 +297,20 @@ module cache_tags
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 128; s++) begin
+      int a;
+      a = 2 * ((s >> 4) % 2) + s % 2;
       if (write_line[s]) begin
-        line_tag[s] <= write_tag[s];
+        line_tag[s] <= allocate_tag[a];
+      end
+      if (stamp_line[s]) begin
+        line_stamp[s] <= queue_number;
       end
     end
   end
 
   // COLUMN 0 BOUNDING BOX
-  logic [9:0] held_right;
   logic [9:0] held_bottom;
 
-  assign held_right = held.blocks.two_columns ? held.blocks.right : held.blocks.left;
   assign held_bottom = held.blocks.two_rows ? held.blocks.bottom : held.blocks.top;
 
   always_ff @(posedge clk) begin
@@ -258,9 +328,6 @@ module cache_tags
       if (held.strip_top || (held.blocks.left < box_left)) begin
         box_left <= held.blocks.left;
       end
-      if (held.strip_top || (held_right > box_right)) begin
-        box_right <= held_right;
-      end
       if (held.strip_top || (held.blocks.top < box_top)) begin
         box_top <= held.blocks.top;
       end
@@ -271,51 +338,129 @@ module cache_tags
   end
 
   // STRIP PREFETCH SEQUENCE
-  // Up to three block columns and ten block rows, two rows per lookup.
+  // Two block columns from the left of the box and up to ten block rows, two
+  // rows per lookup. The first cells of the strip fetch the column after
+  // these as their column ahead.
   logic [9:0] start_top;
   logic [9:0] start_bottom;
   logic [9:0] start_last;
-  logic [9:0] start_right;
   logic [9:0] next_top;
 
   assign start_top = box_top + 10'd8;
   assign start_bottom = box_bottom + 10'd8;
   assign start_last = (start_bottom < start_top + 10'd9) ? start_bottom : start_top + 10'd9;
-  assign start_right = (box_right < box_left + 10'd2) ? box_right : box_left + 10'd2;
-  assign next_top = strip_blocks.top + 10'd2;
+  assign next_top = strip_top + 10'd2;
+
+  assign strip_blocks.left = strip_left;
+  assign strip_blocks.right = strip_left + 10'd1;
+  assign strip_blocks.ahead = strip_left;
+  assign strip_blocks.top = strip_top;
+  assign strip_blocks.bottom = strip_top + 10'd1;
+  assign strip_blocks.two_columns = strip_two_columns;
+  assign strip_blocks.two_rows = strip_two_rows;
+  assign strip_blocks.ahead_valid = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       strip_active <= 1'b0;
-      triggered <= 1'b0;
-    end else begin
-      if (start_strip) begin
-        strip_active <= 1'b1;
-        triggered <= 1'b1;
-      end else if (strip_active & commit & (next_top > strip_last_row)) begin
-        strip_active <= 1'b0;
-      end
-      if (in_take & in_cell.trigger) begin
-        triggered <= 1'b0;
-      end
+    end else if (start_strip) begin
+      strip_active <= 1'b1;
+    end else if (strip_turn & commit & (next_top > strip_last_row)) begin
+      strip_active <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_strip) begin
       strip_last_row <= (start_last < in_cell.last_row) ? start_last : in_cell.last_row;
-      strip_blocks.left <= box_left;
-      strip_blocks.right <= box_left + 10'd1;
-      strip_blocks.ahead <= box_left + 10'd2;
-      strip_blocks.two_columns <= (box_left + 10'd1 <= start_right) && (box_left + 10'd1 <= in_cell.last_column);
-      strip_blocks.ahead_valid <= (box_left + 10'd2 <= start_right) && (box_left + 10'd2 <= in_cell.last_column);
-      strip_blocks.top <= start_top;
-      strip_blocks.bottom <= start_top + 10'd1;
-      strip_blocks.two_rows <= (start_top + 10'd1 <= start_last) && (start_top + 10'd1 <= in_cell.last_row);
-    end else if (strip_active & commit) begin
-      strip_blocks.top <= next_top;
-      strip_blocks.bottom <= next_top + 10'd1;
-      strip_blocks.two_rows <= next_top + 10'd1 <= strip_last_row;
+      strip_left <= box_left;
+      strip_two_columns <= box_left + 10'd1 <= in_cell.last_column;
+      strip_top <= start_top;
+      strip_two_rows <= (start_top + 10'd1 <= start_last) && (start_top + 10'd1 <= in_cell.last_row);
+    end else if (strip_turn & commit) begin
+      strip_top <= next_top;
+      strip_two_rows <= next_top + 10'd1 <= strip_last_row;
+    end
+  end
+
+  // DEFERRED AND RETRIED BLOCKS
+  logic [7:0] deferred_free;
+  logic [7:0] retry_pick;
+  logic [9:0] pick_column;
+  logic [9:0] pick_row;
+
+  always_comb begin
+    pick_column = '0;
+    pick_row = '0;
+    for (int a = 0; a < 4; a++) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [6:0] set;
+        set = {deferred_column[a][k][2:1], 1'(a >> 1), deferred_row[a][k][3:1], 1'(a)};
+        deferred_free[2 * a + k] = deferred[a][k] & !line_busy[set] &
+                                   !(deferred_near[a][k] & near_column(deferred_owner[a][k]));
+      end
+    end
+    retry_pick = deferred_free & ~(deferred_free - 8'd1);
+    for (int a = 0; a < 4; a++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (retry_pick[2 * a + k]) begin
+          pick_column = deferred_column[a][k];
+          pick_row = deferred_row[a][k];
+        end
+      end
+    end
+  end
+
+  assign retry_blocks.left = retry_column;
+  assign retry_blocks.right = retry_column;
+  assign retry_blocks.ahead = retry_column;
+  assign retry_blocks.top = retry_row;
+  assign retry_blocks.bottom = retry_row;
+  assign retry_blocks.two_columns = 1'b0;
+  assign retry_blocks.two_rows = 1'b0;
+  assign retry_blocks.ahead_valid = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferred <= '0;
+      retry_valid <= 1'b0;
+    end else if (flush) begin
+      deferred <= '0;
+      retry_valid <= 1'b0;
+    end else if (start_strip) begin
+      deferred <= '0;
+    end else begin
+      if (!retry_valid) begin
+        retry_valid <= deferred_free != 8'd0;
+      end else if (prefetch_turn & !strip_turn & commit) begin
+        retry_valid <= 1'b0;
+      end
+      for (int a = 0; a < 4; a++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (prefetch_turn && commit && dropped[a] && (deferred[a][0] == 1'(k))) begin
+            deferred[a][k] <= 1'b1;
+          end else if (!retry_valid && retry_pick[2 * a + k]) begin
+            deferred[a][k] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 4; a++) begin
+      for (int k = 0; k < 2; k++) begin
+        if (prefetch_turn && commit && dropped[a] && (deferred[a][0] == 1'(k))) begin
+          deferred_column[a][k] <= port_column[a];
+          deferred_row[a][k] <= port_row[a];
+          deferred_owner[a][k] <= owner[a];
+          deferred_near[a][k] <= owner_row_near[a];
+        end
+      end
+    end
+    if (!retry_valid) begin
+      retry_column <= pick_column;
+      retry_row <= pick_row;
     end
   end
 

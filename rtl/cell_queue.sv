@@ -9,6 +9,7 @@ module cell_queue
   input  logic                 push,
   input  sample_t              push_sample,
   input  logic [SIDE_BITS-1:0] push_side,
+  output logic [5:0]           push_number,
   output logic                 full,
   output logic                 empty,
   input  logic [127:0]         pending,
@@ -16,22 +17,28 @@ module cell_queue
   output logic                 pop,
   output sample_t              pop_sample,
   output logic [SIDE_BITS-1:0] pop_side,
-  output logic [3:0]           release_valid,
-  output logic [3:0][6:0]      release_set
+  output logic [3:0]           release_valid,  // per tag array
+  output logic [3:0][6:0]      release_set,
+  output logic [5:0]           release_number
 );
 
   localparam int DEPTH = 64;
 
   // STORAGE
+  // A cell is numbered by its slot, which the tags use as its last-use
+  // stamp. The head counts against the depth, so no slot is reused before
+  // its cell has left.
   logic [$bits(sample_t)+SIDE_BITS-1:0] memory [DEPTH];
   logic [5:0] write_index;
   logic [5:0] read_index;
   logic [6:0] stored;
+  logic [6:0] queued;                     // stored cells and the head
   logic       head_valid;
   logic       head_load;
 
-  assign full = stored == 7'(DEPTH);
-  assign empty = (stored == 7'd0) & !head_valid;
+  assign push_number = write_index;
+  assign full = queued == 7'(DEPTH);
+  assign empty = queued == 7'd0;
   assign head_load = (!head_valid | pop) & (stored != 7'd0);
 
   always_ff @(posedge clk) begin
@@ -45,7 +52,9 @@ module cell_queue
       write_index <= 6'd0;
       read_index <= 6'd0;
       stored <= 7'd0;
+      queued <= 7'd0;
       head_valid <= 1'b0;
+      release_number <= 6'd0;
     end else begin
       if (push) begin
         write_index <= write_index + 6'd1;
@@ -54,41 +63,56 @@ module cell_queue
         read_index <= read_index + 6'd1;
       end
       stored <= stored + {6'd0, push} - {6'd0, head_load};
+      queued <= queued + {6'd0, push} - {6'd0, pop};
       if (head_load) begin
         head_valid <= 1'b1;
       end else if (pop) begin
         head_valid <= 1'b0;
       end
+      if (pop) begin
+        release_number <= release_number + 6'd1;
+      end
     end
   end
 
-  // HEAD AND ITS SETS
-  sample_t head_sample;
-  logic [5:0] third_x;
-  logic [6:0] third_y;
+  // HEAD AND ITS BLOCKS
+  // The blocks of the next head are found from the array output, one per
+  // tag array {bx[0], by[0]}.
+  sample_t              next_sample;
+  logic [SIDE_BITS-1:0] next_side;
+  logic [5:0]           third_x;
+  logic [6:0]           third_y;
+  logic [3:0]           next_valid;
+  logic [3:0][6:0]      next_set;
 
-  logic [$bits(sample_t)+SIDE_BITS-1:0] head_data;
+  assign {next_sample, next_side} = memory[read_index];
+  assign third_x = next_sample.x + (next_sample.edge_x ? 6'd1 : 6'd2);
+  assign third_y = next_sample.y + (next_sample.edge_y ? 7'd1 : 7'd2);
 
-  assign {head_sample, pop_side} = head_data;
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      logic       first_column;
+      logic       first_row;
+      logic [2:0] column;
+      logic [3:0] row;
+      first_column = next_sample.x[3] == 1'(a >> 1);
+      first_row = next_sample.y[3] == 1'(a);
+      column = first_column ? next_sample.x[5:3] : third_x[5:3];
+      row = first_row ? next_sample.y[6:3] : third_y[6:3];
+      next_valid[a] = (first_column | (third_x[5:3] != next_sample.x[5:3])) &
+                      (first_row | (third_y[6:3] != next_sample.y[6:3]));
+      next_set[a] = {column[2:1], 1'(a >> 1), row[3:1], 1'(a)};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (head_load) begin
-      head_data <= memory[read_index];
+      pop_sample <= next_sample;
+      pop_side <= next_side;
+      release_valid <= next_valid;
+      release_set <= next_set;
     end
   end
-
-  assign pop_sample = head_sample;
-  assign third_x = head_sample.x + (head_sample.edge_x ? 6'd1 : 6'd2);
-  assign third_y = head_sample.y + (head_sample.edge_y ? 7'd1 : 7'd2);
-
-  assign release_set[0] = {head_sample.x[5:3], head_sample.y[6:3]};
-  assign release_set[1] = {third_x[5:3], head_sample.y[6:3]};
-  assign release_set[2] = {head_sample.x[5:3], third_y[6:3]};
-  assign release_set[3] = {third_x[5:3], third_y[6:3]};
-  assign release_valid[0] = 1'b1;
-  assign release_valid[1] = third_x[5:3] != head_sample.x[5:3];
-  assign release_valid[2] = third_y[6:3] != head_sample.y[6:3];
-  assign release_valid[3] = release_valid[1] & release_valid[2];
 
   // DATA READ
   // A cell leaves once none of its blocks is still being filled.
@@ -96,8 +120,8 @@ module cell_queue
 
   always_comb begin
     waiting = 1'b0;
-    for (int j = 0; j < 4; j++) begin
-      if (release_valid[j] && pending[release_set[j]]) begin
+    for (int a = 0; a < 4; a++) begin
+      if (release_valid[a] && pending[release_set[a]]) begin
         waiting = 1'b1;
       end
     end

@@ -51,17 +51,17 @@ module fill_receive (
 
   // OUTSTANDING BEATS
   // A beat with no request outstanding is left over from before a reset.
-  logic [8:0] outstanding;
+  logic [7:0] outstanding;
   logic       accepted;
 
-  assign stray = beat & (outstanding == 9'd0);
+  assign stray = beat & (outstanding == 8'd0);
   assign accepted = beat & !stray;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outstanding <= 9'd0;
+      outstanding <= 8'd0;
     end else begin
-      outstanding <= outstanding + (sent ? 9'd8 : 9'd0) - {8'd0, accepted};
+      outstanding <= outstanding + (sent ? 8'd8 : 8'd0) - {7'd0, accepted};
     end
   end
 

@@ -4,11 +4,11 @@ module fill_request (
   input  logic             rst_n,
 
   // ALLOCATION
-  input  logic [5:0]       allocate,
-  input  logic [5:0][6:0]  allocate_set,
-  input  logic [5:0][12:0] allocate_tag,
+  input  logic [3:0]       allocate,
+  input  logic [3:0][6:0]  allocate_set,
+  input  logic [3:0][12:0] allocate_tag,
   input  logic             seq,
-  output logic             room,          // six entries free
+  output logic             room,          // a lookup may allocate
 
   // REQUEST PORT
   output logic             req_valid,
@@ -21,74 +21,123 @@ module fill_request (
   input  logic             head_done
 );
 
-  localparam int DEPTH = 32;
+  localparam int DEPTH = 16;
 
-  // ENTRIES
-  // An entry lives from allocation to the last beat of its response, so the
-  // receive side reads the set of the oldest one.
-  logic [20:0] entry [DEPTH];             // {seq, tag, set}
-  logic [4:0]  write_index;
-  logic [4:0]  issue_index;
-  logic [4:0]  receive_index;
-  logic [5:0]  used;
-  logic [5:0]  unsent;
-
-  logic [2:0]      allocate_count;
-  logic [5:0][2:0] allocate_rank;
+  // ALLOCATION SLOTS
+  // The blocks of one lookup enter the list one per cycle, lowest slot
+  // first. A lookup may allocate again once at most one slot is left.
+  logic [3:0]       slot_valid;
+  logic [3:0][19:0] slot;                 // {tag, set}
+  logic [3:0]       slot_first;
+  logic [19:0]      slot_entry;
+  logic             slot_move;
+  logic [2:0]       slot_count;
 
   always_comb begin
-    allocate_count = 3'd0;
-    for (int k = 0; k < 6; k++) begin
-      allocate_rank[k] = allocate_count;
-      allocate_count = allocate_count + {2'b00, allocate[k]};
+    slot_first = slot_valid & ~(slot_valid - 4'd1);
+    slot_entry = '0;
+    slot_count = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (slot_first[k]) begin
+        slot_entry = slot[k];
+      end
+      slot_count = slot_count + {2'd0, slot_valid[k]};
+    end
+  end
+
+  assign slot_move = slot_valid != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid <= 4'd0;
+    end else if (allocate != 4'd0) begin
+      slot_valid <= allocate;
+    end else begin
+      slot_valid <= slot_valid & ~slot_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 4; k++) begin
       if (allocate[k]) begin
-        entry[write_index + 5'(allocate_rank[k])] <= {seq, allocate_tag[k], allocate_set[k]};
+        slot[k] <= {allocate_tag[k], allocate_set[k]};
       end
     end
   end
 
-  assign room = used <= 6'(DEPTH - 6);
+  // ENTRIES
+  // An entry lives from allocation to the last beat of its response, so the
+  // receive side reads the set of the oldest one. Every entry of the list
+  // belongs to the frame in seq, because a frame starts with no fill pending.
+  logic [19:0] entry [DEPTH];
+  logic [3:0]  write_index;
+  logic [3:0]  issue_index;
+  logic [3:0]  receive_index;
+  logic [4:0]  used;
+  logic [4:0]  unsent;
+  logic [2:0]  allocate_count;
+
+  always_comb begin
+    allocate_count = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      allocate_count = allocate_count + {2'd0, allocate[k]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_move) begin
+      entry[write_index] <= slot_entry;
+    end
+  end
+
+  // Room for four more blocks, counted with those still in the slots.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b0;
+    end else begin
+      room <= (slot_count - {2'd0, slot_move} + allocate_count <= 3'd1)
+            & (used + {2'd0, slot_count} + {2'd0, allocate_count} <= 5'(DEPTH - 4));
+    end
+  end
+
   assign head_set = entry[receive_index][6:0];
 
   // EDGE REGISTER
   // req_ready only selects between prepared values, because the port
   // leaves little of the cycle inside the block.
   logic        staged_valid;
-  logic [20:0] staged;
+  logic [19:0] staged;
   logic        take;
   logic        refill;
-  logic [20:0] issue_entry;
+  logic [19:0] issue_entry;
   logic [20:0] staged_addr;
 
   assign take = !req_valid | req_ready;
   assign refill = !staged_valid | take;
   assign issue_entry = entry[issue_index];
-  assign staged_addr = {staged[20], staged[12:7], staged[3:0], staged[19:13], staged[6:4]};
+  assign staged_addr = {seq, staged[12:7], staged[3:0], staged[19:13], staged[6:4]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= 5'd0;
-      issue_index <= 5'd0;
-      receive_index <= 5'd0;
-      used <= 6'd0;
-      unsent <= 6'd0;
+      write_index <= 4'd0;
+      issue_index <= 4'd0;
+      receive_index <= 4'd0;
+      used <= 5'd0;
+      unsent <= 5'd0;
       staged_valid <= 1'b0;
       req_valid <= 1'b0;
       sent <= 1'b0;
     end else begin
-      write_index <= write_index + 5'(allocate_count);
-      used <= used + 6'(allocate_count) - {5'd0, head_done};
-      if (refill && (unsent != 6'd0)) begin
-        issue_index <= issue_index + 5'd1;
-        unsent <= unsent + 6'(allocate_count) - 6'd1;
+      if (slot_move) begin
+        write_index <= write_index + 4'd1;
+      end
+      used <= used + {4'd0, slot_move} - {4'd0, head_done};
+      if (refill && (unsent != 5'd0)) begin
+        issue_index <= issue_index + 4'd1;
+        unsent <= unsent + {4'd0, slot_move} - 5'd1;
         staged_valid <= 1'b1;
       end else begin
-        unsent <= unsent + 6'(allocate_count);
+        unsent <= unsent + {4'd0, slot_move};
         if (take) begin
           staged_valid <= 1'b0;
         end
@@ -97,14 +146,14 @@ module fill_request (
         req_valid <= staged_valid;
       end
       if (head_done) begin
-        receive_index <= receive_index + 5'd1;
+        receive_index <= receive_index + 4'd1;
       end
       sent <= req_valid & req_ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refill && (unsent != 6'd0)) begin
+    if (refill && (unsent != 5'd0)) begin
       staged <= issue_entry;
     end
     if (take) begin

@@ -53,7 +53,7 @@ module gather
 
   // CACHES
   localparam int PREV_SIDE = 12;          // {cls, phase, sof, eof}
-  localparam int NEXT_SIDE = 2;           // {sof, eof}
+  localparam int NEXT_SIDE = 1;           // eof
 
   logic                 prev_out_valid;
   logic [8:0][29:0]     prev_pixels;
@@ -117,7 +117,7 @@ module gather
     .in_height  (in_cell.cfg.height),
     .in_sof     (in_cell.sof),
     .in_seq     (in_cell.cfg.seq),
-    .in_side    ({in_cell.sof, in_cell.eof}),
+    .in_side    (in_cell.eof),
     .req_valid  (next_req_valid),
     .req_ready  (next_req_ready),
     .req_addr   (next_req_addr),
@@ -148,7 +148,7 @@ module gather
   // Both caches see the same cells in the same order.
   always_comb begin
     if (out_valid) begin
-      assert (next_side == prev_side[1:0]);
+      assert (next_side == prev_side[0]);
     end
   end
 

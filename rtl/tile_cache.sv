@@ -109,12 +109,14 @@ module tile_cache
   logic                 queue_full;
   logic                 queue_empty;
   logic                 pop;
+  logic [5:0]           queue_number;
   logic [3:0]           release_valid;
   logic [3:0][6:0]      release_set;
+  logic [5:0]           release_number;
   logic                 request_room;
-  logic [5:0]           allocate;
-  logic [5:0][6:0]      allocate_set;
-  logic [5:0][12:0]     allocate_tag;
+  logic [3:0]           allocate;
+  logic [3:0][6:0]      allocate_set;
+  logic [3:0][12:0]     allocate_tag;
   logic                 seq;
   logic                 clear_valid;
   logic [6:0]           clear_set;
@@ -132,11 +134,13 @@ module tile_cache
     .queue_push    (queue_push),
     .queue_sample  (queue_sample),
     .queue_side    (queue_side),
+    .queue_number  (queue_number),
     .queue_full    (queue_full),
     .queue_empty   (queue_empty),
     .release_cell  (pop),
     .release_valid (release_valid),
     .release_set   (release_set),
+    .release_number (release_number),
     .request_room  (request_room),
     .allocate      (allocate),
     .allocate_set  (allocate_set),
@@ -205,6 +209,7 @@ module tile_cache
     .push          (queue_push),
     .push_sample   (queue_sample),
     .push_side     (queue_side),
+    .push_number   (queue_number),
     .full          (queue_full),
     .empty         (queue_empty),
     .pending       (pending),
@@ -213,7 +218,8 @@ module tile_cache
     .pop_sample    (pop_sample),
     .pop_side      (pop_side),
     .release_valid (release_valid),
-    .release_set   (release_set)
+    .release_set   (release_set),
+    .release_number (release_number)
   );
 
   // BANKS
@@ -281,12 +287,15 @@ module tile_cache
 
   // OUTPUT FIFO
   // A cell leaves the queue only with a slot reserved here, because the
-  // banks cannot be stalled once read.
-  localparam int OUT_DEPTH = 6;
+  // banks cannot be stalled once read. A footprint passes the empty FIFO in
+  // the cycle it is read out, and a slot freed in a cycle is given out again
+  // at once, so four slots cover the four cycles from the pop to the output.
+  localparam int OUT_DEPTH = 4;
 
   logic [2:0] out_reserved;
+  logic       out_stored;
 
-  assign credit = out_reserved != 3'(OUT_DEPTH);
+  assign credit = (out_reserved != 3'(OUT_DEPTH)) | out_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,18 +305,24 @@ module tile_cache
     end
   end
 
+  logic [270+8+SIDE_BITS-1:0] out_stored_data;
+
   stream_fifo #(
     .WIDTH (270 + 8 + SIDE_BITS),
     .DEPTH (OUT_DEPTH)
   ) u_out_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (footprint_push),
+    .push      (footprint_push & (out_stored | !out_pop)),
     .push_data ({footprint_pixels, footprint_fx, footprint_fy, footprint_side}),
-    .pop       (out_pop),
-    .valid     (out_valid),
-    .data      ({out_pixels, out_fx, out_fy, out_side}),
+    .pop       (out_pop & out_stored),
+    .valid     (out_stored),
+    .data      (out_stored_data),
     .count     ()
   );
+
+  assign out_valid = out_stored | footprint_push;
+  assign {out_pixels, out_fx, out_fy, out_side} = out_stored ? out_stored_data
+                                                             : {footprint_pixels, footprint_fx, footprint_fy, footprint_side};
 
 endmodule
