@@ -98,16 +98,43 @@ module cache_tags
   assign demand = !prefetch_turn;
   assign active = prefetch_turn | (held_valid & (!held.sof | flushed));
 
-  // PORTS PER TAG ARRAY
+  // ENTRIES PER TAG ARRAY
   // The demand block and the block ahead of one array lie in the same block
-  // row, so the entries of that row are selected once for both.
+  // row, so the entries of that row are selected once for both. The entry
+  // selects of a demand cell are registered with it, which takes the port
+  // arithmetic out of the lookup cycle.
+  typedef struct packed {
+    logic [3:0][2:0] row;                 // by[3:1]
+    logic [3:0][1:0] demand;              // bx[2:1]
+    logic [3:0][1:0] ahead;
+  } index_t;
+
+  function automatic index_t entries(blocks_t b);
+    index_t result;
+    for (int a = 0; a < 4; a++) begin
+      logic [9:0] row;
+      logic [9:0] column;
+      row = (b.top[0] == 1'(a)) ? b.top : b.bottom;
+      column = (b.left[0] == 1'(a >> 1)) ? b.left : b.right;
+      result.row[a] = row[3:1];
+      result.demand[a] = column[2:1];
+      result.ahead[a] = b.ahead[2:1];
+    end
+    return result;
+  endfunction
+
+  index_t held_index;
+  index_t index;
+
+  assign index = strip_turn ? entries(strip_blocks) : prefetch_turn ? entries(retry_blocks) : held_index;
+
+  // PORTS PER TAG ARRAY
   logic [3:0]       demand_valid;
   logic [3:0][6:0]  demand_set;
   logic [3:0][12:0] demand_tag;
   logic [3:0]       ahead_valid;
   logic [3:0][6:0]  ahead_set;
   logic [3:0][12:0] ahead_tag;
-  logic [3:0][2:0]  row_index;
   logic [3:0][9:0]  port_column;
   logic [3:0][9:0]  port_row;
 
@@ -119,7 +146,6 @@ module cache_tags
       row = (blocks.top[0] == 1'(a)) ? blocks.top : blocks.bottom;
       row_used = (blocks.top[0] == 1'(a)) | blocks.two_rows;
       column = (blocks.left[0] == 1'(a >> 1)) ? blocks.left : blocks.right;
-      row_index[a] = row[3:1];
       port_column[a] = column;
       port_row[a] = row;
       demand_valid[a] = row_used & ((blocks.left[0] == 1'(a >> 1)) | blocks.two_columns);
@@ -160,7 +186,7 @@ module cache_tags
     for (int a = 0; a < 4; a++) begin
       for (int c = 0; c < 4; c++) begin
         logic [6:0] set;
-        set = {2'(c), 1'(a >> 1), row_index[a], 1'(a)};
+        set = {2'(c), 1'(a >> 1), index.row[a], 1'(a)};
         row_valid[a][c] = line_valid[set];
         row_busy[a][c] = line_busy[set];
         row_tag[a][c] = line_tag[set];
@@ -173,8 +199,8 @@ module cache_tags
       logic [1:0] demand_column;
       logic [1:0] ahead_column;
       logic       ahead_hit;
-      demand_column = demand_set[a][6:5];
-      ahead_column = ahead_set[a][6:5];
+      demand_column = index.demand[a];
+      ahead_column = index.ahead[a];
       demand_hit[a] = row_valid[a][demand_column] & (row_tag[a][demand_column] == demand_tag[a]);
       demand_busy[a] = row_busy[a][demand_column];
       ahead_hit = row_valid[a][ahead_column] & (row_tag[a][ahead_column] == ahead_tag[a]);
@@ -236,6 +262,7 @@ module cache_tags
   always_ff @(posedge clk) begin
     if (in_take) begin
       held <= in_cell;
+      held_index <= entries(in_cell.blocks);
       held_side <= in_side;
     end
   end

@@ -13,6 +13,10 @@ module cell_queue
   output logic                 full,
   output logic                 empty,
   input  logic [127:0]         pending,
+  input  logic [6:0]           filling_set,    // block being received
+  input  logic [7:0]           filled_rows,    // its rows in the banks
+  input  logic [6:0]           finish_set,     // oldest block waiting for its writes
+  input  logic [7:0]           finish_rows,
   input  logic                 credit,    // room behind the data read
   output logic                 pop,
   output sample_t              pop_sample,
@@ -84,6 +88,8 @@ module cell_queue
   logic [6:0]           third_y;
   logic [3:0]           next_valid;
   logic [3:0][6:0]      next_set;
+  logic [3:0][7:0]      next_rows;
+  logic [3:0][7:0]      release_rows;   // rows of each block the head reads
 
   assign {next_sample, next_side} = memory[read_index];
   assign third_x = next_sample.x + (next_sample.edge_x ? 6'd1 : 6'd2);
@@ -102,6 +108,14 @@ module cell_queue
       next_valid[a] = (first_column | (third_x[5:3] != next_sample.x[5:3])) &
                       (first_row | (third_y[6:3] != next_sample.y[6:3]));
       next_set[a] = {column[2:1], 1'(a >> 1), row[3:1], 1'(a)};
+      for (int r = 0; r < 8; r++) begin
+        if (first_row) begin
+          next_rows[a][r] = (3'(r) >= next_sample.y[2:0]) &&
+                            ((third_y[6:3] != next_sample.y[6:3]) || (3'(r) <= third_y[2:0]));
+        end else begin
+          next_rows[a][r] = 3'(r) <= third_y[2:0];
+        end
+      end
     end
   end
 
@@ -111,17 +125,22 @@ module cell_queue
       pop_side <= next_side;
       release_valid <= next_valid;
       release_set <= next_set;
+      release_rows <= next_rows;
     end
   end
 
   // DATA READ
-  // A cell leaves once none of its blocks is still being filled.
+  // A cell leaves once each of its blocks is filled, or is one of the two
+  // oldest fills with the rows that the cell reads already in the banks.
   logic waiting;
 
   always_comb begin
     waiting = 1'b0;
     for (int a = 0; a < 4; a++) begin
-      if (release_valid[a] && pending[release_set[a]]) begin
+      logic filled;
+      filled = ((release_set[a] == filling_set) && ((release_rows[a] & ~filled_rows) == 8'd0)) ||
+               ((release_set[a] == finish_set) && ((release_rows[a] & ~finish_rows) == 8'd0));
+      if (release_valid[a] && pending[release_set[a]] && !filled) begin
         waiting = 1'b1;
       end
     end

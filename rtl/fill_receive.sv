@@ -13,6 +13,9 @@ module fill_receive (
   input  logic              sent,
   input  logic [6:0]        head_set,
   output logic              head_done,
+  output logic [7:0]        filled_rows,  // rows of the head block in the banks
+  output logic [6:0]        finish_set,   // oldest block with all beats launched
+  output logic [7:0]        finish_rows,  // its rows in the banks
 
   // BANK WRITES
   output logic [15:0]       write_valid,
@@ -107,26 +110,20 @@ module fill_receive (
     end
   end
 
-  // FAN-OUT STAGES
-  logic         stage1_valid;
-  logic [255:0] stage1_data;
-  logic [6:0]   stage1_set;
-  logic [2:0]   stage1_row;
-  logic         stage2_valid;
-  logic [255:0] stage2_data;
-  logic [6:0]   stage2_set;
-  logic [2:0]   stage2_row;
+  // FAN-OUT STAGE
+  logic         fan_valid;
+  logic [255:0] fan_data;
+  logic [6:0]   fan_set;
+  logic [2:0]   fan_row;
 
   assign head_done = launch & (row == 3'd7);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
+      fan_valid <= 1'b0;
       row <= 3'd0;
     end else begin
-      stage1_valid <= launch;
-      stage2_valid <= stage1_valid;
+      fan_valid <= launch;
       if (launch) begin
         row <= row + 3'd1;
       end
@@ -135,14 +132,25 @@ module fill_receive (
 
   always_ff @(posedge clk) begin
     if (launch) begin
-      stage1_data <= candidate;
-      stage1_set <= head_set;
-      stage1_row <= row;
+      fan_data <= candidate;
+      fan_set <= head_set;
+      fan_row <= row;
     end
-    if (stage1_valid) begin
-      stage2_data <= stage1_data;
-      stage2_set <= stage1_set;
-      stage2_row <= stage1_row;
+  end
+
+  // ROWS IN THE BANKS
+  // A launched row is in its banks once neither bank is reserved for it after
+  // this cycle, so a cell that needs only some rows of a block can read them
+  // before the block is complete. Its read reaches the banks two cycles
+  // after it leaves the queue.
+  logic [15:0] held_bank;                 // still reserved after this cycle
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      held_bank[b] = reserved[b] & !(write_taken[b] & (buffer_valid[b] == 2'b10));
+    end
+    for (int r = 0; r < 8; r++) begin
+      filled_rows[r] = (3'(r) < row) & !held_bank[2 * r] & !held_bank[2 * r + 1];
     end
   end
 
@@ -168,7 +176,7 @@ module fill_receive (
       reserved <= '0;
     end else begin
       for (int b = 0; b < 16; b++) begin
-        if (stage2_valid && (stage2_row == 3'(b >> 1))) begin
+        if (fan_valid && (fan_row == 3'(b >> 1))) begin
           buffer_valid[b] <= 2'b11;
         end else if (write_taken[b]) begin
           buffer_valid[b] <= buffer_valid[b][0] ? 2'b10 : 2'b00;
@@ -187,10 +195,10 @@ module fill_receive (
       if (launch && (row == 3'(b >> 1))) begin
         reserved_set[b] <= head_set;
       end
-      if (stage2_valid && (stage2_row == 3'(b >> 1))) begin
-        buffer_set[b] <= stage2_set;
-        buffer_low[b] <= stage2_data[64 * (b % 2) +: 64];
-        buffer_high[b] <= stage2_data[64 * (b % 2 + 2) +: 64];
+      if (fan_valid && (fan_row == 3'(b >> 1))) begin
+        buffer_set[b] <= fan_set;
+        buffer_low[b] <= fan_data[64 * (b % 2) +: 64];
+        buffer_high[b] <= fan_data[64 * (b % 2 + 2) +: 64];
       end
     end
   end
@@ -198,18 +206,19 @@ module fill_receive (
   // BLOCK COMPLETION
   // Blocks finish in order. The oldest is complete once no bank holds or
   // expects a word of its set.
-  logic       finish_valid;
-  logic [6:0] finish_set;
-  logic       finish_pop;
-  logic       finish_busy;
+  logic        finish_valid;
+  logic        finish_pop;
+  logic        finish_busy;
+  logic [15:0] finish_bank;
 
   always_comb begin
-    finish_busy = 1'b0;
     for (int b = 0; b < 16; b++) begin
-      if (reserved[b] && (reserved_set[b] == finish_set)) begin
-        finish_busy = 1'b1;
-      end
+      finish_bank[b] = held_bank[b] & (reserved_set[b] == finish_set);
     end
+    for (int r = 0; r < 8; r++) begin
+      finish_rows[r] = finish_valid & !finish_bank[2 * r] & !finish_bank[2 * r + 1];
+    end
+    finish_busy = finish_bank != 16'd0;
   end
 
   assign finish_pop = finish_valid & !finish_busy;

@@ -104,16 +104,21 @@ module fill_request (
 
   // EDGE REGISTER
   // req_ready only selects between prepared values, because the port
-  // leaves little of the cycle inside the block.
+  // leaves little of the cycle inside the block. An entry is staged once
+  // the last one has moved to the port, so a request leaves at most every
+  // other cycle, against one block per eight beats on the response side. A
+  // block that enters an empty list is staged in the same cycle.
   logic        staged_valid;
   logic [19:0] staged;
   logic        take;
   logic        refill;
+  logic        bypass;
   logic [19:0] issue_entry;
   logic [20:0] staged_addr;
 
   assign take = !req_valid | req_ready;
-  assign refill = !staged_valid | take;
+  assign refill = !staged_valid & (unsent != 5'd0);
+  assign bypass = !staged_valid & (unsent == 5'd0) & slot_move;
   assign issue_entry = entry[issue_index];
   assign staged_addr = {seq, staged[12:7], staged[3:0], staged[19:13], staged[6:4]};
 
@@ -132,7 +137,7 @@ module fill_request (
         write_index <= write_index + 4'd1;
       end
       used <= used + {4'd0, slot_move} - {4'd0, head_done};
-      if (refill && (unsent != 5'd0)) begin
+      if (refill | bypass) begin
         issue_index <= issue_index + 4'd1;
         unsent <= unsent + {4'd0, slot_move} - 5'd1;
         staged_valid <= 1'b1;
@@ -153,8 +158,10 @@ module fill_request (
   end
 
   always_ff @(posedge clk) begin
-    if (refill && (unsent != 5'd0)) begin
+    if (refill) begin
       staged <= issue_entry;
+    end else if (bypass) begin
+      staged <= slot_entry;
     end
     if (take) begin
       req_addr <= staged_addr;

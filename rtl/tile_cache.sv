@@ -155,6 +155,9 @@ module tile_cache
   logic       sent;
   logic [6:0] head_set;
   logic       head_done;
+  logic [7:0] filled_rows;
+  logic [6:0] finish_set;
+  logic [7:0] finish_rows;
 
   fill_request u_request (
     .clk          (clk),
@@ -188,6 +191,9 @@ module tile_cache
     .sent        (sent),
     .head_set    (head_set),
     .head_done   (head_done),
+    .filled_rows (filled_rows),
+    .finish_set  (finish_set),
+    .finish_rows (finish_rows),
     .write_valid (write_valid),
     .write_addr  (write_addr),
     .write_data  (write_data),
@@ -213,6 +219,10 @@ module tile_cache
     .full          (queue_full),
     .empty         (queue_empty),
     .pending       (pending),
+    .filling_set   (head_set),
+    .filled_rows   (filled_rows),
+    .finish_set    (finish_set),
+    .finish_rows   (finish_rows),
     .credit        (credit),
     .pop           (pop),
     .pop_sample    (pop_sample),
@@ -285,17 +295,22 @@ module tile_cache
     .out_side    (footprint_side)
   );
 
-  // OUTPUT FIFO
+  // OUTPUT FIFO AND REGISTER
   // A cell leaves the queue only with a slot reserved here, because the
-  // banks cannot be stalled once read. A footprint passes the empty FIFO in
-  // the cycle it is read out, and a slot freed in a cycle is given out again
-  // at once, so four slots cover the four cycles from the pop to the output.
-  localparam int OUT_DEPTH = 4;
+  // banks cannot be stalled once read. The output comes from a register,
+  // which the FIFO refills or a footprint enters directly. A slot freed in a
+  // cycle is given out again at once, so five slots cover the five cycles
+  // from the pop to the output register.
+  localparam int OUT_DEPTH = 5;
+  localparam int OUT_BITS = 270 + 8 + SIDE_BITS;
 
-  logic [2:0] out_reserved;
-  logic       out_stored;
+  logic [2:0]          out_reserved;
+  logic                out_load;
+  logic                stored_valid;
+  logic [OUT_BITS-1:0] stored_data;
 
   assign credit = (out_reserved != 3'(OUT_DEPTH)) | out_pop;
+  assign out_load = !out_valid | out_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -305,24 +320,34 @@ module tile_cache
     end
   end
 
-  logic [270+8+SIDE_BITS-1:0] out_stored_data;
-
   stream_fifo #(
-    .WIDTH (270 + 8 + SIDE_BITS),
-    .DEPTH (OUT_DEPTH)
+    .WIDTH (OUT_BITS),
+    .DEPTH (OUT_DEPTH - 1)
   ) u_out_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (footprint_push & (out_stored | !out_pop)),
+    .push      (footprint_push & (stored_valid | !out_load)),
     .push_data ({footprint_pixels, footprint_fx, footprint_fy, footprint_side}),
-    .pop       (out_pop & out_stored),
-    .valid     (out_stored),
-    .data      (out_stored_data),
+    .pop       (out_load & stored_valid),
+    .valid     (stored_valid),
+    .data      (stored_data),
     .count     ()
   );
 
-  assign out_valid = out_stored | footprint_push;
-  assign {out_pixels, out_fx, out_fy, out_side} = out_stored ? out_stored_data
-                                                             : {footprint_pixels, footprint_fx, footprint_fy, footprint_side};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= stored_valid | footprint_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load & stored_valid) begin
+      {out_pixels, out_fx, out_fy, out_side} <= stored_data;
+    end else if (out_load & footprint_push) begin
+      {out_pixels, out_fx, out_fy, out_side} <= {footprint_pixels, footprint_fx, footprint_fy, footprint_side};
+    end
+  end
 
 endmodule
