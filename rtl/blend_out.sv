@@ -34,6 +34,8 @@ module blend_out
   logic [7:0]          v_phase;
   logic                v_covered;
   logic                v_uncovered;
+  logic                d_valid;
+  logic                d_last;
   logic                b_valid;
   logic                b_last;
 
@@ -75,11 +77,13 @@ module blend_out
     if (!rst_n) begin
       h_valid <= 1'b0;
       v_valid <= 1'b0;
+      d_valid <= 1'b0;
       b_valid <= 1'b0;
     end else if (move) begin
       h_valid <= in_valid;
       v_valid <= h_valid;
-      b_valid <= v_valid;
+      d_valid <= v_valid;
+      b_valid <= d_valid;
     end
   end
 
@@ -93,7 +97,8 @@ module blend_out
       v_phase <= h_phase;
       v_covered <= h_covered;
       v_uncovered <= h_uncovered;
-      b_last <= v_last;
+      d_last <= v_last;
+      b_last <= d_last;
     end
   end
 
