@@ -22,9 +22,15 @@ module status_snapshot_core (
   logic [1:0]  stray_in;
   logic        sof_in;
   logic        frame_in;
-  logic [31:0] frame_count;
-  logic [31:0] drop_count;
-  logic [31:0] stray_count;
+  logic [15:0] frame_low;
+  logic [15:0] frame_high;
+  logic        frame_carry;              // into frame_high on the next edge
+  logic [15:0] drop_low;
+  logic [15:0] drop_high;
+  logic        drop_carry;
+  logic [15:0] stray_low;
+  logic [15:0] stray_high;
+  logic        stray_carry;
   logic        frame_pending;
   logic        sof_pending;
   logic        reset_seen_sync;
@@ -47,15 +53,27 @@ module status_snapshot_core (
   end
 
   // COUNTERS
+  // Each counter is kept as two halves, and the carry out of the low half
+  // reaches the high half one edge later. The copy for the fabric adds a
+  // carry still on its way, so every value read is exact.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      frame_count <= '0;
-      drop_count <= '0;
-      stray_count <= '0;
+      frame_low <= '0;
+      frame_high <= '0;
+      frame_carry <= 1'b0;
+      drop_low <= '0;
+      drop_high <= '0;
+      drop_carry <= 1'b0;
+      stray_low <= '0;
+      stray_high <= '0;
+      stray_carry <= 1'b0;
     end else begin
-      frame_count <= frame_count + 32'(frame_in);
-      drop_count <= drop_count + 32'(drop_in);
-      stray_count <= stray_count + 32'(stray_in[0]) + 32'(stray_in[1]);
+      {frame_carry, frame_low} <= {1'b0, frame_low} + 17'(frame_in);
+      frame_high <= frame_high + 16'(frame_carry);
+      {drop_carry, drop_low} <= {1'b0, drop_low} + 17'(drop_in);
+      drop_high <= drop_high + 16'(drop_carry);
+      {stray_carry, stray_low} <= {1'b0, stray_low} + 17'(stray_in[0]) + 17'(stray_in[1]);
+      stray_high <= stray_high + 16'(stray_carry);
     end
   end
 
@@ -118,9 +136,9 @@ module status_snapshot_core (
   // sampling on a request that it saw just before the reset.
   always_ff @(posedge core_clk) begin
     if (load) begin
-      hold_frame_count <= frame_count;
-      hold_drop_count <= drop_count;
-      hold_stray_count <= stray_count;
+      hold_frame_count <= {frame_high + 16'(frame_carry), frame_low};
+      hold_drop_count <= {drop_high + 16'(drop_carry), drop_low};
+      hold_stray_count <= {stray_high + 16'(stray_carry), stray_low};
       hold_frame_event <= frame_pending;
       hold_sof_event <= sof_pending;
     end
