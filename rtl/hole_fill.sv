@@ -168,10 +168,13 @@ module hole_fill
   assign advance = produce | flush;
   assign emit = advance & s1_valid;
 
+  // While the window stalls, a column one ahead takes no more cells. That keeps
+  // the column info select and the row compare out of in_ready, which sets the
+  // enables of the readout stages.
   always_comb begin
     case (lead)
       2'd0: in_ready = 1'b1;
-      2'd1: in_ready = move | (slice_info.last_col & (write_row < slice_row));
+      2'd1: in_ready = move;
       default: in_ready = 1'b0;
     endcase
   end
