@@ -43,7 +43,7 @@ export MACRO_ROWS_HALO_Y    = 0.54
 export MACRO_PLACE_HALO     = 1.08 1.08
 
 export PDN_TCL              = $(FRC_FLOW)/pdn.tcl
-export SUPPLY_STRAP_PITCH   = 7.2
+export SUPPLY_STRAP_PITCH   = 5.4
 export SUPPLY_STRAP_OFFSET  = 2.7
 
 # PLACEMENT

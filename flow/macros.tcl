@@ -63,12 +63,21 @@ set field_channel [channel_width [dict get $channel_flops field] $flop_area $den
 set cache_channel [channel_width [dict get $channel_flops cache] $flop_area $density $column_height $halo]
 
 # Free width goes to the west, centre and east regions by their cell area,
-# and free height to the north and south bands the same way.
+# and free height to the north and south bands the same way. Each strip
+# first gets the halo of the columns beside it, which no cell may use.
 set region_area [dict create {*}$::env(FLOORPLAN_REGION_AREA)]
-set free_width [expr {$core_ux - $core_lx - 10 * $macro_width - $field_channel - 4 * $cache_channel}]
+set free_width [expr {$core_ux - $core_lx - 10 * $macro_width - $field_channel - 4 * $cache_channel - 4 * $halo}]
 set side_area [expr {[dict get $region_area west] + [dict get $region_area centre] + [dict get $region_area east]}]
-set west_width [expr {$free_width * [dict get $region_area west] / $side_area}]
-set centre_width [expr {$free_width * [dict get $region_area centre] / $side_area}]
+set west_width [expr {$halo + $free_width * [dict get $region_area west] / $side_area}]
+set centre_width [expr {2 * $halo + $free_width * [dict get $region_area centre] / $side_area}]
+
+# The east strip keeps rows that an M9 strap of each net can reach, or the
+# grid removes them and the pixel registers lose their place by the pins.
+set east_least [expr {$halo + $::env(SUPPLY_STRAP_PITCH)}]
+set east_width [expr {$free_width + 4 * $halo - $west_width - $centre_width}]
+if { $east_width < $east_least } {
+  set centre_width [expr {$centre_width - ($east_least - $east_width)}]
+}
 set free_height [expr {$core_uy - $core_ly - $column_height}]
 set south_height [expr {$free_height * [dict get $region_area south] \
   / ([dict get $region_area south] + [dict get $region_area north])}]
@@ -103,32 +112,67 @@ foreach {unit start} {u_cache_prev 0 u_cache_next 1} {
   }
 }
 
-# Back-to-back columns meet midway between two M9 straps. A strap over the
-# seam would land vias on the M8 strap ends of both macros 0.13 um apart,
-# which breaks V8 cut spacing and M8 minimum step. The pair moves to the
-# nearest gap, at most a quarter of the strap pitch.
+# No M9 strap may cross the edge of a column. A strap over the end of a
+# macro's M8 straps gets a partial via array there, which breaks V8 cut
+# spacing and M8 minimum step, and over the seam of back-to-back columns it
+# lands vias on both macros 0.13 um apart. Each column, or back-to-back pair,
+# moves by the least step, up to 3 um, that keeps its edges
+# 0.25 um clear of the straps of either net.
 set strap_pitch $::env(SUPPLY_STRAP_PITCH)
 set strap_offset $::env(SUPPLY_STRAP_OFFSET)
 set half_pitch [expr {$strap_pitch / 2.0}]
 set pair_gap [expr {0.432 * ceil($macro_width / 0.432) - $macro_width}]
+
+proc strap_clearance { edges core_lx offset half_pitch } {
+  set clearance 1e9
+  foreach edge $edges {
+    set phase [expr {fmod($edge - $core_lx - $offset, $half_pitch)}]
+    if { $phase < 0 } {
+      set phase [expr {$phase + $half_pitch}]
+    }
+    set clearance [expr {min($clearance, min($phase, $half_pitch - $phase) - 0.4)}]
+  }
+  return $clearance
+}
+
 set previous_edge 0
 set pair_second 0
 set shifts {}
+set clearances {}
 for { set index 0 } { $index < [llength $columns] } { incr index } {
   lassign [lindex $columns $index] x orient names
   set raw_x $x
   set x [expr {$pair_second ? $previous_edge : max($x, $previous_edge)}]
-  set pair_second 0
   set next_x [lindex $columns [expr {$index + 1}] 0]
-  if { $next_x != "" && abs($next_x - $raw_x - $macro_width) < 1e-6 } {
+  if { !$pair_second } {
     set x [expr {0.432 * ceil($x / 0.432 - 1e-6)}]
-    set seam [expr {$x + $macro_width + $pair_gap / 2}]
-    set from [expr {$core_lx + $strap_offset + $half_pitch / 2}]
-    set gap [expr {$from + $half_pitch * round(($seam - $from) / $half_pitch)}]
-    set shifted [expr {max(0.432 * round(($x + $gap - $seam) / 0.432), $previous_edge)}]
-    lappend shifts [format %.2f [expr {$shifted - $x}]]
-    set x $shifted
-    set pair_second 1
+    set edges [list 0 $macro_width]
+    if { $next_x != "" && abs($next_x - $raw_x - $macro_width) < 1e-6 } {
+      lappend edges [expr {$macro_width + $pair_gap}] [expr {2 * $macro_width + $pair_gap}]
+      set pair_second 1
+    }
+    set steps [expr {int(ceil($half_pitch / 0.432))}]
+    set best_x $x
+    set best_clearance -1e9
+    for { set step -$steps } { $step <= $steps } { incr step } {
+      set candidate [expr {$x + 0.432 * $step}]
+      if { $candidate < $previous_edge - 1e-6 || $candidate + [lindex $edges end] > $core_ux + 1e-6 } {
+        continue
+      }
+      set clearance [strap_clearance [lmap edge $edges {expr {$candidate + $edge}}] $core_lx $strap_offset $half_pitch]
+      set enough [expr {min($clearance, 0.25)}]
+      if { $enough > $best_clearance + 1e-6 \
+           || (abs($enough - $best_clearance) < 1e-6 && abs($step) < abs(($best_x - $x) / 0.432) - 1e-6) } {
+        set best_x $candidate
+        set best_clearance $enough
+        set best_actual $clearance
+      }
+    }
+    lappend shifts [format %.2f [expr {$best_x - $x}]]
+    lappend clearances [format %.2f $best_actual]
+    set x $best_x
+  } else {
+    set pair_second 0
   }
   set x [expr {0.432 * ceil($x / 0.432 - 1e-6)}]
   set previous_edge [expr {$x + $macro_width}]
@@ -142,8 +186,8 @@ for { set index 0 } { $index < [llength $columns] } { incr index } {
 
 puts [format "macros: channels %.2f um (field) and %.2f um (cache), west %.2f, centre %.2f, east %.2f um" \
   $field_channel $cache_channel $west_width $centre_width \
-  [expr {$free_width - $west_width - $centre_width}]]
-puts "macros: back-to-back pairs moved by $shifts um to fall between M9 straps"
+  [expr {$free_width + 4 * $halo - $west_width - $centre_width}]]
+puts "macros: columns moved by $shifts um, clear of the M9 straps by $clearances um"
 puts [format "macros: columns from y %.2f to %.2f um, south band %.2f um, north band %.2f um" \
   $column_y [expr {$column_y + $column_height}] [expr {$column_y - $core_ly}] \
   [expr {$core_uy - $column_y - $column_height}]]
