@@ -34,14 +34,14 @@ against 0.2916 um2), and rounds the core height to a pair of rows.
 
    * - Item
      - Value
-   * - Cell area with scan (estimate until trial synthesis)
-     - 17,000 um2
+   * - Cell area with scan (126,000-cell netlist, 2,748 um2 of it for scan)
+     - 21,739 um2
    * - Macro area, 40 x 16.72 x 42 um
      - 28,090 um2
-   * - Core, 17,000 / 0.58 + 28,090
-     - 283.446 x 202.500 um (57,398 um2)
+   * - Core, 21,739 / 0.58 + 28,090
+     - 302.832 x 216.540 um (65,575 um2)
    * - Die, with a 2.16 um margin for the pins
-     - 287.766 x 206.820 um
+     - 307.152 x 220.860 um
    * - Utilization
      - 58.0%
 
@@ -60,7 +60,8 @@ obstruction of the next macro, so abutted macros left every wire into those
 pins short of spacing. The gap lies inside the row halo.
 Two columns face each other across a pin channel, which holds the address,
 write-buffer and read registers of the eight banks of that pair. Back-to-back
-columns abut, since no pins lie between them.
+columns, with no pins between them, stand 0.128 um apart, the rest of the
+0.432 um grid step.
 
 Each cache pair holds one word-column parity. Bank ``{y[2:0], wx[0]}`` puts
 the even banks in the first pair and the odd banks in the second, with rows
@@ -69,7 +70,11 @@ in one column and the backward banks in the other.
 
 A channel is sized from the flops it holds. Each flop is counted at twice the
 scan flop area, for its enable, select and buffer cells, at the 65% region
-limit over the 168 um column height, plus a 0.54 um row halo on each side:
+limit over the 168 um column height, plus a 1.08 um placement halo on each
+side. The flop counts are those that placement put into the channels of the
+126,000-cell netlist, rounded up: the field registers and readout (about
+1,000) and, per cache channel, the read data, write buffers and row words
+(1,600 to 2,000 after the clock gates).
 
 .. list-table::
    :header-rows: 1
@@ -78,15 +83,19 @@ limit over the 168 um column height, plus a 0.54 um row halo on each side:
      - Flops
      - Width
    * - Field pair
-     - 1,600
-     - 11.76 um
+     - 1,000
+     - 8.82 um
    * - Each cache pair
      - 2,000
-     - 14.43 um
+     - 15.49 um
 
-Ten columns and five channels take 236.6 um of the 283.4 um width. The rest
+Cells keep 1.08 um off the macros, for access to the M4 pins. Rows stop
+0.54 um from them. The platform's default halo of 10 um was cut by the
+placer to soft blockages of 4.1 um, which took 8 um from every channel.
+
+Ten columns and five channels take 238.0 um of the 302.8 um width. The rest
 is shared by the west, centre and east strips in proportion to their cell
-area, and the 34.5 um left above and below the columns is shared by the
+area, and the 48.3 um left above and below the columns is shared by the
 north and south bands the same way. The column origins sit on a 2.16 um grid
 in y, so that the macro pins fall on M4 tracks and the columns span whole row
 pairs, and on a 0.432 um grid in x.
@@ -94,9 +103,12 @@ pairs, and on a 0.432 um grid in x.
 Regions
 -------
 
-The areas per region come from the plan's table of instances and flops per
-unit and are replaced by the trial synthesis's area per unit. Every region
-must stay at or below 65%.
+The strips and bands share the free width and height in proportion to the
+cell area that placement put into them on the 126,000-cell netlist, and each
+strip first gets the halo of the columns beside it. Every region should stay
+at or below 65%. On that netlist the rows hold about 67% on average once
+placement has added the scan enable tree, tie cells and repair buffers to
+the 58% of the outline, so the centre and the south band run over:
 
 .. list-table::
    :header-rows: 1
@@ -104,47 +116,55 @@ must stay at or below 65%.
    * - Region
      - Contents
      - Cells (um2)
+     - Flops
      - Size (um)
      - Density
    * - North band
-     - fill receive and fan-out, tags, last-use counts, miss and prefetch
-     - 3,500
-     - 283.45 x 21.54
-     - 57%
+     - fill receive, request queues, tags
+     - 4,677
+     - 5,278
+     - 302.83 x 26.65
+     - 58%
    * - South band
-     - hole fill, configuration and status registers, crossings, test
-     - 2,300
-     - 283.45 x 12.96
-     - 63%
+     - hole fill, output FIFO, blend, registers, test
+     - 4,554
+     - 7,657
+     - 302.83 x 21.60
+     - 70%
    * - West
-     - ingest and projection
-     - 700
-     - 7.79 x 168
-     - 53%
+     - ingest, projection, forward field registers
+     - 957
+     - 1,709
+     - 9.07 x 168
+     - 63%
    * - Field channel
-     - field read, write-buffer and address registers
-     - 1,166
-     - 11.76 x 168
-     - 65%
+     - field registers and readout
+     - 911
+     - 1,571
+     - 8.77 x 168
+     - 62%
    * - Cache channels (4)
-     - read and write-buffer registers, first crossbar stage
-     - 1,458 each
-     - 14.43 x 168
-     - 65%
+     - read data, write buffers, row words
+     - 1,495 to 1,863
+     - 2,809 to 3,444
+     - 13.95 to 16.98 x 168
+     - 64 to 66%
    * - Centre
-     - gather queue, crossbar, bilinear and blend
-     - 3,300
-     - 36.74 x 168
-     - 53%
+     - gather queue, lookup and output FIFOs, blend
+     - 6,161
+     - 11,175
+     - 53.26 x 168
+     - 69%
    * - East
      - pixel output registers
-     - 200
-     - 2.23 x 168
-     - 53%
+     - 128
+     - 239
+     - 2.29 x 168
+     - 33%
 
-The channel densities are taken over the rows inside the halos. The centre
-needs more area than the strip between the caches gives at this outline, so
-part of the gather queue is counted in the north band beside its tags.
+The flop counts include the clock gates. The tag arrays sit in the north
+band beside the fill receive logic, and most of the gather queue and FIFOs
+in the centre.
 
 Pins
 ----
@@ -197,27 +217,49 @@ Power grid
 Signals route on M1 to M7, and the supply uses M1, M2, M8 and M9.
 
 - M1 and M2 rails (0.018 um) follow the cell rows.
-- M9 straps, 0.8 um wide at a 10.8 um pitch, with VDD and VSS 5.4 um apart,
+- M9 straps, 0.8 um wide at a 5.4 um pitch, with VDD and VSS 2.7 um apart,
   run north to south over the whole core and are the block's supply pins.
-- Each M9 strap reaches every M2 rail it crosses by a via stack two cuts
-  wide, which leaves the M3 to M7 tracks beside it free.
+- Each M9 strap reaches every M2 rail it crosses by a via stack four cuts
+  wide. Two cuts gave the stack about as much resistance as the rail.
 - Over each SRAM, M5 stripes (0.12 um, 4.18 um pitch, two per net) join the
   macro's M4 supply pins, M8 straps (0.8 um, 10.5 um pitch, two per net) join
-  the M5 stripes by stacks, and the M9 straps that cross the macro join the
-  M8 straps. A 16.72 um macro is always crossed by at least one M9 strap of
-  each net.
+  the M5 stripes by stacks of four cut rows, and the M9 straps that cross
+  the macro join the M8 straps. A 16.72 um macro is always crossed by at
+  least two M9 straps of each net.
 
 M8 stays over the macros. It runs along the rows, so an M8 strap over the
 rows would cut the stacks of every rail of the other net beneath it.
 
 The via arrays of the stacks have a 0.098 um cut pitch, and those between M8
 and M9 a 0.114 um pitch. The default arrays put V6 cuts 34 nm apart, under
-the 45 nm that the stream checks ask for.
+the 45 nm that the stream checks ask for. The M5 to M8 stacks over the
+macros take four rows of cuts, so their M6 patch is 0.35 um tall. A stack
+as tall as the 0.8 um M8 strap gives a 0.74 um patch, and M6 allows at most
+0.64 um across its routing direction.
+
+No M9 strap may cross the edge of a macro column. A strap over the end of
+the M8 straps gets a partial via array, and over the seam of back-to-back
+columns it lands vias on both macros 0.13 um apart, either of which breaks
+V8 cut spacing and M8 minimum step. The macro placement moves each column,
+or back-to-back pair, by the least step of 0.432 um that keeps its edges
+0.25 um clear of every strap, by at most 3 um. The channels on either side
+change width by as much.
+
+The 5.4 um pitch costs horizontal routing, because every stack leaves metal
+on M4 and M6 over each rail. On the 126,000-cell netlist the global route
+overflow doubled against 7.2 um.
 
 The static drop target is 3% per rail with every SRAM drawing 3 mW. The
 flow's finish reports the drop with that SRAM power, the cells' power at the
-slow corner and sources along the M9 pins. The worst drop is in the cache
-channels, whose 14.4 um width holds at most one M9 strap of each net.
+slow corner and sources along the M9 pins. On the 126,000-cell netlist
+after the clock tree it gives 15.4 mV (2.4%) on VDD and 18.4 mV (2.9%) on
+VSS. The worst spots are the densest rows and the ends of the channel rows.
+On the trial the worst was two SRAM clock tap buffers on one spot, so a tap
+buffer keeps 2 um from every other tap buffer. The SRAM grid has
+no halo, because with one the stack of a strap that lies over the end of a
+channel row was dropped, and the last 5 um of the row were fed from one
+side. The east strip is at least one strap pitch wide beyond its halo, or
+the grid removes its rows.
 
 Clock
 -----

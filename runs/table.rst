@@ -3,8 +3,10 @@ Runs
 
 Trial runs use the stand-in netlist (40 macros and about 13,000 cells of
 registers and XOR logic) with the outline sized for 17,000 um2 of cells
-(``FLOORPLAN_CELL_AREA=17000``), in ``build/flowtrial/``. Their timing is that
-of the stand-in logic, not of the design. WNS and TNS are setup at the slow
+(``FLOORPLAN_CELL_AREA=17000``). Their timing is that of the stand-in logic,
+not of the design. Runs from 009 on take the synthesized design (126,000
+cells) at the outline computed from its area, in ``build/flow/`` on 6
+threads. WNS and TNS are setup at the slow
 corner and hold is the worst hold slack at the fast corner, both as the flow
 reports them after repair. Overflow is the global router's last count, and
 DRC the detailed router's.
@@ -72,9 +74,124 @@ DRC the detailed router's.
      - 0
      - 32,597
      - :doc:`003-supply-grid`
+   * - 006
+     - trial
+     - GDS, M9 at 7.2 um, M6 stack patches cut
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - :doc:`004-grid-width-and-pitch`
+   * - 007
+     - trial
+     - GDS, SRAM taps kept apart, real netlist's floorplan settings
+     - -5.9
+     - -22
+     - 10.0
+     - 2 tracks
+     - 26 (V8, M8, supply)
+     - 32,585
+     - :doc:`004-grid-width-and-pitch`
+   * - 008
+     - trial
+     - GDS, M9 at 5.4 um, columns clear of the straps
+     - -11.8
+     - -45
+     - 10.5
+     - 13 tracks
+     - 0
+     - 32,603
+     - :doc:`004-grid-width-and-pitch`
+   * - 009
+     - synthesized
+     - placement stopped in scan stitching
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`005-real-netlist-first-runs`
+   * - 010
+     - synthesized
+     - placement, platform macro halo
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`005-real-netlist-first-runs`
+   * - 011
+     - synthesized
+     - global route
+     - -260.5
+     - -1,317,666
+     - 0.8
+     - 6,107 tracks
+     - n/a
+     - n/a
+     - :doc:`005-real-netlist-first-runs`
+   * - 012
+     - synthesized
+     - global route, strip halos, M4 derated by region
+     - -278.5
+     - -1,272,841
+     - 0.9
+     - 6,941 tracks
+     - n/a
+     - n/a
+     - :doc:`005-real-netlist-first-runs`
+   * - 013
+     - synthesized
+     - clock tree, M9 at 5.4 um, columns clear of the straps
+     - -251.2
+     - -1,013,584
+     - 0.9
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`006-grid-on-the-design`
+   * - 014
+     - synthesized
+     - global route, SRAM grid without halo, east strip one pitch wide
+     - -260.3
+     - -1,407,733
+     - 0.8
+     - 8,769 tracks
+     - n/a
+     - n/a
+     - :doc:`006-grid-on-the-design`
+   * - 015
+     - synthesized
+     - global route, M9 at 7.2 um, stacks four cuts wide
+     - -325.2
+     - -1,384,677
+     - 0.9
+     - 6,616 tracks
+     - n/a
+     - n/a
+     - :doc:`006-grid-on-the-design`
+   * - 016
+     - synthesized
+     - global route, M9 at 5.4 um, stacks four cuts wide
+     - -286.4
+     - -1,412,354
+     - 0.8
+     - 13,211 tracks
+     - n/a
+     - n/a
+     - :doc:`006-grid-on-the-design`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
 holds no cell that the kit update bans. The flow's drop analysis gave 19.6 mV
 on VDD (3.1%) and 22.3 mV on VSS (3.5%) at the slow corner. The sign-off
 checks of placement, macros, grid and routing passed on run 004.
+
+On the synthesized design with 6 threads, the stages took 19 to 22 s for
+the floorplan, 64 to 80 s for placement, 172 to 205 s for the clock tree
+and 63 to 73 s for global routing, about 6 minutes in all. Detailed routing
+and the finish were not run on it.
