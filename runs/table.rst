@@ -193,5 +193,7 @@ checks of placement, macros, grid and routing passed on run 004.
 
 On the synthesized design with 6 threads, the stages took 19 to 22 s for
 the floorplan, 64 to 80 s for placement, 172 to 205 s for the clock tree
-and 63 to 73 s for global routing, about 6 minutes in all. Detailed routing
-and the finish were not run on it.
+and 63 to 76 s for global routing, about 6 minutes in all. Detailed routing
+and the finish were not run on it. In run 016 the tree builder took 105 s
+and the repair after it 72 s, global placement 50 s, and global routing 33 s
+with 30 s of repair after it.
