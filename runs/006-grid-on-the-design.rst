@@ -4,8 +4,8 @@
 The flow's drop analysis was run on the clock tree database of each run of
 the synthesized design, with the finish hook's settings (slow corner, the
 timer's default activity, every SRAM at 3 mW, sources along the M9 pins).
-The cells then draw about 150 mW and the SRAMs 120 mW, several times the
-trial's cell power, so the trial's margins did not carry over.
+The cells then draw about 150 mW and the SRAMs 120 mW, four times the
+trial's cell power (37 mW), so the trial's margins did not carry over.
 
 At the 7.2 um pitch (run 012) the worst spots were at the far ends of
 channel rows, for example the VSS rail of a next-cache channel from x 222.0
