@@ -85,15 +85,19 @@ module cache_tags
 
   // LOOKUP SOURCE
   // A prefetch takes the lookup only in cycles in which the request list has
-  // room, so cells that hit keep moving while its blocks drain.
+  // room, so cells that hit keep moving while its blocks drain. The turn is
+  // chosen a cycle ahead from the room of that cycle, and a prefetch turn
+  // that meets a full list allocates nothing and tries again.
   blocks_t blocks;
   logic    prefetch_turn;
   logic    strip_turn;
+  logic    retry_turn;
   logic    demand;
   logic    active;
+  logic    strip_active_next;
+  logic    retry_valid_next;
 
-  assign prefetch_turn = (strip_active | retry_valid) & request_room;
-  assign strip_turn = strip_active & request_room;
+  assign prefetch_turn = strip_turn | retry_turn;
   assign blocks = strip_turn ? strip_blocks : prefetch_turn ? retry_blocks : held.blocks;
   assign demand = !prefetch_turn;
   assign active = prefetch_turn | (held_valid & (!held.sof | flushed));
@@ -174,6 +178,7 @@ module cache_tags
   logic [3:0][3:0][12:0] row_tag;
   logic [3:0]            demand_hit;
   logic [3:0]            demand_busy;
+  logic [3:0]            ahead_busy;
   logic [3:0]            demand_new;
   logic [3:0]            ahead_new;
   logic [3:0]            stall;
@@ -194,23 +199,38 @@ module cache_tags
     end
   end
 
+  // The writes of the last commit land one cycle late, so the lookup takes
+  // them from their registers where they meet its sets.
   always_comb begin
     for (int a = 0; a < 4; a++) begin
-      logic [1:0] demand_column;
-      logic [1:0] ahead_column;
-      logic       ahead_hit;
+      logic [1:0]  demand_column;
+      logic [1:0]  ahead_column;
+      logic        ahead_hit;
+      logic        demand_written;
+      logic        ahead_written;
+      logic        owner_valid;
+      logic [12:0] owner_tag;
       demand_column = index.demand[a];
       ahead_column = index.ahead[a];
-      demand_hit[a] = row_valid[a][demand_column] & (row_tag[a][demand_column] == demand_tag[a]);
-      demand_busy[a] = row_busy[a][demand_column];
-      ahead_hit = row_valid[a][ahead_column] & (row_tag[a][ahead_column] == ahead_tag[a]);
-      owner[a] = {row_tag[a][demand_column][12:6], demand_set[a][6:4]};
-      owner_row_near[a] = near_row({row_tag[a][demand_column][5:0], demand_set[a][3:0]});
-      kept[a] = demand_busy[a] | (!demand & row_valid[a][demand_column] & near_column(owner[a]) & owner_row_near[a]);
+      demand_written = commit_alloc[a] & (commit_set[a] == demand_set[a]);
+      ahead_written = commit_alloc[a] & (commit_set[a] == ahead_set[a]);
+      owner_valid = demand_written | row_valid[a][demand_column];
+      owner_tag = demand_written ? commit_tag[a] : row_tag[a][demand_column];
+      demand_hit[a] = demand_written ? (commit_tag[a] == demand_tag[a])
+                                     : row_valid[a][demand_column] & (row_tag[a][demand_column] == demand_tag[a]);
+      demand_busy[a] = row_busy[a][demand_column] | demand_written |
+                       (commit_ref[a] & (commit_ref_set[a] == demand_set[a]));
+      ahead_hit = ahead_written ? (commit_tag[a] == ahead_tag[a])
+                                : row_valid[a][ahead_column] & (row_tag[a][ahead_column] == ahead_tag[a]);
+      ahead_busy[a] = row_busy[a][ahead_column] | ahead_written |
+                      (commit_ref[a] & (commit_ref_set[a] == ahead_set[a]));
+      owner[a] = {owner_tag[12:6], demand_set[a][6:4]};
+      owner_row_near[a] = near_row({owner_tag[5:0], demand_set[a][3:0]});
+      kept[a] = demand_busy[a] | (!demand & owner_valid & near_column(owner[a]) & owner_row_near[a]);
       stall[a] = demand & demand_valid[a] & !demand_hit[a] & demand_busy[a];
       dropped[a] = !demand & demand_valid[a] & !demand_hit[a] & kept[a];
       demand_new[a] = demand_valid[a] & !demand_hit[a] & !kept[a];
-      ahead_new[a] = ahead_valid[a] & !ahead_hit & !row_busy[a][ahead_column];
+      ahead_new[a] = ahead_valid[a] & !ahead_hit & !ahead_busy[a];
     end
   end
 
@@ -220,26 +240,57 @@ module cache_tags
   logic load;
   logic start_strip;
 
-  assign commit = active & !(|stall) & (request_room | !(|{demand_new, ahead_new})) & !(demand & queue_full);
-  assign flush = held_valid & !strip_active & held.sof & !flushed & queue_empty & !(|pending);
+  assign commit = active & !(|stall) & ((request_room & !(|commit_alloc)) | !(|{demand_new, ahead_new})) &
+                  !(demand & queue_full);
+  assign flush = held_valid & !strip_active & held.sof & !flushed & queue_empty & !(|pending) & !(|commit_alloc);
   assign load = !held_valid | (commit & demand);
   assign in_take = load & in_valid;
   assign start_strip = in_take & in_cell.trigger & !strip_active & box_valid & (box_top + 10'd8 <= in_cell.last_row);
 
-  assign queue_push = commit & demand;
-  assign queue_sample = held.sample;
-  assign queue_side = held_side;
-
+  // COMMITTED WRITES
   // One block per array and cycle is allocated. A block ahead that meets a
   // demand miss in its array is dropped, and the next cell of the column
-  // asks for it again.
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      allocate[a] = commit & (demand_new[a] | ahead_new[a]);
-      allocate_set[a] = demand_new[a] ? demand_set[a] : ahead_set[a];
-      allocate_tag[a] = demand_new[a] ? demand_tag[a] : ahead_tag[a];
+  // asks for it again. The tags, stamps, queue and request list take the
+  // commit from registers, which keeps the lookup apart from their write
+  // enables. The cycle after an allocation allocates nothing, because the
+  // request list counts the blocks only when they arrive.
+  logic [3:0]       commit_alloc;
+  logic [3:0][6:0]  commit_set;
+  logic [3:0][12:0] commit_tag;
+  logic [3:0]       commit_ref;         // a pushed cell uses the demand set
+  logic [3:0][6:0]  commit_ref_set;
+
+  logic [3:0] commit_next;
+
+  assign commit_next = {4{commit}} & (demand_new | ahead_new);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      commit_alloc <= 4'd0;
+      commit_ref <= 4'd0;
+      queue_push <= 1'b0;
+    end else begin
+      commit_alloc <= commit_next;
+      commit_ref <= {4{commit & demand}} & demand_valid;
+      queue_push <= commit & demand;
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 4; a++) begin
+      commit_set[a] <= demand_new[a] ? demand_set[a] : ahead_set[a];
+      commit_tag[a] <= demand_new[a] ? demand_tag[a] : ahead_tag[a];
+      commit_ref_set[a] <= demand_set[a];
+    end
+    if (commit & demand) begin
+      queue_sample <= held.sample;
+      queue_side <= held_side;
+    end
+  end
+
+  assign allocate = commit_alloc;
+  assign allocate_set = commit_set;
+  assign allocate_tag = commit_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -289,8 +340,8 @@ module cache_tags
     for (int s = 0; s < 128; s++) begin
       int a;
       a = 2 * ((s >> 4) % 2) + s % 2;
-      write_line[s] = allocate[a] & (allocate_set[a] == 7'(s));
-      stamp_line[s] = queue_push & demand_valid[a] & (demand_set[a] == 7'(s));
+      write_line[s] = commit_alloc[a] & (commit_set[a] == 7'(s));
+      stamp_line[s] = commit_ref[a] & (commit_ref_set[a] == 7'(s));
       free_line[s] = release_match[a] & (release_set[a] == 7'(s));
       clear_line[s] = clear_valid & (clear_set == 7'(s));
     end
@@ -327,7 +378,7 @@ module cache_tags
       int a;
       a = 2 * ((s >> 4) % 2) + s % 2;
       if (write_line[s]) begin
-        line_tag[s] <= allocate_tag[a];
+        line_tag[s] <= commit_tag[a];
       end
       if (stamp_line[s]) begin
         line_stamp[s] <= queue_number;
@@ -387,13 +438,17 @@ module cache_tags
   assign strip_blocks.two_rows = strip_two_rows;
   assign strip_blocks.ahead_valid = 1'b0;
 
+  assign strip_active_next = start_strip | (strip_active & !(strip_turn & commit & (next_top > strip_last_row)));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       strip_active <= 1'b0;
-    end else if (start_strip) begin
-      strip_active <= 1'b1;
-    end else if (strip_turn & commit & (next_top > strip_last_row)) begin
-      strip_active <= 1'b0;
+      strip_turn <= 1'b0;
+      retry_turn <= 1'b0;
+    end else begin
+      strip_active <= strip_active_next;
+      strip_turn <= strip_active_next & request_room & !(|commit_next);
+      retry_turn <= !strip_active_next & retry_valid_next & request_room & !(|commit_next);
     end
   end
 
@@ -447,21 +502,24 @@ module cache_tags
   assign retry_blocks.two_rows = 1'b0;
   assign retry_blocks.ahead_valid = 1'b0;
 
+  assign retry_valid_next = !flush & (retry_valid ? !(retry_turn & commit) : (deferred_free != 8'd0) & !start_strip);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_valid <= 1'b0;
+    end else begin
+      retry_valid <= retry_valid_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deferred <= '0;
-      retry_valid <= 1'b0;
     end else if (flush) begin
       deferred <= '0;
-      retry_valid <= 1'b0;
     end else if (start_strip) begin
       deferred <= '0;
     end else begin
-      if (!retry_valid) begin
-        retry_valid <= deferred_free != 8'd0;
-      end else if (prefetch_turn & !strip_turn & commit) begin
-        retry_valid <= 1'b0;
-      end
       for (int a = 0; a < 4; a++) begin
         for (int k = 0; k < 2; k++) begin
           if (prefetch_turn && commit && dropped[a] && (deferred[a][0] == 1'(k))) begin

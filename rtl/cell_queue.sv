@@ -30,20 +30,34 @@ module cell_queue
 
   // STORAGE
   // A cell is numbered by its slot, which the tags use as its last-use
-  // stamp. The head counts against the depth, so no slot is reused before
-  // its cell has left.
+  // stamp. The head and the cell behind it count against the depth, so no
+  // slot is reused before its cell has left. The cell behind the head is
+  // registered, so the blocks of the next head come from flops.
   logic [$bits(sample_t)+SIDE_BITS-1:0] memory [DEPTH];
   logic [5:0] write_index;
   logic [5:0] read_index;
   logic [6:0] stored;
-  logic [6:0] queued;                     // stored cells and the head
+  logic [6:0] queued;                     // stored cells, the second and the head
   logic       head_valid;
   logic       head_load;
+  logic       second_valid;
+  logic       second_load;
+  logic [$bits(sample_t)+SIDE_BITS-1:0] second;
 
   assign push_number = write_index;
-  assign full = queued == 7'(DEPTH);
-  assign empty = queued == 7'd0;
-  assign head_load = (!head_valid | pop) & (stored != 7'd0);
+  // The tags push a cell one cycle after its lookup, so the push of this
+  // cycle is counted for the next lookup.
+  assign full = (queued == 7'(DEPTH)) | (push & (queued == 7'(DEPTH - 1)));
+  assign empty = (queued == 7'd0) & !push;
+  assign head_load = (!head_valid | pop) & second_valid;
+  assign second_load = (!second_valid | head_load) & (stored != 7'd0);
+
+  // The pop comes late in the cycle, so it only selects between counts.
+  logic [6:0] stored_kept;
+  logic [6:0] queued_kept;
+
+  assign stored_kept = stored + {6'd0, push};
+  assign queued_kept = queued + {6'd0, push};
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -57,17 +71,23 @@ module cell_queue
       read_index <= 6'd0;
       stored <= 7'd0;
       queued <= 7'd0;
+      second_valid <= 1'b0;
       head_valid <= 1'b0;
       release_number <= 6'd0;
     end else begin
       if (push) begin
         write_index <= write_index + 6'd1;
       end
-      if (head_load) begin
+      if (second_load) begin
         read_index <= read_index + 6'd1;
       end
-      stored <= stored + {6'd0, push} - {6'd0, head_load};
-      queued <= queued + {6'd0, push} - {6'd0, pop};
+      if (second_load) begin
+        second_valid <= 1'b1;
+      end else if (head_load) begin
+        second_valid <= 1'b0;
+      end
+      stored <= second_load ? stored_kept - 7'd1 : stored_kept;
+      queued <= pop ? queued_kept - 7'd1 : queued_kept;
       if (head_load) begin
         head_valid <= 1'b1;
       end else if (pop) begin
@@ -79,9 +99,14 @@ module cell_queue
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (second_load) begin
+      second <= memory[read_index];
+    end
+  end
+
   // HEAD AND ITS BLOCKS
-  // The blocks of the next head are found from the array output, one per
-  // tag array {bx[0], by[0]}.
+  // The blocks of the next head are found one per tag array {bx[0], by[0]}.
   sample_t              next_sample;
   logic [SIDE_BITS-1:0] next_side;
   logic [5:0]           third_x;
@@ -91,7 +116,7 @@ module cell_queue
   logic [3:0][7:0]      next_rows;
   logic [3:0][7:0]      release_rows;   // rows of each block the head reads
 
-  assign {next_sample, next_side} = memory[read_index];
+  assign {next_sample, next_side} = second;
   assign third_x = next_sample.x + (next_sample.edge_x ? 6'd1 : 6'd2);
   assign third_y = next_sample.y + (next_sample.edge_y ? 7'd1 : 7'd2);
 

@@ -24,36 +24,42 @@ module fill_request (
   localparam int DEPTH = 16;
 
   // ALLOCATION SLOTS
-  // The blocks of one lookup enter the list one per cycle, lowest slot
-  // first. A lookup may allocate again once at most one slot is left.
+  // The blocks of one lookup enter the list one per cycle, lowest array
+  // first, the first in the cycle in which they arrive. The others wait in
+  // the slots. The lookup allocates only when at most one block is left, so
+  // new blocks arrive with the slots empty.
   logic [3:0]       slot_valid;
   logic [3:0][19:0] slot;                 // {tag, set}
+  logic [3:0]       source_valid;
+  logic [3:0][19:0] source;
   logic [3:0]       slot_first;
   logic [19:0]      slot_entry;
   logic             slot_move;
   logic [2:0]       slot_count;
 
   always_comb begin
-    slot_first = slot_valid & ~(slot_valid - 4'd1);
+    for (int k = 0; k < 4; k++) begin
+      source[k] = (slot_valid != 4'd0) ? slot[k] : {allocate_tag[k], allocate_set[k]};
+    end
+    source_valid = (slot_valid != 4'd0) ? slot_valid : allocate;
+    slot_first = source_valid & ~(source_valid - 4'd1);
     slot_entry = '0;
     slot_count = 3'd0;
     for (int k = 0; k < 4; k++) begin
       if (slot_first[k]) begin
-        slot_entry = slot[k];
+        slot_entry = source[k];
       end
-      slot_count = slot_count + {2'd0, slot_valid[k]};
+      slot_count = slot_count + {2'd0, source_valid[k]};
     end
   end
 
-  assign slot_move = slot_valid != 4'd0;
+  assign slot_move = source_valid != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 4'd0;
-    end else if (allocate != 4'd0) begin
-      slot_valid <= allocate;
     end else begin
-      slot_valid <= slot_valid & ~slot_first;
+      slot_valid <= source_valid & ~slot_first;
     end
   end
 
@@ -75,14 +81,6 @@ module fill_request (
   logic [3:0]  receive_index;
   logic [4:0]  used;
   logic [4:0]  unsent;
-  logic [2:0]  allocate_count;
-
-  always_comb begin
-    allocate_count = 3'd0;
-    for (int k = 0; k < 4; k++) begin
-      allocate_count = allocate_count + {2'd0, allocate[k]};
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (slot_move) begin
@@ -95,8 +93,7 @@ module fill_request (
     if (!rst_n) begin
       room <= 1'b0;
     end else begin
-      room <= (slot_count - {2'd0, slot_move} + allocate_count <= 3'd1)
-            & (used + {2'd0, slot_count} + {2'd0, allocate_count} <= 5'(DEPTH - 4));
+      room <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - 4));
     end
   end
 

@@ -30,6 +30,16 @@ module stream_fifo #(
   end
 
   // POINTERS
+  // The pop only selects between values prepared from the registers, as it
+  // comes late from the consumer.
+  logic [INDEX_BITS-1:0]      read_next;
+  logic [$clog2(DEPTH+1)-1:0] count_kept;
+  logic [$clog2(DEPTH+1)-1:0] count_less;
+
+  assign read_next = (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+  assign count_kept = count + push;
+  assign count_less = count_kept - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
@@ -40,9 +50,9 @@ module stream_fifo #(
         write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
       end
       if (pop) begin
-        read_index <= (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+        read_index <= read_next;
       end
-      count <= count + push - pop;
+      count <= pop ? count_less : count_kept;
     end
   end
 

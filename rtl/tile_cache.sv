@@ -48,13 +48,18 @@ module tile_cache
   logic [3:0] lookup_credit;
   logic       lookup_take;
 
+  logic [3:0] credit_kept;
+  logic [3:0] credit_back;
+
   assign in_ready = lookup_credit != 4'd0;
+  assign credit_kept = lookup_credit - {3'd0, in_push};
+  assign credit_back = credit_kept + 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_credit <= 4'(LOOKUP_DEPTH);
     end else begin
-      lookup_credit <= lookup_credit - {3'd0, in_push} + {3'd0, lookup_take};
+      lookup_credit <= lookup_take ? credit_back : credit_kept;
     end
   end
 
@@ -295,22 +300,16 @@ module tile_cache
     .out_side    (footprint_side)
   );
 
-  // OUTPUT FIFO AND REGISTER
+  // OUTPUT FIFO
   // A cell leaves the queue only with a slot reserved here, because the
-  // banks cannot be stalled once read. The output comes from a register,
-  // which the FIFO refills or a footprint enters directly. A slot freed in a
-  // cycle is given out again at once, so five slots cover the five cycles
-  // from the pop to the output register.
+  // banks cannot be stalled once read. A slot freed in a cycle is given out
+  // again at once, so five slots cover the five cycles from the pop to the
+  // output.
   localparam int OUT_DEPTH = 5;
-  localparam int OUT_BITS = 270 + 8 + SIDE_BITS;
 
-  logic [2:0]          out_reserved;
-  logic                out_load;
-  logic                stored_valid;
-  logic [OUT_BITS-1:0] stored_data;
+  logic [2:0] out_reserved;
 
   assign credit = (out_reserved != 3'(OUT_DEPTH)) | out_pop;
-  assign out_load = !out_valid | out_pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -321,33 +320,17 @@ module tile_cache
   end
 
   stream_fifo #(
-    .WIDTH (OUT_BITS),
-    .DEPTH (OUT_DEPTH - 1)
+    .WIDTH (270 + 8 + SIDE_BITS),
+    .DEPTH (OUT_DEPTH)
   ) u_out_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (footprint_push & (stored_valid | !out_load)),
+    .push      (footprint_push),
     .push_data ({footprint_pixels, footprint_fx, footprint_fy, footprint_side}),
-    .pop       (out_load & stored_valid),
-    .valid     (stored_valid),
-    .data      (stored_data),
+    .pop       (out_pop),
+    .valid     (out_valid),
+    .data      ({out_pixels, out_fx, out_fy, out_side}),
     .count     ()
   );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (out_load) begin
-      out_valid <= stored_valid | footprint_push;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_load & stored_valid) begin
-      {out_pixels, out_fx, out_fy, out_side} <= stored_data;
-    end else if (out_load & footprint_push) begin
-      {out_pixels, out_fx, out_fy, out_side} <= {footprint_pixels, footprint_fx, footprint_fy, footprint_side};
-    end
-  end
 
 endmodule
