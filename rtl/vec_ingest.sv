@@ -58,6 +58,9 @@ module vec_ingest
   logic [1:0]  skid_count;
   logic [1:0]  skid_count_next;
   logic        ready_q;
+  logic        accept;
+  logic        port_open;                 // the port is inside a frame with its snapshot
+  logic        port_last;                 // the next beat accepted ends the frame
 
   logic        head_valid;
   logic [56:0] head;
@@ -65,6 +68,7 @@ module vec_ingest
   logic        pop;
 
   assign vec_ready = ready_q;
+  assign accept = vec_valid & ready_q;
   assign head_valid = (skid_count != 2'd0) | edge_valid;
   assign head = (skid_count != 2'd0) ? skid_data[skid_read] : edge_data;
   assign pop = take & (skid_count != 2'd0);
@@ -78,6 +82,8 @@ module vec_ingest
     end
   end
 
+  // The port closes after the last beat of a frame and opens again only with
+  // the next frame's snapshot, so no first beat is accepted ahead of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       edge_valid <= 1'b0;
@@ -85,12 +91,19 @@ module vec_ingest
       skid_read <= 1'b0;
       skid_count <= '0;
       ready_q <= 1'b0;
+      port_open <= 1'b0;
     end else begin
-      edge_valid <= vec_valid & ready_q;
+      edge_valid <= accept;
       skid_write <= skid_write ^ push;
       skid_read <= skid_read ^ pop;
       skid_count <= skid_count_next;
-      ready_q <= ~sweep & (32'(skid_count_next) + 32'(vec_valid & ready_q) < 2);
+      ready_q <= (cfg_done | (port_open & ~(accept & port_last))) &
+                 (32'(skid_count_next) + 32'(accept) < 2);
+      if (cfg_done) begin
+        port_open <= 1'b1;
+      end else if (accept & port_last) begin
+        port_open <= 1'b0;
+      end
     end
   end
 
@@ -109,7 +122,6 @@ module vec_ingest
 
   // FRAME STATE
   logic        frame_start;               // the head beat starts a frame
-  logic        have_cfg;
   logic        seq_next;                  // sequence bit of the frame that starts next
   logic [8:0]  phase_fwd;
   logic [8:0]  phase_bwd;
@@ -142,10 +154,11 @@ module vec_ingest
   assign window_open = (8'(column - cleared_fwd) < 8'(WINDOW_GATE)) &
                        (8'(column - cleared_bwd) < 8'(WINDOW_GATE));
 
-  assign take = head_valid & ~sweep & room_fwd & room_bwd & window_open &
-                (~frame_start | have_cfg);
+  assign take = head_valid & room_fwd & room_bwd & window_open;
 
-  assign want_cfg = head_valid & frame_start & ~have_cfg & ~frame_live[seq_next] & ~sweep;
+  // The snapshot also loads the head counters, so it waits until the previous
+  // frame has left the skid buffer.
+  assign want_cfg = vec_valid & ~port_open & ~head_valid & ~frame_live[seq_next] & ~sweep;
 
   // SNAPSHOT HANDSHAKE
   always_ff @(posedge clk) begin
@@ -183,18 +196,14 @@ module vec_ingest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_start <= 1'b1;
-      have_cfg <= 1'b0;
       seq_next <= 1'b0;
       column <= '0;
-    end else if (cfg_done) begin
-      have_cfg <= 1'b1;
     end else if (take) begin
       frame_start <= 1'b0;
       if (column_end) begin
         column <= column + 8'd1;
         if (last_column && last_strip) begin
           frame_start <= 1'b1;
-          have_cfg <= 1'b0;
           seq_next <= ~seq_next;
         end
       end
@@ -228,6 +237,42 @@ module vec_ingest
         frame_rows_left <= next_rows_left;
         cx <= '0;
         columns_left <= width_m1;
+      end
+    end
+  end
+
+  // PORT COUNTERS
+  // Position of the next beat at the port, which runs up to three beats ahead
+  // of the head within the same frame.
+  logic [4:0]  port_rows_below;
+  logic [4:0]  port_strip_rows_m1;
+  logic [11:0] port_columns_left;
+  logic [11:0] port_rows_left;
+  logic [11:0] port_next_rows_left;
+  logic [4:0]  port_next_strip_rows_m1;
+
+  assign port_last = (port_rows_below == 5'd0) & (port_columns_left == 12'd0) &
+                     (port_rows_left <= 12'd32);
+  assign port_next_rows_left = port_rows_left - 12'd32;
+  assign port_next_strip_rows_m1 = (port_next_rows_left >= 12'd32) ? 5'd31 : 5'(port_next_rows_left - 12'd1);
+
+  always_ff @(posedge clk) begin
+    if (cfg_done) begin
+      port_rows_below <= first_strip_rows_m1;
+      port_strip_rows_m1 <= first_strip_rows_m1;
+      port_columns_left <= cfg_in.width - 12'd1;
+      port_rows_left <= cfg_in.height;
+    end else if (accept) begin
+      if (port_rows_below != 5'd0) begin
+        port_rows_below <= port_rows_below - 5'd1;
+      end else if (port_columns_left != 12'd0) begin
+        port_rows_below <= port_strip_rows_m1;
+        port_columns_left <= port_columns_left - 12'd1;
+      end else begin
+        port_rows_below <= port_next_strip_rows_m1;
+        port_strip_rows_m1 <= port_next_strip_rows_m1;
+        port_columns_left <= width_m1;
+        port_rows_left <= port_next_rows_left;
       end
     end
   end
