@@ -34,19 +34,21 @@ module readout
 );
 
   // READ WALKER
+  logic [1:0][11:0] widths;
+  logic [1:0][11:0] heights;
   logic        read_seq;
-  logic [11:0] read_cx;
   logic [4:0]  read_row;
   logic [7:0]  read_column;
+  logic [4:0]  read_right;                // source columns still to come after this one
   logic        read_column_end;
-  frame_cfg_t  read_cfg;
-  logic [11:0] read_columns_left;
-  logic [4:0]  need;                      // source columns still to come after this one
+  logic [1:0]  live;
   logic        stepped;
+  logic        ahead_fwd;
+  logic        ahead_bwd;
   logic        ready_to_read;
 
-  assign read_cfg = frame_cfg[read_seq];
-  assign read_columns_left = read_cfg.width - 12'd1 - read_cx;
+  assign widths = {frame_cfg[1].width, frame_cfg[0].width};
+  assign heights = {frame_cfg[1].height, frame_cfg[0].height};
 
   frame_walker #(
     .STEP (2)
@@ -54,37 +56,40 @@ module readout
     .clk        (clk),
     .rst_n      (rst_n),
     .advance    (req_push),
-    .width      (read_cfg.width),
-    .height     (read_cfg.height),
+    .width      (widths),
+    .height     (heights),
     .seq        (read_seq),
-    .cx         (read_cx),
+    .cx         (),
     .cy         (),
     .row        (read_row),
     .column     (read_column),
+    .right      (read_right),
     .first      (),
     .column_end (read_column_end),
     .frame_end  ()
   );
 
-  // Column k waits until source column min(k+24, last) is written back. The
-  // distance is registered, so it is a column old after each step, which is
-  // larger within a strip. The cycle after a step is skipped, because at a
-  // strip start the old distance is too small.
+  // Column k waits until source column min(k+24, last) is written back. Both
+  // distances are registered, so the cycle after a column step is skipped
+  // while they catch up with the new column. A late written-back count only
+  // delays the read. The walker reloads its flags from a new snapshot in the
+  // cycle the frame goes live, so reads wait for the registered live bits.
   always_ff @(posedge clk) begin
-    need <= (read_columns_left > 12'(PROJ_LIMIT)) ? 5'(PROJ_LIMIT) : read_columns_left[4:0];
+    ahead_fwd <= 8'(done_fwd - read_column) > 8'(read_right);
+    ahead_bwd <= 8'(done_bwd - read_column) > 8'(read_right);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      live <= '0;
       stepped <= 1'b1;
     end else begin
+      live <= frame_live;
       stepped <= req_push & read_column_end;
     end
   end
 
-  assign ready_to_read = frame_live[read_seq] & ~stepped &
-                         (8'(done_fwd - read_column) > 8'(need)) &
-                         (8'(done_bwd - read_column) > 8'(need));
+  assign ready_to_read = live[read_seq] & ~stepped & ahead_fwd & ahead_bwd;
   assign req_push = ready_to_read & req_ready_fwd & req_ready_bwd;
   assign req_slot = read_column[5:0];
   assign req_word = read_row[4:1];
@@ -98,11 +103,8 @@ module readout
   logic        out_first;
   logic        out_column_end;
   logic        out_frame_end;
-  frame_cfg_t  out_cfg;
   logic        advance;
   logic        form;
-
-  assign out_cfg = frame_cfg[out_seq];
 
   frame_walker #(
     .STEP (1)
@@ -110,13 +112,14 @@ module readout
     .clk        (clk),
     .rst_n      (rst_n),
     .advance    (form),
-    .width      (out_cfg.width),
-    .height     (out_cfg.height),
+    .width      (widths),
+    .height     (heights),
     .seq        (out_seq),
     .cx         (out_cx),
     .cy         (out_cy),
     .row        (out_row),
     .column     (),
+    .right      (),
     .first      (out_first),
     .column_end (out_column_end),
     .frame_end  (out_frame_end)
@@ -136,10 +139,12 @@ module readout
   logic          cell_sof;
   logic          cell_eof;
   logic          cell_seq;
+  logic [7:0]    cell_threshold;
 
   logic [31:0]   entry_fwd;
   logic [31:0]   entry_bwd;
-  logic [7:0]    threshold;
+  logic signed [1:0][10:0] half_sum_x;
+  logic signed [1:0][10:0] half_sum_y;
   logic          far_x;
   logic          far_y;
 
@@ -149,6 +154,15 @@ module readout
 
   assign entry_fwd = out_row[0] ? word_fwd[63:32] : word_fwd[31:0];
   assign entry_bwd = out_row[0] ? word_bwd[63:32] : word_bwd[31:0];
+
+  // Both halves are summed and the row picks a sum, which keeps the row
+  // select off the adder inputs.
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    assign half_sum_x[half] = $signed({word_fwd[32 * half + 31], word_fwd[32 * half + 31 -: 10]}) +
+                              $signed({word_bwd[32 * half + 31], word_bwd[32 * half + 31 -: 10]});
+    assign half_sum_y[half] = $signed({word_fwd[32 * half + 21], word_fwd[32 * half + 21 -: 10]}) +
+                              $signed({word_bwd[32 * half + 21], word_bwd[32 * half + 21 -: 10]});
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,21 +178,21 @@ module readout
     if (form) begin
       cell_fwd <= '{vx: entry_fwd[31:22], vy: entry_fwd[21:12], cost: entry_fwd[11:4], valid: entry_fwd[3]};
       cell_bwd <= '{vx: entry_bwd[31:22], vy: entry_bwd[21:12], cost: entry_bwd[11:4], valid: entry_bwd[3]};
-      cell_sum_x <= $signed({entry_fwd[31], entry_fwd[31:22]}) + $signed({entry_bwd[31], entry_bwd[31:22]});
-      cell_sum_y <= $signed({entry_fwd[21], entry_fwd[21:12]}) + $signed({entry_bwd[21], entry_bwd[21:12]});
+      cell_sum_x <= half_sum_x[out_row[0]];
+      cell_sum_y <= half_sum_y[out_row[0]];
       cell_cx <= out_cx;
       cell_cy <= out_cy;
       cell_last_row <= out_column_end;
       cell_sof <= out_first;
       cell_eof <= out_frame_end;
       cell_seq <= out_seq;
+      cell_threshold <= frame_cfg[out_seq].occ_thresh;
     end
   end
 
   // OCCLUSION FLAG
-  assign threshold = frame_cfg[cell_seq].occ_thresh;
-  assign far_x = (cell_sum_x > $signed({3'b000, threshold})) | (cell_sum_x < -$signed({3'b000, threshold}));
-  assign far_y = (cell_sum_y > $signed({3'b000, threshold})) | (cell_sum_y < -$signed({3'b000, threshold}));
+  assign far_x = (cell_sum_x > $signed({3'b000, cell_threshold})) | (cell_sum_x < -$signed({3'b000, cell_threshold}));
+  assign far_y = (cell_sum_y > $signed({3'b000, cell_threshold})) | (cell_sum_y < -$signed({3'b000, cell_threshold}));
 
   field_entry_t  out_fwd;
   field_entry_t  out_bwd;
