@@ -124,10 +124,11 @@ module vec_ingest
   logic        frame_start;               // the head beat starts a frame
   logic        seq_next;                  // sequence bit of the frame that starts next
   logic [8:0]  phase_fwd;
-  logic [8:0]  phase_bwd;
-  logic [11:0] width_m1;
-  logic [11:0] cx;
-  logic [11:0] columns_left;
+  logic [11:0] width;
+  logic [11:0] columns_left;              // this column and those to its right
+  logic [4:0]  left;                      // columns to the strip's left edge, at most 24
+  logic [4:0]  right;
+  logic        last_column;
   logic [4:0]  row;
   logic [4:0]  rows_below;
   logic [4:0]  strip_rows_m1;
@@ -135,24 +136,49 @@ module vec_ingest
   logic [7:0]  column;
 
   logic        column_end;
-  logic        last_column;
   logic        last_strip;
   logic [11:0] next_rows_left;
   logic [4:0]  next_strip_rows_m1;
   logic [4:0]  first_strip_rows_m1;
+  logic [4:0]  first_right;
+  logic [4:0]  strip_right;
+  logic [4:0]  next_right;
+  logic        window_now;
+  logic        window_next;
+  logic        column_stepped;
   logic        window_open;
   logic        want_cfg;
 
   assign column_end = rows_below == 5'd0;
-  assign last_column = columns_left == 12'd0;
   assign last_strip = frame_rows_left <= 12'd32;
   assign next_rows_left = frame_rows_left - 12'd32;
   assign next_strip_rows_m1 = (next_rows_left >= 12'd32) ? 5'd31 : 5'(next_rows_left - 12'd1);
   assign first_strip_rows_m1 = (cfg_in.height >= 12'd32) ? 5'd31 : 5'(cfg_in.height - 12'd1);
+  assign first_right = (cfg_in.width > 12'(PROJ_LIMIT)) ? 5'(PROJ_LIMIT) : 5'(cfg_in.width - 12'd1);
+  assign strip_right = (width > 12'(PROJ_LIMIT)) ? 5'(PROJ_LIMIT) : 5'(width - 12'd1);
+  assign next_right = (columns_left > 12'(PROJ_LIMIT + 1)) ? 5'(PROJ_LIMIT) : 5'(columns_left - 12'd2);
 
-  // projection of a column waits for the clears of the column that shares its slot
-  assign window_open = (8'(column - cleared_fwd) < 8'(WINDOW_GATE)) &
-                       (8'(column - cleared_bwd) < 8'(WINDOW_GATE));
+  // WINDOW GATE
+  // Projection of a column waits for the clears of the column that shares its
+  // slot. The gate is registered for the current column and for the next one,
+  // and a column step in the last cycle selects the second. The cleared counts
+  // are then a cycle old, which only closes the gate earlier.
+  always_ff @(posedge clk) begin
+    window_now <= (8'(column - cleared_fwd) < 8'(WINDOW_GATE)) &
+                  (8'(column - cleared_bwd) < 8'(WINDOW_GATE));
+    window_next <= (8'(column - cleared_fwd) < 8'(WINDOW_GATE - 1)) &
+                   (8'(column - cleared_bwd) < 8'(WINDOW_GATE - 1));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_stepped <= 1'b0;
+    end else begin
+      column_stepped <= take & column_end;
+    end
+  end
+
+  assign window_open = column_stepped ? window_next : window_now;
 
   assign take = head_valid & room_fwd & room_bwd & window_open;
 
@@ -213,10 +239,11 @@ module vec_ingest
   always_ff @(posedge clk) begin
     if (cfg_done) begin
       phase_fwd <= {1'b0, cfg_in.phase};
-      phase_bwd <= 9'd256 - {1'b0, cfg_in.phase};
-      width_m1 <= cfg_in.width - 12'd1;
-      cx <= '0;
-      columns_left <= cfg_in.width - 12'd1;
+      width <= cfg_in.width;
+      columns_left <= cfg_in.width;
+      left <= '0;
+      right <= first_right;
+      last_column <= cfg_in.width <= 12'd1;
       row <= '0;
       rows_below <= first_strip_rows_m1;
       strip_rows_m1 <= first_strip_rows_m1;
@@ -228,15 +255,19 @@ module vec_ingest
       end else if (!last_column) begin
         row <= '0;
         rows_below <= strip_rows_m1;
-        cx <= cx + 12'd1;
         columns_left <= columns_left - 12'd1;
+        left <= (left == 5'(PROJ_LIMIT)) ? left : left + 5'd1;
+        right <= next_right;
+        last_column <= columns_left == 12'd2;
       end else begin
         row <= '0;
         rows_below <= next_strip_rows_m1;
         strip_rows_m1 <= next_strip_rows_m1;
         frame_rows_left <= next_rows_left;
-        cx <= '0;
-        columns_left <= width_m1;
+        columns_left <= width;
+        left <= '0;
+        right <= strip_right;
+        last_column <= width <= 12'd1;
       end
     end
   end
@@ -246,12 +277,12 @@ module vec_ingest
   // of the head within the same frame.
   logic [4:0]  port_rows_below;
   logic [4:0]  port_strip_rows_m1;
-  logic [11:0] port_columns_left;
+  logic [11:0] port_columns_left;         // this column and those to its right
   logic [11:0] port_rows_left;
   logic [11:0] port_next_rows_left;
   logic [4:0]  port_next_strip_rows_m1;
 
-  assign port_last = (port_rows_below == 5'd0) & (port_columns_left == 12'd0) &
+  assign port_last = (port_rows_below == 5'd0) & (port_columns_left == 12'd1) &
                      (port_rows_left <= 12'd32);
   assign port_next_rows_left = port_rows_left - 12'd32;
   assign port_next_strip_rows_m1 = (port_next_rows_left >= 12'd32) ? 5'd31 : 5'(port_next_rows_left - 12'd1);
@@ -260,18 +291,18 @@ module vec_ingest
     if (cfg_done) begin
       port_rows_below <= first_strip_rows_m1;
       port_strip_rows_m1 <= first_strip_rows_m1;
-      port_columns_left <= cfg_in.width - 12'd1;
+      port_columns_left <= cfg_in.width;
       port_rows_left <= cfg_in.height;
     end else if (accept) begin
       if (port_rows_below != 5'd0) begin
         port_rows_below <= port_rows_below - 5'd1;
-      end else if (port_columns_left != 12'd0) begin
+      end else if (port_columns_left != 12'd1) begin
         port_rows_below <= port_strip_rows_m1;
         port_columns_left <= port_columns_left - 12'd1;
       end else begin
         port_rows_below <= port_next_strip_rows_m1;
         port_strip_rows_m1 <= port_next_strip_rows_m1;
-        port_columns_left <= width_m1;
+        port_columns_left <= width;
         port_rows_left <= port_next_rows_left;
       end
     end
@@ -292,9 +323,9 @@ module vec_ingest
     if (take) begin
       beat_vectors <= head[55:0];
       beat_phase_fwd <= phase_fwd;
-      beat_phase_bwd <= phase_bwd;
-      beat_left <= (cx > 12'(PROJ_LIMIT)) ? 5'(PROJ_LIMIT) : cx[4:0];
-      beat_right <= (columns_left > 12'(PROJ_LIMIT)) ? 5'(PROJ_LIMIT) : columns_left[4:0];
+      beat_phase_bwd <= 9'd256 - phase_fwd;
+      beat_left <= left;
+      beat_right <= right;
       beat_row <= row;
       beat_down <= rows_below;
       beat_column <= column;
