@@ -35,10 +35,15 @@ The checks are:
   buffers, and no state has only transitions back to itself.
 
 ``make model-cache`` runs the model twice. The full-size run leaves out the
-liveness proof and explores 642,000 states in about two minutes on three
-threads. The liveness run keeps one queued cell and one beat per block, since
-the proof did not finish within five minutes at full size, and explores
-97,000 states in about a minute and a half. Both report no error.
+liveness proof. Before cells could read the rows of a pending block it
+explored 642,000 states in about two minutes on three threads. With that
+rule it had explored 5.5 million states without an error after 37 minutes and
+was still running. A run of the same size but with one queued cell explores
+1.46 million states in ten minutes and reports no error. The liveness run
+keeps one queued cell and one beat per block, since the proof did not finish
+within five minutes at full size, and explored 97,000 states in about a
+minute and a half with no error before the rule, which does not change it at
+one beat per block.
 
 Last-use stamps
 ---------------
@@ -57,9 +62,9 @@ worst timing paths. A stamp is written through one port per tag array, since
 the four blocks of a footprint lie in four different arrays, and the head
 compares one stamp per array, taken from registers before it leaves.
 
-The queue head counts against the queue depth, so a slot is not given to a
-new cell while the cell that held it is still the head, and a stamp never
-names two cells. The model numbers its cells the same way. Because numbers
+The queue head and the cell behind it count against the queue depth, so a
+slot is not given to a new cell while the cell that held it is still in the
+queue, and a stamp never names two cells. The model numbers its cells the same way. Because numbers
 are only compared, the model counts them from the oldest queued cell, which
 merges states that differ by a rotation of the numbers.
 
@@ -81,20 +86,32 @@ Decisions
 The plan leaves these points open. The model checks them as stated, and the
 RTL follows them.
 
-- The lookup reads and writes the line state in the same cycle, so the next
-  cell sees every allocation and no bypass is needed.
+- The lookup sees the line state as the previous commit left it. The model
+  reads and writes it in one cycle. The RTL writes tags, stamps and pending
+  bits from registers one cycle after the commit and forwards those
+  registers to the next lookup wherever they name its sets, which gives the
+  same result and keeps the lookup apart from the 128 write enables.
 - A pending fill is a reference of its own, apart from the live bit.
 - A demand miss on a busy set stalls the whole cell, with no partial update,
   and retries in the next cycle. A prefetch never stalls. It allocates only a
   set that is not busy and is otherwise dropped.
 - A cell that allocates commits only when the request list has room for four
-  blocks, one per tag array, and its blocks enter the list one per cycle.
+  blocks, one per tag array, and its blocks enter the list one per cycle. In
+  the RTL the cycle after an allocation allocates nothing, because the list
+  counts the blocks only when they arrive.
 - A set is freed in the cycle its last user leaves the queue. Its bank read
   is issued in the next cycle, while a new fill of the same set needs at
   least six cycles from allocation to its first bank write.
 - A block stops being pending when its last beat has arrived and neither a
-  write buffer nor the fan-out stages hold a word of its set. Blocks finish in
+  write buffer nor the fan-out stage holds a word of its set. Blocks finish in
   request order.
+- A cell may leave the queue while one of its blocks is still pending, once
+  the words it reads are in the banks, the word drained in that cycle
+  included. In the RTL this holds for the rows of the block being received
+  and of the oldest block that waits for its writes. The model allows it for
+  every block, which covers both. A cell then waits for the last rows of a
+  fill only if it reads them, which saved the last cycles of the workload run
+  where a strip starts on sets that the end of the previous strip used.
 - The first cell of a frame waits until the queue is empty and no fill is
   pending, prefetches included, and then invalidates every tag. A request
   takes the sequence bit of the frame when it leaves, which is the frame of
@@ -139,6 +156,8 @@ Left out
   prefetch-only cells, which the source of the model offers at any time.
 - The request edge register and its ready. The source takes a request
   atomically.
+- Rows. A word of the model stands for a row of a block, and a cell names
+  the words it reads.
 - Positions, bank mapping, the crossbar and pixel values. The data check works
   on block identity.
 - A two-word write buffer and a two-beat skid buffer. With both the run passed
@@ -192,3 +211,12 @@ for the testbench, which compares every cell with the reference model.
        freed under the queued one (14 steps)
      - A full queue behind a head that waits for a fill of 120 cycles, so
        that every slot is in use when the head leaves.
+   * - A cell leaves once any word it reads of a pending block is written
+     - A cell reads a word never filled (5 steps)
+     - Random vectors with fill latency above the queue depth, so that cells
+       meet blocks in every stage of their fill.
+   * - The word waiting in the write buffer counts as written even when a
+       read takes the banks in that cycle
+     - A cell reads a word never filled (14 steps)
+     - A fill whose last rows meet bank reads in every cycle, with the pixel
+       sink always ready.

@@ -30,6 +30,7 @@ type
     sof: boolean;
     frame: frame_t;
     number: number_t;                     -- given at the queue push
+    need: array [beat_t] of boolean;      -- words it reads of its demand block
   end;
 
   data_t: record                          -- what a word of a set holds
@@ -195,6 +196,9 @@ begin
       undefine c.tag[s];
     end;
   end;
+  if !has_demand(c) then
+    undefine c.need;
+  end;
 end;
 
 -- Numbers are only compared for equality, so they are counted from the
@@ -285,11 +289,15 @@ end;
 
 -- Offered cells: kind 0 is none, kinds 1 to 12 demand one block and may
 -- prefetch on the other set, kinds 13 to 16 are prefetch only (strip start).
+-- A demand cell reads the words of its block that need_mask names.
 ruleset kind: 0..16;
         offer_sof: boolean;
-        out_credit: boolean do
+        out_credit: boolean;
+        need_mask: 1..3 do
 rule "cycle"
-  (offer_sof -> (kind >= 1 & kind <= 12))
+  (offer_sof -> (kind >= 1 & kind <= 12)) &
+  ((kind >= 1 & kind <= 12) | need_mask = 3) &
+  (need_mask = 1 | BEATS = 2)
 ==>
 var
   do_flush: boolean;
@@ -360,10 +368,17 @@ begin
   end;
 
   -- QUEUE HEAD
+  -- A cell may read a block that is still pending once the words it needs
+  -- are in the banks, the one drained in this cycle included.
+  do_drain := write_count > 0 & !read_valid;
   do_pop := false;
   if queue_count > 0 & out_credit then
     do_pop := !(exists s: set_t do
-                  queue[0].port[s] = DEMAND & line[s].pending
+                  queue[0].port[s] = DEMAND & line[s].pending &
+                  (exists b: beat_t do
+                     queue[0].need[b] & !written[s][b] &
+                     !(do_drain & write_buffer[0].set = s & write_buffer[0].beat = b)
+                   endexists)
                 endexists);
   end;
   -- A leaving cell frees a set unless a later cell has stamped it since.
@@ -382,9 +397,11 @@ begin
     for s: set_t do
       if read.port[s] = DEMAND then
         for b: beat_t do
-          assert written[s][b] "data: cell reads a word never filled";
-          assert memory[s][b].tag = read.tag[s] & memory[s][b].frame = read.frame
-            "data: cell reads another block";
+          if read.need[b] then
+            assert written[s][b] "data: cell reads a word never filled";
+            assert memory[s][b].tag = read.tag[s] & memory[s][b].frame = read.frame
+              "data: cell reads another block";
+          end;
         end;
       end;
     end;
@@ -415,8 +432,7 @@ begin
   end;
 
   -- WRITE DRAIN AND FILL COMPLETION
-  -- a data read takes the banks for its cycle
-  do_drain := write_count > 0 & !read_valid;
+  -- A data read takes the banks for its cycle, see the queue head.
   do_finish := false;
   if finish_count > 0 then
     finish_set := finish[0];
@@ -538,6 +554,9 @@ begin
   if !lookup_valid & kind > 0 & (source_started | offer_sof) then
     new_cell := offered(kind);
     new_cell.sof := offer_sof;
+    for b: beat_t do
+      new_cell.need[b] := (b = 0 & need_mask != 2) | (b = 1 & need_mask != 1);
+    end;
     if offer_sof & source_started then
       source_frame := 1 - source_frame;
     end;
