@@ -21,6 +21,7 @@
     "rtl/frc_front.sv",
     "rtl/gather.sv",
     "rtl/hole_fill.sv",
+    "rtl/pipe_stage.sv",
     "rtl/proj.sv",
     "rtl/readout.sv",
     "rtl/reset_sync.sv",
@@ -61,11 +62,26 @@
   ],
   "bench": {
     "top": "frc_tb",
-    "files": ["tb/fakeram_256x64.sv", "tb/frc_model.sv", "tb/frc_fill_source.sv", "tb/frc_tb.sv"],
+    "files": [
+      "tb/fakeram_256x64.sv",
+      "tb/frc_model.sv",
+      "tb/frc_fill_source.sv",
+      "tb/frc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=stress", "+test=core_reset", "+test=fabric_reset", "+test=registers", "+test=frames", "+test=projection", "+test=fill_sweep", "+test=proj_hazards"],
+    "plusargs": [
+      "+test=workload",
+      "+test=stress",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=frames",
+      "+test=projection",
+      "+test=fill_sweep",
+      "+test=proj_hazards"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

@@ -96,6 +96,9 @@ module frc
   logic          gathered_valid;
   logic          gathered_ready;
   gathered_cell_t gathered_cell;
+  logic          sample_valid;
+  logic          sample_ready;
+  gathered_cell_t sample_cell;
 
   // CONFIGURATION AND STATUS
   logic          cfg_req;
@@ -170,15 +173,32 @@ module frc
     .stray_inc           (stray_inc)
   );
 
+  // SAMPLE HAND-OVER
+  // The footprints leave the gather through its output FIFO's read mux and
+  // travel from the centre to the east edge, so they are registered once on
+  // the way before the first bilinear multiply.
+  pipe_stage #(
+    .WIDTH ($bits(gathered_cell_t))
+  ) u_sample_stage (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n_sync),
+    .in_valid  (gathered_valid),
+    .in_ready  (gathered_ready),
+    .in_data   (gathered_cell),
+    .out_valid (sample_valid),
+    .out_ready (sample_ready),
+    .out_data  (sample_cell)
+  );
+
   // BILINEAR, BLEND AND OUTPUT
   blend_out #(
     .LANES (LANES)
   ) u_blend_out (
     .clk        (core_clk),
     .rst_n      (core_rst_n_sync),
-    .in_valid   (gathered_valid),
-    .in_ready   (gathered_ready),
-    .in_cell    (gathered_cell),
+    .in_valid   (sample_valid),
+    .in_ready   (sample_ready),
+    .in_cell    (sample_cell),
     .pix_valid  (out_pix_valid),
     .pix_ready  (pix_ready),
     .pix_data   (pix_data),
