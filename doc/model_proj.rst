@@ -14,6 +14,11 @@ every stage exactly as the RTL does:
 - a readout that reads one column at a time into a prefetch buffer and queues
   the clear of each word it reads.
 
+The RTL forms the address stage's matches against B and C and its bank
+conflict with the write-back one cycle early, from the stages that will hold
+each candidate, and registers them. The issue decision in every cycle is the
+one the model makes from the stage contents.
+
 The checks are:
 
 - data: every word the readout reads equals a reference field that applies

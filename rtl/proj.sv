@@ -62,8 +62,10 @@ module proj
 
   // SCALE
   logic              scale_valid;
-  logic signed [18:0] scale_x;
-  logic signed [18:0] scale_y;
+  logic signed [14:0] scale_high_x;          // P[8:4] * v
+  logic signed [14:0] scale_high_y;
+  logic signed [14:0] scale_low_x;           // P[3:0] * v + 1024
+  logic signed [14:0] scale_low_y;
   logic [9:0]        scale_vx;
   logic [9:0]        scale_vy;
   logic [7:0]        scale_cost;
@@ -84,8 +86,10 @@ module proj
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      scale_x <= 19'($signed({1'b0, in_phase}) * $signed(in_vx));
-      scale_y <= 19'($signed({1'b0, in_phase}) * $signed(in_vy));
+      scale_high_x <= 15'($signed({1'b0, in_phase[8:4]}) * $signed(in_vx));
+      scale_high_y <= 15'($signed({1'b0, in_phase[8:4]}) * $signed(in_vy));
+      scale_low_x <= 15'($signed({1'b0, in_phase[3:0]}) * $signed(in_vx) + 15'sd1024);
+      scale_low_y <= 15'($signed({1'b0, in_phase[3:0]}) * $signed(in_vy) + 15'sd1024);
       scale_vx <= in_vx;
       scale_vy <= in_vy;
       scale_cost <= in_cost;
@@ -99,17 +103,23 @@ module proj
   end
 
   // ROUND AND CLIP
-  // (P*v + 1024) >>> 11 needs only the bits above 10 and a carry from bit 10.
+  // The scale stage splits P into its high and low bits and adds the rounding
+  // term to the low product, so this stage only adds the two halves.
+  logic signed [18:0] scale_x;
+  logic signed [18:0] scale_y;
   logic signed [7:0] dx;
   logic signed [7:0] dy;
   logic              in_range;
   logic [5:0]        target_column;
   logic [4:0]        target_row;
   logic [3:0]        target_word;
+  logic              clip_valid;
   candidate_t        incoming;
 
-  assign dx = scale_x[18:11] + 8'(scale_x[10]);
-  assign dy = scale_y[18:11] + 8'(scale_y[10]);
+  assign scale_x = {scale_high_x, 4'd0} + 19'(scale_low_x);
+  assign scale_y = {scale_high_y, 4'd0} + 19'(scale_low_y);
+  assign dx = scale_x[18:11];
+  assign dy = scale_y[18:11];
   assign in_range = (dx >= -$signed({3'b0, scale_left})) &
                   (dx <= $signed({3'b0, scale_right})) &
                   (dy >= -$signed({3'b0, scale_row})) &
@@ -118,29 +128,33 @@ module proj
   assign target_row = scale_row + 5'(dy);
   assign target_word = target_row[4:1];
 
-  // diagonal interleave: successive words of a column in successive banks
-  always_comb begin
-    incoming.live = in_range;
-    incoming.column_end = scale_column_end;
-    incoming.bank = target_word[1:0] + target_column[1:0];
-    incoming.addr = {target_column, target_word[3:2]};
-    incoming.half = target_row[0];
-    incoming.vx = scale_vx;
-    incoming.vy = scale_vy;
-    incoming.cost = scale_cost;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      clip_valid <= 1'b0;
       drop <= 1'b0;
     end else begin
+      clip_valid <= scale_valid;
       drop <= scale_valid & ~in_range;
+    end
+  end
+
+  // diagonal interleave: successive words of a column in successive banks
+  always_ff @(posedge clk) begin
+    if (scale_valid) begin
+      incoming.live <= in_range;
+      incoming.column_end <= scale_column_end;
+      incoming.bank <= target_word[1:0] + target_column[1:0];
+      incoming.addr <= {target_column, target_word[3:2]};
+      incoming.half <= target_row[0];
+      incoming.vx <= scale_vx;
+      incoming.vy <= scale_vy;
+      incoming.cost <= scale_cost;
     end
   end
 
   // CANDIDATE QUEUE
   // Occupancy counts every beat from ingest to the address stage, so ingest
-  // stops while there is still room for the beats in the scale stages.
+  // stops while there is still room for the beats in the scale and clip stages.
   candidate_t queue [QUEUE_DEPTH];
   logic [1:0] queue_read;
   logic [1:0] queue_write;
@@ -157,7 +171,7 @@ module proj
   assign room = occupancy < 3'(CAPACITY);
   assign a_free = ~a_valid | a_issue;
   assign queue_pop = a_free & (queue_count != 3'd0);
-  assign queue_push = scale_valid & ~(a_free & (queue_count == 3'd0));
+  assign queue_push = clip_valid & ~(a_free & (queue_count == 3'd0));
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -184,17 +198,17 @@ module proj
     if (!rst_n) begin
       a_valid <= 1'b0;
     end else if (a_free) begin
-      a_valid <= (queue_count != 3'd0) | scale_valid;
+      a_valid <= (queue_count != 3'd0) | clip_valid;
     end
   end
 
+  candidate_t next_a;
+
+  assign next_a = (queue_count != 3'd0) ? queue[queue_read] : incoming;
+
   always_ff @(posedge clk) begin
     if (a_free) begin
-      if (queue_count != 3'd0) begin
-        a <= queue[queue_read];
-      end else begin
-        a <= incoming;
-      end
+      a <= next_a;
     end
   end
 
@@ -228,9 +242,36 @@ module proj
   // word, because that candidate writes the merged word one cycle later.
   assign write_back = m_valid & m_live & ~(c_valid & c.live & c_from_m);
 
-  assign a_match_b = b_valid & b.live & ({a.bank, a.addr} == {b.bank, b.addr});
-  assign a_match_c = c_valid & c.live & ({a.bank, a.addr} == {c.bank, c.addr});
-  assign a_blocked = write_back & (m_bank == a.bank);
+  // HAZARD FLAGS
+  // The matches of A against B and C and the bank conflict with the
+  // write-back are registered one cycle early from the stage that will hold
+  // each of them, so the issue decision starts from flops.
+  logic next_match_a;
+  logic next_match_b;
+  logic a_match_b_next;
+  logic a_match_c_next;
+  logic next_write_back;
+  logic a_blocked_next;
+
+  assign next_match_a = {next_a.bank, next_a.addr} == {a.bank, a.addr};
+  assign next_match_b = {next_a.bank, next_a.addr} == {b.bank, b.addr};
+  assign a_match_b_next = a_valid & a_issue & a.live & next_match_a;
+  assign a_match_c_next = b_valid & b.live & (a_free ? next_match_b : ({a.bank, a.addr} == {b.bank, b.addr}));
+  assign next_write_back = c_valid & c.live & ~(b_valid & b.live & b_match_c);
+  assign a_blocked_next = next_write_back & ((a_free ? next_a.bank : a.bank) == c.bank);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_match_b <= 1'b0;
+      a_match_c <= 1'b0;
+      a_blocked <= 1'b0;
+    end else begin
+      a_match_b <= a_match_b_next;
+      a_match_c <= a_match_c_next;
+      a_blocked <= a_blocked_next;
+    end
+  end
+
   assign a_issue = ~a.live | a_match_b | a_match_c | ~a_blocked;
   assign a_read = a_valid & a.live & ~a_match_b & ~a_match_c & ~a_blocked;
 
