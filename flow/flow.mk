@@ -2,7 +2,7 @@ FRC_ROOT   ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR   ?= $(FRC_ROOT)/build/flow
 FLOW_STAMPS = $(FLOW_DIR)/stamps
 FLOW_OUT    = $(FLOW_DIR)/results/asap7/frc/base
-FLOW_CORES  = 8
+FLOW_CORES  = 6
 
 include $(FRC_ROOT)/tools/pnr.mk
 
@@ -84,7 +84,7 @@ flow-route: flow-grt
 	$(call flow_stage,route,grt,,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 flow-finish: flow-route
-	$(call flow_stage,finish,route,$(addprefix $(FRC_ROOT)/flow/,final.tcl clock_arrivals.tcl),do-finish $(FLOW_OUT)/6_final.gds)
+	$(call flow_stage,finish,route,$(addprefix $(FRC_ROOT)/flow/,final.tcl clock_arrivals.tcl),do-finish do-gds)
 	@mkdir -p $(FLOW_DIR)/results
 	cp $(FLOW_OUT)/6_final.def $(FLOW_DIR)/results/final.def
 	cp $(FLOW_OUT)/6_final.gds $(FLOW_DIR)/results/final.gds
