@@ -134,6 +134,8 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
 }
 global_connect
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # TIMING REPAIR
 estimate_parasitics -placement
 report_clock_arrivals

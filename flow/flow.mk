@@ -75,7 +75,7 @@ flow-place: flow-floorplan
 	$(call flow_stage,place,floorplan,$(FRC_ROOT)/flow/place.tcl $(wildcard $(FRC_ROOT)/flow/scan_stitch.tcl),do-place)
 
 flow-cts: flow-place
-	$(call flow_stage,cts,place,$(addprefix $(FRC_ROOT)/flow/,cts_pre.tcl cts.tcl clock_arrivals.tcl),do-cts)
+	$(call flow_stage,cts,place,$(addprefix $(FRC_ROOT)/flow/,cts_pre.tcl cts.tcl clock_arrivals.tcl scan_reorder.tcl),do-cts)
 
 flow-grt: flow-cts
 	$(call flow_stage,grt,cts,$(FRC_ROOT)/flow/grt.tcl,do-5_1_grt)
