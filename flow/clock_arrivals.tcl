@@ -37,6 +37,12 @@ proc register_clock_pins { clock } {
   return $pins
 }
 
+# A clock gate's clock pin leads the flops it gates by the tree below it, so
+# a gate whose enable a port reaches is not counted as a port register.
+proc clock_gate { instance } {
+  return [string match ICG* [get_property [get_property $instance liberty_cell] name]]
+}
+
 # Clock pins of the registers that the data ports of a pattern reach or leave from.
 proc port_register_pins { pattern } {
   set registers {}
@@ -46,7 +52,11 @@ proc port_register_pins { pattern } {
       if { [get_property $pin is_port] } {
         continue
       }
-      set clock_pin [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+      set instance [get_property $pin instance]
+      if { [clock_gate $instance] } {
+        continue
+      }
+      set clock_pin [get_pins -quiet [get_full_name $instance]/CLK]
       if { [llength $clock_pin] > 0 } {
         dict set registers [get_full_name $clock_pin] $clock_pin
       }
