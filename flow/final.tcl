@@ -11,6 +11,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts "final: $hold_buffers hold buffers"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # STATIC IR DROP
 # Every SRAM draws 3 mW, and the cells what the timer gives at the slow
