@@ -21,9 +21,11 @@ module cache_tags
   input  logic                      queue_full,
   input  logic                      queue_empty,
   input  logic                      release_cell,
-  input  logic [3:0]                release_valid,  // per tag array
-  input  logic [3:0][6:0]           release_set,
-  input  logic [5:0]                release_number,
+  input  logic [3:0][6:0]           release_set,    // per tag array
+  input  logic                      probe_load,
+  input  logic [3:0]                probe_valid,
+  input  logic [3:0][6:0]           probe_set,
+  input  logic [5:0]                probe_number,
 
   // FILL REQUESTS AND COMPLETION
   input  logic                      request_room,
@@ -127,10 +129,26 @@ module cache_tags
     return result;
   endfunction
 
+  // Prefetch blocks keep their entry selects in registers too, loaded with
+  // the block position, so a turn only picks one of three prepared sets.
+  function automatic index_t prefetch_entries(logic [9:0] left, logic [9:0] right, logic [9:0] top,
+                                              logic [9:0] bottom);
+    blocks_t b;
+    b = '0;
+    b.left = left;
+    b.right = right;
+    b.ahead = left;
+    b.top = top;
+    b.bottom = bottom;
+    return entries(b);
+  endfunction
+
   index_t held_index;
+  index_t strip_index;
+  index_t retry_index;
   index_t index;
 
-  assign index = strip_turn ? entries(strip_blocks) : prefetch_turn ? entries(retry_blocks) : held_index;
+  assign index = strip_turn ? strip_index : prefetch_turn ? retry_index : held_index;
 
   // PORTS PER TAG ARRAY
   logic [3:0]       demand_valid;
@@ -320,15 +338,24 @@ module cache_tags
 
   // RELEASE
   // The queue head frees a set as it leaves, unless a later cell has stamped
-  // the set since. The head is registered, so the stamp compare is ready
-  // before the pop.
+  // the set since. The stamps are compared for the second cell as it moves
+  // to the head, and a stamp written after the compare clears the match, so
+  // the pop only gates a flop.
+  logic [3:0] release_hold;
   logic [3:0] release_match;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int a = 0; a < 4; a++) begin
-      release_match[a] = release_cell & release_valid[a] & (line_stamp[release_set[a]] == release_number);
+      if (probe_load) begin
+        release_hold[a] <= probe_valid[a] & (line_stamp[probe_set[a]] == probe_number) &
+                           !(commit_ref[a] & (commit_ref_set[a] == probe_set[a]));
+      end else if (commit_ref[a] && (commit_ref_set[a] == release_set[a])) begin
+        release_hold[a] <= 1'b0;
+      end
     end
   end
+
+  assign release_match = {4{release_cell}} & release_hold;
 
   // LINE UPDATE
   logic [127:0] write_line;
@@ -459,9 +486,11 @@ module cache_tags
       strip_two_columns <= box_left + 10'd1 <= in_cell.last_column;
       strip_top <= start_top;
       strip_two_rows <= (start_top + 10'd1 <= start_last) && (start_top + 10'd1 <= in_cell.last_row);
+      strip_index <= prefetch_entries(box_left, box_left + 10'd1, start_top, start_top + 10'd1);
     end else if (strip_turn & commit) begin
       strip_top <= next_top;
       strip_two_rows <= next_top + 10'd1 <= strip_last_row;
+      strip_index <= prefetch_entries(strip_left, strip_left + 10'd1, next_top, next_top + 10'd1);
     end
   end
 
@@ -546,6 +575,7 @@ module cache_tags
     if (!retry_valid) begin
       retry_column <= pick_column;
       retry_row <= pick_row;
+      retry_index <= prefetch_entries(pick_column, pick_column, pick_row, pick_row);
     end
   end
 

@@ -13,6 +13,8 @@ module cell_queue
   output logic                 full,
   output logic                 empty,
   input  logic [127:0]         pending,
+  input  logic                 clear_valid,    // block completed
+  input  logic [6:0]           clear_set,
   input  logic [6:0]           filling_set,    // block being received
   input  logic [7:0]           filled_rows,    // its rows in the banks
   input  logic [6:0]           finish_set,     // oldest block waiting for its writes
@@ -21,9 +23,11 @@ module cell_queue
   output logic                 pop,
   output sample_t              pop_sample,
   output logic [SIDE_BITS-1:0] pop_side,
-  output logic [3:0]           release_valid,  // per tag array
-  output logic [3:0][6:0]      release_set,
-  output logic [5:0]           release_number
+  output logic [3:0][6:0]      release_set,    // per tag array
+  output logic                 probe_load,     // the second cell becomes the head
+  output logic [3:0]           probe_valid,
+  output logic [3:0][6:0]      probe_set,
+  output logic [5:0]           probe_number
 );
 
   localparam int DEPTH = 64;
@@ -43,6 +47,7 @@ module cell_queue
   logic       second_valid;
   logic       second_load;
   logic [$bits(sample_t)+SIDE_BITS-1:0] second;
+  logic [5:0] release_number;             // number of the head
 
   assign push_number = write_index;
   // The tags push a cell one cycle after its lookup, so the push of this
@@ -99,14 +104,9 @@ module cell_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (second_load) begin
-      second <= memory[read_index];
-    end
-  end
-
-  // HEAD AND ITS BLOCKS
-  // The blocks of the next head are found one per tag array {bx[0], by[0]}.
+  // BLOCKS OF THE SECOND CELL
+  // The blocks are found one per tag array {bx[0], by[0]} as the cell is
+  // read from the memory, so the checks of the next head start from flops.
   sample_t              next_sample;
   logic [SIDE_BITS-1:0] next_side;
   logic [5:0]           third_x;
@@ -114,9 +114,12 @@ module cell_queue
   logic [3:0]           next_valid;
   logic [3:0][6:0]      next_set;
   logic [3:0][7:0]      next_rows;
+  logic [3:0]           second_blocks;
+  logic [3:0][6:0]      second_set;
+  logic [3:0][7:0]      second_rows;
   logic [3:0][7:0]      release_rows;   // rows of each block the head reads
 
-  assign {next_sample, next_side} = second;
+  assign {next_sample, next_side} = memory[read_index];
   assign third_x = next_sample.x + (next_sample.edge_x ? 6'd1 : 6'd2);
   assign third_y = next_sample.y + (next_sample.edge_y ? 7'd1 : 7'd2);
 
@@ -145,12 +148,42 @@ module cell_queue
   end
 
   always_ff @(posedge clk) begin
+    if (second_load) begin
+      second <= {next_sample, next_side};
+      second_blocks <= next_valid;
+      second_set <= next_set;
+      second_rows <= next_rows;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (head_load) begin
-      pop_sample <= next_sample;
-      pop_side <= next_side;
-      release_valid <= next_valid;
-      release_set <= next_set;
-      release_rows <= next_rows;
+      {pop_sample, pop_side} <= second;
+      release_set <= second_set;
+      release_rows <= second_rows;
+    end
+  end
+
+  // PENDING BLOCKS OF THE HEAD
+  // The pending bits of the second cell's blocks are read as it waits, and
+  // a block completed in the meantime is cleared, so the head's pending
+  // bits come from flops. A set used by a queued cell is never allocated
+  // again, so the bits only fall.
+  logic [3:0] head_pending;
+
+  assign probe_load = head_load;
+  assign probe_valid = second_blocks;
+  assign probe_set = second_set;
+  assign probe_number = release_number + {5'd0, head_valid};
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 4; a++) begin
+      if (head_load) begin
+        head_pending[a] <= second_blocks[a] & pending[second_set[a]] &
+                           !(clear_valid & (clear_set == second_set[a]));
+      end else if (clear_valid && (clear_set == release_set[a])) begin
+        head_pending[a] <= 1'b0;
+      end
     end
   end
 
@@ -165,7 +198,7 @@ module cell_queue
       logic filled;
       filled = ((release_set[a] == filling_set) && ((release_rows[a] & ~filled_rows) == 8'd0)) ||
                ((release_set[a] == finish_set) && ((release_rows[a] & ~finish_rows) == 8'd0));
-      if (release_valid[a] && pending[release_set[a]] && !filled) begin
+      if (head_pending[a] && !filled) begin
         waiting = 1'b1;
       end
     end

@@ -115,9 +115,11 @@ module tile_cache
   logic                 queue_empty;
   logic                 pop;
   logic [5:0]           queue_number;
-  logic [3:0]           release_valid;
   logic [3:0][6:0]      release_set;
-  logic [5:0]           release_number;
+  logic                 probe_load;
+  logic [3:0]           probe_valid;
+  logic [3:0][6:0]      probe_set;
+  logic [5:0]           probe_number;
   logic                 request_room;
   logic [3:0]           allocate;
   logic [3:0][6:0]      allocate_set;
@@ -143,9 +145,11 @@ module tile_cache
     .queue_full    (queue_full),
     .queue_empty   (queue_empty),
     .release_cell  (pop),
-    .release_valid (release_valid),
     .release_set   (release_set),
-    .release_number (release_number),
+    .probe_load    (probe_load),
+    .probe_valid   (probe_valid),
+    .probe_set     (probe_set),
+    .probe_number  (probe_number),
     .request_room  (request_room),
     .allocate      (allocate),
     .allocate_set  (allocate_set),
@@ -224,6 +228,8 @@ module tile_cache
     .full          (queue_full),
     .empty         (queue_empty),
     .pending       (pending),
+    .clear_valid   (clear_valid),
+    .clear_set     (clear_set),
     .filling_set   (head_set),
     .filled_rows   (filled_rows),
     .finish_set    (finish_set),
@@ -232,9 +238,11 @@ module tile_cache
     .pop           (pop),
     .pop_sample    (pop_sample),
     .pop_side      (pop_side),
-    .release_valid (release_valid),
     .release_set   (release_set),
-    .release_number (release_number)
+    .probe_load    (probe_load),
+    .probe_valid   (probe_valid),
+    .probe_set     (probe_set),
+    .probe_number  (probe_number)
   );
 
   // BANKS
