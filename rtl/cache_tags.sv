@@ -108,9 +108,10 @@ module cache_tags
   // The demand block and the block ahead of one array lie in the same block
   // row, so the entries of that row are selected once for both. The entry
   // selects of a demand cell are registered with it, which takes the port
-  // arithmetic out of the lookup cycle.
+  // arithmetic out of the lookup cycle. The row is kept one-hot, so no
+  // decoder sits between the turn and the tag selects.
   typedef struct packed {
-    logic [3:0][2:0] row;                 // by[3:1]
+    logic [3:0][7:0] row;                 // by[3:1], one-hot
     logic [3:0][1:0] demand;              // bx[2:1]
     logic [3:0][1:0] ahead;
   } index_t;
@@ -122,7 +123,7 @@ module cache_tags
       logic [9:0] column;
       row = (b.top[0] == 1'(a)) ? b.top : b.bottom;
       column = (b.left[0] == 1'(a >> 1)) ? b.left : b.right;
-      result.row[a] = row[3:1];
+      result.row[a] = 8'd1 << row[3:1];
       result.demand[a] = column[2:1];
       result.ahead[a] = b.ahead[2:1];
     end
@@ -208,11 +209,16 @@ module cache_tags
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       for (int c = 0; c < 4; c++) begin
-        logic [6:0] set;
-        set = {2'(c), 1'(a >> 1), index.row[a], 1'(a)};
-        row_valid[a][c] = line_valid[set];
-        row_busy[a][c] = line_busy[set];
-        row_tag[a][c] = line_tag[set];
+        row_valid[a][c] = 1'b0;
+        row_busy[a][c] = 1'b0;
+        row_tag[a][c] = '0;
+        for (int r = 0; r < 8; r++) begin
+          logic [6:0] set;
+          set = {2'(c), 1'(a >> 1), 3'(r), 1'(a)};
+          row_valid[a][c] = row_valid[a][c] | (index.row[a][r] & line_valid[set]);
+          row_busy[a][c] = row_busy[a][c] | (index.row[a][r] & line_busy[set]);
+          row_tag[a][c] = row_tag[a][c] | ({13{index.row[a][r]}} & line_tag[set]);
+        end
       end
     end
   end

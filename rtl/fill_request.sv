@@ -81,6 +81,12 @@ module fill_request (
   logic [3:0]  receive_index;
   logic [4:0]  used;
   logic [4:0]  unsent;
+  logic [4:0]  used_kept;
+  logic [4:0]  used_less;
+
+  // The last beat of a block comes late, so it only selects between counts.
+  assign used_kept = used + {4'd0, slot_move};
+  assign used_less = used_kept - 5'd1;
 
   always_ff @(posedge clk) begin
     if (slot_move) begin
@@ -133,7 +139,7 @@ module fill_request (
       if (slot_move) begin
         write_index <= write_index + 4'd1;
       end
-      used <= used + {4'd0, slot_move} - {4'd0, head_done};
+      used <= head_done ? used_less : used_kept;
       if (refill | bypass) begin
         issue_index <= issue_index + 4'd1;
         unsent <= unsent + {4'd0, slot_move} - 5'd1;

@@ -17,10 +17,18 @@ module stream_fifo #(
 
   logic [WIDTH-1:0]      memory [DEPTH];
   logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] read_index;
+  logic [DEPTH-1:0]      read_select;     // one-hot head slot
 
   assign valid = count != '0;
-  assign data = memory[read_index];
+
+  // The head is read through an AND-OR with the one-hot select, which
+  // keeps a decoder out of the wide output.
+  always_comb begin
+    data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      data = data | ({WIDTH{read_select[i]}} & memory[i]);
+    end
+  end
 
   // STORAGE
   always_ff @(posedge clk) begin
@@ -32,25 +40,25 @@ module stream_fifo #(
   // POINTERS
   // The pop only selects between values prepared from the registers, as it
   // comes late from the consumer.
-  logic [INDEX_BITS-1:0]      read_next;
+  logic [DEPTH-1:0]           read_next;
   logic [$clog2(DEPTH+1)-1:0] count_kept;
   logic [$clog2(DEPTH+1)-1:0] count_less;
 
-  assign read_next = (read_index == INDEX_BITS'(DEPTH - 1)) ? '0 : read_index + 1'b1;
+  assign read_next = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
   assign count_kept = count + push;
   assign count_less = count_kept - 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
-      read_index <= '0;
+      read_select <= DEPTH'(1);
       count <= '0;
     end else begin
       if (push) begin
         write_index <= (write_index == INDEX_BITS'(DEPTH - 1)) ? '0 : write_index + 1'b1;
       end
       if (pop) begin
-        read_index <= read_next;
+        read_select <= read_next;
       end
       count <= pop ? count_less : count_kept;
     end

@@ -40,6 +40,20 @@ module tile_cache
   output logic [SIDE_BITS-1:0] out_side
 );
 
+  // LOCAL RESETS
+  // The tags, the cell queue and the request list take registered copies of
+  // the reset, which keeps the reset tree off their late paths. They leave
+  // reset a cycle after the rest, before any cell can reach them.
+  logic tags_rst_n;
+  logic queue_rst_n;
+  logic request_rst_n;
+
+  always_ff @(posedge clk) begin
+    tags_rst_n <= rst_n;
+    queue_rst_n <= rst_n;
+    request_rst_n <= rst_n;
+  end
+
   // INPUT CREDITS
   // Cells in the position stages and the lookup FIFO are counted, so the
   // stages never stall.
@@ -133,7 +147,7 @@ module tile_cache
     .SIDE_BITS (SIDE_BITS)
   ) u_tags (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (tags_rst_n),
     .in_valid      (lookup_valid),
     .in_cell       (lookup_cell),
     .in_side       (lookup_side),
@@ -170,7 +184,7 @@ module tile_cache
 
   fill_request u_request (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (request_rst_n),
     .allocate     (allocate),
     .allocate_set (allocate_set),
     .allocate_tag (allocate_tag),
@@ -220,7 +234,7 @@ module tile_cache
     .SIDE_BITS (SIDE_BITS)
   ) u_queue (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (queue_rst_n),
     .push          (queue_push),
     .push_sample   (queue_sample),
     .push_side     (queue_side),
