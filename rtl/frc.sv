@@ -119,20 +119,21 @@ module frc
 
   // PROJECTION FRONT END
   frc_front u_front (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n_sync),
-    .sram_hold   (scan_en),
-    .vec_valid   (vec_valid),
-    .vec_ready   (front_vec_ready),
-    .vec_data    (vec_data),
-    .cfg_req     (cfg_req),
-    .cfg_done    (cfg_done),
-    .cfg_in      (cfg_snapshot),
-    .ro_valid    (ro_valid),
-    .ro_ready    (ro_ready),
-    .ro_cell     (ro_cell),
-    .drop_inc    (drop_inc),
-    .sof_error   (sof_error)
+    .clk          (core_clk),
+    .rst_n        (core_rst_n_sync),
+    .sram_hold    (scan_en),
+    .vec_valid    (vec_valid),
+    .vec_ready    (front_vec_ready),
+    .vec_data     (vec_data),
+    .cfg_req      (cfg_req),
+    .cfg_done     (cfg_done),
+    .cfg_in       (cfg_snapshot),
+    .ro_valid     (ro_valid),
+    .ro_ready     (ro_ready),
+    .ro_cell      (ro_cell),
+    .frame_retire (frame_done),
+    .drop_inc     (drop_inc),
+    .sof_error    (sof_error)
   );
 
   // HOLE FILL

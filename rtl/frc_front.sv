@@ -21,6 +21,9 @@ module frc_front
   input  logic          ro_ready,
   output readout_cell_t ro_cell,
 
+  // FRAME RETIRE
+  input  logic          frame_retire,       // last pixel beat of the oldest frame has left
+
   // STATUS
   output logic [1:0]    drop_inc,
   output logic          sof_error
@@ -29,7 +32,6 @@ module frc_front
   // INGEST
   frame_cfg_t [1:0] frame_cfg;
   logic [1:0]  frame_live;
-  logic        retire;
   logic        retire_seq;
   logic        room_fwd;
   logic        room_bwd;
@@ -60,7 +62,7 @@ module frc_front
     .cfg_in          (cfg_in),
     .frame_cfg       (frame_cfg),
     .frame_live      (frame_live),
-    .retire          (retire),
+    .retire          (frame_retire),
     .retire_seq      (retire_seq),
     .room_fwd        (room_fwd),
     .room_bwd        (room_bwd),
@@ -210,14 +212,23 @@ module frc_front
     .rdata     (rdata_bwd)
   );
 
+  // FRAME RETIRE
+  // A frame keeps its sequence slot until its last pixel has left, so that no
+  // more than two frames can have fill requests in flight.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_seq <= 1'b0;
+    end else if (frame_retire) begin
+      retire_seq <= ~retire_seq;
+    end
+  end
+
   // READOUT
   readout u_readout (
     .clk            (clk),
     .rst_n          (rst_n),
     .frame_cfg      (frame_cfg),
     .frame_live     (frame_live),
-    .retire         (retire),
-    .retire_seq     (retire_seq),
     .done_fwd       (done_fwd),
     .done_bwd       (done_bwd),
     .req_push       (req_push),

@@ -7,8 +7,6 @@ module readout
 
   input  frame_cfg_t [1:0] frame_cfg,
   input  logic [1:0]       frame_live,
-  output logic             retire,
-  output logic             retire_seq,
 
   // READ REQUESTS TO BOTH DIRECTIONS
   input  logic [7:0]       done_fwd,
@@ -230,8 +228,5 @@ module readout
     ro_cell.eof = out_eof;
     ro_cell.cfg = frame_cfg[out_cell_seq];
   end
-
-  assign retire = ro_valid & ro_ready & out_eof;
-  assign retire_seq = out_cell_seq;
 
 endmodule
