@@ -147,7 +147,7 @@ module fill_receive (
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      held_bank[b] = reserved[b] & !(write_taken[b] & (buffer_valid[b] == 2'b10));
+      held_bank[b] = reserved[b] & !(write_taken[b] & buffer_last[b]);
     end
     for (int r = 0; r < 8; r++) begin
       filled_rows[r] = (3'(r) < row) & !held_bank[2 * r] & !held_bank[2 * r + 1];
@@ -158,6 +158,7 @@ module fill_receive (
   // Beat row k holds words 0 and 2 for bank {k, 0} and words 1 and 3 for
   // bank {k, 1}. A bank takes a new pair only when its last pair is written.
   logic [15:0][1:0]  buffer_valid;
+  logic [15:0]       buffer_last;         // only the high word is left
   logic [15:0][6:0]  buffer_set;
   logic [15:0][63:0] buffer_low;          // bank address {set, 0}
   logic [15:0][63:0] buffer_high;         // bank address {set, 1}
@@ -173,17 +174,20 @@ module fill_receive (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= '0;
+      buffer_last <= '0;
       reserved <= '0;
     end else begin
       for (int b = 0; b < 16; b++) begin
         if (fan_valid && (fan_row == 3'(b >> 1))) begin
           buffer_valid[b] <= 2'b11;
+          buffer_last[b] <= 1'b0;
         end else if (write_taken[b]) begin
           buffer_valid[b] <= buffer_valid[b][0] ? 2'b10 : 2'b00;
+          buffer_last[b] <= buffer_valid[b][0];
         end
         if (launch && (row == 3'(b >> 1))) begin
           reserved[b] <= 1'b1;
-        end else if (write_taken[b] && (buffer_valid[b] == 2'b10)) begin
+        end else if (write_taken[b] && buffer_last[b]) begin
           reserved[b] <= 1'b0;
         end
       end

@@ -14,6 +14,7 @@ module footprint_read
 
   // BANKS
   output logic [15:0]              read_enable,
+  output logic [15:0]              read_taken,  // copy of read_enable for the fill writes
   output logic [15:0][7:0]         read_addr,
   input  logic [15:0][63:0]        read_data,  // registered after the macro
 
@@ -79,9 +80,11 @@ module footprint_read
     if (!rst_n) begin
       address_valid <= 1'b0;
       read_enable <= '0;
+      read_taken <= '0;
     end else begin
       address_valid <= pop;
       read_enable <= bank_enable;
+      read_taken <= bank_enable;
     end
   end
 

@@ -263,6 +263,7 @@ module tile_cache
   // A read takes its bank, and a buffered fill word is written in a cycle
   // with no read.
   logic [15:0]       read_enable;
+  logic [15:0]       read_taken;
   logic [15:0][7:0]  read_addr;
   logic [15:0][63:0] read_data;
 
@@ -270,7 +271,7 @@ module tile_cache
     logic [63:0] macro_data;
     logic        read_last;
 
-    assign write_taken[b] = write_valid[b] & !read_enable[b];
+    assign write_taken[b] = write_valid[b] & !read_taken[b];
 
     sram_256x64 u_ram (
       .clk   (clk),
@@ -313,6 +314,7 @@ module tile_cache
     .pop_sample  (pop_sample),
     .pop_side    (pop_side),
     .read_enable (read_enable),
+    .read_taken  (read_taken),
     .read_addr   (read_addr),
     .read_data   (read_data),
     .out_push    (footprint_push),
