@@ -60,7 +60,11 @@ lookup raised and the queue head lowered in the same cycle. Every one of the
 release ports, and the counts were two thirds of the tag logic and held the
 worst timing paths. A stamp is written through one port per tag array, since
 the four blocks of a footprint lie in four different arrays, and the head
-compares one stamp per array, taken from registers before it leaves.
+compares one stamp per array. The RTL makes that compare as the cell behind
+the head moves up, and clears the match when a later cell stamps the set
+before the head leaves. This gives the model's result and leaves only the pop
+in the cycle. The head's pending bits are read in the same way and cleared by
+every fill that completes while the head waits.
 
 The queue head and the cell behind it count against the queue depth, so a
 slot is not given to a new cell while the cell that held it is still in the
