@@ -267,13 +267,25 @@ Clock
 The ``core_clk`` pin is at the centre of the south edge, and the tree grows
 from there. The SRAM clock pins are taken off the clock net before the tree
 is built. Each macro then gets a buffer of its own, driven from the tree
-buffer input whose arrival at the fast corner, with the buffer and the wire
-to the macro, comes nearest to 50 ps ahead of the mean flop arrival. That
-meets the macros' 50 ps input hold with few buffers and gives the read path
-the same time. A tree net takes at most six such buffers, because more load
-there moves every flop. ``hclk`` clocks only the registers in the south band.
+buffer input whose arrival, with the buffer and the wire to the macro, comes
+nearest to 50 ps ahead of the mean flop arrival at the fast corner and to
+the same share of the mean at the slow corner. That meets the macros' 50 ps
+input hold with few buffers and keeps the lead that the input paths lose at
+the slow corner near 100 ps. A tap aimed at the fast corner alone comes off
+the top of the tree with a long wire, which does not slow down with the
+cells, and led by up to 160 ps at the slow corner. A tree net takes at most
+six such buffers, because more load there moves every flop. ``hclk`` clocks
+only the registers in the south band.
 
 Every register on a port path must arrive within 37 ps (5% of the period)
 of the mean flop arrival at each corner. The tree is balanced, so the north
-registers need no branch of their own. The flow prints the SRAM lead and the
-port registers' distance from the mean after the tree and at the finish.
+registers need no branch of their own. Clock gates whose enables a port
+reaches are not port registers: a gate leads its flops by the tree below it.
+The flow prints the SRAM lead and the port registers' distance from the mean
+after the tree and at the finish.
+
+The scan chains are stitched by location before the tree, and reordered
+once it is built, so that the flops of one leaf follow each other and the
+leaves go from the latest fast-corner arrival to the earliest in 4 ps steps.
+A shift path then never captures on a leaf more than one step later than it
+launches, and few shift paths need hold buffers.
