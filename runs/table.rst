@@ -5,8 +5,8 @@ Trial runs use the stand-in netlist (40 macros and about 13,000 cells of
 registers and XOR logic) with the outline sized for 17,000 um2 of cells
 (``FLOORPLAN_CELL_AREA=17000``). Their timing is that of the stand-in logic,
 not of the design. Runs from 009 on take the synthesized design (126,000
-cells) at the outline computed from its area, in ``build/flow/`` on 6
-threads. WNS and TNS are setup at the slow
+cells, and about 110,000 from run 017 on, with the gather cut down) at the
+outline computed from its area, in ``build/flow/`` on 6 threads. WNS and TNS are setup at the slow
 corner and hold is the worst hold slack at the fast corner, both as the flow
 reports them after repair. Overflow is the global router's last count, and
 DRC the detailed router's.
@@ -184,6 +184,36 @@ DRC the detailed router's.
      - n/a
      - n/a
      - :doc:`006-grid-on-the-design`
+   * - 017
+     - cut-down gather
+     - route, finish stopped in the GDS file chain
+     - -88.9
+     - -17,273
+     - 0.8
+     - 2,733 tracks
+     - 0
+     - n/a
+     - :doc:`007-design-through-gds`
+   * - 018
+     - cut-down gather
+     - GDS, scan chains by clock leaf, clock gates out of the port window
+     - -90.2
+     - -15,752
+     - -0.4
+     - 3,031 tracks
+     - 0
+     - 63,408
+     - :doc:`007-design-through-gds`
+   * - 019
+     - scale multiply split
+     - GDS, SRAM taps aimed at both corners
+     - -84.0
+     - -11,629
+     - 1.3
+     - 1,743 tracks
+     - 2 (M2 end of line)
+     - 63,604
+     - :doc:`007-design-through-gds`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
@@ -194,6 +224,8 @@ checks of placement, macros, grid and routing passed on run 004.
 On the synthesized design with 6 threads, the stages took 19 to 22 s for
 the floorplan, 64 to 80 s for placement, 172 to 205 s for the clock tree
 and 63 to 76 s for global routing, about 6 minutes in all. Detailed routing
-and the finish were not run on it. In run 016 the tree builder took 105 s
+and the finish were not run on it. On the cut-down netlists (runs 017 to
+019) the whole flow through the GDS takes 334 to 393 s, with 40 to 57 s of
+detailed routing and 53 s for the finish. In run 016 the tree builder took 105 s
 and the repair after it 72 s, global placement 50 s, and global routing 33 s
 with 30 s of repair after it.
