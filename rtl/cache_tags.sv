@@ -144,12 +144,29 @@ module cache_tags
     return entries(b);
   endfunction
 
-  index_t held_index;
-  index_t strip_index;
-  index_t retry_index;
-  index_t index;
+  // Each tag array has its own registered copies of the turn, so the
+  // selects reach the entry multiplexers from lightly loaded flops.
+  index_t     held_index;
+  index_t     strip_index;
+  index_t     retry_index;
+  index_t     index;
+  logic [3:0] select_strip;
+  logic [3:0] select_retry;
+  logic [3:0] select_held;
 
-  assign index = strip_turn ? strip_index : prefetch_turn ? retry_index : held_index;
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      index.row[a] = ({8{select_strip[a]}} & strip_index.row[a]) |
+                     ({8{select_retry[a]}} & retry_index.row[a]) |
+                     ({8{select_held[a]}} & held_index.row[a]);
+      index.demand[a] = ({2{select_strip[a]}} & strip_index.demand[a]) |
+                        ({2{select_retry[a]}} & retry_index.demand[a]) |
+                        ({2{select_held[a]}} & held_index.demand[a]);
+      index.ahead[a] = ({2{select_strip[a]}} & strip_index.ahead[a]) |
+                       ({2{select_retry[a]}} & retry_index.ahead[a]) |
+                       ({2{select_held[a]}} & held_index.ahead[a]);
+    end
+  end
 
   // PORTS PER TAG ARRAY
   logic [3:0]       demand_valid;
@@ -471,6 +488,11 @@ module cache_tags
   assign strip_blocks.two_rows = strip_two_rows;
   assign strip_blocks.ahead_valid = 1'b0;
 
+  logic strip_turn_next;
+  logic retry_turn_next;
+
+  assign strip_turn_next = strip_active_next & request_room & !(|commit_next);
+  assign retry_turn_next = !strip_active_next & retry_valid_next & request_room & !(|commit_next);
   assign strip_active_next = start_strip | (strip_active & !(strip_turn & commit & (next_top > strip_last_row)));
 
   always_ff @(posedge clk) begin
@@ -478,10 +500,16 @@ module cache_tags
       strip_active <= 1'b0;
       strip_turn <= 1'b0;
       retry_turn <= 1'b0;
+      select_strip <= 4'd0;
+      select_retry <= 4'd0;
+      select_held <= 4'hf;
     end else begin
       strip_active <= strip_active_next;
-      strip_turn <= strip_active_next & request_room & !(|commit_next);
-      retry_turn <= !strip_active_next & retry_valid_next & request_room & !(|commit_next);
+      strip_turn <= strip_turn_next;
+      retry_turn <= retry_turn_next;
+      select_strip <= {4{strip_turn_next}};
+      select_retry <= {4{retry_turn_next}};
+      select_held <= {4{!(strip_turn_next | retry_turn_next)}};
     end
   end
 
