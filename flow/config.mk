@@ -68,6 +68,7 @@ export MIN_ROUTING_LAYER    = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FRC_FLOW)/grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(FRC_FLOW)/route_post.tcl
 export SKIP_REPORT_METRICS  = 1
 
 # FINISH
