@@ -60,7 +60,7 @@ lookup raised and the queue head lowered in the same cycle. Every one of the
 release ports, and the counts were two thirds of the tag logic and held the
 worst timing paths. A stamp is written through one port per tag array, since
 the four blocks of a footprint lie in four different arrays, and the head
-compares one stamp per array. The RTL makes that compare as the cell behind
+compares one stamp per array. The RTL reads that stamp as the cell behind
 the head moves up, and clears the match when a later cell stamps the set
 before the head leaves. This gives the model's result and leaves only the pop
 in the cycle. The head's pending bits are read in the same way and cleared by

@@ -25,7 +25,7 @@ module cache_tags
   input  logic                      probe_load,
   input  logic [3:0]                probe_valid,
   input  logic [3:0][6:0]           probe_set,
-  input  logic [5:0]                probe_number,
+  input  logic [5:0]                release_number, // number of the head
 
   // FILL REQUESTS AND COMPLETION
   input  logic                      request_room,
@@ -361,24 +361,29 @@ module cache_tags
 
   // RELEASE
   // The queue head frees a set as it leaves, unless a later cell has stamped
-  // the set since. The stamps are compared for the second cell as it moves
-  // to the head, and a stamp written after the compare clears the match, so
-  // the pop only gates a flop.
-  logic [3:0] release_hold;
-  logic [3:0] release_match;
+  // the set since. The stamps are read for the second cell as it moves to
+  // the head, and a stamp written after the read clears the match, so the
+  // pop only gates a compare of flops.
+  logic [3:0]      release_fresh;
+  logic [3:0][5:0] release_stamp;
+  logic [3:0]      release_match;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 4; a++) begin
       if (probe_load) begin
-        release_hold[a] <= probe_valid[a] & (line_stamp[probe_set[a]] == probe_number) &
-                           !(commit_ref[a] & (commit_ref_set[a] == probe_set[a]));
+        release_fresh[a] <= probe_valid[a] & !(commit_ref[a] & (commit_ref_set[a] == probe_set[a]));
+        release_stamp[a] <= line_stamp[probe_set[a]];
       end else if (commit_ref[a] && (commit_ref_set[a] == release_set[a])) begin
-        release_hold[a] <= 1'b0;
+        release_fresh[a] <= 1'b0;
       end
     end
   end
 
-  assign release_match = {4{release_cell}} & release_hold;
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      release_match[a] = release_cell & release_fresh[a] & (release_stamp[a] == release_number);
+    end
+  end
 
   // LINE UPDATE
   logic [127:0] write_line;

@@ -27,7 +27,7 @@ module cell_queue
   output logic                 probe_load,     // the second cell becomes the head
   output logic [3:0]           probe_valid,
   output logic [3:0][6:0]      probe_set,
-  output logic [5:0]           probe_number
+  output logic [5:0]           release_number  // number of the head
 );
 
   localparam int DEPTH = 64;
@@ -47,7 +47,6 @@ module cell_queue
   logic       second_valid;
   logic       second_load;
   logic [$bits(sample_t)+SIDE_BITS-1:0] second;
-  logic [5:0] release_number;             // number of the head
 
   assign push_number = write_index;
   // The tags push a cell one cycle after its lookup, so the push of this
@@ -174,7 +173,6 @@ module cell_queue
   assign probe_load = head_load;
   assign probe_valid = second_blocks;
   assign probe_set = second_set;
-  assign probe_number = release_number + {5'd0, head_valid};
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 4; a++) begin

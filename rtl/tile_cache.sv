@@ -133,7 +133,7 @@ module tile_cache
   logic                 probe_load;
   logic [3:0]           probe_valid;
   logic [3:0][6:0]      probe_set;
-  logic [5:0]           probe_number;
+  logic [5:0]           release_number;
   logic                 request_room;
   logic [3:0]           allocate;
   logic [3:0][6:0]      allocate_set;
@@ -163,7 +163,7 @@ module tile_cache
     .probe_load    (probe_load),
     .probe_valid   (probe_valid),
     .probe_set     (probe_set),
-    .probe_number  (probe_number),
+    .release_number (release_number),
     .request_room  (request_room),
     .allocate      (allocate),
     .allocate_set  (allocate_set),
@@ -256,7 +256,7 @@ module tile_cache
     .probe_load    (probe_load),
     .probe_valid   (probe_valid),
     .probe_set     (probe_set),
-    .probe_number  (probe_number)
+    .release_number (release_number)
   );
 
   // BANKS
