@@ -90,7 +90,6 @@ module cache_tags
   // room, so cells that hit keep moving while its blocks drain. The turn is
   // chosen a cycle ahead from the room of that cycle, and a prefetch turn
   // that meets a full list allocates nothing and tries again.
-  blocks_t blocks;
   logic    prefetch_turn;
   logic    strip_turn;
   logic    retry_turn;
@@ -100,7 +99,6 @@ module cache_tags
   logic    retry_valid_next;
 
   assign prefetch_turn = strip_turn | retry_turn;
-  assign blocks = strip_turn ? strip_blocks : prefetch_turn ? retry_blocks : held.blocks;
   assign demand = !prefetch_turn;
   assign active = prefetch_turn | (held_valid & (!held.sof | flushed));
 
@@ -183,6 +181,10 @@ module cache_tags
       logic [9:0] column;
       logic [9:0] row;
       logic       row_used;
+      blocks_t    blocks;
+      blocks = ({$bits(blocks_t){select_strip[a]}} & strip_blocks) |
+               ({$bits(blocks_t){select_retry[a]}} & retry_blocks) |
+               ({$bits(blocks_t){select_held[a]}} & held.blocks);
       row = (blocks.top[0] == 1'(a)) ? blocks.top : blocks.bottom;
       row_used = (blocks.top[0] == 1'(a)) | blocks.two_rows;
       column = (blocks.left[0] == 1'(a >> 1)) ? blocks.left : blocks.right;
