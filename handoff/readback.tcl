@@ -40,9 +40,18 @@ read_verilog $wrapper
 link_design frc_wrapper
 
 # PINS OF THE ABSTRACT AND THE MODELS
-set model_pins [lsort [lmap pin [get_pins u_frc/*] {get_property $pin lib_pin_name}]]
-if {$model_pins ne [lsort $lef_pins]} {
-  error "handoff: the timing model and the abstract disagree on the block's pins"
+# A model lists each bus beside its bits, and the bus itself is left out.
+foreach corner $corners {
+  set model_pins {}
+  foreach pin [get_lib_pins frc_$corner/frc/*] {
+    set name [get_property $pin name]
+    if {![dict exists $buses $name] || [dict get $buses $name] < 0} {
+      lappend model_pins $name
+    }
+  }
+  if {[lsort $model_pins] ne [lsort $lef_pins]} {
+    error "handoff: the $corner model and the abstract disagree on the block's pins"
+  }
 }
 puts "handoff: [llength $lef_pins] signal pins agree between the abstract and the models"
 
