@@ -80,7 +80,9 @@
       "+test=frames",
       "+test=projection",
       "+test=fill_sweep",
-      "+test=proj_hazards"
+      "+test=proj_hazards",
+      "+test=tall_frame",
+      "+test=cache_sets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1062,6 +1062,46 @@ module frc_tb;
     check_counters(10);
   endtask
 
+
+  // A frame of more than 2048 rows whose candidates are all dropped, so that
+  // DROP_COUNT carries into its upper half.
+  task automatic test_tall_frame();
+    frc_frame frame;
+    frame = new(16, 2050, 128, 16, 91);
+    for (int cy = 0; cy < frame.height; cy++) begin
+      for (int cx = 0; cx < frame.width; cx++) begin
+        frame.set_cell(cx, cy, 511 - int'($urandom_range(60)), int'($urandom_range(64)) - 32, 40,
+                       -512 + int'($urandom_range(60)), int'($urandom_range(64)) - 32, 40);
+      end
+    end
+    queue_frame(frame);
+    if (expected_drops < 65536) fail($sformatf("model: only %0d candidates dropped", expected_drops));
+    wait_frames_done(1);
+    check_counters(1);
+  endtask
+
+  // Cache sets of block rows 12 to 15, then first cells that wait for the
+  // last row of their block.
+  task automatic test_cache_sets();
+    frc_frame frame;
+
+    // block columns 7 and 15 meet in the sets of block rows 12 to 15
+    queue_frame(pan_frame(64, 96, 128, 16, 101, 32, 16, 40));
+
+    // Cell (0,0) samples pixels 13 to 15 of rows 5 to 7 of block (1,0) in
+    // the previous image, so its read follows the block's last beat closely.
+    // The second frame does the same in the next image.
+    queue_frame(pan_frame(8, 8, 128, 16, 102, -104, -40, 40));
+    frame = new(8, 8, 128, 16, 103);
+    for (int cy = 0; cy < 8; cy++) begin
+      for (int cx = 0; cx < 8; cx++) frame.set_cell(cx, cy, -104, -40, 40, -104, -40, 40);
+    end
+    queue_frame(frame);
+    queue_frame(pan_frame(16, 8, 128, 16, 104, -104, -40, 40));
+    wait_frames_done(4);
+    check_counters(4);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("test %s", test_name);
@@ -1076,6 +1116,8 @@ module frc_tb;
       "projection": test_projection();
       "fill_sweep": test_fill_sweep();
       "proj_hazards": test_proj_hazards();
+      "tall_frame": test_tall_frame();
+      "cache_sets": test_cache_sets();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(20);
