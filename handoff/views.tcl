@@ -5,8 +5,8 @@ set corner $::env(HANDOFF_CORNER)
 set_thread_count $::env(HANDOFF_THREADS)
 
 # LIBRARIES OF ONE CORNER
-# A session loads one corner only. With several loaded, the fast timing
-# model took the slow clock-to-output.
+# A session loads one corner only, so that the fast timing model cannot
+# take the slow corner's clock-to-output.
 foreach vt {LVT RVT SLVT} {
   foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
                   OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
