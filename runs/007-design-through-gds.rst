@@ -1,12 +1,13 @@
 007: the synthesized design through detailed routing and GDS
 =============================================================
 
-Runs 017 to 019 took the synthesized design from a clean build folder
+Runs 017 to 020 took the synthesized design from a clean build folder
 through every stage to the GDS, on 6 threads. Runs 017 and 018 used the
 netlist with the cut-down gather (109,252 cells, 37,994 registers, missed
 by 168 ps in synthesis). Run 019 used the next one, with the scale multiply
-split (110,352 cells, 38,152 registers, missed by 135 ps). The outline came
-out at 298 x 213 um for both, at 58%.
+split (110,352 cells, 38,152 registers, missed by 135 ps), and run 020 the
+one with registered tag selects (108,445 cells, 38,633 registers, missed by
+148 ps). The outline came out at 298 x 213 um for all of them, at 58%.
 
 Stage times
 -----------
@@ -18,34 +19,42 @@ Stage times
      - Run 017
      - Run 018
      - Run 019
+     - Run 020
    * - Floorplan
      - 16
      - 14
      - 14
+     - 17
    * - Placement
      - 55
      - 52
      - 46
+     - 52
    * - Clock tree and repair
      - 168
      - 177
      - 141
+     - 157
    * - Global route and repair
      - 41
      - 38
      - 38
+     - 29
    * - Detailed route and fill
      - 59
      - 57
      - 40
+     - 35
    * - Finish (extraction, reports, drop, GDS)
      - stopped
      - 53
      - 53
+     - 46
    * - Total
      - n/a
      - 393
      - 334
+     - 338
 
 The whole flow takes under 7 minutes, so CI's budget is no constraint.
 The detailed router starts from 14,000 to 15,000 markers and reaches none
@@ -161,39 +170,51 @@ Timing and routing
    * - Stage (slow corner, ps)
      - Run 018
      - Run 019
+     - Run 020
    * - Floorplan repair, WNS / TNS
      - -39.7 / -818
      - -69.0 / -4,682
+     - -58.2 / -2,309
    * - Clock tree, WNS / TNS
      - -82.4 / -13,950
      - -65.0 / -8,370
+     - -82.3 / -12,898
    * - Clock tree, hold WNS
      - 0.84
      - 1.91
+     - 2.22
    * - Global route overflow, tracks
      - 3,031
      - 1,743
+     - 631
    * - Global route, WNS / TNS
      - -92.9 / -16,290
      - -88.1 / -14,379
+     - -41.7 / -373
    * - Global route, failing endpoints
      - 523
      - 475
+     - 42
    * - Finish, WNS / TNS
      - -90.2 / -15,752
      - -84.0 / -11,629
+     - -27.3 / -241
    * - Finish, hold WNS
      - -0.38
      - 1.29
+     - 4.49
    * - Router markers
      - 0
      - 2
+     - 0
    * - Signal wire length, um
      - 1,343,600
      - 1,322,842
+     - 1,280,257
    * - Worst drop VDD / VSS, mV
      - 17.9 / 17.1
      - 20.4 / 19.3
+     - 15.0 / 18.6
 
 The overflow is less than a quarter of the earlier netlist's, since the tag
 fan-out is gone from the north band. The failing endpoints of run 018 at
@@ -207,8 +228,45 @@ remove.
 Run 019 ended with two end-of-line keep-out markers on M2 at (154.81,
 101.36) um, where the ``A1`` pin of an ``OAI31xp67`` abuts the pin of the
 scan flop ``u_cache_prev.u_queue.release_rows[7]``. The router's last
-iterations moved between one and 42 markers and then gave up on the spot.
+iterations moved between one and 42 markers and then gave up on the spot,
+since the row is full for 3 um either way. A step after detailed routing
+now moves each cell at such a marker to the nearest free spot in its row
+or the next, with the row's orientation, strips its nets and routes again
+inside the guides. On run 019's routed database that moved both cells a
+row away and left no marker, in 4 s. Run 020 had no marker, so the step
+did nothing there.
 
-Not checked: the drop now exceeds the flow's 3% aim (the sign-off limit is
-5%) after the SRAM taps moved, and was not looked into. The sign-off timing
-and drop with the workload were not run on run 018.
+Run 020 gains most from the RTL changes between the netlists. Its worst
+endpoints after the clock tree and the global route are the fill ports'
+``prev_fill_rsp_ready`` and ``next_fill_rsp_ready`` outputs.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Result
+   * - Placement, macros, grid, routing
+     - 018
+     - pass (58, 337, 106 and 917 s), wire length 1,343,600 um, core 63,408 um2
+   * - Electrical
+     - 019
+     - pass, 19 of 19 (838 s)
+   * - Slack
+     - 019
+     - fail in setup at the slow corner: -72.9 ps, 381 of 81,619 endpoints, -7.80 ns in all; hold passes at every corner and in shift
+   * - Clocks
+     - 019
+     - see below
+
+The sign-off WNS is 11 ps better than the flow's own figure (-84.0 ps).
+Its worst path is again a tag array's ``retry_turn`` to a clock gate
+enable.
+
+Not checked: the drop of run 019 exceeds the flow's 3% aim (the sign-off
+limit is 5%) after the SRAM taps moved, while run 020 meets it. The
+sign-off layout checks were not run on runs 019 and 020, and the drop with
+the workload was not run at all.

@@ -214,6 +214,16 @@ DRC the detailed router's.
      - 2 (M2 end of line)
      - 63,604
      - :doc:`007-design-through-gds`
+   * - 020
+     - registered tag selects
+     - GDS, marker step after detailed routing
+     - -27.3
+     - -241
+     - 4.5
+     - 631 tracks
+     - 0
+     - 63,604
+     - :doc:`007-design-through-gds`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
@@ -224,8 +234,10 @@ checks of placement, macros, grid and routing passed on run 004.
 On the synthesized design with 6 threads, the stages took 19 to 22 s for
 the floorplan, 64 to 80 s for placement, 172 to 205 s for the clock tree
 and 63 to 76 s for global routing, about 6 minutes in all. Detailed routing
-and the finish were not run on it. On the cut-down netlists (runs 017 to
-019) the whole flow through the GDS takes 334 to 393 s, with 40 to 57 s of
-detailed routing and 53 s for the finish. In run 016 the tree builder took 105 s
+and the finish were not run on it. In run 016 the tree builder took 105 s
 and the repair after it 72 s, global placement 50 s, and global routing 33 s
 with 30 s of repair after it.
+
+On the cut-down netlists (runs 017 to 020) the whole flow through the GDS
+takes 334 to 393 s, with 35 to 57 s of detailed routing and 46 to 53 s for
+the finish.
