@@ -251,8 +251,9 @@ its own. Both rules fail on a missing input and on a missing or empty view.
      - none
 
 The timing models are written from the functional constraints less
-``set_driving_cell``, because a model counts the clock port's driver into
-every arc, which hides hold at the top. Each corner is written in a session
+``set_driving_cell``, so that no arc counts the driver of the clock port and
+hold at the top is not hidden. On the base database the FF model came out
+the same with the driving cell in. Each corner is written in a session
 with that corner's libraries alone, so that the fast model cannot take the
 slow corner's clock-to-output.
 

@@ -24,7 +24,7 @@ handoff-base:
 # VIEWS OF ONE DATABASE
 # Each step is a session of its own, and each timing model is written with
 # one corner loaded. The models come from the functional constraints less
-# set_driving_cell, which the model would count into every arc. OpenROAD
+# set_driving_cell, so that no arc counts the clock port's driver. OpenROAD
 # then reads the abstract and the models back under a wrapper.
 # $(1) variant, $(2) database, $(3) GDS, $(4) extraction rules
 define handoff_views
