@@ -4,21 +4,33 @@ Design review
 The plan was reviewed before design work in independent passes that saw only
 the requirements and the plan. Each pass worked concrete cases through it and
 reported only faults it could show. The throughput figures in the failing
-cases come from small cycle models written for the review and are estimates.
-Every fix below is in the Specification.
+cases of rows O1 to B3 come from small cycle models written for the review
+and are estimates. Every fix is in the Specification.
 
-The last column names the bench run (a ``+test=`` of the testbench) or the
-flow run that covers the finding. A run marked planned does not exist yet.
+Rows A1 to A17 record the architecture changes made while the design was
+built, in the same form: the case in which the plan's version failed or cost
+too much, the change, and what covers it. Their figures come from the runs,
+model runs, syntheses and commits that each row names. An independent pass
+over these rows, as for the plan, is not recorded here.
+
+The bench runs are the ``+test=`` runs of the testbench, described in
+Verification. All nine, with the bench check's clock, reset and instance
+items, pass at commit ``3b1caa6`` (``signoff run signoff/frc.toml --only
+design,bench``, 13 of 13 items, workload figure 1.0). "Passes at
+``3b1caa6``" below refers to that run. Model results are those of Projection
+pipeline model and Tile cache model, and run numbers are those of the runs
+table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 32 20
+   :widths: 5 30 7 26 20 12
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - O1
      - A uniform pan enters a new block column every 4 cell columns and then
        needs 9 blocks (72 beats). With a 64-cell queue and 32-cycle fills the
@@ -27,7 +39,9 @@ flow run that covers the finding. A run marked planned does not exist yet.
      - serious
      - On entering block column B the gather also requests column B+1 for
        the same rows.
-     - ``workload`` at 32-cycle fills, ``latency`` (planned)
+     - ``workload`` at 32-cycle fills, held to 1.0, ``fill_sweep`` at fill
+       latencies 1 to 32
+     - passes at ``3b1caa6`` (1.0)
    * - O2
      - With bank ``{y[1:0], wx[1:0]}`` cells stepping 2 rows keep 4 banks
        busy every cycle, their write buffers fill after 2 blocks and the fill
@@ -35,22 +49,29 @@ flow run that covers the finding. A run marked planned does not exist yet.
      - serious
      - Bank ``{y[2:0], wx[0]}``, bank address ``{set, wx[1]}``, so no bank
        is read more often than every other cycle.
-     - ``workload``, static picture in ``directed`` (planned)
+     - ``workload`` throughput, static backgrounds in ``projection`` and
+       ``proj_hazards``
+     - passes at ``3b1caa6``
    * - O3
      - Comparing ``vf`` and ``vb`` of one source cell flags the whole body of
        a moving object, which is then blended from one frame.
      - serious
      - Occlusion is flagged per output cell at readout, where both
        projections are valid and ``abs(vF+vB)`` exceeds the threshold.
-     - ``directed`` moving object, body unflagged and edges flagged (planned)
+     - ``projection``: the model's scene must show the body normal and not
+       occluded, the trailing edge uncovered and the leading edge covered,
+       and every pixel beat must match
+     - passes at ``3b1caa6``
    * - O4
      - Projections up to 60 pixels alias the next block column of the
        64-pixel cache window, giving about 0.6.
      - serious
      - Horizontal projection limit of 24 cells (48 pixels), with the content
        for which throughput holds stated.
-     - ``directed`` beyond the limit with DROP_COUNT, ``workload`` at 48
-       pixels (planned)
+     - ``projection`` with motion past and at the horizontal limit and out
+       of the strip, with DROP_COUNT, and ``workload`` with every sample 48
+       pixels from its cell
+     - passes at ``3b1caa6``
    * - O5
      - A right pan of 8 pixels at t = 0.5 puts candidates from columns 3838
        and 3839 of one strip into columns 0 and 1 of the next, and hole fill
@@ -58,7 +79,8 @@ flow run that covers the finding. A run marked planned does not exist yet.
      - serious
      - Candidates are clipped to the frame's columns, and hole fill ignores
        neighbours beyond the frame's edges or across a strip boundary.
-     - ``directed`` pan at the right frame edge (planned)
+     - ``projection``, right pan of 8 pixels at the frame edge
+     - passes at ``3b1caa6``
    * - O6
      - With PHASE 64 then 192 on back-to-back frames the tail of the first
        frame is gathered at the second phase, and fill requests do not name
@@ -66,65 +88,89 @@ flow run that covers the finding. A run marked planned does not exist yet.
      - serious
      - The configuration travels with its frame, the caches are invalidated
        after the last cell of a frame, and requests carry the sequence bit.
-     - ``frames`` (planned)
+       Extended by A5 and A10.
+     - ``frames``: six frames back to back at different phases and images,
+       fill latency 1 to 120, sequence bit checked by the fill sources
+     - passes at ``3b1caa6``
    * - O7
      - A strip-start prefetch allocates a set with no referencing cell, a
        tail lookup reallocates it, and the prefetch's beats land in the new
        block.
      - serious
      - A pending fill counts as a reference, and a prefetch allocates only
-       after the last queued use of the block it replaces.
-     - cache Murphi model (``make model``), ``directed`` aliasing sets at a
-       strip boundary (planned)
+       a set that is not busy.
+     - cache model (the fault "pending not busy" is caught),
+       ``fill_sweep`` with sets aliased across a strip boundary under a
+       48-pixel pan
+     - model no error, passes at ``3b1caa6``
    * - O8
      - A frame of 4320 rows ends in half a strip, which the plan did not
        define.
      - minor
-     - Width and height are registers, the last strip may be short, and
-       readout clears every word of a column whatever the strip height.
-     - ``frames`` with 96 rows then a second frame (planned)
+     - Width and height are registers and the last strip may be short.
+       Readout clears the words of a column that the strip uses (A3).
+     - ``frames`` with last strips of 8, 16, 4, 2 and 1 rows and a 2 x 2
+       frame, each followed by another frame
+     - passes at ``3b1caa6``
    * - O9
      - A strip-start prefetch of block column 0 misses samples offset by a
        40-pixel pan, about 100 cycles per strip.
      - minor
-     - The prefetch is computed from the ingested vectors of the new strip's
-       first columns.
-     - ``workload`` pan across strips (planned)
+     - The prefetch follows the blocks that the strip's column 0 used, one
+       strip lower (A8), since the next strip's own vectors reach the gather
+       too late.
+     - ``workload``, whose figure starts at the second strip,
+       ``fill_sweep`` 48-pixel pan
+     - passes at ``3b1caa6``
    * - O10
      - A bank queue that stalls only when full loses what arrives during the
        stall's own latency.
      - minor
-     - The stall is raised while the queue still has room for that latency.
-     - ``stalls``, projection Murphi model (planned)
+     - Ingest stops while the candidates on their way to stage A would fill
+       the queue and stage A (A1).
+     - ``stress`` (back-pressure on every port, 600-cycle sink stall),
+       ``proj_hazards`` with the sink stalled until ingest stops. The
+       projection model takes beats into a queue of one and does not check
+       this rule.
+     - passes at ``3b1caa6``
    * - O11
      - Three lanes cannot split the four pixels of a cell.
      - minor
      - None. ``LANES`` is 4 or 2, and the Specification states it.
-     - none needed
+     - none needed. The bench runs only 4 lanes.
+     - n/a
    * - L1
      - Readout at its limit queues the clear of word 15 of column s-34, and
        the next candidate for that word reads the old entry, so an old vector
        returns or the clear erases the new candidate.
      - serious
-     - Clears use the forwarded write buffers, a younger write cancels a
-       pending clear, and projection of column s waits for the clears of
-       s-40.
-     - projection Murphi model, ``stalls`` sink stalled under maximum
-       diagonal motion (planned)
+     - Clears wait in per-bank buffers, a candidate that reads a word with
+       a pending clear cancels it and starts from an empty word, projection
+       of column s waits until the clears of s-40 are queued, and a readout
+       read waits while its bank's clear buffer is full.
+     - projection model (data and ownership, 4.4 million states),
+       ``proj_hazards`` with row 0 of each column sent to word 15 of the
+       slot just read out and the window at its limit under sink stalls
+     - model no error, passes at ``3b1caa6``
    * - L2
      - After a core reset or power-up old or unknown field entries read as
        valid, and unknowns reach control outputs.
      - serious
      - A 256-cycle sweep writes every field word empty while ``vec_ready``
        is low.
-     - ``core_reset``, four-state reset simulation (planned)
+     - ``core_reset`` (``vec_ready`` low for at least 256 cycles, next
+       frames exact), four-state reset check (``make check-reset-x``)
+     - bench passes at ``3b1caa6``, no result of the reset check on the
+       frozen netlist is recorded
    * - L3
      - Ready flops reset synchronously, so a beat is accepted on the edge
        after ``core_rst_n`` falls and then lost.
      - serious
-     - Every valid and ready output is gated by the synchronized reset.
+     - Every valid and ready output is gated by a synchronized reset, from a
+       synchronizer of its own (A14).
      - port assertions in every run, ``core_reset`` with the reset falling
-       before an edge (planned)
+       20 ps before an edge while ``vec_valid`` is high
+     - passes at ``3b1caa6``
    * - L4
      - With a toggle handshake a fabric reset is invisible to the core after
        an even number of commits, and after an odd number the core captures a
@@ -132,21 +178,28 @@ flow run that covers the finding. A run marked planned does not exist yet.
      - serious
      - Four-phase level handshake with a snapshot valid bit that ``hresetn``
        clears.
-     - ``fabric_reset``, sign-off crossings check (planned)
+     - ``fabric_reset`` (access in the first cycle after release, no frame
+       start until CFG_VALID), sign-off crossings check
+     - passes at ``3b1caa6``, the crossings check passes on the synthesized
+       netlist in both modes (commit ``5bffcb7``)
    * - L5
      - Readout of the last 24 columns waits for the next frame's vectors, and
        one phase is applied to two frames.
      - minor
      - The last columns are read out at frame end, candidates are clipped to
        the frame, and the snapshot travels with its frame.
-     - ``frames`` back-to-back and final frame (planned)
+     - ``frames`` back to back, with a last frame that has no successor
+     - passes at ``3b1caa6``
    * - L6
      - After a core reset alone the router still delivers beats it held,
        with no request pending.
      - minor
      - Router and pixel sink share the core reset, and a beat with no request
        pending is dropped and counted.
-     - ``core_reset`` with an injected stray beat (planned)
+     - ``core_reset`` with a stray beat held on each fill port through the
+       reset (STRAY_COUNT of 2, no request before both are taken), cache
+       model message check
+     - passes at ``3b1caa6``
    * - B1
      - Ten full-height macro columns with 8 um channels leave a strip that
        needs 113% density for projection, hole fill, gather, bilinear and
@@ -154,21 +207,213 @@ flow run that covers the finding. A run marked planned does not exist yet.
      - serious
      - The floorplan is derived region by region at no more than 65%, the
        north and south bands carry edge logic, and the macro arrangement is
-       chosen to fit the regions.
-     - floorplan check of region densities at first placement, and its run
-       record (planned)
+       chosen to fit the regions (A15).
+     - region density item of ``make check-targets`` at the first legal
+       placement
+     - open: on the 126,000-cell netlist (run 012) the centre was at 69% and
+       the south band at 70%, not recorded for later netlists
    * - B2
      - Write buffers, read registers, tags, last-use counts and the queue add
        about 7,000 flops, and an 8 um cache channel cannot hold its pair's
        2,000 flops.
      - serious
-     - Size table recounted (35,000 flops, 83,000 instances, 17,000 um2),
-       2-word write buffers, channels sized from their flops.
-     - trial synthesis count per unit against the size table (planned)
+     - Size table recounted, 2-word write buffers, channels sized from their
+       flops. The Specification now gives the synthesized size.
+     - frozen netlist against the size table
+     - 109,765 cells and 38,681 registers against 83,000 and 35,000
+       planned, just under the flow's capacity of about 110,000
    * - B3
      - A north fill register clocked late at the end of the trunk leaves
        little of the 225 ps inside budget.
      - minor
-     - Port registers within the port skew window of the mean arrival, north
-       registers on an early branch.
-     - sign-off clock and port slack checks at SS (planned)
+     - Port registers within 37 ps of the mean flop arrival at each corner.
+       The balanced tree meets this without an early north branch.
+     - port register arrival report at the flow's finish, sign-off clock
+       and port checks at SS (not run)
+     - window met in run 019 (north -14.0 to 19.0 ps), the hold buffers
+       of the fill response inputs take about 190 ps of their 259 ps at the
+       slow corner (runs 018 and 019)
+   * - A1
+     - The plan's per-bank queues behind a segmented bus let candidates of
+       one source column leave the write-back out of order, so readout could
+       not tell from one count when a column is written back. Its write
+       buffer stage adds a fifth cycle for a write-back that always gets its
+       bank.
+     - minor
+     - One in-order queue of four per direction, ingest stopped by a count
+       of the candidates on their way to stage A, a four-cycle loop (A, B,
+       C, M) with forwarding from M and M2 and merging, write-back straight
+       to the bank, per-bank buffers for clears only.
+     - projection model (4.4 million states with three values, liveness 0.1
+       million), ``proj_hazards``, ``stress``
+     - model no error, passes at ``3b1caa6``
+   * - A2
+     - The scale stage limited the front end's own synthesis to a least
+       period of 723 ps, 18 ps under the clock before any layout.
+     - minor
+     - Scale multiply split by the high and low phase bits with the rounding
+       term in the low product, clipped candidate registered before the
+       queue, hazard flags registered a cycle early. 689 ps (commit
+       ``2a3af96``).
+     - every bench run, a check of the registered flags against the stage
+       contents in the unit harness (commit ``2a3af96``)
+     - passes at ``3b1caa6``
+   * - A3
+     - Reading and clearing all 16 words of a column in a short last strip
+       takes the readout 16 cycles for each one-beat column of a strip of
+       one row, and ingest waits for it.
+     - minor
+     - Readout reads and clears only the words that the strip uses. The
+       others get no candidate and are still empty from the previous strip.
+     - ``frames`` with last strips of 8, 16, 4, 2 and 1 rows, each followed
+       by another frame
+     - passes at ``3b1caa6``
+   * - A4
+     - The vector port took the first beat of a frame, and up to two after
+       it, before the frame's snapshot, and the first frame after a core
+       reset before ``cfg_req`` rose. ``fabric_reset`` and ``frames`` failed
+       at commit ``f40ce47``.
+     - serious
+     - ``vec_ready`` stays low at a frame start until the snapshot is taken.
+       The port counts accepted beats, closes after the frame's last beat
+       and opens with ``cfg_done`` (commit ``5709115``).
+     - ``fabric_reset``, ``frames``, ``core_reset``
+     - passes at ``3b1caa6``
+   * - A5
+     - A frame's sequence slot was released when the frame left the readout,
+       while the gather could still request fills for it. Its requests were
+       then judged against the frame after next in ``frames``.
+     - serious
+     - The slot is released when the frame's last pixel has left
+       (``frame_done``), so at most two frames have fill requests in flight
+       (commit ``1d99cec``).
+     - ``frames``, which passed on seeds 1, 3, 7, 11 and 13 at commit
+       ``1d99cec``
+     - passes at ``3b1caa6``
+   * - A6
+     - A 7-bit last-use count per set needed an adder and compares against
+       six lookup and four release ports in each of 128 sets. The counts were
+       two thirds of the tag logic and held the worst paths, the gather
+       alone was 97,400 cells, the design 126,000 (run 005), and the tag read
+       multiplexers were the main source of north band congestion.
+     - serious
+     - Per-set stamp and live bit, one allocation per tag array and cycle,
+       fill requests through four slots into a 16-entry list, lookup writes
+       applied a cycle late with forwarding. The gather alone 73,600 cells
+       (commit ``a3d5702``), the design 109,252 (run 017).
+     - cache model (642,000 states, liveness 97,000, two seeded stamp faults
+       caught in 14 steps each), every bench run
+     - model no error, passes at ``3b1caa6``
+   * - A7
+     - The first cells of a strip waited for whole blocks of sets that the
+       end of the previous strip held, although they read only some rows.
+       ``workload`` measured 0.9951.
+     - serious
+     - A cell may read the rows already written of the block being received
+       and of the oldest block waiting for its writes. One fan-out stage
+       instead of two between the response edge register and the write
+       buffers (commit ``4a8234f``).
+     - ``workload``, cache model with the rule (one queued cell, 1.46 million
+       states, two seeded faults caught in 5 and 14 steps)
+     - passes at ``3b1caa6`` (1.0), the model's full-size run with the rule
+       did not finish in 37 minutes
+   * - A8
+     - The plan computed the strip-start prefetch from the next strip's
+       ingested vectors, which the gather sees only in gather order, too
+       late. Blocks whose sets the end of a strip still used were lost, and
+       the first cells of each strip of a 48-pixel pan waited one fill
+       latency.
+     - minor
+     - The prefetch takes the blocks of the strip's column 0 one strip lower
+       at column W - 8, and keeps a block whose set is busy in a short list,
+       two per tag array, until the set is free.
+     - ``workload``, ``fill_sweep`` 48-pixel pan with 32-cycle fills
+     - passes at ``3b1caa6``
+   * - A9
+     - The cache model invalidated the tags at a frame start with a
+       prefetch in flight, and its beats landed in a set of the new frame.
+     - serious
+     - The first cell of a frame waits until the queue is empty and no fill
+       is pending, prefetches included.
+     - cache model (the fault is caught in 20 s), ``frames`` with fill
+       latency 1 to 120
+     - model no error, passes at ``3b1caa6``
+   * - A10
+     - The plan gave no buffer before the lookup or after the data read.
+       The banks cannot stall once read, the first output FIFO of six cost
+       size, and the bypass that replaced it put the crossbar on the path
+       to the gather's output.
+     - minor
+     - Lookup FIFO of 8 behind a credit-based input ready, so the position
+       stages never stall. Output FIFO of 5 with a slot reserved at the pop
+       and the head read from flops (commits ``a3d5702``, ``4a8234f``).
+     - ``stress`` with sink back-pressure and a 600-cycle stall,
+       ``workload``
+     - passes at ``3b1caa6``
+   * - A11
+     - The footprints went from the gather's output FIFO read multiplexer
+       straight into the first bilinear multiply at the east edge, the
+       worst path of the whole-design synthesis, 124 ps short.
+     - serious
+     - One register slice between the gather and the bilinear stage
+       (commit ``ba88572``).
+     - every bench run, routed timing
+     - passes at ``3b1caa6``, the blend lanes behind the slice were still
+       57 ps short at the finish of run 018
+   * - A12
+     - The blend multiply followed a subtract and a 12-way PHASE fan-out in
+       one cycle.
+     - minor
+     - A difference stage and a multiply stage, with a copy of PHASE in
+       each lane, for 286 more flops and 1% fewer cells in the unit (commit
+       ``c78fb12``).
+     - every pixel beat of every bench run against the model
+     - passes at ``3b1caa6``
+   * - A13
+     - A 32-bit status counter increments through one carry chain in a core
+       cycle.
+     - minor
+     - Two 16-bit halves with a registered carry, and a carry on its way
+       added into the copy for the fabric (commit ``f3ab5cf``).
+     - ``registers``, ``stress`` (DROP_COUNT against the model),
+       ``core_reset`` (counters restart at 0)
+     - passes at ``3b1caa6``, no run counts past 65,535, so the carry into
+       the high half is not exercised
+   * - A14
+     - The port handshake gating on the core's reset tree had 17 to 31 ps
+       left at synthesis.
+     - minor
+     - A second synchronizer of ``core_rst_n`` for the gating alone (commit
+       ``ba897d5``).
+     - port assertions in every run, ``core_reset`` with the reset 20 ps
+       before an edge
+     - passes at ``3b1caa6``
+   * - A15
+     - Abutted macros left wires into their top and bottom pins short of M4
+       spacing (60 router markers, run 001). The platform's 10 um halo
+       became soft blockages that took 8 um from every channel (run 010).
+     - serious
+     - Stacked macros two M4 tracks apart, a 1.08 um halo, and channels and
+       strips sized from the flops and cells that placement put there.
+     - detailed route and macro checks of the flow, region density as B1
+     - runs 017 to 019 route to GDS, run 019's two end-of-line markers are
+       removed by the flow's repair after routing (commit ``f756822``)
+   * - A16
+     - At an M9 pitch of 7.2 um the drop on the synthesized design missed
+       3% (22.6 mV on VDD and 26.3 mV on VSS after the clock tree, run 012).
+     - serious
+     - M9 at 5.4 um, stacks four cuts wide, no SRAM grid halo, columns
+       clear of every strap edge, east strip one pitch wide.
+     - the flow's drop analysis, sign-off IR drop check (not run)
+     - open: run 016 met 3% (15.4 and 18.4 mV), the finish of run 019 gave
+       20.4 and 19.3 mV
+   * - A17
+     - SRAM clock taps aimed at the fast corner alone led the flops by up
+       to 161 ps at the slow corner, and the read paths took 2,835 hold
+       buffers (run 018).
+     - serious
+     - Each tap aims at 50 ps ahead of the flop mean at the fast corner and
+       the same share of the mean at the slow one.
+     - the flow's clock arrival report, sign-off hold checks (not run)
+     - run 019: no hold buffer on the read paths, hold buffers after global
+       routing from 6,825 to 3,307, hold 1.3 ps at the finish

@@ -10,7 +10,11 @@ block is hardened flat as one level, ``frc``, in ASAP7 at 1.35 GHz on the core
 clock (SS, 0.63 V, 100 C).
 
 What is seen at the ports and registers, including the exact arithmetic, is
-given in Interface and is not repeated here.
+given in Interface and is not repeated here. This page describes the RTL at
+commit ``3b1caa6``. It was first written as the plan, and where the design as
+built departs from that plan the section says how and why. Design review
+lists every such change with the case that made it necessary and the test or
+run that covers it.
 
 Normal operation
 ----------------
@@ -40,7 +44,7 @@ quality limit at strip edges, which hole fill covers only one cell deep.
 Units and pipeline
 ------------------
 
-The top ``frc`` holds five units, which pass cells to each other over
+The top ``frc`` holds six units, which pass cells to each other over
 valid/ready streams (``readout_cell_t``, ``filled_cell_t`` and
 ``gathered_cell_t`` in ``frc_pkg``).
 
@@ -51,58 +55,115 @@ valid/ready streams (``readout_cell_t``, ``filled_cell_t`` and
      - Contains
      - Job
    * - ``frc_front``
-     - ``vec_ingest``, ``proj`` (x2), ``field`` (x2)
-     - West edge registers and skid buffer, beat decode, frame, strip and
-       column counters, scaling by phase, rounding and clipping, scatter over
-       a registered segmented bus to 4 field banks per direction,
-       read-modify-write, readout with the occlusion flag
+     - ``vec_ingest``, ``proj`` (x2), ``field_bank`` (x2), ``readout``
+     - West edge register and skid buffer, beat decode, frame, strip and
+       column counters, configuration snapshots, field initialization,
+       scaling by phase, rounding and clipping, one candidate queue and one
+       read-modify-write loop per direction, readout with the occlusion flag
    * - ``hole_fill``
      -
      - 3x3 fill and occlusion class on the read-out columns, held in flops
        (2 columns x 32 cells x 2 directions)
    * - ``gather``
-     - ``tile_cache`` (x2)
-     - Sample positions, block tags, miss requests and prefetch, a 64-cell
-       queue between lookup and data read, crossbar, pixel select, fill
-       receive path and per-bank write buffers
+     - ``tile_cache`` (x2), each with ``sample_position``, ``cache_tags``,
+       ``cell_queue``, ``fill_request``, ``fill_receive`` and
+       ``footprint_read``
+     - Sample positions, block tags with last-use stamps, miss and prefetch
+       allocation, fill request list, fill receive path and bank write
+       buffers, a 64-cell queue, bank reads, two-stage crossbar and output
+       FIFO
+   * - ``pipe_stage`` (``u_sample_stage``)
+     -
+     - One register slice for the footprints on their way from the centre to
+       the east edge
    * - ``blend_out``
      - ``bilinear`` (2 x LANES), ``blend`` (LANES)
      - 2x2 taps with 1/16-pixel weights on three 10-bit components, blend of
-       the two samples by phase and class, east edge output skid buffer
+       the two samples by phase and class in a difference and a multiply
+       stage, east edge output skid buffer
    * - ``ctrl_regs``
-     -
-     - AHB-Lite slave on ``hclk``, configuration snapshot, status, interrupt
+     - ``ahb_slave``, ``cfg_snapshot_core``, ``cfg_snapshot_fabric``,
+       ``status_snapshot_core``, ``status_snapshot_fabric``
+     - AHB-Lite slave on ``hclk``, configuration and status handshakes,
+       counters, interrupt
 
 Library cells sit behind one wrapper each: ``sram_256x64`` around
 ``fakeram_256x64``, ``clock_gate`` around the ICG cell with its test enable,
 ``sync_2ff`` and ``reset_sync``. The block contains 40 SRAM macros, 8 in the
 fields and 32 in the tile caches.
 
-Projection loop
----------------
+The plan had no stage between ``gather`` and ``blend_out``. In the synthesis
+of the whole design before it was added, the footprints left the gather's
+output FIFO through its read multiplexer and went straight into the first
+bilinear multiply at the east edge, and that was the worst path, 124 ps short
+(commit ``ba88572``). The register slice gives the trip across the block a
+cycle of its own.
 
-Each direction takes one candidate per cycle. A field word holds two
-vertically adjacent cells, and the macro has no write mask, so every update is
-a read-modify-write of the whole 64-bit word. From field address to write-back
-the loop takes at most 5 cycles:
+Projection
+----------
 
-#. address and bank select;
-#. SRAM read;
-#. read register;
-#. compare and select, in one cycle (the lower cost wins, and on equal cost
-   the stored entry stays);
-#. write buffer.
+Each direction has the same pipeline, and both take their beats in lockstep
+from the beat register of ``vec_ingest``.
 
-Every word in flight, in the pipeline or in a write buffer, is compared by
-address with each new read, and the youngest copy is forwarded to the read
-register. Two candidates for one word in flight merge into one write.
+.. list-table::
+   :header-rows: 1
 
-The scatter follows "DC-SIMD: dynamic communication for SIMD processors",
-section 3.2. Candidates travel to their bank over a registered segmented bus on
-which traffic already on the bus has priority. A full bank queue stalls ingest
-instead of being sized for the worst case. The stall is raised while the queue
-still has one free entry for every cycle between raising the stall and the
-bus stopping, because at most one candidate per direction arrives in a cycle.
+   * - Stage
+     - Work
+   * - Scale
+     - ``P * v`` as two products, by ``P[8:4]`` and by ``P[3:0]``, with the
+       rounding term added to the low one
+   * - Clip
+     - the two halves added, ``dx`` and ``dy``, range test against the
+       projection limit and the strip's edges, bank and address, all
+       registered with the candidate
+   * - Queue
+     - four candidates, in beat order
+   * - A (address)
+     - bank read issued, or the read skipped when the word is in flight
+   * - B (read)
+     - SRAM read, read register at the end of the cycle
+   * - C (compare and select)
+     - base word from M, M2, a cancelled clear or the read register, and
+       the lower cost wins (on equal cost the stored entry stays)
+   * - M (write-back)
+     - the new word written to its bank, M2 keeps it one more cycle
+
+A field word holds two vertically adjacent cells, and the macro has no write
+mask, so every update is a read-modify-write of the whole 64-bit word. From
+field address to write-back the loop takes four cycles, A to M. A write-back
+has the highest bank priority, so it always takes its bank in the cycle it
+leaves C, and the plan's fifth stage, a write buffer for write-backs, is not
+needed. The per-bank buffers hold clears only.
+
+Every word in flight is in B, C, M or M2. A candidate whose word is in B or C
+skips its read and takes the word from M or M2 when it reaches C. A candidate
+whose bank is being written back in the same cycle waits one cycle at A and
+then reads the bank. When C holds the same word as M, the write-back of M is
+dropped and C writes the merged word one cycle later, so two candidates for
+one word in flight merge into one write. The matches of A against B and C and
+the bank conflict with the write-back are registered a cycle early from the
+stages that will hold each candidate, so the issue decision starts from
+flops.
+
+The plan scattered candidates over a registered segmented bus into per-bank
+queues ("DC-SIMD: dynamic communication for SIMD processors", section 3.2).
+We keep the reference's stall-based flow control but not the bus. Ingest takes
+a beat only while fewer than five candidates of each direction are on their
+way to the issue at stage A, which the queue and stage A can always hold, so
+the scale and clip stages never stop and the queue is not sized for the worst
+case. Each direction reads its field once per cycle with or without bank
+queues, and with one queue in beat order the last candidate of a source
+column to leave M is the last of its column. One written-back column count per
+direction then gates readout, where per-bank queues would let a column's
+candidates finish out of order. A candidate waits at A only for a
+write-back to its own bank, for one cycle, which the diagonal interleave
+rules out under uniform motion.
+
+The multiply is split and the clipped candidate registered because the scale
+stage limited the front end's own synthesis to a least period of 723 ps, 18
+ps under the clock before any layout. With the split, the registered clip and
+the early hazard flags it reaches 689 ps (commit ``2a3af96``).
 
 Field window
 ------------
@@ -122,26 +183,40 @@ in the same bank.
 
 Readout of column ``k`` waits until source column
 ``min(k+24, last column of the frame)`` has been written back, since no later
-candidate can land in it. Projection of source column ``s`` waits until column
-``s-40`` has been read out and its clears written, so the 64 slots are never
-overrun. In steady state readout runs 25 columns behind projection. At the end
-of a frame the last 24 columns are read out without waiting for the next
-frame.
+candidate can land in it. Both distances are registered, so the cycle after a
+column step is skipped while they catch up. In steady state readout runs 25
+columns behind projection. At the end of a frame the last 24 columns are read
+out without waiting for the next frame.
 
-Readout writes every word of the column back empty after reading it, also in a
-short last strip, because a slot that gets no candidate in the next pass must
-read as empty. Clears go through the same per-bank write buffers as
-write-backs and are forwarded like them, and a younger write to the same word
-cancels a pending clear. After every core reset an initialization sweep writes
-all 256 words of the 8 field macros empty (256 cycles, banks in parallel)
-while ``vec_ready`` is low, so neither power-up contents nor an earlier frame
-can read as valid.
+Projection of source column ``s`` waits until the readout of column ``s-40``
+has queued its clears. The plan asked for the clears to be written, and the
+projection model showed that queued is enough: a candidate that reads a word
+with a pending clear cancels the clear at stage A and starts from an empty
+word. Clears wait in two entries per bank and drain in order, and a readout
+read waits while its bank's clear buffer is full, so the clear of a slot is
+always written before the slot is read again. This window gate is registered
+for the current and for the next column, and a column step selects the
+second.
+
+Readout reads and clears only the words that the strip uses, ``ceil(R/2)`` per
+column for a strip of ``R`` rows. The plan cleared all 16 words of a column
+also in a short last strip. A word below a short strip's rows gets no
+candidate, because clipping keeps candidates inside the strip, and it was
+cleared when the previous strip read it, so it is still empty. Reading all 16
+words would take the readout 16 cycles for each one-beat column of a strip
+of one row, and ingest would wait for it.
+
+After every core reset an initialization sweep writes all 256 words of the 8
+field macros empty (256 cycles, banks in parallel) while ``vec_ready`` is low,
+so neither power-up contents nor an earlier frame can read as valid.
 
 Per direction and cycle the banks see one projection read, at most one
 write-back, half a readout and half a clear. That is 3 accesses over 4
 single-port banks. Bank priority is write-back, projection read, readout,
-clear. Readout has a small prefetch buffer and clears wait in a short queue,
-so both absorb bank conflicts instead of stalling ingest.
+clear. A readout read also keeps off the bank of the candidate in stage A,
+even when that candidate skips its read, which keeps the readout grant off
+the issue logic. Readout has a prefetch buffer of four words, and clears wait
+in their buffers, so both absorb bank conflicts instead of stalling ingest.
 
 Occlusion, hole fill and classes
 --------------------------------
@@ -167,7 +242,10 @@ Gather and tile caches
 For output pixel ``q`` the previous-frame sample is at ``q - t*vF`` and the
 next-frame sample at ``q - (1-t)*vB``, at 1/16 pixel and clamped to the frame.
 The four pixels of a cell share one offset, so each frame needs a 3x3 pixel
-footprint per cell, which is 2 word columns x 3 rows, or 6 words.
+footprint per cell, which is 2 word columns x 3 rows, or 6 words. Each cache
+computes its positions in five stages that never stall. Its input ready is a
+credit count of eight cells over those stages and an 8-entry lookup FIFO
+behind them, and both caches take every cell in the same cycle.
 
 Each tile cache has 16 banks of 256x64, two pixels per word. Pixel ``(x, y)``
 is in word column ``wx = x >> 1`` and bank ``{y[2:0], wx[0]}``, so any 2x3
@@ -179,15 +257,105 @@ A block is 8 pixels x 8 rows (32 words, 2 per bank). Blocks are direct mapped
 by set ``{bx[2:0], by[3:0]}``, which gives 128 sets and a window of 64 pixels
 x 128 rows. The bank address is ``{set, wx[1]}``. Tags (13 bits plus valid and
 pending) are in flops, split into 4 arrays by ``(bx[0], by[0])``, so the up to
-four blocks of one footprint are looked up in one cycle. Each set also has a
-7-bit last-use count of the queued cells that reference it.
+four blocks of one footprint, and the four of the column ahead, each lie in a
+different array and are looked up in one cycle.
+
+Last use
+~~~~~~~~
+
+Each set has a live bit and a 6-bit stamp. A cell is numbered by its slot in
+the 64-cell queue. When the lookup commits a cell, every set that the cell
+uses takes the cell's number as its stamp and becomes live. When the queue
+head leaves, each of its sets whose stamp still holds the head's number stops
+being live. A set is busy while it is valid and live, or pending, and a busy
+set is never reallocated. The queue head and the cell behind it count against
+the depth, so a number is not reused while its cell is still queued.
+
+The plan kept a 7-bit count of the queued cells per set instead. Every one of
+the 128 sets then needed its own adder and a compare against six lookup and
+four release ports, the counts were two thirds of the tag logic, and they held
+the worst timing paths. A stamp is written through one port per tag array and
+the head compares one stamp per array. With the stamps, one allocation per
+array and the request list below, the gather alone went from 97,400 to 73,600
+cells in synthesis and the tags of one cache from 19,600 to 12,400 (commit
+``a3d5702``). The whole design had been 126,000 cells in runs 009 to 016,
+above the sign-off flow's capacity, and its tag read multiplexers were the
+main source of congestion in the north band.
+
+Lookup and allocation
+~~~~~~~~~~~~~~~~~~~~~
+
+The lookup sees the line state as the previous commit left it. Its writes to
+the tags, stamps and pending bits land one cycle late from registers, and are
+forwarded to the next lookup wherever they name its sets, which keeps the
+lookup apart from the 128 write enables.
+
+- A demand miss on a busy set stalls the whole cell, with no partial update,
+  and retries in the next cycle.
+- A prefetch never stalls. It allocates only a set that is not busy and is
+  otherwise dropped.
+- Each tag array allocates at most one block per cycle. A block ahead that
+  meets a demand miss in its array is dropped, and the next cell of the
+  column asks for it again.
+- A cell that allocates commits only when the request list has room for four
+  more blocks, and the cycle after an allocation allocates nothing.
+- A pending fill is a reference of its own, apart from the live bit.
+
+Fill requests
+~~~~~~~~~~~~~
+
+Allocated blocks wait in four slots, one per tag array, and enter a 16-entry
+request list one per cycle. An entry lives from allocation to the last beat
+of its response, so the list also gives the set of the block that the next
+beat belongs to. An entry is staged behind the request edge register, so
+``*_fill_req_ready`` only selects between prepared values. A request leaves
+at most every other cycle, against one block per eight response beats, and a
+block that enters an empty list is staged in the cycle it arrives. The
+request list of one cache went from 5,100 to 1,150 cells with this scheme
+(commit ``a3d5702``).
+
+Queue and data read
+~~~~~~~~~~~~~~~~~~~
+
+Cells wait in the 64-entry queue between lookup and data read. The cell
+behind the head is registered, and its pending bits and stamp matches are
+found as it moves up and cleared by later completions and stamps, so the pop
+only gates a compare of flops.
+
+A cell leaves the queue once each of its blocks is filled, or is one of the
+two oldest fills (the block being received, and the oldest one waiting for
+its last bank writes) with the rows that the cell reads already in the banks.
+The plan made a block present only when all 32 words were written. The first
+cells of a strip often use sets that the end of the previous strip held, and
+with whole blocks they waited for rows they do not read, so the workload run
+measured 0.9951. Reading the rows as they land brought it to 1.0 (commit
+``4a8234f``).
+
+The read data are registered after the macros, and the crossbar takes two
+stages (row words, then pixels). A cell leaves the queue only with a slot
+reserved in the 5-entry output FIFO, because the banks cannot be stalled once
+read. Five slots cover the five cycles from the pop to the output, and a slot
+freed in a cycle is given out again at once. The footprints leave the FIFO
+from flops through a one-hot head select. The first version had six entries,
+the size work of commit ``a3d5702`` cut them to four with a bypass, and the
+bypass was taken out again to drive the output from flops (commit
+``4a8234f``).
+
+Fills
+~~~~~
 
 A miss requests the block, which returns as 8 beats of 256 bits, one row of 8
-pixels each, in order. Cells wait in the 64-entry queue between lookup and
-data read, and a set is not reallocated while a queued cell still references
-it. A block becomes present when its 32 words are written. Each fill beat
-writes 2 words into each of 2 banks through 2-word per-bank write buffers,
-using bank cycles that the gather leaves free.
+pixels each, in order. The response passes the north edge register, a
+2-beat skid buffer and one fan-out stage, and then writes 2 words into each
+of 2 banks through 2-word per-bank write buffers, in cycles without a read.
+The plan had two fan-out stages. One was taken out with the reads of pending
+rows, since every stage delays the rows that a waiting cell reads (commit
+``4a8234f``). A block stops being pending when its last beat has arrived and
+neither a write buffer nor the fan-out stage holds a word of its set. Blocks
+finish in request order.
+
+Prefetch
+~~~~~~~~
 
 A uniform pan enters a new block column every 4 cell columns and then needs 9
 blocks (72 beats) at once, which the queue alone cannot hide behind 32-cycle
@@ -195,23 +363,49 @@ fills. So when a footprint first enters block column ``B``, the gather also
 requests the blocks of column ``B+1`` for the same rows. This spreads the 72
 beats over the 128 cycles of 4 cell columns, which is 56% of the fill port.
 
-A strip-start prefetch requests the blocks that the first columns of the next
-strip will sample. It is computed from their vectors as they are ingested,
-about 25 columns before the gather reaches them. A pending fill counts as a
-reference, and a prefetch allocates a set only after the last queued use of
-the block it replaces, so a block in flight is never taken over.
+The strip-start prefetch requests the blocks that the first columns of the
+next strip will sample. The plan computed them from the next strip's own
+vectors as they were ingested. The gather sees only filled vectors, in gather
+order, so those vectors reach it too late. We take the blocks from the
+current strip instead. While the lookup passes column 0 of a strip it keeps
+the bounding box of the blocks those cells use. At the first cell of column
+``W - 8`` (column 1 for ``W`` up to 9), if the frame has a further strip, it
+fetches two block columns from the left of that box, moved down by eight block
+rows and limited to ten block rows and to the frame. Under a uniform pan this
+is what the next strip starts with, and its first cells fetch the column after
+as their column ahead.
+
+The end of a strip often uses sets that the start of the next one needs. A
+strip block is therefore not allocated while its set is busy, nor while the
+set holds a block of this strip within two block columns of the cells. Such a
+block waits in a short list, two per tag array, and is looked up again once
+its set is free. Without the list the first cells of each strip of a 48-pixel
+pan waited for one fill latency (Tile cache model, section "Strip-start
+prefetch"). Prefetches take the lookup only in cycles in which the request
+list has room.
 
 With these rules the rate holds for fill latencies up to 32 cycles while the
 sample offsets of the cells in flight span at most 48 pixels horizontally.
 The 24-column projection limit gives this for all content except opposing fast
 motions. Outside it, misses stall the gather and the output stays correct.
 
+Frame boundaries
+~~~~~~~~~~~~~~~~
+
 At a frame boundary the source images change. The first cell of a frame is
-gathered only after the last cell of the previous frame has read the caches,
-and then every tag is invalidated. Each fill request carries the frame's
-sequence bit, so the fill router can tell the two frames' requests apart. We
-estimate the stop at a few hundred cycles (the queue drains, then one fill
-latency and the first blocks), against 8.3 million cycles for an 8K frame.
+looked up only when the queue is empty and no fill is pending, prefetches
+included, and then every tag is invalidated. The plan waited for the queue
+alone. The cache model then invalidated the tags with a prefetch in flight,
+whose beats landed in a set of the new frame. Each fill request carries the
+sequence bit of its frame, which is the frame of its allocation because a
+frame starts with no fill pending. We estimate the stop at a few hundred
+cycles (the queue drains, the fills in flight end, then one fill latency and
+the first blocks), against 8.3 million cycles for an 8K frame.
+
+A fill beat is dropped as stray when no request is outstanding. This relies
+on beats left from before a core reset arriving before the source takes the
+first request after it. The field sweep keeps ``vec_ready`` low for 256
+cycles after a reset, so no request can be made earlier.
 
 Word and beat formats
 ---------------------
@@ -242,13 +436,16 @@ The vector beat is given in Interface, section "Vector beats".
 Sizing parameter
 ----------------
 
-``LANES`` is the number of output pixel lanes, 4 (planned) or 2. The four
-pixels of a cell must split evenly over the lanes, so 3 is not supported. At 2
-lanes a cell leaves in two beats (top row, then bottom row), ``pix_data`` is 60
-bits wide, and ingest accepts one beat every other cycle. Throughput is one
-pixel per lane per cycle in both cases. Note that 2 lanes give 2.7 Gpixel/s,
-below the 3.98 Gpixel/s of 8K at 120 Hz, so 2 is kept as a fallback in case
-the trial synthesis goes past the sign-off capacity of about 110,000 cells.
+``LANES`` is the number of output pixel lanes, 4 or 2. The four pixels of a
+cell must split evenly over the lanes, so 3 is not supported. At 2 lanes a
+cell leaves in two beats (top row, then bottom row), ``pix_data`` is 60 bits
+wide, and ingest accepts one beat every other cycle. Throughput is one pixel
+per lane per cycle in both cases. Note that 2 lanes give 2.7 Gpixel/s, below
+the 3.98 Gpixel/s of 8K at 120 Hz.
+
+``LANES`` is 4. The frozen netlist has 109,765 cells, just under the sign-off
+flow's capacity of about 110,000 in one level, so the fallback to 2 lanes was
+not needed.
 
 Clocks, resets and modes
 ------------------------
@@ -263,56 +460,90 @@ Clocks, resets and modes
    * - Core
      - ``core_clk``
      - 0.74074 ns (1.35 GHz)
-     - everything except ``ctrl_regs``
+     - everything except the bus side of ``ctrl_regs``
    * - Fabric
      - ``hclk``
      - 2.5 ns (400 MHz)
-     - ``ctrl_regs``
+     - bus side of ``ctrl_regs``
 
 The two clocks are asynchronous. Setup uncertainty is 22 ps and hold
 uncertainty 8 ps on both. Hold closes at the fast corner as well as at SS.
 
-Configuration crosses to the core as a snapshot taken at frame start by a
-four-phase level handshake. The core raises ``cfg_req``, the fabric side
-captures FRAME_SIZE and PHASE, holds them stable and answers with
-``cfg_done``, and both levels return to 0 before the next snapshot. Every
-level passes through ``sync_2ff``. A snapshot valid bit, which ``hresetn``
-clears, stops the core from taking a snapshot after a fabric reset until
-CFG_VALID is written again. The snapshot travels with its frame down the
-pipeline, so the tail of one frame and the head of the next each use their
-own phase. Status counters and event bits cross back by the same kind of
-handshake.
+Configuration crosses to the core as a snapshot by a four-phase level
+handshake. The core raises ``cfg_req``, the fabric side captures FRAME_SIZE
+and PHASE, holds them stable and answers with ``cfg_done``, and both levels
+return to 0 before the next snapshot. Every level passes through ``sync_2ff``.
+A snapshot valid bit, which ``hresetn`` clears, stops the core from taking a
+snapshot after a fabric reset until CFG_VALID is written again. Status
+counters and event bits cross back by the same kind of handshake.
+
+The snapshot is requested once the first beat of a frame is at the input and
+the previous frame has left the skid buffer, and ``vec_ready`` stays low until
+it is taken. The port counts the beats it accepts, closes after the frame's
+last beat and opens again with ``cfg_done``. In the first RTL the edge
+register took the first beat, and up to two after it, before the snapshot,
+and the first frame after a core reset before ``cfg_req`` rose. The
+``fabric_reset`` and ``frames`` runs failed on it (commit ``5709115``).
+
+Each snapshot is held in one of two slots, chosen by the frame's sequence
+bit, and travels with its frame down the pipeline, so the tail of one frame
+and the head of the next each use their own phase. A slot is released when
+the frame's last pixel beat has left ``blend_out`` (``frame_done``), and the
+next snapshot waits for its slot. At most two frames are therefore in the
+block, and only they can have fill requests in flight. The first RTL released
+the slot when the frame left the readout, and the gather could still be
+requesting fills for a frame whose slot was already given to the frame after
+next, so the ``frames`` run judged those requests against the wrong frame
+(commit ``1d99cec``).
 
 ``core_rst_n`` and ``hresetn`` assert asynchronously and release through
 ``reset_sync`` in their own domain. Other flops reset synchronously or not at
 all, because no ASAP7 scan flop has an asynchronous reset. While the core is
 in reset, ``vec_ready``, both ``*_fill_rsp_ready``, both ``*_fill_req_valid``
-and ``pix_valid`` are low. These outputs are gated by the synchronized reset,
+and ``pix_valid`` are low. These outputs are gated by a synchronized reset,
 which asserts at once, because their synchronous-reset flops would otherwise
 hold a ready or valid high for the first edge of the reset. The fill router
 and the pixel sink are reset with the core, and a fill beat that arrives with
 no request pending is dropped and counted. What each reset does on its own is
 given in Interface, section "Resets".
 
+The gating takes its reset from a second synchronizer of ``core_rst_n``
+(``u_port_reset``) instead of the core's own. On the core's reset tree the
+gating had only 17 to 31 ps left at synthesis (commit ``ba897d5``). The two
+synchronizers release within a cycle of each other, and a late release only
+holds a valid or ready low for one more cycle. Inside each tile cache the
+tags, the cell queue and the request list take registered copies of the core
+reset, which keeps the reset tree off their late paths. They leave reset a
+cycle after the rest, before any cell can reach them.
+
+The status counters (FRAME_COUNT, DROP_COUNT, STRAY_COUNT) are kept as two
+16-bit halves with the carry into the high half registered, and the copy for
+the fabric adds a carry still on its way, so every value read is exact with a
+16-bit carry chain per stage.
+
 The modes are ``func`` and ``shift``. In ``shift`` both clock ports run at 10
 ns (100 MHz), ``test_mode`` and ``scan_en`` are 1, the reset synchronizers
 are bypassed by ``test_mode``, and clock gates are enabled through their test
 pin. Scan is full mux-D, with 16 chains in the ``core_clk`` domain (about
-2,100 flops each at the planned flop count) and 1 in the ``hclk`` domain, so
-no chain crosses a clock. Scan outputs are gated by ``test_mode`` and are
-constant in ``func``. The SRAM chip enables are held off while ``scan_en``
-is 1. Chains are stitched after placement, ordered by location.
+2,400 flops each with the frozen netlist) and 1 in the ``hclk`` domain, so no
+chain crosses a clock. The six flops of the three reset synchronizers have an
+asynchronous reset and stay off the chains. Scan outputs are gated by
+``test_mode`` and are constant in ``func``. The SRAM chip enables are held
+off while ``scan_en`` is 1. Chains are stitched by location after placement
+and reordered once the clock tree is built, so that the flops of one clock
+leaf follow each other (Floorplan, section "Clock").
 
 Ports and budgets
 -----------------
 
 Every fill and pixel port, in and out, is registered at its edge. The fill
-response is registered at the north edge and reaches its 16 banks through two
-more register stages. ``*_fill_rsp_ready`` comes from a register, so a
-2-entry skid buffer behind the edge register absorbs the beats in flight when
-it falls. Both fill channels are plain valid/ready handshakes with responses
-in request order. The 32-cycle fill latency is the design assumption for full
-throughput, not a bound on the router.
+response is registered at the north edge, and a 2-entry skid buffer behind
+the edge register absorbs the beats in flight when ``*_fill_rsp_ready``
+falls, so that ready comes from a register. One fan-out stage then takes the
+beat to the bank write buffers (see "Fills"). Both fill channels are plain
+valid/ready handshakes with responses in request order. The 32-cycle fill
+latency is the design assumption for full throughput, not a bound on the
+router.
 
 The outside budget is the input and output delay that the constraints set.
 The inside figure is what remains for the path between the pin and the port
@@ -363,8 +594,17 @@ The fill row shows why the north edge is registered. 65% of 740.7 ps is
 register's setup (about 25 ps for SDFHx1 at SS) leaves about 200 ps for the
 input wire and buffering. On the output side its clock-to-output (about 70 ps)
 leaves about 155 ps to reach the pin. Any lateness of the register's clock
-comes out of the same figure, which is why the north registers take an early
-clock branch.
+comes out of the same figure.
+
+The plan gave the north registers an early clock branch. As built the tree is
+balanced and every port register is held within 37 ps (5% of the period) of
+the mean flop arrival at each corner, which the north registers met without a
+branch of their own (-14.0 to 19.0 ps at the slow corner at the finish of run
+019). The fill
+response inputs still need 60 to 70 ps of hold delay at the fast corner,
+because their budget counts from the mean arrival with a minimum input delay
+of 0, and the buffers for it take about 190 ps of the 259 ps at the slow
+corner (runs 018 and 019).
 
 The port list and the pin function are in Interface. The pin counts are 562 on
 the north edge (281 per fill port), 66 on the west, 122 on the east at four
@@ -374,110 +614,43 @@ lanes, and 154 on the south (114 AHB-Lite, 36 test and 4 clock and reset),
 Floorplan
 ---------
 
-Utilization is standard-cell area (synthesized, with scan) over core area less
-macro area, 58% at the first floorplan. The 40 macros are 16.72 x 42 um each,
-28,090 um2 in all. With about 17,000 um2 of cells (see "Timing and size
-budget") the core is 17,000 / 0.58 + 28,090, about 57,400 um2. At 1.4:1 that
-is about 284 x 203 um. These are planning figures. The outline is recomputed
-from the trial synthesis, fixed at RTL freeze and never grown afterwards. The
-outline, the pins and the macro placement also stay fixed through the
-kit-update ECO.
+The floorplan follows the data flow. Vectors enter in the west, projection
+and the field pair sit beside the west edge, the gather and bilinear logic
+lie between the previous-frame and the next-frame cache, and pixels leave in
+the east. Both fill ports enter from the north, where a band above the macro
+columns holds the fill receive paths, request lists and tags. A south band
+holds hole fill, the registers, the crossings, the clock root and test.
 
-::
+Macros stand in columns of 4, R0 or MY only, because their pins are on M4
+along one long side. Columns face each other in pairs across a pin channel
+that holds the pair's address, write-buffer and read registers. Each cache
+pair holds one word-column parity (``wx[0]``), and the field pair holds the
+forward banks in one column and the backward banks in the other.
 
-        north: prev_fill_* pins                next_fill_* pins
-     +---------------------------------------------------------------------------------+
-     | north band: fill receive, fan-out, tags, miss and prefetch                      |
-     | west   | FF ch FB | P0 ch P1 P2 ch P3  | centre   | N0 ch N1 N2 ch N3  | east   |
-   W | ingest | field    | prev cache         | gather   | next cache         | blend  | E
-     | proj   |          |                    | bilinear |                    | output |
-     | south band: hole fill, ctrl_regs, crossings, clock root, test                   |
-     +---------------------------------------------------------------------------------+
-        south: AHB-Lite, test, clocks, resets
+The outline is computed from the synthesized cell area with scan at 58%
+utilization and an aspect of 1.4:1, plus the 40 macros, and is written into
+the flow settings at RTL freeze and never grown afterwards. The outline, the
+pins and the macro placement also stay fixed through the kit-update ECO. The
+numbers as built, with their derivations, are in Floorplan. The placed design
+departs from the plan as follows:
 
-Macros stand in columns of 4, abutted vertically, R0 or MY only, because
-their pins are on M4 along one long side and they have none on the top or
-bottom. A column is 168 um high. Columns face each other in pairs across a
-pin channel that holds the pair's address, write-buffer and read registers.
-The field pair (forward column FF and backward column FB) sits next to the
-projection logic in the west. Cache banks are grouped so that a pair holds one
-word-column parity (``wx[0]``). A pair reduces its 8 banks to the 3 row slots
-of its word column in the channel, and the centre combines the two pairs. The
-gather and bilinear logic sits between the two caches, and blend and the
-pixel output registers are at the east edge.
-
-Every cell of a unit has to sit in a region that can hold it, at no more than
-65% in any region. The regions below are derived from the planning size
-table, with 0.3645 um2 per flop (SDFHx1) and about 0.09 um2 for every other
-instance, which reproduces the 17,000 um2. They are estimates and are redone
-from the trial synthesis's area per unit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Size (um)
-     - Area (um2)
-     - Contents
-     - Cells (um2)
-     - Density
-   * - North band
-     - 284 x 21
-     - 5,964
-     - fill edge registers, skid buffers and fan-out stages, tags, last-use
-       counts, miss and prefetch logic
-     - 3,580
-     - 60%
-   * - South band
-     - 284 x 14
-     - 3,976
-     - hole fill, ``ctrl_regs``, crossings, reset synchronizers, clock root
-     - 2,270
-     - 57%
-   * - West
-     - 12 x 168
-     - 2,016
-     - ingest, scaling, clipping, segmented bus and bank queues
-     - 1,290
-     - 64%
-   * - Field channel
-     - 11 x 168
-     - 1,848
-     - read-modify-write pipeline, write buffers, forwarding, readout
-       prefetch and occlusion flag
-     - 1,070
-     - 58%
-   * - Cache channels (4)
-     - 9 x 168 each
-     - 1,512 each
-     - 2-word write buffers, read registers and row-slot select of one pair
-     - 765 each
-     - 51%
-   * - Centre
-     - 50.8 x 168
-     - 8,534
-     - sample positions, gather queue, pair combine, bilinear
-     - 5,105
-     - 60%
-   * - East
-     - 7 x 168
-     - 1,176
-     - blend, output registers and skid buffer
-     - 670
-     - 57%
-
-The widths add up to the 284 um outline (10 macro columns of 16.72 um, the
-west, centre and east regions and five channels), and the regions and macros
-add up to the core area. A cache pair holds about 1,700 to 2,000 flops and all
-1,112 signal pins of its 8 macros, so its channel is sized from both. With
-14 um cache channels the centre would be left 31 um wide and about 99% full,
-so the cache channels are 9 um and the field channel 11 um. Blend is placed
-east of the next cache to relieve the centre, so the two samples of every
-lane (240 bits at four lanes) cross the next cache on M6.
-
-Pins are on M5 or M7 on the north and south edges and on M4 or M6 on the west
-and east edges. Pins are spread over their unit's span, not bunched. The 281
-pins of each fill port share 142 um of the north edge, about 0.5 um apart.
+- Stacked macros stand two M4 tracks (0.096 um) apart instead of abutting.
+  Abutted macros left every wire into their top and bottom pins short of M4
+  spacing, 60 router markers in run 001.
+- Cells keep 1.08 um off the macros. The platform's 10 um halo was turned by
+  the placer into soft blockages that took 8 um from every channel (run
+  010).
+- Channels are sized from the flops that placement put into them, so the
+  field channel is narrower than planned, because the forward field registers
+  sit beside projection, and the cache channels are wider. The strips and
+  bands share the rest in proportion to their cell area.
+- The supply grid has M9 straps at 5.4 um with via stacks four cuts wide, and
+  the macro columns are placed clear of every strap edge. At 7.2 um the drop
+  missed 3% on the synthesized design (runs 012 and 015).
+- SRAM clock taps aim at both corners, 50 ps ahead of the flop mean at the
+  fast corner and the same share of the mean at the slow one. Taps aimed at
+  the fast corner alone led by up to 161 ps at the slow corner and gave
+  2,835 hold buffers on the read paths in run 018, none in run 019.
 
 Signal routing is M1 to M7. The macros block M1 to M4, so wires that cross a
 macro column run on M5 to M7. A column of 168 um gives 2,625 M6 tracks at the
@@ -485,19 +658,12 @@ macro column run on M5 to M7. A column of 168 um gives 2,625 M6 tracks at the
 footprint of both caches (12 words, 768 bits) and the 240 sample bits to
 blend, 1,008 in all, which is under 40% of those tracks.
 
-The supply grid is M1 and M2 rails, M8 and M9 straps, and via stacks between
-them. The M4 supply pins of every macro are reached by stacks to M8 over the
-macro. The block supply pins are the M9 straps. The static IR drop limit is 3%
-per rail (18.9 mV at 0.63 V), measured from the M9 straps, with every macro
-active at 3 mW (about 4.8 mA each, 190 mA for all 40). The block is one level,
-so this limit is not shared with another level inside the block.
-
-The ``core_clk`` root is at the centre of the south edge with a trunk up the
-centre region. Port registers are kept within the port skew window of the mean
-clock arrival, so the north registers take an early branch. SRAM clock pins
-are tapped about 50 ps ahead of the flops (set at the fast corner), which
-meets the macros' 50 ps input hold with few buffers and gives the read path
-the same 50 ps. ``hclk`` stays in the south band.
+The static IR drop limit is 3% per rail (18.9 mV at 0.63 V), measured from the
+M9 straps, with every macro active at 3 mW (about 4.8 mA each, 190 mA for all
+40). The block is one level, so this limit is not shared with another level
+inside the block. Run 016 met it after the clock tree (15.4 mV on VDD, 18.4
+mV on VSS), but the finish of run 019 gave 20.4 and 19.3 mV after the SRAM
+taps moved, which is over the limit and not yet explained.
 
 Timing and size budget
 ----------------------
@@ -509,10 +675,18 @@ load and about 25 ps of setup, so about 590 ps are left for logic and wire in
 one stage. This sets the pipeline:
 
 - every multiply (phase times vector, bilinear weights, blend weights) is a
-  stage of its own;
-- SRAM read data is registered in the pin channel, and the crossbar takes two
-  stages (row-slot select in the channel, pair combine in the centre);
-- the compare-and-select of the projection loop is one stage.
+  stage of its own, and the projection's scale multiply is split by the high
+  and low phase bits;
+- the blend takes a difference stage (``Sn - Sp``, or a zero difference for an
+  occluded pixel) and a multiply stage (``256 Sp + PHASE (Sn - Sp)``), with a
+  registered copy of PHASE in each lane, because the multiply followed a
+  subtract and a 12-way PHASE fan-out in one cycle (commit ``c78fb12``);
+- SRAM read data is registered next to the macros, and the cache crossbar
+  takes two stages;
+- the compare-and-select of the projection loop is one stage;
+- the footprints are registered once between the gather and the bilinear
+  stage;
+- the status counters carry 16 bits per stage.
 
 The SRAM read takes 218 ps, and we add 10% because the macro has a
 typical-only view, so we plan with 240 ps. With the 50 ps early clock the read
@@ -523,57 +697,97 @@ estimate.
 
 SLVT cells are kept to at most 25% of instances, and LVT is unrestricted.
 
-The size table holds the planning estimates. The trial synthesis replaces
-them, and its count per unit is checked against this table. The area column
-uses the same cell areas as the region table.
+The frozen netlist (``build/synth/frc.synth.v``, synthesized from the RTL at
+commit ``3b1caa6``) gives the size below. Its timing estimate, which counts
+wires, the clock tree and port buffers before layout, misses the clock by
+128 ps. The worst path runs in the previous-frame cache from the write
+buffer valid flags of the fill receive path to the read index of the cell
+queue, which is the rows-in-bank check that gates the queue pop. The routed
+figures are in the runs table. The last routed netlist, an older one with
+the scale multiply split and 110,352 cells, ended run 019 at -84.0 ps setup
+at the slow corner and 1.3 ps hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Frozen netlist
+   * - Cells, with the 40 macros
+     - 83,000 (estimate)
+     - 109,765
+   * - Registers
+     - 35,000 (estimate)
+     - 38,681
+   * - Clock gates
+     - n/a
+     - 2,479
+   * - Standard-cell area (um2)
+     - 17,050 with scan flops (estimate)
+     - 17,840 before the scan swap
+   * - Macro area (um2)
+     - 28,090 (footprint)
+     - 27,519 (Liberty area)
+   * - Total area (um2)
+     - n/a
+     - 45,358
+   * - SLVT share of cells
+     - at most 25%
+     - 5.3%
+
+The swap to scan flops adds 0.0729 um2 per flop, about 2,800 um2 for this
+netlist (estimate), which the flow counts when it computes the outline.
+
+The combinational cells of the frozen netlist carry no unit name, so cells and
+area per unit are not given from it. Its registers carry their instance path,
+and we counted them per unit. The plan's flop estimates are set beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Instances (k)
-     - Flops (k)
-     - Area (um2)
-   * - ingest and projection, with bank queues and write buffers
-     - 10
-     - 4.5
-     - 2,140
-   * - readout and hole fill
-     - 8
-     - 4.7
-     - 2,010
-   * - gather (positions, tags, last-use counts, queue, requests)
-     - 16
-     - 10.8
-     - 4,410
-   * - fill receive, fan-out, write buffers
-     - 9
-     - 7.0
-     - 2,730
-   * - read registers and crossbar
-     - 12
-     - 3.4
-     - 2,010
-   * - bilinear
-     - 20
-     - 2.9
-     - 2,600
-   * - blend and output
-     - 5
+     - Plan flops (k, estimate)
+     - Registers, frozen netlist
+   * - ``frc_front``: ingest, projection, field read registers, readout
+     - 4.5 and part of 4.7
+     - 3,215
+   * - ``hole_fill``
+     - the rest of 4.7
+     - 5,048
+   * - ``gather``, previous-frame cache
+     - 21.2 for both caches
+     - 14,378
+   * - ``gather``, next-frame cache
+     -
+     - 13,388
+   * - ``u_sample_stage``
+     - none
+     - 568
+   * - ``blend_out``: bilinear, blend, output
+     - 3.7
+     - 1,621
+   * - ``ctrl_regs`` and reset synchronizers
      - 0.8
-     - 670
-   * - control and crossings
-     - 3
-     - 0.8
-     - 490
+     - 463
    * - total
-     - 83
      - 35
-     - 17,050
+     - 38,681
 
-The sign-off flow fits about 110,000 synthesized cells in one level on ASAP7,
-so the planned 83,000 instances leave about 25% of margin. If the trial
-synthesis goes past that, ``LANES`` goes to 2.
+The previous-frame cache holds 3,588 registers in its tags, 3,433 in the fill
+receive path, 2,406 in the cell queue, 1,456 in the output FIFO, 960 in the
+bank read registers, 911 in the lookup FIFO, 651 in the footprint read, 476
+in the position stages and 471 in the request list. The next-frame cache is
+the same but for its queue and FIFOs, which carry fewer side bits (1,680 in
+the queue). The tile caches, with 72% of the registers, are where the plan
+undercounted.
+
+Per-unit cell figures exist only from earlier syntheses of single units, each
+named by its commit: the gather alone at 97,400 cells with last-use counts and
+73,600 with stamps (commit ``a3d5702``), hole fill at about 9,900 cells and
+1,940 um2 after its one-hot row select (commit ``2cd7b73``), and ``blend_out``
+at 1,823 um2 (commit ``1f3856e``). The netlist of runs 009 to 016 had 126,000
+cells, 37,700 flops and 18,990 um2 of cells. The register counts above are
+taken from the frozen netlist only.
 
 Throughput measure
 ------------------
@@ -583,81 +797,38 @@ Interface, section "Throughput" defines it, with the vector source offering a
 beat every cycle, the pixel sink always ready and every fill returned 32 cycles
 after its request. The target is 1.0. The first strip of a frame is left out
 because it starts with cold caches and no strip-start prefetch. The frame
-boundary stop is also outside the count.
+boundary stop is also outside the count. At commit ``3b1caa6`` the run gives
+1.0 on its two 64 x 48 frames, whose pan puts every sample 48 pixels from its
+cell.
 
 Verification
 ------------
 
-The specification and a bit-exact reference model come before the RTL. The
-self-checking testbench is written from Interface, independently of the RTL.
-It compares every pixel beat with the model, and its port
-assertions run in every test (valid held with stable data until the transfer,
-no transfer on any core port while the core is in reset). Each run below is a
-``+test=`` of the same bench.
+The specification and a bit-exact reference model came before the RTL. The
+self-checking testbench is written from Interface, independently of the RTL,
+compares every pixel beat with the model, and runs its port assertions in
+every test. Its runs, what each checks and its limits are in Verification.
+At commit ``3b1caa6`` all nine runs pass in the bench (``workload``,
+``stress``, ``core_reset``, ``fabric_reset``, ``registers``, ``frames``,
+``projection``, ``fill_sweep`` and ``proj_hazards``), together with the bench
+check's items for the clocks, the reset and the instance of ``frc``.
 
-.. list-table::
-   :header-rows: 1
+Two Murphi models ran before the RTL of their units, at the smallest size at
+which requests collide. Projection pipeline model covers the read-modify-write
+loop of one direction cycle by cycle, and Tile cache model covers the
+lookup, last-use stamps, fills and prefetch of one cache. Their decisions are
+those given above, in "Projection", "Field window" and "Gather and tile
+caches", and each of their counterexamples is a directed case of the bench
+(``proj_hazards``, the stray beats of ``core_reset``, the aliasing sets and
+slow fills of ``fill_sweep`` and the fill latency of ``frames``). The
+projection model reports no error. The cache model reported no error at full
+size before cells could read the rows of a pending block. With that rule it
+reports no error with one queued cell, and its full-size run had not finished
+after 37 minutes.
 
-   * - Run
-     - Stimulus
-     - Checks
-   * - ``workload``
-     - A textured picture under a pan and a moving object, with sample offsets
-       spanning 48 pixels, crossing strip boundaries, fills at 32 cycles
-     - Pixel beats against the model, ``pixels_per_lane_cycle`` of at least
-       1.0, activity for the power analysis
-   * - ``stalls``
-     - Random back-pressure and gaps on every valid/ready port, including the
-       sink stalled and released under maximum diagonal motion
-     - Pixel beats against the model, port assertions
-   * - ``core_reset``
-     - ``core_rst_n`` alone in mid-traffic, falling just before an edge with a
-       valid high, a stray fill beat after release, a beat in the first cycle
-       after release
-     - Ports low from the falling edge of the reset, 256-cycle sweep, the next
-       frame exact, STRAY_COUNT
-   * - ``fabric_reset``
-     - ``hresetn`` alone in mid-frame, an AHB access in the first cycle after
-       release
-     - Registers at reset values, the frame in flight finished on its
-       snapshot, no snapshot until CFG_VALID is written
-   * - ``registers``
-     - Every register, every access size, W1C against a new event in the same
-       cycle, unmapped addresses
-     - Read values, ERROR responses, ``irq``
-   * - ``frames``
-     - Back-to-back frames with different phases and images, a frame of 96
-       rows followed by another frame, a last frame with no successor
-     - Pixel beats against the model, sequence bits in requests,
-       FRAME_COUNT and FRAME_DONE
-   * - ``directed``
-     - Collisions, holes, a moving object (body and edges), motion beyond the
-       projection limit, a pan at the right frame edge, a static picture,
-       strip boundaries with aliasing cache sets
-     - Pixel beats against the model, DROP_COUNT
-   * - ``latency``
-     - Fill latency from 1 to 32 cycles, and beyond 32
-     - Pixel beats against the model at every latency
-
-Beside the bench we run:
-
-- a Murphi model of the tile cache's messages (miss, fill, prefetch,
-  last-use count and reallocation) and a cycle-by-cycle Murphi model of the
-  projection read-modify-write pipeline with its forwarding, merging, clears
-  and write buffers, both at the smallest size at which requests collide,
-  checked for ownership, data, order and deadlock by ``make model``, before
-  the RTL of those units is written;
-- the trial synthesis, whose cell and flop count per unit is checked against
-  the size table;
-- a floorplan check that holds the placed design and the flow's settings to
-  this page (utilization, region densities, keep-outs, pin sides, macro
-  orientation, scan chains, routing layers);
-- a scan shift simulation through every chain;
-- a four-state simulation in which no control output is unknown after reset;
-- the sign-off command, which covers the bench on RTL and netlists, coverage,
-  mutants, equivalence, clock-domain crossings, timing in both modes at both
-  corners, and the physical checks.
-
-The models have not run yet. Every counterexample they give becomes a
-directed test, and their findings and the choices made to resolve them are
-added to this section.
+Beside the bench and the models, the floorplan and scan target check, the
+scan shift simulation and the four-state reset simulation are described in
+Project checks, and the sign-off command covers the bench on netlists,
+coverage, mutants, equivalence, clock-domain crossings, timing in both modes
+at both corners, and the physical checks. Which of these covers each review
+finding, and its state, is in Design review.
