@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include $(wildcard model/*.mk eco/eco.mk)
+include handoff/handoff.mk
 
 SIGNOFF_CONFIG := signoff/frc.toml
 SIGNOFF_JOBS ?= 8
@@ -19,6 +20,7 @@ help:
 	@echo "make ci         what CI runs on every landing"
 	@echo "make signoff    clean rebuild of every result and the full sign-off"
 	@echo "make model      the protocol models (outside CI)"
+	@echo "make handoff    views of the ECO database: GDS, LEF, Liberty, netlist, SPEF, SDC"
 
 # PROTOCOL MODELS
 model: model-proj model-cache
@@ -57,3 +59,4 @@ signoff: clean-build
 	$(SIGNOFF_RUN) --out build/signoff/frc-base
 	$(MAKE) eco
 	$(SIGNOFF_RUN) -D variant=eco --out build/signoff/frc-eco
+	$(MAKE) handoff

@@ -13,3 +13,4 @@ Saluzzo-FRC
    floorplan
    checks
    eco
+   integration
