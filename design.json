@@ -82,7 +82,8 @@
       "+test=fill_sweep",
       "+test=proj_hazards",
       "+test=tall_frame",
-      "+test=cache_sets"
+      "+test=cache_sets",
+      "+test=slow_core +core_ns=3.0"
     ],
     "timescale": "1ns/1ps"
   },

@@ -172,6 +172,7 @@ module frc_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.74074;
+    void'($value$plusargs("core_ns=%f", core_period_ns));
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
 
@@ -1080,6 +1081,17 @@ module frc_tb;
     check_counters(1);
   endtask
 
+  // A core clock slower than hclk, so the core takes its snapshot more than
+  // one hclk cycle after the fabric has loaded it. The frame is 2 x 2050 to
+  // set HEIGHT bit 11.
+  task automatic test_slow_core();
+    if (core_period_ns < 2.6) fail($sformatf("core period %0.3f ns is not slower than hclk", core_period_ns));
+    queue_frame(random_frame(2, 2050, 140, 16, 111, 60, 2));
+    queue_frame(random_frame(24, 20, 90, 16, 112, 120, 2));
+    wait_frames_done(2);
+    check_counters(2);
+  endtask
+
   // Cache sets of block rows 12 to 15, then first cells that wait for the
   // last row of their block.
   task automatic test_cache_sets();
@@ -1118,6 +1130,7 @@ module frc_tb;
       "proj_hazards": test_proj_hazards();
       "tall_frame": test_tall_frame();
       "cache_sets": test_cache_sets();
+      "slow_core": test_slow_core();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     core_wait(20);
