@@ -53,7 +53,7 @@ export PLACE_DENSITY        = 0.72
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FRC_FLOW)/place.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL ?= $(wildcard $(FRC_FLOW)/scan_stitch.tcl)
+export POST_GLOBAL_PLACE_SKIP_IO_TCL ?= $(FRC_FLOW)/place_post.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL          = $(FRC_FLOW)/cts_pre.tcl

@@ -72,7 +72,7 @@ flow-floorplan: flow-synth
 	  $(wildcard $(FRC_ROOT)/flow/scan_swap.tcl),do-floorplan)
 
 flow-place: flow-floorplan
-	$(call flow_stage,place,floorplan,$(FRC_ROOT)/flow/place.tcl $(wildcard $(FRC_ROOT)/flow/scan_stitch.tcl),do-place)
+	$(call flow_stage,place,floorplan,$(addprefix $(FRC_ROOT)/flow/,place.tcl place_post.tcl) $(wildcard $(FRC_ROOT)/flow/scan_stitch.tcl),do-place)
 
 flow-cts: flow-place
 	$(call flow_stage,cts,place,$(addprefix $(FRC_ROOT)/flow/,cts_pre.tcl cts.tcl clock_arrivals.tcl scan_reorder.tcl),do-cts)

@@ -129,9 +129,12 @@ foreach gate $gates {
     $scan_in connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  set gate [$end_gate getInst]
+  set kept [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
   $end_gate disconnect
   $end_gate connect $previous
-  set gate [$end_gate getInst]
+  $gate setDoNotTouch $kept
   set box [[lindex $new_order end] getBBox]
   $gate setLocation [$box xMin] [$box yMin]
   incr chain_count
