@@ -266,6 +266,16 @@ The sign-off WNS is 11 ps better than the flow's own figure (-84.0 ps).
 Its worst path is again a tag array's ``retry_turn`` to a clock gate
 enable.
 
+The scan shift check failed on run 020 at every chain's end: the chains
+traced through all 2,401 or 2,402 flops, but repair had swapped the inputs
+of each scan output gate and rebuffered ``test_mode`` through inverter
+pairs. The gates and their ``test_mode`` net are now kept from repair, and
+the check passes on run 021 (same netlist as 020, 17 chains, shift
+simulation included). Run 021 ended at -49.8 ps (TNS -5,611 ps, hold 0.68
+ps, 4,478 hold buffers, no marker, 12.6 / 13.8 mV), against -27.3 ps for run
+020. Whether the untouched ``test_mode`` net or placement alone makes the
+difference was not looked into.
+
 Not checked: the drop of run 019 exceeds the flow's 3% aim (the sign-off
 limit is 5%) after the SRAM taps moved, while run 020 meets it. The
 sign-off layout checks were not run on runs 019 and 020, and the drop with

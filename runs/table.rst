@@ -224,6 +224,16 @@ DRC the detailed router's.
      - 0
      - 63,604
      - :doc:`007-design-through-gds`
+   * - 021
+     - registered tag selects
+     - GDS, scan output gates kept from repair
+     - -49.8
+     - -5,611
+     - 0.7
+     - n/a
+     - 0
+     - 63,604
+     - :doc:`007-design-through-gds`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
