@@ -29,15 +29,26 @@ SYNTH_NETLIST := $(SYNTH_DIR)/frc.synth.v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# The recipe runs when an input is newer, and synthesizes again only when the
+# hash of the inputs' content differs from the one stored with the netlist.
+SYNTH_INPUTS = tools/synth.tcl constraints/frc_func.sdc $(RTL_FILES)
+SYNTH_HASH = $(SYNTH_DIR)/inputs.hash
+
 $(SYNTH_NETLIST): tools/synth.tcl constraints/frc_func.sdc design.json $(RTL_FILES)
 	mkdir -p $(SYNTH_DIR)
+	@hash=$$( { echo '$(SYNTH_INPUTS)'; cat $(SYNTH_INPUTS); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $@ ] && [ -f $(SYNTH_HASH) ] && [ "$$hash" = "$$(cat $(SYNTH_HASH))" ]; then \
+	  echo "synth: inputs unchanged, netlist kept"; touch $@; exit 0; \
+	fi; \
+	rm -f $(SYNTH_HASH); \
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_THREADS=$(TOOL_THREADS) \
 	  $(SYNTH_TOOL) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log; \
 	awk -v limit=$(SLVT_LIMIT_PCT) '$$3 ~ /_ASAP7_75t_/ {all += $$1} $$3 ~ /_ASAP7_75t_SL$$/ {slvt += $$1} \
 	  END {share = all ? 100 * slvt / all : 100; printf "SLVT %d of %d cells (%.1f%%)\n", slvt, all, share; exit share > limit}' \
-	  $(SYNTH_DIR)/cells.txt
+	  $(SYNTH_DIR)/cells.txt || exit 1; \
+	echo "$$hash" > $(SYNTH_HASH)
 
 # LAYOUT
 # Words for the stock flow's make call: the layout tool stands in for
