@@ -25,6 +25,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # FLOORPLAN
 # Outline from the cell area with scan at 58%, 1.4:1. The macro columns,
 # pin channels and bands are derived in doc/floorplan.rst.
+# The outline was computed by floorplan.tcl from the netlist of the
+# register-transfer freeze (20,659 um2 of cells with scan, 40 macros, 58%,
+# 1.4:1) and is kept from then on.
+export DIE_AREA  = 0 0 302.994 217.620
+export CORE_AREA = 2.160 2.160 300.834 215.460
 export FLOORPLAN_UTILIZATION  = 0.58
 export FLOORPLAN_ASPECT       = 1.4
 export FLOORPLAN_MARGIN       = 2.16
