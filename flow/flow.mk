@@ -86,9 +86,9 @@ flow-route: flow-grt
 flow-finish: flow-route
 	$(call flow_stage,finish,route,$(addprefix $(FRC_ROOT)/flow/,final.tcl clock_arrivals.tcl),do-finish do-gds)
 	@mkdir -p $(FLOW_DIR)/results
-	cp $(FLOW_OUT)/6_final.def $(FLOW_DIR)/results/final.def
-	cp $(FLOW_OUT)/6_final.gds $(FLOW_DIR)/results/final.gds
-	cp $(FLOW_OUT)/6_final.v $(FLOW_DIR)/results/final.v
+	cmp -s $(FLOW_OUT)/6_final.def $(FLOW_DIR)/results/final.def || cp $(FLOW_OUT)/6_final.def $(FLOW_DIR)/results/final.def
+	cmp -s $(FLOW_OUT)/6_final.gds $(FLOW_DIR)/results/final.gds || cp $(FLOW_OUT)/6_final.gds $(FLOW_DIR)/results/final.gds
+	cmp -s $(FLOW_OUT)/6_final.v $(FLOW_DIR)/results/final.v || cp $(FLOW_OUT)/6_final.v $(FLOW_DIR)/results/final.v
 
 # LAYOUT PICTURE
 FLOW_IMAGE_STAGE ?= 3_place
