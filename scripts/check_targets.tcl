@@ -1,8 +1,33 @@
 set misses 0
 
+# OPEN TARGETS
+# A miss that signoff/pending lists under targets-NAME (spaces as dashes) is
+# printed as open and does not fail the check. A listed target that is met
+# fails, so that a stale row is removed.
+set ::open_rows {}
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if { [file readable $pending_file] } {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] \n] {
+    if { [regexp {^(targets-\S+)} $line -> key] } {
+      lappend ::open_rows $key
+    }
+  }
+  close $handle
+}
+
 proc target { name measured limit ok } {
-  puts [format "%-4s  %-30s %-34s %s" [expr {$ok ? "ok" : "MISS"}] $name $measured $limit]
-  if { !$ok } {
+  set key "targets-[string map {" " -} $name]"
+  set listed [expr {[lsearch -exact $::open_rows $key] >= 0}]
+  if { $ok && $listed } {
+    puts [format "%-4s  %-30s %-34s %s (met, but listed as $key)" "MISS" $name $measured $limit]
+    incr ::misses
+  } elseif { $ok } {
+    puts [format "%-4s  %-30s %-34s %s" "ok" $name $measured $limit]
+  } elseif { $listed } {
+    puts [format "%-4s  %-30s %-34s %s" "OPEN" $name $measured $limit]
+  } else {
+    puts [format "%-4s  %-30s %-34s %s" "MISS" $name $measured $limit]
     incr ::misses
   }
 }

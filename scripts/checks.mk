@@ -47,7 +47,7 @@ check-targets: $(CHECK_DEF)
 	mkdir -p $(CHECKS_DIR)
 	CHECK_DEF=$(CHECK_DEF) CHECK_FLOW_CONFIG=$(CHECK_FLOW_CONFIG) CHECK_LEFS="$(CHECK_LEFS) $(CHECK_EXTRA_LEFS)" \
 	  $(CHECK_OPENROAD) scripts/check_targets.tcl > $(CHECKS_DIR)/targets.log 2>&1; \
-	  status=$$?; grep -E '^(ok|MISS) |^      |^check-targets|^Error' $(CHECKS_DIR)/targets.log; \
+	  status=$$?; grep -E '^(ok|MISS|OPEN) |^      |^check-targets|^Error' $(CHECKS_DIR)/targets.log; \
 	  grep -q '^check-targets: every target met' $(CHECKS_DIR)/targets.log && exit $$status; exit 1
 
 # RESET
@@ -101,7 +101,7 @@ CASE_HALO = CASE_HALO_X=$$(sed -n 's/^export MACRO_ROWS_HALO_X *= *//p' $(CHECK_
   CASE_HALO_Y=$$(sed -n 's/^export MACRO_ROWS_HALO_Y *= *//p' $(CHECK_FLOW_CONFIG))
 
 # $(1) DEF, $(2) settings, $(3) views, $(4) log
-case_targets = CHECK_DEF=$(1) CHECK_FLOW_CONFIG=$(2) CHECK_LEFS="$(3)" $(CHECK_OPENROAD) scripts/check_targets.tcl > $(4) 2>&1
+case_targets = CHECK_PENDING=$(or $(5),/dev/null) CHECK_DEF=$(1) CHECK_FLOW_CONFIG=$(2) CHECK_LEFS="$(3)" $(CHECK_OPENROAD) scripts/check_targets.tcl > $(4) 2>&1
 # $(1) log, $(2) target that must miss
 case_missed = { grep -q "^MISS  $(2)" $(1) && echo "cases: $(notdir $(1)) misses $(2) as it should"; } \
   || { echo "cases: $(notdir $(1)) did not miss $(2)"; cat $(1); exit 1; }
@@ -128,6 +128,16 @@ check-cases: $(CHECK_CELLS)
 	  if $(call case_targets,$(CHECK_CASES_DIR)/good.def,$(CHECK_CASES_DIR)/config_m8.mk,$(CASE_LEFS),$(CHECK_CASES_DIR)/m8.log); then \
 	  echo "cases: routing up to M8 passed"; exit 1; fi; \
 	  $(call case_missed,$(CHECK_CASES_DIR)/m8.log,signal layers setting)
+	@printf 'targets-utilization  listed\ntargets-region-density  listed\ntargets-full-scan  listed\n' > $(CHECK_CASES_DIR)/pending; \
+	  $(call case_targets,$(CHECK_CASES_DIR)/utilization.def,$(CHECK_FLOW_CONFIG),$(CASE_LEFS),$(CHECK_CASES_DIR)/listed.log,$(CHECK_CASES_DIR)/pending) \
+	  && grep -q "^OPEN  utilization" $(CHECK_CASES_DIR)/listed.log \
+	  && echo "cases: listed misses are open and pass as they should" \
+	  || { echo "cases: listed misses failed"; cat $(CHECK_CASES_DIR)/listed.log; exit 1; }
+	@if $(call case_targets,$(CHECK_CASES_DIR)/good.def,$(CHECK_FLOW_CONFIG),$(CASE_LEFS),$(CHECK_CASES_DIR)/stale.log,$(CHECK_CASES_DIR)/pending); then \
+	  echo "cases: a listed target that is met passed"; exit 1; fi; \
+	  grep -q "^MISS  utilization .*met, but listed" $(CHECK_CASES_DIR)/stale.log \
+	  && echo "cases: a listed target that is met fails as it should" \
+	  || { cat $(CHECK_CASES_DIR)/stale.log; exit 1; }
 	@if $(call case_targets,$(CHECK_CASES_DIR)/missing.def,$(CHECK_FLOW_CONFIG),$(CASE_LEFS),$(CHECK_CASES_DIR)/missing.log); then \
 	  echo "cases: a missing DEF passed"; exit 1; fi; \
 	  $(call case_missed,$(CHECK_CASES_DIR)/missing.log,cannot check)
