@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/frc.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-.PHONY: help bench function layout early layout-checks ci signoff clean-build model
+.PHONY: help bench function layout early layout-checks ci signoff clean-build model doc-image
 
 help:
 	@echo "make bench      testbench on the RTL through the sign-off command"
@@ -43,6 +43,12 @@ early: synth
 
 layout-checks:
 	$(SIGNOFF_RUN) --only placement,macros,grid,routing,sdc,constrained,exceptions,slack --out build/signoff/layout
+
+# README PICTURE
+# The committed picture of the routed block is written by this rule.
+doc-image:
+	$(MAKE) flow-image FLOW_IMAGE_STAGE=6_final FLOW_IMAGE_RESOLUTION=0.5
+	cp build/flow/6_final.png doc/images/layout.png
 
 # CI
 ci:

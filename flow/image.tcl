@@ -7,5 +7,6 @@ foreach vt {L R SL} {
 read_lef $lef_dir/fakeram_256x64.lef
 read_def $::env(FLOW_IMAGE_DEF)
 
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution [expr {[info exists ::env(FLOW_IMAGE_RESOLUTION)] ? $::env(FLOW_IMAGE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(FLOW_IMAGE_PNG)
