@@ -263,10 +263,11 @@ The bank's write waits only while the bank is read, and the stale read needs
 the bank read in every cycle from the arrival of row 3 until a cell that
 needs it leaves the queue, about seven cycles. Cells of one column step two
 pixel rows apart, so uniform motion reads a row 3 bank in at most two cycles
-of four, and a cell that waits for a block stops all reads. A directed field
-in which about eight consecutive cells of a column sample rows 2 to 4 of
-their blocks, with a fill landing among them, should reach it. That run has
-not been written yet. The small frames of ``cache_sets`` catch the same fault on the banks of
+of four, and a cell that waits for a block stops all reads. A first directed
+field, in which eight consecutive cells of each column sample rows 2 to 4 of
+their blocks, did not reach it on a patched copy with either bank of row 3,
+at fill latencies from 1 to 160 cycles. The fill must also land while those
+cells read, and no run does that yet. The small frames of ``cache_sets`` catch the same fault on the banks of
 block row 7, where the cell that waits for the last beat reads them two
 cycles after it leaves.
 
