@@ -25,6 +25,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The scan flops and chains are put in by the layout flow after the floorplan; the RTL ties the scan outputs low."
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "haddr[8]", "haddr[9]", "haddr[10]", "haddr[11]", "haddr[12]", "haddr[13]", "haddr[14]", "haddr[15]", "haddr[16]", "haddr[17]", "haddr[18]", "haddr[19]", "haddr[20]", "haddr[21]", "haddr[22]", "haddr[23]", "haddr[24]", "haddr[25]", "haddr[26]", "haddr[27]", "haddr[28]", "haddr[29]", "haddr[30]", "haddr[31]", "htrans[0]", "hburst[0]", "hburst[1]", "hburst[2]", "hprot[0]", "hprot[1]", "hprot[2]", "hprot[3]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]", "vec_data[57]", "vec_data[58]", "vec_data[59]", "vec_data[60]", "vec_data[61]", "vec_data[62]", "vec_data[63]"]
+reason = "The register block decodes haddr[7:2] and takes every access as a single word, so the upper and byte address bits, htrans[0], hburst and hprot carry nothing it uses; no register has bits 31 to 28; vec_data[63:57] are reserved bits of the vector beat."
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
