@@ -234,6 +234,16 @@ DRC the detailed router's.
      - 0
      - 63,604
      - :doc:`007-design-through-gds`
+   * - 022
+     - frozen at 3b1caa6
+     - GDS and the whole sign-off run, outline fixed
+     - -47.7
+     - -2,593
+     - 2.5
+     - 1,101 tracks
+     - 0
+     - 63,707
+     - :doc:`008-frozen-netlist`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
