@@ -103,51 +103,54 @@ own figures are in ``figures.txt``.
 Results
 -------
 
-The base's routed database was not ready for this note, so the figures below
-come from the trial netlist (about 13,000 cells and the 40 SRAMs, at the
-full outline) routed by the flow, and are recorded in
-``runs/eco-2-flowtrial.rst``. Slack is in ps, from the router's extraction
-with the updated rules, in functional operation.
+The figures below come from the ECO stage on the base of run 022 (the frozen
+netlist, commit 3b1caa6), as ``make eco`` wrote them to ``figures.txt``.
+Slack is in ps, from the router's extraction with the updated rules, in
+functional operation. The base already held no banned cell, because synthesis
+and the layout flow bar the cells that the update bans from the start, so the
+stage only had to repair timing for the higher wire capacitance.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base
+     - Base, updated RC
      - ECO
    * - Banned instances
-     - 232
+     - 0
      - 0
    * - Setup WNS, SS
-     - -13.3
-     - -13.3
+     - -49.1
+     - -44.8
    * - Setup TNS, SS
-     - -51.6
-     - -51.6
+     - -4,151
+     - -4,189
    * - Hold WNS, SS
-     - 21.4
-     - 34.3
+     - 11.8
+     - 11.9
    * - Setup WNS, FF
-     - 87.0
-     - 87.0
+     - 80.1
+     - 80.1
    * - Hold WNS, FF
-     - 6.9
-     - 13.1
+     - 2.4
+     - 2.8
    * - Cells changed / added
      -
-     - 404 / 286
+     - 208 / 900
    * - Nets rerouted
      -
-     - 1,040
+     - 2,118
    * - Router DRC violations
      - 0
      - 0
-   * - Run time in the router
+   * - SLVT share
      -
-     - 7 s
+     - 11.9%
+   * - Run time of the stage
+     -
+     - 45 s
 
-The setup miss is the base's own (the core reset synchronizer's output into
-``next_fill_rsp_ready``, launched 46 ps after the mean clock arrival
-that the port budget counts from) and is
-unchanged by the ECO. Figures for the full design will replace these once
-its base is routed.
+The setup miss is the base's own (the first bilinear multiply after the
+sample register stage and the gather's lookup, ``runs/008-frozen-netlist.rst``)
+and the ECO's repair moves it by 4 ps. The trial figures that first tested the
+stage are in ``runs/eco-2-flowtrial.rst``.
