@@ -56,9 +56,18 @@ What the sign-off command reported on the same database::
      - not run
      - -38.9 ps (120 endpoints)
 
+The whole run took 97 minutes with 4 jobs and ended::
+
+    SIGNOFF FAIL frc-base (not signed off): 25 passed; failed: structure, slack, electrical, record
+
 Hold passes at every corner and in both modes, and so do placement, macros,
-grid, routing, power, parasitics, corners, equivalence, the RTL comparison,
-LVS, crossings, the bench and coverage.
+grid, routing, power, IR drop (1.11% on VDD and 1.16% on VSS), parasitics,
+corners, clocks, constraints, exceptions, equivalence, the RTL comparison,
+gate-level simulation, LVS, DRC (137 of 682 windows), crossings, the bench,
+coverage and the mutant bars. Structure failed on 45 unread inputs that the
+configuration did not list yet; they are now listed with their reason, and
+the structure check of the ECO run passes with them. The record check failed
+because no run had written ``runs/signoff.csv``.
 
 Diagnosis and what followed:
 
