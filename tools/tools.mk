@@ -64,8 +64,8 @@ EQ_DIR ?= build/eqcheck
 comma := ,
 quoted = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN_TOP) $(addprefix --lib ,$(SS_CELL_LIBS) $(SRAM_LIB)) \
 	  --remove-port scan_out --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
