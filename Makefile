@@ -60,7 +60,7 @@ clean-build:
 
 signoff: clean-build
 	$(MAKE) layout
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) check-targets check-reset-x check-scan
 	$(SIGNOFF_RUN) --out build/signoff/frc-base
 	$(MAKE) eco

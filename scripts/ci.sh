@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-steps=(check-cases eco-cases function layout early layout-checks eqcheck check-targets)
+steps=(check-cases eco-cases function layout early layout-checks equivalence check-targets)
 passed=0
 failed=0
 for step in "${steps[@]}"; do
