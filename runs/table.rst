@@ -244,6 +244,16 @@ DRC the detailed router's.
      - 0
      - 63,707
      - :doc:`008-frozen-netlist`
+   * - 022 ECO
+     - frozen at 3b1caa6
+     - ECO on run 022 with the updated rules, and its sign-off run
+     - -44.8
+     - -4,189
+     - 2.8
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`eco-3-frozen-base`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
