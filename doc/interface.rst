@@ -127,10 +127,18 @@ strip by strip from the top. Within a strip they come column by column from
 the left, and top to bottom within a column. Pixel beats leave in the same
 order.
 
-The block counts beats. The first beat after a core reset, and the first beat
-after the last beat of a frame, start a frame. ``sof`` must be 1 on that beat
-and 0 on all others. It is used for nothing else: a mismatch sets
-STATUS.SOF_ERROR.
+The block counts beats. The first beat after the last beat of a frame starts a
+frame, and so does the first beat with ``sof`` = 1 after a core reset.
+``sof`` must be 1 on a beat that starts a frame and 0 on all others; a
+mismatch sets STATUS.SOF_ERROR, and ``sof`` is used for nothing else once a
+frame has started.
+
+The vector source is not reset with the core, so after a core reset it may go
+on with the frame that the reset cut. Once the fields are cleared, the block
+takes every beat with ``sof`` = 0 that is offered and drops it, at most one
+every two cycles, until a beat with ``sof`` = 1 is offered. A dropped beat is
+counted nowhere and sets no status bit. The beat with ``sof`` = 1 starts a
+frame as above.
 
 Configuration snapshot
 ----------------------
@@ -358,20 +366,33 @@ Resets
 ``core_rst_n`` and ``hresetn`` may assert at any time, on their own or
 together, and release in their own clock domain.
 
-While the core is in reset, and for 256 further cycles while the fields are
-cleared, ``vec_ready`` is 0. While the core is in reset, ``pix_valid``,
-``prev_fill_req_valid``, ``next_fill_req_valid``, ``prev_fill_rsp_ready`` and
-``next_fill_rsp_ready`` are 0. This holds from the cycle in which
-``core_rst_n`` falls, before any clock edge. A core reset drops all frames in
-flight and the cached blocks. The next beat after the reset starts a frame. The
-fill sources and the pixel sink are reset with the core. Registers keep their
+While the core is in reset, ``pix_valid``, ``prev_fill_req_valid``,
+``next_fill_req_valid``, ``prev_fill_rsp_ready`` and ``next_fill_rsp_ready``
+are 0. This holds from the cycle in which ``core_rst_n`` falls, before any
+clock edge. The fill sources and the pixel sink are reset with the core.
+
+The vector source is not, so ``vec_ready`` changes only just after a rising
+``core_clk`` edge, a reset included. After ``core_rst_n`` falls, ``vec_ready``
+is 0 from the second or third rising edge on (the reset's assertion passes a
+two-stage synchronizer), and the block's logic enters reset one edge after
+that. A beat taken up to that edge is taken by logic out of reset and then
+dropped with the frame. ``vec_ready`` stays 0 while the core is in reset and
+for 256 further cycles while the fields are cleared. Resets shorter than a
+``core_clk`` cycle are stretched to at least two cycles inside the block.
+
+A core reset drops all frames in flight and the cached blocks. After the reset
+the block drops vector beats until one with ``sof`` = 1 is offered, which
+starts a frame (Vector beats). Registers keep their
 values and the counters restart at 0. STATUS.CORE_RESET reads 1 from a few
 ``hclk`` cycles after ``core_rst_n`` falls until a few ``hclk`` cycles after it
 rises, and a reset shorter than an ``hclk`` cycle is still seen.
 
 A fabric reset alone returns the registers to their reset values. The core
 finishes the frame it is working on with its snapshot, and takes no further
-snapshot until CFG_VALID is written to 1 again. AHB accesses in the first
+snapshot until CFG_VALID is written to 1 again. A snapshot whose handshake is
+under way when ``hresetn`` falls is either taken whole, with the register
+values written before the reset, or not taken. It never holds reset values
+or a mixture of old and new bits. AHB accesses in the first
 cycle after ``hresetn`` releases complete normally.
 
 The block's order is free where this page does not fix it: the latency from a

@@ -500,18 +500,40 @@ next, so the ``frames`` run judged those requests against the wrong frame
 ``reset_sync`` in their own domain. Other flops reset synchronously or not at
 all, because no ASAP7 scan flop has an asynchronous reset. While the core is
 in reset, ``vec_ready``, both ``*_fill_rsp_ready``, both ``*_fill_req_valid``
-and ``pix_valid`` are low. These outputs are gated by a synchronized reset,
-which asserts at once, because their synchronous-reset flops would otherwise
-hold a ready or valid high for the first edge of the reset. The fill router
-and the pixel sink are reset with the core, and a fill beat that arrives with
-no request pending is dropped and counted. What each reset does on its own is
-given in Interface, section "Resets".
+and ``pix_valid`` are low. The fill and pixel outputs are gated by a
+synchronized reset, which asserts at once, because their synchronous-reset
+flops would otherwise hold a ready or valid high for the first edges of the
+reset. The fill router and the pixel sink are reset with the core, and a fill
+beat that arrives with no request pending is dropped and counted. What each
+reset does on its own is given in Interface, section "Resets".
 
-The gating takes its reset from a second synchronizer of ``core_rst_n``
-(``u_port_reset``) instead of the core's own. On the core's reset tree the
-gating had only 17 to 31 ps left at synthesis (commit ``ba897d5``). The two
-synchronizers release within a cycle of each other, and a late release only
-holds a valid or ready low for one more cycle. Inside each tile cache the
+The vector source is not reset with the core, so its port is treated
+differently (second review of the plan, case 3 in Design review). A ready
+that falls at an asynchronous instant can fall inside the source's setup
+window, and its flops can then disagree on whether a beat was taken; and the
+core's synchronous-reset flops behind the port would sample an asynchronous
+edge as well. The held reset of ``u_core_reset`` is therefore synchronized
+once more for its assertion (``u_vec_close``, a two-stage synchronizer). Its
+output gates ``vec_ready`` and, one register later, becomes the reset of the
+core's logic. The port thus closes on a clock edge, and the logic behind it
+enters reset one edge later, so every flop behind the port sees a reset that
+changes just after an edge, and no beat is taken by logic in reset. The
+``reset_sync`` ahead of it stretches a reset shorter than a cycle to two
+cycles, so such a reset still reaches the core. After the reset, and once the
+fields are cleared, ``vec_ingest`` takes and drops each offered beat without
+``sof`` (one every two cycles, since the port's ready comes from a flop) until
+a beat with ``sof`` is offered, so a source that goes on with the frame that
+the reset cut is realigned at its next frame.
+
+The fill and pixel gating take their resets from three more synchronizers of
+``core_rst_n``, placed beside their ports: ``u_prev_fill_reset`` and
+``u_next_fill_reset`` for the handshakes of the two fill ports at the north
+edge, and ``u_port_reset`` for ``pix_valid``, instead of the core's own. On the
+core's reset tree the gating had only 17 to 31 ps left at synthesis (commit
+``ba897d5``), and with one synchronizer in the south band the north fill
+ports missed their output budget by 6.5 ps at sign-off (run 022). They release
+three edges before the core's logic, while its valid and ready flops are
+still held low. Inside each tile cache the
 tags, the cell queue and the request list take registered copies of the core
 reset, which keeps the reset tree off their late paths. They leave reset a
 cycle after the rest, before any cell can reach them.
@@ -526,7 +548,7 @@ ns (100 MHz), ``test_mode`` and ``scan_en`` are 1, the reset synchronizers
 are bypassed by ``test_mode``, and clock gates are enabled through their test
 pin. Scan is full mux-D, with 16 chains in the ``core_clk`` domain (about
 2,400 flops each with the frozen netlist) and 1 in the ``hclk`` domain, so no
-chain crosses a clock. The six flops of the three reset synchronizers have an
+chain crosses a clock. The ten flops of the five reset synchronizers have an
 asynchronous reset and stay off the chains. Scan outputs are gated by
 ``test_mode`` and are constant in ``func``. The SRAM chip enables are held
 off while ``scan_en`` is 1. Chains are stitched by location after placement

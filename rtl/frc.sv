@@ -57,26 +57,64 @@ module frc
 );
 
   // RESETS
-  logic core_rst_n_sync;
-  logic port_rst_n_sync;                  // output gating only
+  logic core_rst_n_held;                  // asserts at once, releases on core_clk
+  logic vec_open;                         // vector port gate, a flop output
+  logic core_rst_n_late;
+  logic core_rst_n_sync;                  // reset of the core's logic
+  logic port_rst_n_sync;                  // pixel port gating only
+  logic prev_fill_rst_n_sync;             // previous-frame fill port gating only
+  logic next_fill_rst_n_sync;             // next-frame fill port gating only
   logic fabric_rst_n_sync;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_n_sync)
+    .rst_n_out (core_rst_n_held)
   );
 
-  // A second synchronizer of the core reset gates the port handshakes, so
-  // that the gating net stays short and apart from the core's reset tree.
-  // It releases within a cycle of the first, and a late release only holds
-  // a valid or ready low for one more cycle.
+  // The vector source is not reset with the core, so vec_ready may change
+  // only just after a core_clk edge. The held reset is synchronized once more
+  // for its assertion: the vector port closes on that edge, and the core's
+  // logic enters reset one edge later, so no flop behind the port samples an
+  // asynchronous edge and no beat is taken by logic in reset.
+  sync_2ff u_vec_close (
+    .clk (core_clk),
+    .d   (core_rst_n_held),
+    .q   (vec_open)
+  );
+
+  always_ff @(posedge core_clk) begin
+    core_rst_n_late <= vec_open;
+  end
+
+  // scan drives the reset straight from its pin
+  assign core_rst_n_sync = test_mode ? core_rst_n : core_rst_n_late;
+
+  // Three more synchronizers of the core reset gate the handshakes of the
+  // ports whose partners are reset with the core, one beside each port group,
+  // so that each gating net stays short. They assert at once and release
+  // before the core's logic does, while its valid and ready flops are still
+  // held low.
   reset_sync u_port_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (port_rst_n_sync)
+  );
+
+  reset_sync u_prev_fill_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (prev_fill_rst_n_sync)
+  );
+
+  reset_sync u_next_fill_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (next_fill_rst_n_sync)
   );
 
   reset_sync u_fabric_reset (
@@ -238,12 +276,14 @@ module frc
 
   // OUTPUT GATING
   // The unit flops reset synchronously, so a ready or valid would stay high
-  // for the first edge of a reset. The synchronized reset asserts at once.
-  assign vec_ready = front_vec_ready & port_rst_n_sync;
-  assign prev_fill_req_valid = gather_prev_req_valid & port_rst_n_sync;
-  assign prev_fill_rsp_ready = gather_prev_rsp_ready & port_rst_n_sync;
-  assign next_fill_req_valid = gather_next_req_valid & port_rst_n_sync;
-  assign next_fill_rsp_ready = gather_next_rsp_ready & port_rst_n_sync;
+  // for the first edges of a reset. The fill and pixel gating asserts at once;
+  // their partners are reset with the core. The vector port closes on a clock
+  // edge, ahead of the core's reset.
+  assign vec_ready = front_vec_ready & vec_open;
+  assign prev_fill_req_valid = gather_prev_req_valid & prev_fill_rst_n_sync;
+  assign prev_fill_rsp_ready = gather_prev_rsp_ready & prev_fill_rst_n_sync;
+  assign next_fill_req_valid = gather_next_req_valid & next_fill_rst_n_sync;
+  assign next_fill_rsp_ready = gather_next_rsp_ready & next_fill_rst_n_sync;
   assign pix_valid = out_pix_valid & port_rst_n_sync;
 
   // SCAN

@@ -61,6 +61,8 @@ module vec_ingest
   logic        accept;
   logic        port_open;                 // the port is inside a frame with its snapshot
   logic        port_last;                 // the next beat accepted ends the frame
+  logic        seek;                      // after a reset, until a beat with sof is offered
+  logic        seek_take;                 // take the offered beat and drop it
 
   logic        head_valid;
   logic [56:0] head;
@@ -82,6 +84,22 @@ module vec_ingest
     end
   end
 
+  // SEEKING THE START OF A FRAME
+  // The vector source is not reset with the core. After a reset, beats
+  // offered without sof belong to a frame that the reset cut, so they are
+  // taken and dropped, one every two cycles, until a beat with sof is offered.
+  // An offered beat stays unchanged until taken, so a beat taken while
+  // seeking never has sof.
+  assign seek_take = seek & ~sweep & vec_valid & ~vec_data[56] & ~accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seek <= 1'b1;
+    end else if (~sweep & vec_valid & vec_data[56]) begin
+      seek <= 1'b0;
+    end
+  end
+
   // The port closes after the last beat of a frame and opens again only with
   // the next frame's snapshot, so no first beat is accepted ahead of it.
   always_ff @(posedge clk) begin
@@ -93,12 +111,12 @@ module vec_ingest
       ready_q <= 1'b0;
       port_open <= 1'b0;
     end else begin
-      edge_valid <= accept;
+      edge_valid <= accept & ~seek;
       skid_write <= skid_write ^ push;
       skid_read <= skid_read ^ pop;
       skid_count <= skid_count_next;
-      ready_q <= (cfg_done | (port_open & ~(accept & port_last))) &
-                 (32'(skid_count_next) + 32'(accept) < 2);
+      ready_q <= ((cfg_done | (port_open & ~(accept & port_last))) &
+                  (32'(skid_count_next) + 32'(accept) < 2)) | seek_take;
       if (cfg_done) begin
         port_open <= 1'b1;
       end else if (accept & port_last) begin
@@ -184,7 +202,7 @@ module vec_ingest
 
   // The snapshot also loads the head counters, so it waits until the previous
   // frame has left the skid buffer.
-  assign want_cfg = vec_valid & ~port_open & ~head_valid & ~frame_live[seq_next] & ~sweep;
+  assign want_cfg = vec_valid & ~port_open & ~head_valid & ~frame_live[seq_next] & ~sweep & ~seek;
 
   // SNAPSHOT HANDSHAKE
   always_ff @(posedge clk) begin
