@@ -15,7 +15,9 @@ module bilinear (
   logic [13:0] top_row [3];                   // 16 times the top row at fx
   logic [13:0] bottom_row [3];
   logic [3:0]  fy_held;
-  logic [4:0]  upper_weight;
+  logic [4:0]  upper_weight;                  // 16 - fy
+  logic [17:0] upper_product [3];
+  logic [17:0] lower_product [3];
   logic [17:0] vertical_sum [3];
 
   // HORIZONTAL MULTIPLY
@@ -30,15 +32,27 @@ module bilinear (
         bottom_row[c] <= left_weight * bottom_left[10*c +: 10] + fx * bottom_right[10*c +: 10];
       end
       fy_held <= fy;
+      upper_weight <= 5'd16 - {1'b0, fy};
     end
   end
 
-  // VERTICAL MULTIPLY AND ROUNDING
-  assign upper_weight = 5'd16 - {1'b0, fy_held};
+  // VERTICAL MULTIPLY
+  // The two products are registered apart and summed in the next stage. One
+  // multiply-add of the 14-bit rows was the slowest stage at the slow corner.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int c = 0; c < 3; c++) begin
+        upper_product[c] <= upper_weight * top_row[c];
+        lower_product[c] <= fy_held * bottom_row[c];
+      end
+    end
+  end
 
+  // SUM AND ROUNDING
+  // The weights add up to 16, so the sum stays below 2^18.
   always_comb begin
     for (int c = 0; c < 3; c++) begin
-      vertical_sum[c] = upper_weight * top_row[c] + fy_held * bottom_row[c] + 18'd128;
+      vertical_sum[c] = upper_product[c] + lower_product[c] + 18'd128;
     end
   end
 

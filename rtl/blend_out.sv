@@ -29,6 +29,11 @@ module blend_out
   logic [7:0]          h_phase;
   logic                h_covered;
   logic                h_uncovered;
+  logic                p_valid;
+  logic                p_last;
+  logic [7:0]          p_phase;
+  logic                p_covered;
+  logic                p_uncovered;
   logic                v_valid;
   logic                v_last;
   logic [7:0]          v_phase;
@@ -76,12 +81,14 @@ module blend_out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       h_valid <= 1'b0;
+      p_valid <= 1'b0;
       v_valid <= 1'b0;
       d_valid <= 1'b0;
       b_valid <= 1'b0;
     end else if (move) begin
       h_valid <= in_valid;
-      v_valid <= h_valid;
+      p_valid <= h_valid;
+      v_valid <= p_valid;
       d_valid <= v_valid;
       b_valid <= d_valid;
     end
@@ -93,10 +100,14 @@ module blend_out
       h_phase <= in_cell.phase;
       h_covered <= (in_cell.cls == CLASS_COVERED);
       h_uncovered <= (in_cell.cls == CLASS_UNCOVERED);
-      v_last <= h_last;
-      v_phase <= h_phase;
-      v_covered <= h_covered;
-      v_uncovered <= h_uncovered;
+      p_last <= h_last;
+      p_phase <= h_phase;
+      p_covered <= h_covered;
+      p_uncovered <= h_uncovered;
+      v_last <= p_last;
+      v_phase <= p_phase;
+      v_covered <= p_covered;
+      v_uncovered <= p_uncovered;
       d_last <= v_last;
       b_last <= d_last;
     end
