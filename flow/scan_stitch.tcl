@@ -9,6 +9,8 @@ set chain_plan {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} hclk {16}}
 set tree_fanout 24
 set tree_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set mode_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_L]
 
 # Follows a clock net back through clock gates, buffers and inverters to a port.
 proc scan_clock_root {net} {
@@ -214,8 +216,26 @@ dict for {index order} $chains {
   $gate setLocation {*}[scan_centre $last]
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $out_net
+
+  # The gate takes test_mode from a buffer of its own, so the long test_mode
+  # net stays open to repair while the short net into the gate is kept.
+  set buffer [odb::dbInst_create $block $mode_buffer "scan_mode_buffer_$index"]
+  set mode_net [odb::dbNet_create $block "scan_mode_$index"]
+  $buffer setLocation {*}[scan_centre $last]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $test_mode
+  [$buffer findITerm Y] connect $mode_net
+  [$gate findITerm B] connect $mode_net
+
+  # Output buffer beside the port
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  [$gate findITerm Y] connect $gated_net
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $out_net
 }
 
 # SCAN ENABLE TREE

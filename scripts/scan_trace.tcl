@@ -118,23 +118,32 @@ proc trace_scan_chains { block } {
   set chains {}
   set broken {}
 
-  # test_mode and the buffers that repeat it
+  # test_mode and the buffers and inverter pairs that repeat it
   set test_mode [$block findBTerm test_mode]
   set test_mode_nets [dict create]
+  set seen [dict create]
   if { $test_mode == "NULL" || [$test_mode getNet] == "NULL" } {
     lappend broken "test_mode is missing or unconnected"
   } else {
-    set nets [list [$test_mode getNet]]
+    set nets [list [list [$test_mode getNet] 0]]
     while { [llength $nets] > 0 } {
-      set net [lindex $nets 0]
+      lassign [lindex $nets 0] net inverted
       set nets [lrange $nets 1 end]
-      dict set test_mode_nets $net 1
+      if { [dict exists $seen "$net $inverted"] } {
+        continue
+      }
+      dict set seen "$net $inverted" 1
+      if { !$inverted } {
+        dict set test_mode_nets $net 1
+      }
       foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
-          foreach output [[$iterm getInst] getITerms] {
-            if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-              lappend nets [$output getNet]
-            }
+        set master [[[$iterm getInst] getMaster] getName]
+        if { ![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} $master] } {
+          continue
+        }
+        foreach output [[$iterm getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend nets [list [$output getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
           }
         }
       }
