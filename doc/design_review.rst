@@ -7,11 +7,17 @@ reported only faults it could show. The throughput figures in the failing
 cases of rows O1 to B3 come from small cycle models written for the review
 and are estimates. Every fix is in the Specification.
 
-Rows A1 to A17 record the architecture changes made while the design was
+Rows A1 to A19 record the architecture changes made while the design was
 built, in the same form: the case in which the plan's version failed or cost
 too much, the change, and what covers it. Their figures come from the runs,
 model runs, syntheses and commits that each row names. An independent pass
 over these rows, as for the plan, is not recorded here.
+
+Rows S1 to S5 record a second review of the plan, made by reading the plan
+and the requirements after RTL freeze, with nothing run. Each case was turned
+into a directed bench case and run on the design as it stood (commit
+``670c338``, which already held the change of row S3). Results are those of
+Verification, section "Results".
 
 The bench runs are the ``+test=`` runs of the testbench, described in
 Verification. All nine, with the bench check's clock, reset and instance
@@ -417,3 +423,80 @@ table.
      - the flow's clock arrival report, sign-off hold checks (not run)
      - run 019: no hold buffer on the read paths, hold buffers after global
        routing from 6,825 to 3,307, hold 1.3 ps at the finish
+   * - A18
+     - The vertical multiply-add of the bilinear stage (two 14-bit rows
+       times their weights, plus rounding) was the worst setup path at
+       sign-off, 19.8 ps short at SS on 17 endpoints.
+     - minor
+     - The two vertical products are registered apart and summed with the
+       rounding term one stage later, and the weight ``16 - fy`` is
+       registered with the row products. The output comes one cycle later.
+     - every pixel beat of every bench run against the model
+     - passes, routed timing in Runs
+   * - A19
+     - The vector source is not reset with the core, and ``vec_ready`` was
+       gated by a reset that asserts asynchronously (case S3).
+     - serious
+     - The vector port closes on a clock edge from a synchronizer of the
+       held core reset, and the core's logic enters reset one edge later.
+       The fill and pixel ports keep their asynchronous gating, each port
+       group from a synchronizer placed beside it.
+     - ``core_reset`` reset sweep and ``vec_ready`` edge checks
+     - passes
+   * - S1
+     - At a frame's end the next block column is prefetched although no cell
+       uses it, and the fills are still in flight when every tag is
+       invalidated. Beats of the old frame would land in the new frame's
+       blocks.
+     - serious
+     - Already handled by row A9: the first cell of a frame waits until the
+       queue is empty and no fill is pending, prefetches included, and only
+       then are the tags invalidated.
+     - ``frames``, frame-end case: pans left and right over twelve frames
+       with new images, fills of 32, 72 and 100 cycles
+     - passes; with 100-cycle fills the unused column's beats arrive about
+       24 cycles after the frame's last pixel beat
+   * - S2
+     - A fabric reset during the configuration handshake could let the core
+       capture default values, or a mix, as a valid snapshot.
+     - serious
+     - Already handled: the fabric's holding register and its acknowledge
+       take no fabric reset, and the holding register loads only while the
+       synchronized request is seen and CFG_VALID is 1, so a snapshot under
+       way completes on the values held. Interface, section "Resets", now
+       states the outcome.
+     - ``fabric_reset``, 43 reset offsets around the first beat
+     - passes: 25 frames on the values before the reset, 18 wait for
+       CFG_VALID, none on defaults
+   * - S3
+     - A core reset alone while the vector source runs on. ``vec_ready``
+       could fall inside the source's setup window, and the next beat of the
+       cut frame would start a frame, misplacing every later frame.
+     - serious
+     - Fixed (row A19). After a core reset the block takes and drops beats
+       without ``sof`` until one with ``sof`` is offered.
+     - ``core_reset``: a reset after beat 1,501 with the source running on,
+       and ten resets at offsets across a clock cycle
+     - passes
+   * - S4
+     - A transfer in the first ``hclk`` cycle after ``hresetn`` rises could
+       be completed while the registers are still in reset, and be lost.
+     - serious
+     - Already handled: the address-phase flops take no reset, and a write in
+       the data phase wins over the synchronized reset, so the transfer
+       completes and takes effect.
+     - ``fabric_reset``: a write and a read in the first cycle, also with
+       another slave driving ``hready`` to 1 in the address phase
+     - passes
+   * - S5
+     - A short last strip (16 rows at 8K) makes readout read and clear all 16
+       words of each column, more bank accesses than a column has slots, and
+       the lag grows over the frame.
+     - serious
+     - Already handled by row A3 (readout reads and clears only the words
+       that the strip uses) and by the projection's drop of candidates below
+       the strip's last row. Interface now bounds the throughput statement
+       to strips of 16 rows or more.
+     - ``tall_frame``: a 256 x 48 frame, and last strips of 1 and 2 rows
+     - open: no lag builds up, but the output stops for 4 cycles at column 3
+       of the 16-row strip, 0.9990 against 1.0 (listed in the pending list)

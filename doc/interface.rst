@@ -269,9 +269,16 @@ Throughput
 With the vector source offering a beat in every cycle, the pixel sink always
 ready, and every fill answered with its first beat 32 cycles after the request
 and the other beats in the following cycles, the block gives one pixel per lane
-per cycle within a strip. This holds while the sampling offsets of the cells in
-flight within one frame span at most 48 pixels horizontally. Beyond it, misses
-stall the output, which stays correct.
+per cycle within a strip of 16 rows or more. This holds while the sampling
+offsets of the cells in flight within one frame span at most 48 pixels
+horizontally. Beyond it, misses stall the output, which stays correct.
+
+A shorter last strip is held back by the fill ports. In a strip of ``R`` rows
+one block column holds ``4 R`` cells, and their footprints can reach
+``ceil((2 R + 2) / 8) + 1`` block rows of each image, at 8 beats a block and
+one beat a cycle on each port. From 8 rows down a strip can therefore need
+more fill beats than it has cells, and strips of 1 and 2 rows run at no more
+than half the rate.
 
 The figure ``pixels_per_lane_cycle`` is the number of output pixels divided by
 ``LANES`` times the cycles, counted from the cycle of the first pixel beat of

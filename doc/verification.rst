@@ -13,7 +13,10 @@ Testbench
   the occlusion flag, hole fill, the class, bilinear sampling and the blend for
   every cell. It also counts the dropped candidates and keeps the class and
   occlusion flag of each cell, so that a directed case can check that its
-  scene shows what it is meant to.
+  scene shows what it is meant to. The beat counting of Interface, section
+  "Vector beats", is in the model too: which beat starts a frame, which sets
+  SOF_ERROR, and the beats without ``sof`` that are dropped after a core
+  reset until one with ``sof`` is offered.
 - Images are procedural. Each pixel is an integer hash of the image key, the
   image (previous or next) and its position, so a sample taken from the wrong
   position, image or frame does not match.
@@ -26,23 +29,50 @@ Testbench
   and the vector source can hold valid low for a set number of cycles before
   a given beat. The sink compares each beat with the model and times the
   throughput figure.
+- The vector source is not reset with the core. It goes on with its queue
+  through a core reset unless the run stops it. A stopped source keeps the
+  beat it is offering until that beat is taken, because valid must stay high
+  until the transfer, and keeps the rest of that beat's frame only when the
+  beat starts one.
+- Every beat that the source sees taken goes to the model's beat counting,
+  except a beat taken from the fall of ``core_rst_n`` up to the third rising
+  edge after it, which the block drops with its frame. A frame is added to
+  the sink's expected frames when the model starts it, so a pixel of a cut
+  frame cannot match. Two dropped beats less than two cycles apart fail.
 - The AHB-Lite master drives 0.1 ns after each ``hclk`` edge, because core
   edges can fall in the same time step. It checks the response of every
   access: no wait state for a word access, and the two-cycle ERROR for any
-  other size.
-- The fill sources, the vector source and the sink are reset with the core at
-  the clock edge, so a valid is still high at the first edge of a reset.
+  other size. ``hready`` is the block's ``hreadyout``, except where a run
+  stands for another slave on a shared bus that ends its transfer during the
+  block's address phase and drives ``hready`` to 1. An address phase that
+  sees ``hready`` at 0 fails.
+- The fill sources and the sink are reset with the core at the clock edge, so
+  a valid is still high at the first edge of a reset.
 
 Before the first reset the bench judges no output. From the fall of
-``core_rst_n`` on, immediate assertions hold ``vec_ready``, ``pix_valid``,
-both ``*_fill_req_valid`` and both ``*_fill_rsp_ready`` at 0, 1 ps after the
-fall and at every core clock edge while the reset is low.
+``core_rst_n`` on, immediate assertions hold ``pix_valid``, both
+``*_fill_req_valid`` and both ``*_fill_rsp_ready`` at 0, 1 ps after the fall
+and at every core clock edge while the reset is low.
+
+``vec_ready`` is judged by its own rules in every run:
+
+- it may change only in the time step of a rising ``core_clk`` edge, and it
+  is also sampled 5 ps after each rising edge and 5 ps before the next, where
+  the two samples must agree;
+- from the third rising edge after ``core_rst_n`` falls it must be 0 for as
+  long as the reset is low;
+- after the release it must stay 0 for at least 256 whole cycles.
+
+Its check for unknown values starts at the third edge after the first reset,
+because Interface leaves it undefined before then.
 
 ``core_clk`` runs at ``+period_ns`` (0.74074 ns by default) and ``hclk`` at
 2.5 ns. ``slow_core`` sets the core clock to 3 ns with ``+core_ns``, slower
-than ``hclk``, because Interface makes the two clocks asynchronous. A watchdog ends every run after 100 us (``+watchdog_us``).
-Most frames are at most 64 x 48 cells, so their second strip is 16 rows.
-``cache_sets`` runs a frame of three strips and ``tall_frame`` one of 65.
+than ``hclk``, because Interface makes the two clocks asynchronous. A watchdog
+ends every run after 100 us (``+watchdog_us``). Most frames are at most
+64 x 48 cells, so their second strip is 16 rows. ``cache_sets`` runs a frame
+of three strips, and ``tall_frame`` one of 65 and frames 128 and 256 cells
+wide.
 
 Runs
 ----
@@ -67,16 +97,33 @@ Runs
    * - ``core_reset``
      - A core reset in mid-traffic with a stray beat on each fill port offered
        during the reset and held after it, and a second reset falling 20 ps
-       before an edge while ``vec_valid`` is high
+       before an edge while ``vec_valid`` is high, both with the vector source
+       stopping at the reset. Then, with the source going on with the cut
+       frame and the next one, a reset after beat 1,500 of a 64 x 48 frame,
+       and nine resets falling 1 to 739 ps after a rising edge, each cutting a
+       16 x 8 frame after 50 beats
      - STATUS.CORE_RESET during the reset, AHB access and vector beat in the
-       first cycle after it, ``vec_ready`` low for at least 256 cycles,
+       first cycle after it, the ``vec_ready`` rules in every reset,
        STRAY_COUNT of 2, no request before the stray beats are taken, counters
-       restarting at 0, sequence bit 0 after each reset
+       restarting at 0, sequence bit 0 after each reset, the rest of each cut
+       frame dropped and the next frame started on its ``sof``, SOF_ERROR at 0
    * - ``fabric_reset``
-     - A fabric reset in mid-frame, then the next frame offered
+     - A fabric reset in mid-frame, then the next frame offered. Four more
+       fabric resets, each followed in the first ``hclk`` cycle by a write
+       and its read back or by a read, on a bus of its own and with another
+       slave driving ``hready`` to 1 during the address phase. Then
+       ``hresetn`` falling at 43 offsets from 8 ns before the first beat of a
+       10 x 6 frame is offered to 10 ns after its snapshot is taken, 0.3 ns
+       apart from 3 to 9 ns and 1.1 ns elsewhere, with a size and phase other
+       than the reset values written before and a second size and phase
+       written from the first cycle after the release
      - An access in the first ``hclk`` cycle after the release, reset values,
        the frame in flight finishing on its snapshot, no frame start until
-       CFG_VALID is written, ``irq`` off with IRQ_EN at its reset value
+       CFG_VALID is written, ``irq`` off with IRQ_EN at its reset value.
+       OKAY with no wait state, and the write in effect, for every
+       first-cycle access. Each frame of the sweep on the values written
+       before the reset, or waiting for CFG_VALID and then on the second
+       values
    * - ``registers``
      - Three 16 x 8 frames
      - Reset values, unmapped offsets, decode of ``haddr[7:0]`` only, read-only
@@ -87,8 +134,14 @@ Runs
    * - ``frames``
      - Six frames back to back with PHASE 64, 192, 0, 255, 128 and 100, last
        strips of 8, 16, 4, 2 and 1 rows, a 2 x 2 frame last, fill latency 1
-       to 120
-     - Each frame on its own snapshot, images and sequence bit
+       to 120. Then twelve 36 x 16 frames back to back with new images, pans
+       of (+32, 0) and (-32, 0) pixels at PHASE 128 that put the samples of
+       one image 16 pixels to the left, so that the last column prefetches
+       block column 8, which no cell uses and which shares its sets with
+       block column 0. Fills of 32, 72 and 100 cycles, four frames each
+     - Each frame on its own snapshot, images and sequence bit. The cycle of
+       the request for block column 8 and of the frame's last pixel beat are
+       printed
    * - ``projection``
      - A moving object over a static background, forward and backward
        collisions with lower, higher and equal cost, motion past the
@@ -111,9 +164,13 @@ Runs
      - The model's collision results, counters
    * - ``tall_frame``
      - One 16 x 2050 frame at PHASE 128, every forward and backward
-       candidate past the horizontal limit
+       candidate past the horizontal limit. Then frames of 256 x 48,
+       128 x 33 and 128 x 34 cells, whose last strips have 16, 1 and 2 rows,
+       under the throughput conditions of Interface with the workload's pan
      - The frame cut on a HEIGHT with bit 11 set, DROP_COUNT of 65,600
-       (past the carry out of its low 16 bits)
+       (past the carry out of its low 16 bits). ``pixels_per_lane_cycle`` of
+       the three frames, printed as ``short_strip``, ``short_strip_1`` and
+       ``short_strip_2`` and held to 1.0
    * - ``cache_sets``
      - A 64 x 96 frame panned by (8, 4) pixels, then three small frames
        whose cell (0,0) samples pixels 13 to 15 of rows 5 to 7 of block
@@ -135,9 +192,10 @@ slow fills of ``fill_sweep``, and the fill latency of ``frames``.
 Results
 -------
 
-Verilator runs of the RTL at commit ``1d99cec`` with the bench at
-``45bb6f9``, one thread each, as built by the mutant check of the sign-off
-command. The twelve runs take 3.7 s together.
+Verilator runs of the RTL at commit ``670c338``, one thread each, built with
+the options of the sign-off command's bench check. The twelve runs take 5.0 s
+together. The bench check itself measured 4.8 to 4.9 s of simulation,
+against 2.9 s before the directed cases of the second review were added.
 
 .. list-table::
    :header-rows: 1
@@ -147,53 +205,104 @@ command. The twelve runs take 3.7 s together.
      - Wall time (s)
      - Result
    * - ``workload``
-     - 8,076
-     - 0.11
+     - 8,083
+     - 0.20
      - passes, ``pixels_per_lane_cycle`` 1.000
    * - ``stress``
-     - 10,735
-     - 0.23
+     - 10,786
+     - 0.24
      - passes
    * - ``core_reset``
-     - 15,752
-     - 0.39
+     - 32,269
+     - 0.80
      - passes
    * - ``fabric_reset``
-     - 8,076
-     - 0.22
-     - passes
+     - 24,846
+     - 0.68
+     - passes, 25 frames of the sweep on the values before the reset and 18 waiting for CFG_VALID
    * - ``registers``
-     - 4,505
-     - 0.09
-     - passes
-   * - ``frames``
-     - 13,032
-     - 0.23
-     - passes
-   * - ``projection``
-     - 7,850
+     - 4,509
      - 0.10
      - passes
+   * - ``frames``
+     - 23,498
+     - 0.51
+     - passes
+   * - ``projection``
+     - 7,857
+     - 0.20
+     - passes
    * - ``fill_sweep``
-     - 24,350
-     - 0.60
+     - 24,363
+     - 0.50
      - passes
    * - ``proj_hazards``
-     - 13,221
-     - 0.31
+     - 13,275
+     - 0.20
      - passes
    * - ``tall_frame``
-     - 34,569
-     - 0.61
-     - passes
+     - 59,319
+     - 1.24
+     - fails on the 16-row strip, ``short_strip`` 0.9990; ``short_strip_1`` 0.5401 and ``short_strip_2`` 0.4523 with no bound
    * - ``cache_sets``
-     - 8,367
-     - 0.23
+     - 8,373
+     - 0.20
      - passes
    * - ``slow_core``
-     - 5,768
-     - 0.12
+     - 5,773
+     - 0.09
      - passes
+
+The directed cases of the second review gave the following.
+
+- Frame end with prefetches in flight (``frames``) passes. Block column 8 is
+  requested 75 or 76 cycles before the frame's last pixel beat in every
+  frame of the case, so with 100-cycle fills its beats arrive about 24 cycles
+  after that beat, and with 72-cycle fills around it. With 32-cycle fills
+  they arrive before it.
+- Fabric reset during the snapshot handshake (``fabric_reset``) passes. The
+  first beat is taken 12.58 ns after it is offered. Resets that fall up to
+  5.1 ns after the offer leave the frame waiting for CFG_VALID, and resets
+  from 5.4 ns on let it run on the values written before. Where the boundary
+  lies also depends on the phase of ``hclk`` at the offer, which the run does
+  not set, and in a run with slightly different cycle counts both outcomes
+  alternated between 4.8 and 6.0 ns.
+- Core reset with the vector source running on (``core_reset``) passes. After
+  the reset at beat 1,501 the block takes 2 beats while its logic enters
+  reset and drops the other 1,568 of the cut frame, one every two cycles.
+  ``vec_ready`` rises 261 to 276 whole cycles after each release at which
+  a beat is on offer.
+- The first AHB accesses after a fabric reset (``fabric_reset``) pass.
+- Short last strips (``tall_frame``) fail. The 16-row strip of the 256 x 48
+  frame gives 0.9990, with the frame taking 13,346 cycles. The output misses
+  four cycles, all at column 3 of that strip, so this is a stop at the start
+  of the strip and not a lag that grows over the columns. The same pan gives
+  1.0 on a 64 x 48 frame and 0.9999 on a 256 x 64 frame, which we ran once
+  outside the bench, so the stop comes with the frame's width.
+- The strips of 1 and 2 rows give 0.5401 and 0.4523. Interface, section
+  "Throughput", first stated one pixel per lane per cycle within a strip with
+  no bound on its height, and the bench held these strips to 1.0 and failed on
+  them. No design can reach it with the fill port that Interface describes.
+  Each new block column of a 1-row strip needs at least one 8-beat block per
+  image for 4 cells, and with this pan the footprints of a 2-row strip span
+  two block rows, which is 16 beats for 8 cells. At one fill beat per cycle
+  both are held to 0.5. Interface now states the rate for strips of 16 rows or
+  more and gives this bound for shorter ones, and the bench runs the 1- and
+  2-row strips for their pixels and prints their figures without a bound.
+
+The simulator ran the same twelve runs on the same RTL in four states, with
+its own random numbers. All pass but ``tall_frame``, which gives the same three
+figures. Before the unknown check on ``vec_ready`` started at the third edge,
+``vec_ready`` was unknown at the first two edges of the power-up reset there.
+
+The new checks were seen to fail on patched copies of the bench, with the
+block unchanged: ``vec_ready`` gated by ``core_rst_n`` at once, ``vec_ready``
+delayed by 0.1 ns, ``vec_ready`` forced to 1 after the third and fourth edges
+of a reset, an expectation that the first beat after a reset starts a frame,
+a limit of three cycles between dropped beats, ``hresetn`` released two
+``hclk`` cycles late inside the block, CFG_VALID written with the second
+values in the snapshot sweep, and the previous image of the frame before
+returned for block column 0 in the frame-end case. Each run failed.
 
 At commit ``f40ce47`` the first nine runs failed in ``workload`` (0.981),
 ``fabric_reset`` (a frame started with CFG_VALID at 0) and ``frames`` (the
@@ -212,6 +321,9 @@ sequence bit, no ERROR response, and output bubbles of 1%.
 
 Mutants
 -------
+
+The mutant check has not been run again since the directed cases of the
+second review were added. What follows is from the twelve runs before them.
 
 The mutant check of the sign-off command left seven survivors against the
 first nine runs. We tried each on a patched copy of the RTL and wrote the
@@ -286,8 +398,9 @@ Vertical motion costs throughput within a strip as well: a 64 x 64 frame,
 whose figure covers its second strip alone, gives 0.953 for a motion of
 (-64, +16) pixels at PHASE 128. Interface states one pixel per lane per cycle
 under these conditions, and a uniform pan always meets the 48-pixel span.
-The bench holds 1.0 only in ``workload``, whose vertical motion is 4 pixels,
-and prints the other figures.
+The bench holds 1.0 only in ``workload`` and in the short strips of
+``tall_frame``, whose vertical motion is 4 pixels, and prints the other
+figures.
 
 Limits
 ------
@@ -301,8 +414,19 @@ Limits
 - Snapshot timing is checked only as far as Interface fixes it. The bench
   writes the next frame's configuration after the previous frame's first beat
   is taken and before its own first beat is offered.
-- Throughput is held to 1.0 only in ``workload``. Other runs print their
-  figures without a check.
+- Throughput is held to 1.0 in ``workload`` and in the three short strips of
+  ``tall_frame``. Other runs print their figures without a check.
+- ``vec_ready`` is judged in a simulation without delays, so a change just
+  after an edge means a change in the edge's time step. The hold time that a
+  source flop needs after the edge is not checked.
+- The core reset sweep leaves out a fall in the time step of the falling
+  ``core_clk`` edge (0.37 ns after a rising one), where the port checks at
+  clock edges cannot order the fall and the edge.
+- Each offset of the snapshot sweep is run at one phase of ``hclk``, so the
+  sweep covers 43 pairs of offset and phase, not every pair.
+- With 32-cycle fills the prefetch of the frame-end case lands before the
+  frame's last pixel beat. Only the 72 and 100-cycle fills keep it in flight
+  over the frame end.
 - Scan ports are held at 0 and ``scan_out`` is not checked.
 - Reserved register bits are not checked, because Interface does not say how
   they read.

@@ -341,4 +341,46 @@ package frc_model_pkg;
 
   endclass
 
+  // BEAT COUNTING
+  // What the block does with each vector beat that it takes: start a frame,
+  // continue one, or drop the beat while it realigns after a core reset.
+  typedef enum {BEAT_START, BEAT_NEXT, BEAT_DROP} beat_action_t;
+
+  class frc_ingest;
+    int beats_left;                      // of the frame in progress
+    bit realign;                         // from a core reset to the next beat with sof
+    bit sof_error;
+    int dropped;
+
+    function new();
+      core_reset();
+      sof_error = 1'b0;
+      dropped = 0;
+    endfunction
+
+    function void core_reset();
+      beats_left = 0;
+      realign = 1'b1;
+    endfunction
+
+    // frame_beats is W x H of the snapshot that a starting frame takes.
+    function beat_action_t take(bit sof, int frame_beats);
+      if (realign) begin
+        if (!sof) begin
+          dropped++;
+          return BEAT_DROP;
+        end
+        realign = 1'b0;
+      end
+      if (beats_left == 0) begin
+        if (!sof) sof_error = 1'b1;
+        beats_left = frame_beats - 1;
+        return BEAT_START;
+      end
+      if (sof) sof_error = 1'b1;
+      beats_left--;
+      return BEAT_NEXT;
+    endfunction
+  endclass
+
 endpackage

@@ -64,7 +64,11 @@ module frc_tb;
   logic                hresp;
   logic                irq;
 
-  assign hready = hreadyout;
+  // On a shared bus hready comes from the slave whose data phase is on the
+  // bus. other_slave_ready stands for another slave finishing a transfer.
+  logic                other_slave_ready = 1'b0;
+
+  assign hready = other_slave_ready ? 1'b1 : hreadyout;
 
   frc dut (
     .core_clk            (core_clk),
@@ -125,8 +129,7 @@ module frc_tb;
   bit vec_hold = 1'b0;
 
   // frames
-  frc_frame source_frames[$];            // queued at the vector source, in order
-  frc_frame sink_frames[$];              // expected at the pixel sink, in order
+  frc_frame sink_frames[$];              // started by the block, expected at the pixel sink
   bit [63:0] vec_queue[$];
   int vec_gap[$];                        // cycles with valid low before each beat
   int frame_gaps[int];                   // gaps of the next frame sent, by beat index
@@ -142,6 +145,7 @@ module frc_tb;
 
   // throughput
   real figure_min = 1.0e9;
+  real last_figure = 0.0;                // of the last frame taller than one strip
   int figure_frames = 0;
 
   // fill sources
@@ -235,58 +239,177 @@ module frc_tb;
     .outstanding   (next_outstanding)
   );
 
+  // Last request for block column 8 on each port, by image key. The
+  // frame-end case prefetches that column without using it.
+  longint column8_cycle[int][2];
+  longint frame_end_cycle[int];          // last pixel beat, by image key
+
+  always @(posedge core_clk) begin
+    if (prev_fill_req_valid === 1'b1 && prev_fill_req_ready && prev_fill_req_addr[9:0] == 10'd8)
+      column8_cycle[key_of_seq[prev_fill_req_addr[20]]][0] = core_cycle;
+    if (next_fill_req_valid === 1'b1 && next_fill_req_ready && next_fill_req_addr[9:0] == 10'd8)
+      column8_cycle[key_of_seq[next_fill_req_addr[20]]][1] = core_cycle;
+  end
+
   function automatic bit chance(int pct);
     if (pct >= 100) return 1'b1;
     return int'($urandom_range(99)) < pct;
   endfunction
 
+  // BLOCK RESET AT THE PORTS
+  // Rising core edges since core_rst_n last fell, updated after each edge so
+  // that every process at an edge reads the same count. The block's logic
+  // enters reset by the third edge, and a beat taken up to then is dropped.
+  int edges_since_fall = 1000;
+  longint release_cycle = 0;
+
+  always @(negedge core_rst_n) edges_since_fall = 0;
+  always @(posedge core_rst_n) release_cycle = core_cycle;
+  always @(posedge core_clk) if (edges_since_fall < 1000) edges_since_fall <= edges_since_fall + 1;
+
+  function automatic bit block_in_reset();
+    return !core_rst_n || edges_since_fall < 3;
+  endfunction
+
+  // vec_ready is defined from the third edge after the first reset falls.
+  bit ready_armed = 1'b0;
+
+  always @(posedge core_clk) if (checks_armed && edges_since_fall >= 3) ready_armed <= 1'b1;
+
   // VECTOR SOURCE
-  int source_beats_left = 0;
-  // Reset is taken at the clock edge, so valid stays high into the first edge
-  // of a core reset.
+  // The source is not reset with the core. It goes on with its queue unless a
+  // test stops it, and the block's use of each taken beat follows the model.
+  frc_ingest ingest = new();
+  frc_frame vec_frame[$];                // frame of each queued beat
+  int vec_index[$];                      // beat index within that frame
+  frc_frame last_taken_frame;
+  int last_taken_index = -1;
+  int beats_dropped = 0;                 // taken by the block and dropped
+  int beats_lost_in_reset = 0;           // taken while the block entered reset
+  longint last_drop_cycle = -10;
+  realtime frame_start_time = 0.0;       // edge at which the last frame's first beat was taken
+
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      vec_valid <= 1'b0;
-      vec_queue.delete();
-      vec_gap.delete();
-      source_frames.delete();
-      source_beats_left = 0;
+    if (block_in_reset()) begin
+      ingest.core_reset();
       frames_started = 0;
+      expected_drops = 0;
       key_of_seq = '{-1, -1};
       width_of_seq = '{-1, -1};
       height_of_seq = '{-1, -1};
-    end else begin
-      if (vec_valid && vec_ready === 1'b1) begin
-        if (source_beats_left == 0) begin
-          frc_frame frame;
-          int seq;
-          frame = source_frames.pop_front();
-          seq = frames_started % 2;
-          key_of_seq[seq] = frame.image_key;
-          width_of_seq[seq] = frame.width;
-          height_of_seq[seq] = frame.height;
-          source_beats_left = frame.width * frame.height;
-          frames_started++;
-          $display("frame %0d started at cycle %0d", frames_started - 1, core_cycle);
-        end
-        source_beats_left--;
-        void'(vec_queue.pop_front());
-        void'(vec_gap.pop_front());
-        beats_accepted++;
-      end else if (checks_armed && vec_ready !== 1'b0 && vec_ready !== 1'b1) begin
-        fail("vec_ready is unknown");
-      end
+    end
 
-      if (!(vec_valid && vec_ready !== 1'b1)) begin
-        if (vec_queue.size() > 0 && vec_gap[0] > 0) begin
-          vec_gap[0]--;
-          vec_valid <= 1'b0;
-        end else if (vec_queue.size() > 0 && !vec_hold && chance(vec_valid_pct)) begin
-          vec_valid <= 1'b1;
-          vec_data <= vec_queue[0];
-        end else begin
-          vec_valid <= 1'b0;
-        end
+    if (vec_valid && vec_ready === 1'b1) begin
+      bit [63:0] beat;
+      frc_frame frame;
+      beat = vec_queue.pop_front();
+      frame = vec_frame.pop_front();
+      last_taken_frame = frame;
+      last_taken_index = vec_index.pop_front();
+      void'(vec_gap.pop_front());
+      beats_accepted++;
+      if (block_in_reset()) begin
+        beats_lost_in_reset++;
+      end else begin
+        case (ingest.take(beat[56], frame.width * frame.height))
+          BEAT_START: begin
+            int seq;
+            seq = frames_started % 2;
+            key_of_seq[seq] = frame.image_key;
+            width_of_seq[seq] = frame.width;
+            height_of_seq[seq] = frame.height;
+            sink_frames.push_back(frame);
+            expected_drops += frame.drops;
+            frames_started++;
+            frame_start_time = $realtime;
+            $display("frame %0d started at cycle %0d", frames_started - 1, core_cycle);
+          end
+          BEAT_DROP: begin
+            if (core_cycle - last_drop_cycle < 2)
+              fail($sformatf("beats without sof dropped in cycles %0d and %0d", last_drop_cycle, core_cycle));
+            last_drop_cycle = core_cycle;
+            beats_dropped++;
+          end
+          default: ;
+        endcase
+      end
+    end else if (ready_armed && vec_ready !== 1'b0 && vec_ready !== 1'b1) begin
+      fail("vec_ready is unknown");
+    end
+
+    if (!(vec_valid && vec_ready !== 1'b1)) begin
+      if (vec_queue.size() > 0 && vec_gap[0] > 0) begin
+        vec_gap[0]--;
+        vec_valid <= 1'b0;
+      end else if (vec_queue.size() > 0 && !vec_hold && chance(vec_valid_pct)) begin
+        vec_valid <= 1'b1;
+        vec_data <= vec_queue[0];
+      end else begin
+        vec_valid <= 1'b0;
+      end
+    end
+  end
+
+  // A source that stops at a core reset keeps only the beat it is offering,
+  // which must stay until it is taken, and the rest of that beat's frame when
+  // the beat starts one. Called between clock edges.
+  task automatic source_stop();
+    int keep;
+    keep = 0;
+    if (vec_valid && vec_queue.size() > 0) begin
+      keep = 1;
+      if (vec_index[0] == 0) keep = vec_frame[0].width * vec_frame[0].height;
+    end
+    while (vec_queue.size() > keep) begin
+      void'(vec_queue.pop_back());
+      void'(vec_frame.pop_back());
+      void'(vec_index.pop_back());
+      void'(vec_gap.pop_back());
+    end
+  endtask
+
+  // VECTOR READY TIMING
+  // vec_ready may change only in the time step of a rising core edge. It is
+  // also sampled 5 ps after each edge and 5 ps before the next, where a source
+  // flop would see it, and the two must agree.
+  realtime core_rise_time = -1.0;
+  longint ready_reopen_cycles = -1;      // whole cycles from the last release to vec_ready rising
+  bit ready_closed = 1'b0;               // from a core reset fall until vec_ready rises again
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  always @(vec_ready) begin
+    if (ready_armed && $realtime != core_rise_time)
+      fail($sformatf("vec_ready changed to %b away from a rising core_clk edge", vec_ready));
+  end
+
+  initial begin
+    logic after_edge;
+    forever begin
+      @(posedge core_clk);
+      #0.005;
+      after_edge = vec_ready;
+      #(core_period_ns - 0.01);
+      if (ready_armed && vec_ready !== after_edge)
+        fail($sformatf("vec_ready is %b 5 ps before an edge and %b 5 ps after the edge before", vec_ready,
+                       after_edge));
+    end
+  end
+
+  always @(negedge core_rst_n) ready_closed = 1'b1;
+
+  // At the fourth edge after the fall the value seen is the one set at the
+  // third, which must be 0, and it stays 0 for 256 cycles after the release.
+  always @(posedge core_clk) begin
+    if (checks_armed && ready_closed && edges_since_fall >= 3 && vec_ready !== 1'b0) begin
+      if (!core_rst_n) begin
+        fail($sformatf("vec_ready is %b at rising edge %0d after core_rst_n fell", vec_ready, edges_since_fall + 1));
+      end else begin
+        ready_reopen_cycles = core_cycle - release_cycle - 1;
+        $display("vec_ready rose %0d cycles after the core reset", ready_reopen_cycles);
+        if (ready_reopen_cycles < 256)
+          fail($sformatf("vec_ready rose %0d cycles after the core reset", ready_reopen_cycles));
+        ready_closed = 1'b0;
       end
     end
   end
@@ -307,7 +430,7 @@ module frc_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (block_in_reset()) begin
       pix_ready <= 1'b0;
       sink_frames.delete();
       sink_cell = 0;
@@ -345,9 +468,11 @@ module frc_tb;
               $display("frame %0d: %0.4f pixels per lane cycle over its second strip", frames_done,
                        figure);
               if (figure < figure_min) figure_min = figure;
+              last_figure = figure;
               figure_frames++;
             end
             void'(sink_frames.pop_front());
+            frame_end_cycle[frame.image_key] = core_cycle;
             sink_cell = 0;
             frames_done++;
           end
@@ -360,8 +485,8 @@ module frc_tb;
   end
 
   // RESET GATING OF PORTS
+  // vec_ready is judged on its own above.
   task automatic check_reset_ports(string where);
-    assert (vec_ready === 1'b0) else $error("vec_ready is not 0 in core reset (%s)", where);
     assert (pix_valid === 1'b0) else $error("pix_valid is not 0 in core reset (%s)", where);
     assert (prev_fill_req_valid === 1'b0) else $error("prev_fill_req_valid is not 0 in core reset (%s)", where);
     assert (next_fill_req_valid === 1'b0) else $error("next_fill_req_valid is not 0 in core reset (%s)", where);
@@ -396,8 +521,10 @@ module frc_tb;
     hwrite = write;
     hsize = size;
     @(posedge hclk);
-    while (hreadyout !== 1'b1) @(posedge hclk);
+    if (hready !== 1'b1) fail($sformatf("hready is %b in the address phase of an access to %h", hready, address));
+    while (hready !== 1'b1) @(posedge hclk);
     #0.1;
+    other_slave_ready = 1'b0;
     hsel = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
@@ -405,7 +532,7 @@ module frc_tb;
     if (write) hwdata = wdata;
     waits = 0;
     @(posedge hclk);
-    while (hreadyout !== 1'b1) begin
+    while (hready !== 1'b1) begin
       if (hresp !== 1'b1) fail($sformatf("wait state without ERROR at %h", address));
       waits++;
       @(posedge hclk);
@@ -488,14 +615,13 @@ module frc_tb;
   // Computes the expected frame and queues its beats behind those already queued.
   task automatic send_frame(frc_frame frame);
     frame.compute();
-    source_frames.push_back(frame);
-    sink_frames.push_back(frame);
     foreach (frame.beat[i]) begin
       vec_queue.push_back(frame.beat[i]);
+      vec_frame.push_back(frame);
+      vec_index.push_back(i);
       vec_gap.push_back(frame_gaps.exists(i) ? frame_gaps[i] : 0);
     end
     frame_gaps.delete();
-    expected_drops += frame.drops;
   endtask
 
   task automatic wait_frames_started(int count);
@@ -612,11 +738,12 @@ module frc_tb;
     return frame;
   endfunction
 
-  // Waits for vec_ready after a core reset and checks the field clear.
-  task automatic check_clear_time();
+  // Waits until vec_ready has risen after a core reset, where the monitor
+  // above checks the field clear. A beat must be on offer.
+  task automatic wait_ready_open();
     int cycles;
     cycles = 0;
-    while (vec_ready !== 1'b1) begin
+    while (ready_closed) begin
       @(posedge core_clk);
       cycles++;
       if (cycles > 5000) begin
@@ -624,8 +751,11 @@ module frc_tb;
         return;
       end
     end
-    $display("vec_ready rose %0d cycles after the core reset", cycles);
-    if (cycles < 256) fail($sformatf("vec_ready rose %0d cycles after the core reset", cycles));
+  endtask
+
+  // Waits until the source has had beat index of frame taken.
+  task automatic wait_beat_taken(frc_frame frame, int index);
+    while (!(last_taken_frame == frame && last_taken_index >= index)) @(posedge core_clk);
   endtask
 
   // TESTS
@@ -669,12 +799,17 @@ module frc_tb;
   task automatic test_core_reset();
     real reset_lead_ns;
     int reset_hold_cycles;
-    bit [31:0] data;
     bit [31:0] rdata;
     bit error;
     int base_strays;
     int base_beats;
+    int base_dropped;
+    int base_lost;
     int cycles;
+    frc_frame cut;
+    frc_frame sweep_cut[$];
+    frc_frame sweep_whole[$];
+    real offsets[9] = '{0.001, 0.1, 0.25, 0.36, 0.5, 0.61, 0.7, 0.735, 0.739};
     fill_latency_min = 1;
     fill_latency_max = 32;
     pix_ready_pct = 90;
@@ -684,10 +819,12 @@ module frc_tb;
     queue_frame(random_frame(64, 48, 150, 16, 22, 120, 2));
 
     // reset in mid-traffic, long enough to read CORE_RESET, with a stray beat
-    // on each fill port offered during the reset and held after it
+    // on each fill port offered during the reset and held after it; the
+    // vector source stops at the reset
     wait_cells_checked(1000);
     #0.13;
     core_rst_n = 1'b0;
+    source_stop();
     base_strays = prev_strays + next_strays;
     prev_stray_request = ~prev_stray_request;
     next_stray_request = ~next_stray_request;
@@ -697,7 +834,6 @@ module frc_tb;
     #0.05;
     core_rst_n = 1'b1;
     frames_queued = 0;
-    expected_drops = 0;
     cells_checked = 0;
 
     // an AHB access and a frame at once
@@ -729,13 +865,13 @@ module frc_tb;
     while (vec_valid !== 1'b1) @(posedge core_clk);
     #(core_period_ns - reset_lead_ns);
     core_rst_n = 1'b0;
+    source_stop();
     core_wait(reset_hold_cycles);
     #0.05;
     core_rst_n = 1'b1;
     frames_queued = 0;
-    expected_drops = 0;
     fork
-      check_clear_time();
+      wait_ready_open();
       begin
         ahb_sync();
         ahb_access(1'b0, REG_CTRL, 32'h0, 3'b010, rdata, error);
@@ -747,12 +883,169 @@ module frc_tb;
     wait_frames_done(2);
     check_counters(2);
     reg_expect(REG_STATUS, 32'h0, STATUS_CORE_RESET);
+
+    // The source goes on through a reset that cuts a frame after 1500 beats:
+    // the rest of that frame must be dropped and the next one start on its sof.
+    cut = random_frame(64, 48, 120, 16, 27, 120, 2);
+    queue_frame(cut);
+    queue_frame(random_frame(32, 32, 60, 16, 28, 120, 2));
+    wait_beat_taken(cut, 1500);
+    base_dropped = beats_dropped;
+    base_lost = beats_lost_in_reset;
+    #0.3;
+    core_rst_n = 1'b0;
+    $display("core reset after beat %0d of the cut frame", last_taken_index);
+    core_wait(6);
+    #0.05;
+    core_rst_n = 1'b1;
+    frames_queued = 1;
+    cells_checked = 0;
+    wait_frames_done(1);
+    $display("cut frame: %0d beats dropped after the reset, %0d taken while the block entered reset",
+             beats_dropped - base_dropped, beats_lost_in_reset - base_lost);
+    check_counters(1);
+    reg_expect(REG_STATUS, 32'h0, STATUS_SOF_ERROR);
+
+    // The same with the reset falling at nine offsets within a cycle, from
+    // 1 ps after a rising edge to 1 ps before the next. The falling edge, at
+    // 0.37 ns, is left out because the port checks at clock edges cannot
+    // order a reset that falls in the same time step. Each cut frame is
+    // followed by a whole one, and a gap lets that drain before the next cut.
+    configure(16, 8, 90, 16);
+    frames_queued = 0;
+    foreach (offsets[i]) begin
+      sweep_cut.push_back(random_frame(16, 8, 90, 16, 200 + 2 * i, 120, 2));
+      sweep_whole.push_back(random_frame(16, 8, 90, 16, 201 + 2 * i, 120, 2));
+      frame_gaps[0] = 300;
+      send_frame(sweep_cut[i]);
+      send_frame(sweep_whole[i]);
+    end
+    foreach (offsets[i]) begin
+      wait_beat_taken(sweep_cut[i], 50);
+      @(posedge core_clk);
+      #(offsets[i]);
+      if (last_taken_frame != sweep_cut[i] || last_taken_index > 100) fail("reset sweep lost its place");
+      core_rst_n = 1'b0;
+      core_wait(3 + i % 4);
+      #0.05;
+      core_rst_n = 1'b1;
+      wait_frames_done(1);
+    end
+    $display("reset sweep: %0d beats dropped after the resets, %0d taken while the block entered reset",
+             beats_dropped - base_dropped, beats_lost_in_reset - base_lost);
+    check_counters(1);
+    reg_expect(REG_STATUS, 32'h0, STATUS_SOF_ERROR | STATUS_CORE_RESET);
+    if (ingest.sof_error) fail("model: a sof mismatch in the core reset run");
+  endtask
+
+  // Asserts hresetn alone between hclk edges and releases it 0.1 ns after an
+  // edge, so that the caller's next access is in the first cycle after it.
+  task automatic fabric_reset_pulse();
+    ahb_sync();
+    #0.77;
+    hresetn = 1'b0;
+    hclk_wait(3);
+    #0.1;
+    hresetn = 1'b1;
+  endtask
+
+  task automatic wait_frames_done_within(int count, int cycles, string what);
+    int waited;
+    waited = 0;
+    while (frames_done < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited == cycles) begin
+        fail($sformatf("%s: frame not done within %0d cycles", what, cycles));
+        return;
+      end
+    end
+  endtask
+
+  // One frame whose first beat is offered at T0 on a core edge, with hresetn
+  // falling at T0 + offset (no reset when do_reset is 0). Right after the
+  // release the bench writes a second size and phase without CFG_VALID. The
+  // frame must run on the values written before the reset, or wait and then
+  // run on the second values once CFG_VALID is written. taken tells which, and
+  // delay is the time from T0 to the edge that took the first beat.
+  task automatic snapshot_reset(real offset, int index, bit do_reset, output bit taken, output real delay);
+    frc_frame first;
+    frc_frame second;
+    realtime offer_time;
+    realtime fall_time;
+    int cycles_ahead;
+    int phase_first;
+    int phase_second;
+    int base_started;
+    int base_done;
+    bit [31:0] rdata;
+    bit error;
+    phase_first = 30 + (37 * index) % 90;
+    phase_second = 140 + (53 * index) % 100;
+    first = random_frame(10, 6, phase_first, 12, 300 + 2 * index, 120, 2);
+    second = random_frame(6, 10, phase_second, 20, 301 + 2 * index, 120, 2);
+    second.beat[0] = first.beat[0];
+    second.compute();
+    configure(10, 6, phase_first, 12);
+    base_started = frames_started;
+    base_done = frames_done;
+    vec_hold = 1'b1;
+    send_frame(first);
+
+    @(posedge core_clk);
+    #0.01;
+    cycles_ahead = (offset < 0.0) ? int'($ceil(-offset / core_period_ns)) + 1 : 1;
+    fork
+      begin
+        repeat (cycles_ahead - 1) @(posedge core_clk);
+        #0.01;
+        vec_hold = 1'b0;
+        @(posedge vec_valid);
+        offer_time = $realtime;
+      end
+      if (do_reset) begin
+        #(cycles_ahead * core_period_ns + offset - 0.01);
+        hresetn = 1'b0;
+        fall_time = $realtime;
+        hclk_wait(2);
+        #0.1;
+        hresetn = 1'b1;
+        ahb_access(1'b1, REG_FRAME_SIZE, (32'd10 << 16) | 32'd6, 3'b010, rdata, error);
+        reg_write(REG_PHASE, (32'd20 << 8) | 32'(phase_second));
+      end
+    join
+    hclk_wait(30);
+    taken = frames_started > base_started;
+    delay = frame_start_time - offer_time;
+    if (do_reset && taken)
+      $display("snapshot sweep: hresetn fell %0.3f ns after the first beat was offered, frame ran on the values %s",
+               fall_time - offer_time, "before it");
+    if (do_reset && !taken)
+      $display("snapshot sweep: hresetn fell %0.3f ns after the first beat was offered, frame waited for CFG_VALID",
+               fall_time - offer_time);
+    if (!taken) begin
+      vec_frame[0] = second;
+      for (int i = 1; i < vec_queue.size(); i++) begin
+        vec_queue[i] = second.beat[i];
+        vec_frame[i] = second;
+      end
+      core_wait(100);
+      if (frames_started != base_started) fail("snapshot sweep: a frame started with CFG_VALID at 0");
+      reg_write(REG_CTRL, CTRL_CFG_VALID);
+    end
+    wait_frames_done_within(base_done + 1, 5000, "snapshot sweep");
   endtask
 
   task automatic test_fabric_reset();
     bit [31:0] rdata;
     bit error;
     frc_frame second;
+    real delay;
+    real snapshot_delay;
+    real offset;
+    bit taken;
+    int ran_before;
+    int waited;
     queue_frame(random_frame(64, 48, 90, 16, 31, 120, 2));
 
     // fabric reset in mid-frame, then an access in the first cycle after it
@@ -782,6 +1075,45 @@ module frc_tb;
     configure(second.width, second.height, second.phase, second.occ_thresh);
     wait_frames_done(2);
     check_counters(2);
+
+    // a write in the first cycle after the release, and its read back
+    fabric_reset_pulse();
+    ahb_access(1'b1, REG_PHASE, 32'h0000_2A5C, 3'b010, rdata, error);
+    reg_expect(REG_PHASE, 32'h0000_2A5C);
+
+    // a read in the first cycle
+    fabric_reset_pulse();
+    ahb_access(1'b0, REG_PHASE, 32'h0, 3'b010, rdata, error);
+    if (rdata !== 32'h0000_1080) fail($sformatf("PHASE reads %h in the first cycle after the fabric reset", rdata));
+
+    // the same on a shared bus, where another slave drives hready to 1 while
+    // the block's address phase is presented
+    fabric_reset_pulse();
+    other_slave_ready = 1'b1;
+    ahb_access(1'b1, REG_FRAME_SIZE, 32'h0011_0022, 3'b010, rdata, error);
+    reg_expect(REG_FRAME_SIZE, 32'h0011_0022);
+    fabric_reset_pulse();
+    other_slave_ready = 1'b1;
+    ahb_access(1'b0, REG_FRAME_SIZE, 32'h0, 3'b010, rdata, error);
+    if (rdata !== 32'h0870_0F00) fail($sformatf("FRAME_SIZE reads %h in the first cycle on a shared bus", rdata));
+
+    // hresetn swept over the snapshot handshake of a frame, from 8 ns before
+    // its first beat is offered to 10 ns after the snapshot is taken, in
+    // finer steps from 3 to 9 ns where the fabric side captures the values
+    snapshot_reset(0.0, 0, 1'b0, taken, snapshot_delay);
+    $display("snapshot sweep: first beat taken %0.3f ns after it was offered", snapshot_delay);
+    ran_before = 0;
+    waited = 0;
+    offset = -8.0;
+    for (int i = 1; offset <= snapshot_delay + 10.0; i++) begin
+      snapshot_reset(offset, i, 1'b1, taken, delay);
+      if (taken) ran_before++;
+      else waited++;
+      offset += (offset >= 2.0 && offset < 9.0) ? 0.3 : 1.1;
+    end
+    $display("snapshot sweep: %0d frames on the values before the reset, %0d waited for CFG_VALID", ran_before,
+             waited);
+    check_counters(frames_done);
   endtask
 
   task automatic test_registers();
@@ -902,6 +1234,8 @@ module frc_tb;
   endtask
 
   task automatic test_frames();
+    int pan[4] = '{128, 128, -128, -128};
+    int latency[3] = '{32, 72, 100};
     fill_latency_min = 1;
     fill_latency_max = 120;
     queue_frame(random_frame(64, 40, 64, 20, 51, 120, 2));
@@ -912,6 +1246,32 @@ module frc_tb;
     queue_frame(random_frame(2, 2, 100, 16, 56, 40, 0));
     wait_frames_done(6);
     check_counters(6);
+
+    // Frame ends with prefetches in flight. Pans of 32 pixels at PHASE 128
+    // put the samples of one image 16 pixels to the left, so on a frame 36
+    // cells wide the last column first enters block column 7 and the block
+    // column after it, which no cell uses, is prefetched. Block column 8
+    // shares its sets with column 0, where the next frame starts. Frames
+    // follow each other with no gap and with new images.
+    foreach (latency[k]) begin
+      fill_latency_min = latency[k];
+      fill_latency_max = latency[k];
+      foreach (pan[i]) queue_frame(pan_frame(36, 16, 128, 16, 57 + 4 * k + i, pan[i], 0, 30));
+      wait_frames_done(10 + 4 * k);
+      foreach (pan[i]) begin
+        int key;
+        int port;
+        key = 57 + 4 * k + i;
+        port = (pan[i] > 0) ? 0 : 1;
+        if (column8_cycle.exists(key) && column8_cycle[key][port] > 0)
+          $display("frame-end prefetch: fill latency %0d, frame %0d, %s block column 8 requested at cycle %0d, %s",
+                   latency[k], key, port ? "next_fill" : "prev_fill", column8_cycle[key][port],
+                   $sformatf("last pixel beat at cycle %0d", frame_end_cycle[key]));
+        else
+          $display("frame-end prefetch: fill latency %0d, frame %0d, block column 8 not requested", latency[k], key);
+      end
+    end
+    check_counters(18);
   endtask
 
   // Moving object, collisions, holes and motion past the limits in one frame.
@@ -1068,6 +1428,8 @@ module frc_tb;
   // DROP_COUNT carries into its upper half.
   task automatic test_tall_frame();
     frc_frame frame;
+    int short_rows[3] = '{16, 1, 2};
+    string short_names[3] = '{"", "_1", "_2"};
     frame = new(16, 2050, 128, 16, 91);
     for (int cy = 0; cy < frame.height; cy++) begin
       for (int cx = 0; cx < frame.width; cx++) begin
@@ -1076,9 +1438,27 @@ module frc_tb;
       end
     end
     queue_frame(frame);
-    if (expected_drops < 65536) fail($sformatf("model: only %0d candidates dropped", expected_drops));
+    if (frame.drops < 65536) fail($sformatf("model: only %0d candidates dropped", frame.drops));
     wait_frames_done(1);
     check_counters(1);
+
+    // Short last strips under the throughput conditions of Interface with the
+    // workload's pan: 16 rows on a frame 256 cells wide, then 1 and 2 rows
+    foreach (short_rows[i]) begin
+      longint start_cycle;
+      int width;
+      width = (i == 0) ? 256 : 128;
+      start_cycle = core_cycle;
+      queue_frame(pan_frame(width, 32 + short_rows[i], 128, 16, 92 + i, 384, 16, 40));
+      wait_frames_done(2 + i);
+      $display("short_strip%s pixels_per_lane_cycle %0.4f (%0d x %0d, %0d cycles)", short_names[i], last_figure,
+               width, 32 + short_rows[i], core_cycle - start_cycle);
+      // Interface, section Throughput, states the rate for strips of 16 rows
+      // or more only. The shorter strips are run for their pixels and figure.
+      if (short_rows[i] >= 16 && last_figure < 1.0)
+        fail($sformatf("throughput %0.4f below 1.0 with a last strip of %0d rows", last_figure, short_rows[i]));
+    end
+    check_counters(4);
   endtask
 
   // A core clock slower than hclk, so the core takes its snapshot more than
