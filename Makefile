@@ -62,7 +62,7 @@ signoff: clean-build
 	$(MAKE) layout
 	$(MAKE) equivalence
 	$(MAKE) check-targets check-reset-x check-scan
-	$(SIGNOFF_RUN) --out build/signoff/frc-base
+	$(SIGNOFF_RUN) --record --out build/signoff/frc-base
 	$(MAKE) eco
-	$(SIGNOFF_RUN) -D variant=eco --out build/signoff/frc-eco
+	$(SIGNOFF_RUN) -D variant=eco --record --out build/signoff/frc-eco
 	$(MAKE) handoff
