@@ -7,7 +7,7 @@ reported only faults it could show. The throughput figures in the failing
 cases of rows O1 to B3 come from small cycle models written for the review
 and are estimates. Every fix is in the Specification.
 
-Rows A1 to A19 record the architecture changes made while the design was
+Rows A1 to A20 record the architecture changes made while the design was
 built, in the same form: the case in which the plan's version failed or cost
 too much, the change, and what covers it. Their figures come from the runs,
 model runs, syntheses and commits that each row names. An independent pass
@@ -443,6 +443,16 @@ table.
        group from a synchronizer placed beside it.
      - ``core_reset`` reset sweep and ``vec_ready`` edge checks
      - passes
+   * - A20
+     - A lookup that allocates a demand miss and a block ahead in different
+       tag arrays sent the block ahead first when its array was the lower.
+       At the start of a 16-row last strip of a 256-cell frame the queue held
+       only 47 cells, and the demand block's beats came too late: four
+       output cycles were lost (case S5).
+     - minor
+     - The request list takes demand misses first, then the lowest array.
+     - ``tall_frame``, 16-row last strip of a 256 x 48 frame
+     - passes (1.0000)
    * - S1
      - At a frame's end the next block column is prefetched although no cell
        uses it, and the fills are still in flight when every tag is
@@ -493,10 +503,12 @@ table.
        words of each column, more bank accesses than a column has slots, and
        the lag grows over the frame.
      - serious
-     - Already handled by row A3 (readout reads and clears only the words
-       that the strip uses) and by the projection's drop of candidates below
-       the strip's last row. Interface now bounds the throughput statement
-       to strips of 16 rows or more.
+     - The lag is already prevented by row A3 (readout reads and clears
+       only the words that the strip uses) and by the projection's drop of
+       candidates below the strip's last row. The directed case found a stop
+       at the start of the strip instead, fixed by row A20. Interface now
+       bounds the throughput statement to strips of 16 rows or more.
      - ``tall_frame``: a 256 x 48 frame, and last strips of 1 and 2 rows
-     - open: no lag builds up, but the output stops for 4 cycles at column 3
-       of the 16-row strip, 0.9990 against 1.0 (listed in the pending list)
+     - passes after row A20: no lag builds up, and the 4-cycle stop at
+       column 3 of the 16-row strip (0.9990) that the case found is fixed,
+       1.0000

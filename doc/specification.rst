@@ -305,7 +305,11 @@ Fill requests
 ~~~~~~~~~~~~~
 
 Allocated blocks wait in four slots, one per tag array, and enter a 16-entry
-request list one per cycle. An entry lives from allocation to the last beat
+request list one per cycle, demand misses first and then by tag array. A
+block ahead that entered ahead of a demand miss of the same lookup delayed
+the fill that a queued cell waited for: at the start of a 16-row last strip
+of a 256-cell frame, the output stopped for four cycles (``tall_frame``,
+0.9990). An entry lives from allocation to the last beat
 of its response, so the list also gives the set of the block that the next
 beat belongs to. An entry is staged behind the request edge register, so
 ``*_fill_req_ready`` only selects between prepared values. A request leaves

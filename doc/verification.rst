@@ -170,7 +170,8 @@ Runs
      - The frame cut on a HEIGHT with bit 11 set, DROP_COUNT of 65,600
        (past the carry out of its low 16 bits). ``pixels_per_lane_cycle`` of
        the three frames, printed as ``short_strip``, ``short_strip_1`` and
-       ``short_strip_2`` and held to 1.0
+       ``short_strip_2``. The first is held to 1.0; Interface states no rate
+       for strips under 16 rows, so the other two are printed only
    * - ``cache_sets``
      - A 64 x 96 frame panned by (8, 4) pixels, then three small frames
        whose cell (0,0) samples pixels 13 to 15 of rows 5 to 7 of block
@@ -278,7 +279,13 @@ The directed cases of the second review gave the following.
   four cycles, all at column 3 of that strip, so this is a stop at the start
   of the strip and not a lag that grows over the columns. The same pan gives
   1.0 on a 64 x 48 frame and 0.9999 on a 256 x 64 frame, which we ran once
-  outside the bench, so the stop comes with the frame's width.
+  outside the bench, so the stop comes with the frame's width. A trace of
+  the next-frame cache showed the cause: the first cell that reaches block
+  column 7 of the strip missed on a set that the previous strip still used,
+  the lookup stalled 12 cycles, and when the set came free the same lookup
+  allocated the block ahead in a lower tag array, whose request went out
+  first. The demand block's rows arrived after the queue ahead of the cell
+  had drained. Design review, row A20, sends demand misses first.
 - The strips of 1 and 2 rows give 0.5401 and 0.4523. Interface, section
   "Throughput", first stated one pixel per lane per cycle within a strip with
   no bound on its height, and the bench held these strips to 1.0 and failed on
@@ -290,9 +297,22 @@ The directed cases of the second review gave the following.
   more and gives this bound for shorter ones, and the bench runs the 1- and
   2-row strips for their pixels and prints their figures without a bound.
 
-The simulator ran the same twelve runs on the same RTL in four states, with
-its own random numbers. All pass but ``tall_frame``, which gives the same three
-figures. Before the unknown check on ``vec_ready`` started at the third edge,
+With row A20 (the demand-first request order) the bench check passes all
+sixteen items, and ``tall_frame`` gives 1.0000 for the 16-row strip, 0.5401
+and 0.4491 for the 1- and 2-row strips. The other runs pass with figures
+within a few cycles of the table above, but for the per-strip figures of
+``core_reset`` (0.8812, 0.9014, 0.9275 against 0.8904, 0.8951, 0.9078) and
+``frames`` (0.7121, 0.8737, 0.4494 against 0.6966, 0.8658, 0.4469), which
+carry no bound. The simulator, in four states, passes ``tall_frame`` with
+the same figures. The 256 x 64 frame still gives 0.9999 in a one-off run:
+after 24 hole-filled columns at the start of its second strip, cell (24,32)
+misses on a block that the strip-start prefetch does not cover, with 17
+cells fewer in the queue than at the strip's start. No bench run holds this
+frame to 1.0, and the miss stands in the pending list.
+
+Before row A20, the simulator ran the same twelve runs on the RTL at
+``670c338`` in four states, with its own random numbers. All passed but
+``tall_frame``, which gave the same three figures. Before the unknown check on ``vec_ready`` started at the third edge,
 ``vec_ready`` was unknown at the first two edges of the power-up reset there.
 
 The new checks were seen to fail on patched copies of the bench, with the

@@ -30,6 +30,7 @@ module cache_tags
   // FILL REQUESTS AND COMPLETION
   input  logic                      request_room,
   output logic [3:0]                allocate,       // per tag array
+  output logic [3:0]                allocate_demand,
   output logic [3:0][6:0]           allocate_set,
   output logic [3:0][12:0]          allocate_tag,
   output logic                      seq,
@@ -298,6 +299,7 @@ module cache_tags
   // enables. The cycle after an allocation allocates nothing, because the
   // request list counts the blocks only when they arrive.
   logic [3:0]       commit_alloc;
+  logic [3:0]       commit_demand;      // the block is a demand miss
   logic [3:0][6:0]  commit_set;
   logic [3:0][12:0] commit_tag;
   logic [3:0]       commit_ref;         // a pushed cell uses the demand set
@@ -310,10 +312,12 @@ module cache_tags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       commit_alloc <= 4'd0;
+      commit_demand <= 4'd0;
       commit_ref <= 4'd0;
       queue_push <= 1'b0;
     end else begin
       commit_alloc <= commit_next;
+      commit_demand <= {4{commit}} & demand_new;
       commit_ref <= {4{commit & demand}} & demand_valid;
       queue_push <= commit & demand;
     end
@@ -332,6 +336,7 @@ module cache_tags
   end
 
   assign allocate = commit_alloc;
+  assign allocate_demand = commit_demand;
   assign allocate_set = commit_set;
   assign allocate_tag = commit_tag;
 

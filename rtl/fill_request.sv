@@ -5,6 +5,7 @@ module fill_request (
 
   // ALLOCATION
   input  logic [3:0]       allocate,
+  input  logic [3:0]       allocate_demand,
   input  logic [3:0][6:0]  allocate_set,
   input  logic [3:0][12:0] allocate_tag,
   input  logic             seq,
@@ -24,13 +25,18 @@ module fill_request (
   localparam int DEPTH = 16;
 
   // ALLOCATION SLOTS
-  // The blocks of one lookup enter the list one per cycle, lowest array
-  // first, the first in the cycle in which they arrive. The others wait in
-  // the slots. The lookup allocates only when at most one block is left, so
-  // new blocks arrive with the slots empty.
+  // The blocks of one lookup enter the list one per cycle, the first in the
+  // cycle in which they arrive and the others from the slots. Demand misses
+  // go first, because a block ahead in front of one delays the fill that a
+  // queued cell waits for, and otherwise the lowest array goes first. The
+  // lookup allocates only when at most one block is left, so new blocks
+  // arrive with the slots empty.
   logic [3:0]       slot_valid;
   logic [3:0][19:0] slot;                 // {tag, set}
+  logic [3:0]       slot_demand;
   logic [3:0]       source_valid;
+  logic [3:0]       source_demand;
+  logic [3:0]       source_pick;
   logic [3:0][19:0] source;
   logic [3:0]       slot_first;
   logic [19:0]      slot_entry;
@@ -42,7 +48,9 @@ module fill_request (
       source[k] = (slot_valid != 4'd0) ? slot[k] : {allocate_tag[k], allocate_set[k]};
     end
     source_valid = (slot_valid != 4'd0) ? slot_valid : allocate;
-    slot_first = source_valid & ~(source_valid - 4'd1);
+    source_demand = source_valid & ((slot_valid != 4'd0) ? slot_demand : allocate_demand);
+    source_pick = (source_demand != 4'd0) ? source_demand : source_valid;
+    slot_first = source_pick & ~(source_pick - 4'd1);
     slot_entry = '0;
     slot_count = 3'd0;
     for (int k = 0; k < 4; k++) begin
@@ -67,6 +75,7 @@ module fill_request (
     for (int k = 0; k < 4; k++) begin
       if (allocate[k]) begin
         slot[k] <= {allocate_tag[k], allocate_set[k]};
+        slot_demand[k] <= allocate_demand[k];
       end
     end
   end

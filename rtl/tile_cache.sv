@@ -136,6 +136,7 @@ module tile_cache
   logic [5:0]           release_number;
   logic                 request_room;
   logic [3:0]           allocate;
+  logic [3:0]           allocate_demand;
   logic [3:0][6:0]      allocate_set;
   logic [3:0][12:0]     allocate_tag;
   logic                 seq;
@@ -166,6 +167,7 @@ module tile_cache
     .release_number (release_number),
     .request_room  (request_room),
     .allocate      (allocate),
+    .allocate_demand (allocate_demand),
     .allocate_set  (allocate_set),
     .allocate_tag  (allocate_tag),
     .seq           (seq),
@@ -186,6 +188,7 @@ module tile_cache
     .clk          (clk),
     .rst_n        (request_rst_n),
     .allocate     (allocate),
+    .allocate_demand (allocate_demand),
     .allocate_set (allocate_set),
     .allocate_tag (allocate_tag),
     .seq          (seq),
