@@ -65,8 +65,11 @@ export PRE_CTS_TCL          = $(FRC_FLOW)/cts_pre.tcl
 export POST_CTS_TCL         = $(FRC_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_DISTANCE     = 60
-export HOLD_SLACK_MARGIN    = 10
-export SETUP_SLACK_MARGIN   = 0
+# Sign-off read setup about 10 ps better than the flow's last estimate and
+# hold at the input registers 11 to 18 ps worse (runs 023 and 024), so repair
+# aims above 0.
+export HOLD_SLACK_MARGIN    = 20
+export SETUP_SLACK_MARGIN   = 15
 
 # ROUTING
 export MIN_ROUTING_LAYER    = M2

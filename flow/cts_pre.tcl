@@ -116,3 +116,20 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $edge_flops input registers moved beside their pins"
 detailed_placement
+
+# PORT BUFFERS KEPT
+# Setup repair took out the buffer of pix_ready in run 024, and sign-off wants
+# one on every port.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if { [regexp {^BUF} [[$inst getMaster] getName]] } {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+puts "cts: $kept port buffers kept from repair"
