@@ -226,7 +226,11 @@ miss.
    * - ``tests/cases/scan/frc_scan_broken.v``
      - scan enable of one flop tied low in chain 6
      - scan shift: 32 of 65 bits wrong on chain 6
+   * - ``tests/cases/scan/frc_scan_mode_inverted.v``
+     - the output gate of chain 5 on ``test_mode`` through one inverter
+     - chain trace: chain 5 ends after 3 flops
 
-``tests/cases/scan/frc_scan_good.v`` is the same netlist without the fault and
-passes, with one chain behind a clock gate, one with an inverter between flops
-and the ``hclk`` chain behind a buffer.
+``tests/cases/scan/frc_scan_good.v`` is the same netlist without the faults and
+passes, with one chain behind a clock gate, one with an inverter between flops,
+one whose output gate takes ``test_mode`` through an inverter pair and drives
+its port through a buffer, and the ``hclk`` chain behind a buffer.

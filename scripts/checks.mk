@@ -158,3 +158,10 @@ check-cases: $(CHECK_CELLS)
 	    echo "cases: frc_scan_broken.v fails the scan shift as it should: $$(grep -m1 'bits wrong' $(CHECK_CASES_DIR)/scan_$$case/shift.log)"; \
 	  fi; \
 	done
+	@mkdir -p $(CHECK_CASES_DIR)/scan_mode_inverted; \
+	  if SCAN_NETLIST=tests/cases/scan/frc_scan_mode_inverted.v SCAN_TABLE=$(CHECK_CASES_DIR)/scan_mode_inverted/scan_chains.svh \
+	    CHECK_LEFS="$(CHECK_LEFS)" $(CHECK_OPENROAD) scripts/scan_shift.tcl > $(CHECK_CASES_DIR)/scan_mode_inverted/trace.log 2>&1; then \
+	    echo "cases: a scan gate on inverted test_mode was traced"; exit 1; fi; \
+	  grep -q 'scan-shift: chain 5: ' $(CHECK_CASES_DIR)/scan_mode_inverted/trace.log \
+	    || { echo "cases: scan_mode_inverted failed for another reason"; cat $(CHECK_CASES_DIR)/scan_mode_inverted/trace.log; exit 1; }; \
+	  echo "cases: frc_scan_mode_inverted.v fails the chain trace as it should: $$(grep -m1 'scan-shift: chain 5: ' $(CHECK_CASES_DIR)/scan_mode_inverted/trace.log)"

@@ -1,4 +1,6 @@
-// Scan netlist with 17 short chains, for the scan shift check.
+// Scan netlist with 17 short chains, for the scan shift check. The gate of
+// chain 5 takes test_mode through an inverter pair and drives its port
+// through a buffer.
 module frc (core_clk, core_rst_n, hclk, hresetn, test_mode, scan_en, scan_in, scan_out, vec_valid, vec_ready, vec_data, prev_fill_req_valid, prev_fill_req_ready, prev_fill_req_addr, prev_fill_rsp_valid, prev_fill_rsp_ready, prev_fill_rsp_data, next_fill_req_valid, next_fill_req_ready, next_fill_req_addr, next_fill_rsp_valid, next_fill_rsp_ready, next_fill_rsp_data, pix_valid, pix_ready, pix_data, hsel, haddr, htrans, hwrite, hsize, hburst, hprot, hready, hwdata, hrdata, hreadyout, hresp, irq);
   input core_clk;
   input core_rst_n;
@@ -94,7 +96,15 @@ module frc (core_clk, core_rst_n, hclk, hresetn, test_mode, scan_en, scan_in, sc
   SDFHx1_ASAP7_75t_L chain5_flop1 (.CLK(core_clk), .D(vec_data[16]), .SE(scan_en), .SI(chain5_q0), .QN(chain5_q1));
   wire chain5_q2;
   SDFHx1_ASAP7_75t_L chain5_flop2 (.CLK(core_clk), .D(vec_data[17]), .SE(scan_en), .SI(chain5_q1), .QN(chain5_q2));
-  AND2x2_ASAP7_75t_L scan_out_gate5 (.A(chain5_q2), .B(test_mode), .Y(scan_out[5]));
+  wire mode_inverted5;
+  wire mode_repeated5;
+  wire mode_buffered5;
+  wire scan_out_gated5;
+  INVx2_ASAP7_75t_L mode_inverter5a (.A(test_mode), .Y(mode_inverted5));
+  INVx2_ASAP7_75t_L mode_inverter5b (.A(mode_inverted5), .Y(mode_repeated5));
+  BUFx2_ASAP7_75t_L mode_buffer5 (.A(mode_repeated5), .Y(mode_buffered5));
+  AND2x2_ASAP7_75t_L scan_out_gate5 (.A(chain5_q2), .B(mode_buffered5), .Y(scan_out_gated5));
+  BUFx4_ASAP7_75t_L scan_out_buffer5 (.A(scan_out_gated5), .Y(scan_out[5]));
 
   wire chain6_q0;
   SDFHx1_ASAP7_75t_L chain6_flop0 (.CLK(core_clk), .D(vec_data[18]), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_q0));
