@@ -449,7 +449,26 @@ the 3.98 Gpixel/s of 8K at 120 Hz.
 
 ``LANES`` is 4. The frozen netlist has 109,765 cells, just under the sign-off
 flow's capacity of about 110,000 in one level, so the fallback to 2 lanes was
-not needed.
+not needed. The changes after the freeze (below) brought it to 114,096 cells,
+and the whole sign-off run of run 025 fitted at 4 jobs.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each change after the freeze has its reason from a report, a review or a
+failing test, named in its commit and in Design review:
+
+- The vector port closes on a clock edge, the core's logic enters reset one
+  edge later, and beats without ``sof`` are dropped after a core reset (row
+  A19, from the second review of the plan, case S3).
+- The bilinear stage's vertical products are registered apart from their sum
+  (row A18, from the sign-off timing report of a trial layout).
+- The fill request list takes demand misses first (row A20, from the failing
+  ``tall_frame`` run).
+
+The netlist of run 025 has 114,096 cells, 39,621 registers and 2,540 clock
+gates, with 45,992 um2 of area with the macros. The outline of the freeze
+was kept.
 
 Clocks, resets and modes
 ------------------------
