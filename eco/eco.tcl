@@ -225,12 +225,16 @@ legalize
 # the new nets on their global routes. Setup is repaired in functional
 # operation, with both test controls held low by the constraints. Hold
 # repair frees them, so that the shift paths keep their margin as in the flow.
+# On the ECO of run 025 sign-off read the input register paths 10 ps worse
+# than this stage and hold 7 ps better, and a 10 ps hold margin put hold
+# buffers on input register paths that then missed setup by 16 ps. Setup is
+# therefore repaired to 15 ps and hold to 3 ps.
 global_route -start_incremental -allow_congestion
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 set test_controls [get_ports {test_mode scan_en}]
 unset_case_analysis $test_controls
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 3
 set_case_analysis 0 $test_controls
 legalize
 global_route -end_incremental
