@@ -254,6 +254,46 @@ DRC the detailed router's.
      - 0
      - 63,707
      - :doc:`eco-3-frozen-base`
+   * - 023
+     - vector port closed on an edge, bilinear products registered apart
+     - GDS, scan output buffers, port gating and input registers at their pins
+     - -17.1
+     - -257
+     - -1.4
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`009-second-review-closure`
+   * - 024
+     - as 023
+     - GDS, margins of 15 ps in the flow
+     - -14.1
+     - -98
+     - -2.1
+     - 1,640 tracks
+     - 0
+     - 63,707
+     - :doc:`009-second-review-closure`
+   * - 025
+     - demand misses first in the fill request list
+     - GDS, port buffers kept, hold margin 20 ps, the whole sign-off run
+     - 2.2
+     - 0
+     - 3.1
+     - 1,623 tracks
+     - 0
+     - 63,707
+     - :doc:`009-second-review-closure`
+   * - 025 ECO
+     - as 025
+     - ECO on run 025 with the updated rules, and its sign-off run
+     - -4.1
+     - -13
+     - 3.2
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`009-second-review-closure`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It

@@ -1,0 +1,16 @@
+name,figure,value
+frc-base,bench_cycles,8083
+frc-base,bench_pixels_per_lane_cycle,1
+frc-base,cell_area_um2,24542.4
+frc-base,core_area_um2,63707.2
+frc-base,die_area_um2,65937.6
+frc-base,excepted_endpoints,2524
+frc-base,exceptions,20
+frc-base,hold_slack_ns,0.004575
+frc-base,max_delays_ns,13.2407
+frc-base,period_ns,0.74074
+frc-base,power_mw,338.324
+frc-base,setup_slack_ns,0.004979
+frc-base,synth_cells,114056
+frc-base,timed_endpoints,169683
+frc-base,wire_length_um,1.39636e+06
