@@ -58,8 +58,11 @@ and after, the router's DRC report and ``figures.txt``. The steps are:
 #. Legalize with every unchanged cell locked, so that only swapped cells
    that no longer fit move.
 #. Open an incremental global route, repair slew and load, repair setup in
-   functional operation with 5 ps of margin, then hold with the test
-   controls free and 10 ps of margin at both corners, as the flow does.
+   functional operation with 15 ps of margin, then hold with the test
+   controls free and 3 ps of margin at both corners. On the ECO of run 025
+   sign-off read the input register paths about 10 ps worse than this stage
+   and hold 7 ps better, and a 10 ps hold margin put hold buffers on input
+   register paths that then missed setup.
    Legalize again in the same way and close the global route.
 #. Remove the wires of every net whose pins changed or whose cells moved
    or changed footprint. Flavour swaps keep every pin shape, so their nets
@@ -103,12 +106,12 @@ own figures are in ``figures.txt``.
 Results
 -------
 
-The figures below come from the ECO stage on the base of run 022 (the frozen
-netlist, commit 3b1caa6), as ``make eco`` wrote them to ``figures.txt``.
-Slack is in ps, from the router's extraction with the updated rules, in
-functional operation. The base already held no banned cell, because synthesis
-and the layout flow bar the cells that the update bans from the start, so the
-stage only had to repair timing for the higher wire capacitance.
+The figures below come from the ECO stage on the base of run 025, as
+``make eco`` wrote them to ``figures.txt``. Slack is in ps, from the router's
+extraction with the updated rules, in functional operation. The base already
+held no banned cell, because synthesis and the layout flow bar the cells that
+the update bans from the start, so the stage only had to repair timing for
+the higher wire capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -120,37 +123,46 @@ stage only had to repair timing for the higher wire capacitance.
      - 0
      - 0
    * - Setup WNS, SS
-     - -49.1
-     - -44.8
+     - -3.8
+     - -2.7
    * - Setup TNS, SS
-     - -4,151
-     - -4,189
+     - -7.7
+     - -12.9
    * - Hold WNS, SS
-     - 11.8
-     - 11.9
+     - 21.0
+     - 23.2
    * - Setup WNS, FF
-     - 80.1
-     - 80.1
+     - 93.0
+     - 93.9
    * - Hold WNS, FF
-     - 2.4
+     - -0.6
      - 2.8
    * - Cells changed / added
      -
-     - 208 / 900
+     - 46 / 406
    * - Nets rerouted
      -
-     - 2,118
+     - 896
    * - Router DRC violations
      - 0
      - 0
    * - SLVT share
      -
-     - 11.9%
+     - 13.4%
    * - Run time of the stage
      -
-     - 45 s
+     - 53 s
 
-The setup miss is the base's own (the first bilinear multiply after the
-sample register stage and the gather's lookup, ``runs/008-frozen-netlist.rst``)
-and the ECO's repair moves it by 4 ps. The trial figures that first tested the
-stage are in ``runs/eco-2-flowtrial.rst``.
+Sign-off reads this database differently. Its slack check with the updated
+extraction gives setup -13.0 ps on 267 endpoints, the worst on the edge
+registers of the fill response inputs, and hold +8.4 ps, while the base of
+run 025 meets setup by 5.0 ps. Those registers stand beside their pins behind
+hold buffers from the base, and the kit update's wire capacitance adds to the
+buffers' delay. The stage's own timing reads these paths about 10 ps better
+than sign-off, so its repair does not reach them. Two earlier settings of the
+stage, with 5 ps of setup margin and 10 ps of hold margin, and with a 10%
+slew margin as well, gave -16.1 ps on 334 endpoints and -12.6 ps on 260
+endpoints, each with one slew miss (0.188 and 0.212 ns against 0.18 ns) (``runs/009-second-review-closure.rst``). The
+figures on the frozen netlist of run 022 are in ``runs/eco-3-frozen-base.rst``
+and those of the trial that first tested the stage in
+``runs/eco-2-flowtrial.rst``.

@@ -151,3 +151,41 @@ items. That run was given ``--record`` too, which it refused with an error
 because crossings gives no figure; ``runs/signoff.csv`` holds the figures of
 the whole run. Three mutants survive within the bars (mutants 26, 95 and
 104), and each stands in ``signoff/pending``.
+
+ECO on run 025
+--------------
+
+``make eco`` ran three times on the base of run 025, each time followed by
+``signoff run signoff/frc.toml -D variant=eco --only slack,electrical``
+(about 22 minutes on 2 jobs, beside the base's whole run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO repair settings
+     - Stage setup / hold at SS / FF
+     - Sign-off setup at SS
+     - Sign-off hold
+     - Sign-off electrical
+   * - setup 5 ps, hold 10 ps
+     - -4.1 / +3.2 ps
+     - -16.1 ps on 334 endpoints
+     - +10.5 ps
+     - slew 0.188 ns at one pin
+   * - setup 5 ps, hold 3 ps, slew margin 10%
+     - -2.7 / +2.9 ps
+     - -12.6 ps on 260 endpoints
+     - +8.4 ps
+     - slew 0.212 ns at a buffer that repair added
+   * - setup 15 ps, hold 3 ps
+     - -2.7 / +2.8 ps
+     - -13.0 ps on 267 endpoints
+     - +8.4 ps
+     - met
+
+The worst setup paths are those of the fill response inputs, from the port
+through its buffer and two or three hold buffers to the edge register beside
+the pin. The base meets them; with the updated wires sign-off reads them 13
+to 16 ps short, and the stage's own timing about 10 ps better than that, so
+no setting of its repair reached them. The third setting is the one
+committed, and its database took the ECO's whole sign-off run.
