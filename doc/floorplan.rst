@@ -289,3 +289,22 @@ once it is built, so that the flops of one leaf follow each other and the
 leaves go from the latest fast-corner arrival to the earliest in 4 ps steps.
 A shift path then never captures on a leaf more than one step later than it
 launches, and few shift paths need hold buffers.
+
+Port cells
+----------
+
+Before the tree is built, every core input bit that reaches a single flop,
+through its port buffer at most, has that flop moved beside its pin, so that
+the wire lies in the register-to-register path and not in the input budget.
+The synchronizers that gate the fill and pixel handshakes in reset, with the
+gates that they drive, are moved to the mean of their ports, and the vector
+port's synchronizer to ``vec_ready``. Their reset pins would otherwise pull
+them towards ``core_rst_n`` in the south band, 218 um from the north fill
+ports. Port buffers are kept from later repair, which took out the buffer of
+``pix_ready`` once. Each scan output gate drives its port through a buffer
+beside the pin and takes ``test_mode`` from a buffer of its own.
+
+The input registers beside their pins have short input paths, and hold
+repair puts two or three hold buffers on many of them. On the base these
+paths meet setup, but with the kit update's slower wires they are the ECO's
+worst setup paths (ECO, section "Results").
