@@ -43,6 +43,8 @@ and after, the router's DRC report and ``figures.txt``. The steps are:
 
 #. Read the slow and fast libraries of all three flavours, the base
    database and the functional constraints, then the updated layer values.
+   Each extraction reads the constraints again, so that the port budgets,
+   which count from the mean register arrival, follow the extracted tree.
 #. Extract with the updated rules and record banned instances, setup and
    hold at both corners and limit violations.
 #. Bar the update's cells on top of the flow's own bars.
@@ -124,45 +126,47 @@ the higher wire capacitance.
      - 0
    * - Setup WNS, SS
      - -3.8
-     - -2.7
+     - -2.5
    * - Setup TNS, SS
      - -7.7
-     - -12.9
+     - -5.1
    * - Hold WNS, SS
-     - 21.0
+     - 23.2
      - 23.2
    * - Setup WNS, FF
-     - 93.0
-     - 93.9
+     - 95.7
+     - 97.1
    * - Hold WNS, FF
-     - -0.6
-     - 2.8
+     - 6.9
+     - 7.6
    * - Cells changed / added
      -
-     - 46 / 406
+     - 120 / 137
    * - Nets rerouted
      -
-     - 896
+     - 512
    * - Router DRC violations
      - 0
      - 0
    * - SLVT share
      -
-     - 13.4%
+     - 13.5%
    * - Run time of the stage
      -
-     - 53 s
+     - 52 s
 
-Sign-off reads this database differently. Its slack check with the updated
-extraction gives setup -13.0 ps on 267 endpoints, the worst on the edge
-registers of the fill response inputs, and hold +8.4 ps, while the base of
-run 025 meets setup by 5.0 ps. Those registers stand beside their pins behind
-hold buffers from the base, and the kit update's wire capacitance adds to the
-buffers' delay. The stage's own timing reads these paths about 10 ps better
-than sign-off, so its repair does not reach them. Two earlier settings of the
-stage, with 5 ps of setup margin and 10 ps of hold margin, and with a 10%
-slew margin as well, gave -16.1 ps on 334 endpoints and -12.6 ps on 260
-endpoints, each with one slew miss (0.188 and 0.212 ns against 0.18 ns) (``runs/009-second-review-closure.rst``). The
-figures on the frozen netlist of run 022 are in ``runs/eco-3-frozen-base.rst``
-and those of the trial that first tested the stage in
-``runs/eco-2-flowtrial.rst``.
+Sign-off's slack and electrical checks of this database give setup -2.6 ps
+on 6 endpoints (5.3 ps in all) at SS, the worst on the edge register of
+``next_fill_rsp_data[89]``, hold +6.2 ps, and no electrical miss. The stage
+now reads its worst setup slack (-2.5 ps) within 0.1 ps of sign-off. The base of run
+025 meets setup by 5.0 ps.
+
+Before the constraints were read again after each extraction, the stage
+computed its port budgets from the clock arrivals of the base without the
+update's wire values and read the input register paths about 10 ps better
+than sign-off. Three settings of its repair then left 16.1, 12.6 and 13.0 ps
+of setup on up to 334 endpoints (``runs/009-second-review-closure.rst``),
+and the whole sign-off run of the ECO was made on the last of them. The
+figures on the frozen netlist of run 022 are in
+``runs/eco-3-frozen-base.rst`` and those of the trial that first tested the
+stage in ``runs/eco-2-flowtrial.rst``.

@@ -38,6 +38,9 @@ proc extract_and_report {label} {
   extract_parasitics -ext_model_file $rules {*}$extract_args
   write_spef [file join $results $label.spef]
   read_spef [file join $results $label.spef]
+  # Port budgets count from the mean register arrival, which the constraints
+  # take when they are read; read again, they follow the extracted tree.
+  read_sdc $::env(ECO_SDC)
   set figures [dict create]
   foreach corner {slow fast} {
     set scene [sta::find_corner $corner]
@@ -225,10 +228,8 @@ legalize
 # the new nets on their global routes. Setup is repaired in functional
 # operation, with both test controls held low by the constraints. Hold
 # repair frees them, so that the shift paths keep their margin as in the flow.
-# On the ECO of run 025 sign-off read the input register paths 10 ps worse
-# than this stage and hold 7 ps better, and a 10 ps hold margin put hold
-# buffers on input register paths that then missed setup by 16 ps. Setup is
-# therefore repaired to 15 ps and hold to 3 ps.
+# A 10 ps hold margin put hold buffers on input register paths that then
+# missed setup at sign-off, so setup is repaired to 15 ps and hold to 3 ps.
 global_route -start_incremental -allow_congestion
 repair_design
 repair_timing -setup -setup_margin 15

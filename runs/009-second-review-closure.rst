@@ -187,5 +187,22 @@ The worst setup paths are those of the fill response inputs, from the port
 through its buffer and two or three hold buffers to the edge register beside
 the pin. The base meets them; with the updated wires sign-off reads them 13
 to 16 ps short, and the stage's own timing about 10 ps better than that, so
-no setting of its repair reached them. The third setting is the one
-committed, and its database took the ECO's whole sign-off run.
+no setting of its repair reached them. The third setting's database took the
+ECO's whole sign-off run.
+
+The cause of the gap was the stage's port budgets. The constraints count
+them from the mean register arrival when they are read, and the stage read
+them once, before it loaded the update's wire values or any extraction. With
+the constraints read again after each extraction, and the third setting's
+margins, the stage reads -2.5 ps at SS and sign-off's slack and electrical
+checks give::
+
+    OPEN  slack        41 of 42 items passed, 1330 s
+            fail setup/func/SS: -0.002613 ns (at least 0), next_fill_rsp_data[89] to
+                 u_gather.u_cache_next.u_receive.edge_data[89]$_DFF_P_/D; 6 of 84643
+                 endpoints miss, by 0.005326 ns in all
+    figures: period_ns=0.74074 setup_slack_ns=-0.002613 hold_slack_ns=0.006183
+
+with every electrical item met. A further setup repair after the hold repair
+changed nothing. The whole sign-off run was not repeated on this database,
+so its record below is of the third setting.
