@@ -206,3 +206,20 @@ checks give::
 with every electrical item met. A further setup repair after the hold repair
 changed nothing. The whole sign-off run was not repeated on this database,
 so its record below is of the third setting.
+
+Whole sign-off run of the ECO
+-----------------------------
+
+``signoff run signoff/frc.toml -D variant=eco -j 4 --record`` on the ECO
+database of the third setting (commit ``640db1d``). When this record was
+written it had passed lock, placement, size, design, structure, grid, the
+frozen check (outline, pins, pin order, ports and macro placement against
+the base's frame), equivalence, macros, LVS, crossings (8 of 8), electrical
+(19 of 19), parasitics, corners, coverage, power, IR drop and the bench, and
+slack stood open on the listed setup miss::
+
+    OPEN  slack        41 of 42 items passed, 1390 s
+            fail setup/func/SS: -0.012996 ns (at least 0), next_fill_rsp_data[143] to
+                 u_gather.u_cache_next.u_receive.edge_data[143]$_DFF_P_/D; 267 of 84643
+                 endpoints miss, by 1.62 ns in all
+
