@@ -211,15 +211,27 @@ Whole sign-off run of the ECO
 -----------------------------
 
 ``signoff run signoff/frc.toml -D variant=eco -j 4 --record`` on the ECO
-database of the third setting (commit ``640db1d``). When this record was
-written it had passed lock, placement, size, design, structure, grid, the
-frozen check (outline, pins, pin order, ports and macro placement against
-the base's frame), equivalence, macros, LVS, crossings (8 of 8), electrical
-(19 of 19), parasitics, corners, coverage, power, IR drop and the bench, and
-slack stood open on the listed setup miss::
+database of the third setting (commit ``640db1d``) took 110 minutes and
+ended::
 
     OPEN  slack        41 of 42 items passed, 1390 s
             fail setup/func/SS: -0.012996 ns (at least 0), next_fill_rsp_data[143] to
                  u_gather.u_cache_next.u_receive.edge_data[143]$_DFF_P_/D; 267 of 84643
                  endpoints miss, by 1.62 ns in all
+    PASS  drc          3 of 3 items passed, 6494 s
+    PASS  mutants      2 of 2 items passed, 6622 s
+    figures: ... cell_area_um2=24575 ... power_mw=339.24 period_ns=0.74074
+             setup_slack_ns=-0.012996 hold_slack_ns=0.008379 ...
+    SIGNOFF OPEN frc-eco (not signed off): 28 passed; open: slack;
+             not applicable: antenna, rebuilt, levels, faults, record
 
+Every check but slack passed: lock, placement, size, design, structure,
+grid, the frozen check (outline, pins, pin order, ports and macro placement
+against the base's frame), equivalence, macros, LVS, crossings (8 of 8),
+electrical (19 of 19), parasitics, corners, coverage, power, IR drop, the
+bench, the RTL comparison, exceptions, constraints, clocks, SDC, gate-level
+simulation (24 of 24), routing, DRC, mutants and goals. Slack is open on the
+listed setup miss, which the committed stage, reading its constraints again
+after each extraction, brings to -2.6 ps on 6 endpoints in the slack check
+above; the whole run was not repeated on that database. ``runs/signoff.csv``
+holds the figures of both whole runs.
