@@ -57,14 +57,19 @@ and after, the router's DRC report and ``figures.txt``. The steps are:
    SLVT at the next drive up where the library has one, because LVT made
    a carry chain of drive-1 cells about 15% slower on the trial. The
    hold buffers have no larger drive and become ``BUFx2`` of their flavour.
+#. Free the input buffers of the fill and vector ports whose paths have
+   less than the 15 ps setup margin. The flow keeps every port buffer from
+   repair, and many of these stand 20 to 80 um from their pins and edge
+   registers, where a drive-3 buffer passes a slow edge on to the hold
+   buffers behind it.
 #. Legalize with every unchanged cell locked, so that only swapped cells
    that no longer fit move.
 #. Open an incremental global route, repair slew and load, repair setup in
    functional operation with 15 ps of margin, then hold with the test
-   controls free and 3 ps of margin at both corners. On the ECO of run 025
-   sign-off read the input register paths about 10 ps worse than this stage
-   and hold 7 ps better, and a 10 ps hold margin put hold buffers on input
-   register paths that then missed setup.
+   controls free and 3 ps of margin at both corners. Hold repair only mends
+   ends under its margin. Padding ends that met hold narrowly put 137 hold
+   buffers on the input register paths of the fill responses and took six of
+   them to -2.6 ps of setup at sign-off.
    Legalize again in the same way and close the global route.
 #. Remove the wires of every net whose pins changed or whose cells moved
    or changed footprint. Flavour swaps keep every pin shape, so their nets
@@ -96,10 +101,10 @@ without barred cells, so that a banned instance left in the layout has no
 view and fails placement.
 
 The frozen start is the frame of the base DEF (outline, rows, tracks, pins
-and the 40 macros), which ``eco/base_frame.tcl`` writes. The base DEF itself
-cannot serve, because it holds banned cells that the updated views cannot
-read. Outline, pins, pin order and ports are kept, and frozen placement
-covers the macros alone. Cell swaps, resizing and buffers are expected, so
+and the 40 macros), which ``eco/base_frame.tcl`` writes. With the whole base
+DEF as the start, frozen placement would cover every standard cell. Outline,
+pins, pin order and ports are kept, and frozen placement covers the macros
+alone. Cell swaps, resizing and buffers are expected, so
 the logic and placement of standard cells are not frozen, and equivalence
 with the synthesized netlist holds the function. The sign-off figures
 ``cells_added`` and ``nets_rerouted`` count against the frame, so the ECO's
@@ -126,25 +131,28 @@ the higher wire capacitance.
      - 0
    * - Setup WNS, SS
      - -3.8
-     - -2.5
+     - -2.6
    * - Setup TNS, SS
      - -7.7
-     - -5.1
+     - -2.6
    * - Hold WNS, SS
      - 23.2
      - 23.2
    * - Setup WNS, FF
      - 95.7
-     - 97.1
+     - 97.9
    * - Hold WNS, FF
      - 6.9
-     - 7.6
+     - 6.9
+   * - Input buffers freed
+     -
+     - 70
    * - Cells changed / added
      -
-     - 120 / 137
+     - 9 / 0
    * - Nets rerouted
      -
-     - 512
+     - 19
    * - Router DRC violations
      - 0
      - 0
@@ -153,20 +161,21 @@ the higher wire capacitance.
      - 13.5%
    * - Run time of the stage
      -
-     - 52 s
+     - 64 s
 
-Sign-off's slack and electrical checks of this database give setup -2.6 ps
-on 6 endpoints (5.3 ps in all) at SS, the worst on the edge register of
-``next_fill_rsp_data[89]``, hold +6.2 ps, and no electrical miss. The stage
-now reads its worst setup slack (-2.5 ps) within 0.1 ps of sign-off. The base of run
-025 meets setup by 5.0 ps.
+The stage's one remaining miss is the enable of ``clockgate$_144``, whose
+setup the router's timer takes as 111.8 ps, and which setup repair left at
+-3.1 ps. Sign-off's slack and electrical checks of this database
+(``--only slack,electrical``) pass: setup +2.8 ps at SS, worst on the edge
+registers of the fill response inputs, and hold +5.4 ps at FF, with no
+electrical miss. The base of run 025 meets setup by 5.0 ps.
 
-Before the constraints were read again after each extraction, the stage
-computed its port budgets from the clock arrivals of the base without the
-update's wire values and read the input register paths about 10 ps better
-than sign-off. Three settings of its repair then left 16.1, 12.6 and 13.0 ps
-of setup on up to 334 endpoints (``runs/009-second-review-closure.rst``),
-and the whole sign-off run of the ECO was made on the last of them. The
-figures on the frozen netlist of run 022 are in
-``runs/eco-3-frozen-base.rst`` and those of the trial that first tested the
-stage in ``runs/eco-2-flowtrial.rst``.
+Two earlier settings of the stage missed setup at sign-off. With hold repair
+padding every narrow end, 137 hold buffers and 113 resized cells left -2.6 ps
+on 6 endpoints. Before the constraints were read again after each
+extraction, the stage computed its port budgets from the clock arrivals of
+the base without the update's wire values, and three settings of its repair
+left 16.1, 12.6 and 13.0 ps of setup on up to 334 endpoints
+(``runs/009-second-review-closure.rst``). The figures on the frozen netlist
+of run 022 are in ``runs/eco-3-frozen-base.rst`` and those of the trial that
+first tested the stage in ``runs/eco-2-flowtrial.rst``.

@@ -3,6 +3,7 @@ set kit $::env(ECO_KIT)
 set results $::env(ECO_RESULTS)
 set rules [file join $kit rcx_patterns.rules]
 set extract_args [expr {[info exists ::env(ECO_EXTRACT_ARGS)] ? $::env(ECO_EXTRACT_ARGS) : ""}]
+set hold_args [expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : ""}]
 file mkdir $results
 set_thread_count $::env(ECO_THREADS)
 set started [clock seconds]
@@ -199,6 +200,30 @@ if {$failed > 0} {
   error "eco: $failed banned instances found no replacement"
 }
 
+# INPUT BUFFERS FREED FOR REPAIR
+# The flow keeps every port buffer from repair. Many input buffers of the fill
+# and vector ports stand 20 to 80 um from their pins and edge registers, and
+# with the updated wire values a drive-3 buffer there passes a slow edge to
+# the hold buffers behind it. Those on a path under the setup margin are
+# freed, so that setup repair can size them.
+set eco_setup_margin 15
+set freed_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![regexp {^(prev_fill_|next_fill_|vec_)} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[regexp {^BUF} [[$inst getMaster] getName]] && [output_slack $inst] < $eco_setup_margin} {
+    $inst setDoNotTouch 0
+    incr freed_buffers
+  }
+}
+puts "eco: $freed_buffers input buffers freed for repair"
+
 # LEGALIZATION WITH THE START LOCKED
 # Only the swapped cells and what repair adds may move. Cells that were
 # placed go back to PLACED afterwards, so the database stays editable.
@@ -228,14 +253,15 @@ legalize
 # the new nets on their global routes. Setup is repaired in functional
 # operation, with both test controls held low by the constraints. Hold
 # repair frees them, so that the shift paths keep their margin as in the flow.
-# A 10 ps hold margin put hold buffers on input register paths that then
-# missed setup at sign-off, so setup is repaired to 15 ps and hold to 3 ps.
+# Hold buffers that padded input register paths which already met hold took
+# those paths below setup at sign-off (-2.6 ps on 6 endpoints), so hold repair
+# only mends paths under its 3 ps margin.
 global_route -start_incremental -allow_congestion
 repair_design
-repair_timing -setup -setup_margin 15
+repair_timing -setup -setup_margin $eco_setup_margin
 set test_controls [get_ports {test_mode scan_en}]
 unset_case_analysis $test_controls
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin 3 {*}$hold_args
 set_case_analysis 0 $test_controls
 legalize
 global_route -end_incremental
@@ -353,6 +379,7 @@ foreach corner {slow fast} {
 }
 puts $channel "cells_changed $cells_changed"
 puts $channel "cells_added $cells_added"
+puts $channel "input_buffers_freed $freed_buffers"
 puts $channel "nets_rerouted $rerouted"
 puts $channel "router_drc $drc_count"
 puts $channel "antenna_nets $antenna_nets"

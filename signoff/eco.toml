@@ -6,7 +6,7 @@ gds = "build/eco/results/eco.gds"
 [frozen]
 start = "build/eco/base_frame.def"
 keep = ["outline", "pins", "pin_order", "ports", "placement"]
-reason = "The start is the frame of the base DEF (outline, rows, pins and macros), because the base holds banned cells that the updated cell views cannot read. Placement so covers the macros alone: standard cells are swapped, resized and added by the ECO, and equivalence with the synthesized netlist holds the function."
+reason = "The start is the frame of the base DEF (outline, rows, pins and macros), so that placement covers the macros alone: standard cells are swapped, resized and added by the ECO, and equivalence with the synthesized netlist holds the function."
 
 # UPDATED EXTRACTION
 [[corner]]
