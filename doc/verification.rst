@@ -176,10 +176,12 @@ Runs
      - A 64 x 96 frame panned by (8, 4) pixels, then three small frames
        whose cell (0,0) samples pixels 13 to 15 of rows 5 to 7 of block
        (1, 0) in the previous image, and in the second of them also in the
-       next image
+       next image, then a 4 x 32 frame with 100-cycle fills in which a
+       fill's row 3 lands while the bank of row 3 and odd word columns is
+       read in every cycle
      - Blocks of rows 12 to 15, which share their sets between block
-       columns 7 and 15, and a first cell that waits for the last beat of
-       its block
+       columns 7 and 15, a first cell that waits for the last beat of
+       its block, and a cell that needs a row whose bank write waits
    * - ``slow_core``
      - A 2 x 2050 frame and a 24 x 20 frame, random vectors, core clock at
        3 ns
@@ -342,14 +344,14 @@ sequence bit, no ERROR response, and output bubbles of 1%.
 Mutants
 -------
 
-The mutant check has not been run again since the directed cases of the
-second review were added. What follows is from the twelve runs before them.
-
 The mutant check of the sign-off command left seven survivors against the
 first nine runs. We tried each on a patched copy of the RTL and wrote the
-three newest runs for those that change what Interface fixes. With all
-twelve runs the check catches 29 of the 30 mutants drawn over all modules and
-18 of the 20 in control logic. The retried prefetch below is no longer drawn
+three newest runs for those that change what Interface fixes. In the whole
+sign-off run of run 025 the check caught 29 of the 30 mutants drawn over all
+modules and 18 of the 20 in control logic. Its survivors were 26, 95 and 104
+below. A fifth frame of ``cache_sets`` was then written for 95, and a
+rebuilt copy of the mutated bench fails on it (frame 4, cell (3,20), beat 0)
+and passes without a mutant. The retried prefetch below is no longer drawn
 since the last changes to the cache tags, and its place went to a strip
 prefetch turn stuck at 1, which ``registers`` catches.
 
@@ -372,36 +374,47 @@ prefetch turn stuck at 1, which ``registers`` catches.
        frame of 2048 rows or more by 2048 rows. At the clocks of Interface
        the core takes it within 2.3 ns, before the bit clears
      - ``slow_core``
-   * - Block tag of the reservation of one bank of block row 3 never
-       written, previous image
+   * - Block tag of the reservation of bank 7 (block row 3, odd word
+       columns) never written, previous image (95)
      - A block counts as written while that bank still waits to write its
        row 3 words, so a cell that needs them can read stale data
-     - Nothing, see below
+     - ``cache_sets``, fifth frame
    * - Sample hand-over stage ready only when the stage behind it is ready
-     - Pixel timing under sink back-pressure alone
+       (26)
+     - Pixel beat timing under sink back-pressure alone
      - Nothing. Interface leaves output timing free, and with the sink
        always ready the output skid never fills, so the stage behaves
        exactly as before
    * - Deferred strip-start prefetch of the next image never retried
      - Throughput alone
      - Nothing, see below
-   * - Read register of forward field bank 3 loading in every cycle
+   * - Read register of forward field bank 3 loading in every cycle (104)
      - None
      - Nothing. Both readers of the bank take its data exactly two cycles
        after their read, and the register holds that read's data then in
        either form
 
-The bank's write waits only while the bank is read, and the stale read needs
-the bank read in every cycle from the arrival of row 3 until a cell that
-needs it leaves the queue, about seven cycles. Cells of one column step two
-pixel rows apart, so uniform motion reads a row 3 bank in at most two cycles
-of four, and a cell that waits for a block stops all reads. A first directed
-field, in which eight consecutive cells of each column sample rows 2 to 4 of
-their blocks, did not reach it on a patched copy with either bank of row 3,
-at fill latencies from 1 to 160 cycles. The fill must also land while those
-cells read, and no run does that yet. The small frames of ``cache_sets`` catch the same fault on the banks of
-block row 7, where the cell that waits for the last beat reads them two
-cycles after it leaves.
+The bank's write waits only while the bank is read, so the stale read of 95
+needs the bank read alone in every cycle from the arrival of row 3 until a
+cell that needs the row leaves the queue. The fifth frame of ``cache_sets``
+is 4 x 32 cells at PHASE 128 and drops every backward candidate, so each
+pixel is the previous-image sample. Its last column samples the last pixel
+column, so its cells read odd word columns only, and its candidates are
+reordered so that cell 7 waits at the head of the queue for block row 7,
+the twelve cells behind it read row 3 of cached blocks in every cycle, and
+cell 20 reads row 3 of block row 7. Fills take 100 cycles in this frame,
+more than the lookup runs ahead of the queue. The test depends on that
+timing: a longer lookup lead would leave it passing without reaching the
+fault. It also misses the case in which the register's start value equals
+the block's set (1 in 128 starts).
+
+Mutant 26 refuses a cell only in a cycle in which the stage is empty and its
+output skid is full. The twelve runs meet that in four cycles (``stress``,
+``core_reset`` and ``proj_hazards``), where only pixel beat timing moves. For
+104 a shadow register compared at every use of the bank (about 30,000 in the
+twelve runs) never differed, and the ports of every run matched the
+unmutated design in every cycle. The sign-off proof of 104 did not finish in
+its time limit. Both stay in the pending list.
 
 The retried strip-start prefetch matters only when the sets that the first
 blocks of the next strip need are still in use at the end of a strip. We ran

@@ -1472,8 +1472,57 @@ module frc_tb;
     check_counters(2);
   endtask
 
-  // Cache sets of block rows 12 to 15, then first cells that wait for the
-  // last row of their block.
+  // A fill whose row 3 arrives while the bank of row 3 and odd word columns
+  // is read in every cycle, so that its write waits, and a cell right behind
+  // those reads that needs the row. The frame is 4 x 32 and drops every
+  // backward candidate, so each pixel is the previous-image sample. Columns 0
+  // to 2 pan down by 9 rows and leave block rows 6 and 7 unused. Column 3
+  // samples pixel column 6, the last, so its cells read odd word columns only.
+  // Its candidates stay in their column in a new order: cell 7 waits for rows
+  // 0 and 1 of block row 7, the 12 cells behind it read row 3 of cached
+  // blocks, and cell 20 reads row 3 of block row 7. Fills take 100 cycles,
+  // more than the lookup runs ahead of the queue, so cell 7 waits at its head.
+  function automatic frc_frame bank_row_frame();
+    frc_frame frame;
+    int source[32];
+    int offset[32];
+    int early[7] = '{2, 3, 6, 7, 10, 11, 14};
+    int group[12] = '{0, 1, 4, 5, 8, 9, 12, 13, 16, 17, 20, 21};
+    int late[11] = '{15, 18, 19, 22, 23, 24, 25, 26, 28, 30, 31};
+    frame = new(4, 32, 128, 16, 105);
+
+    // source row of each target row, and its offset in 1/8 pixel upwards
+    foreach (early[i]) begin
+      source[i] = early[i];
+      offset[i] = 0;
+    end
+    source[7] = 27;
+    offset[7] = -8;
+    foreach (group[i]) begin
+      source[8 + i] = group[i];
+      offset[8 + i] = -8;
+    end
+    source[20] = 29;
+    offset[20] = 0;
+    foreach (late[i]) begin
+      source[21 + i] = late[i];
+      offset[21 + i] = 0;
+    end
+
+    for (int cy = 0; cy < 32; cy++) begin
+      for (int cx = 0; cx < 3; cx++) frame.set_cell(cx, cy, 0, 144, 40, 511, 0, 40);
+    end
+    // The candidate of source row s goes to target row t and samples row
+    // 2s - offset/8. Cell 7 has the highest cost, so that no hole of column
+    // 2 takes its vector and fetches block rows 6 and 7 early.
+    foreach (source[t]) begin
+      frame.set_cell(3, source[t], 0, 16 * (t - source[t]) + offset[t], (t == 7) ? 200 : 100, 511, 0, 40);
+    end
+    return frame;
+  endfunction
+
+  // Cache sets of block rows 12 to 15, first cells that wait for the last row
+  // of their block, and a cell that needs a row whose bank write waits.
   task automatic test_cache_sets();
     frc_frame frame;
 
@@ -1491,7 +1540,11 @@ module frc_tb;
     queue_frame(frame);
     queue_frame(pan_frame(16, 8, 128, 16, 104, -104, -40, 40));
     wait_frames_done(4);
-    check_counters(4);
+    fill_latency_min = 100;
+    fill_latency_max = 100;
+    queue_frame(bank_row_frame());
+    wait_frames_done(5);
+    check_counters(5);
   endtask
 
   initial begin
