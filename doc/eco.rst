@@ -165,10 +165,11 @@ the higher wire capacitance.
 
 The stage's one remaining miss is the enable of ``clockgate$_144``, whose
 setup the router's timer takes as 111.8 ps, and which setup repair left at
--3.1 ps. Sign-off's slack and electrical checks of this database
-(``--only slack,electrical``) pass: setup +2.8 ps at SS, worst on the edge
-registers of the fill response inputs, and hold +5.4 ps at FF, with no
-electrical miss. The base of run 025 meets setup by 5.0 ps.
+-3.1 ps. The whole sign-off run of this database ended in SIGNOFF PASS,
+with setup +2.8 ps at SS, worst on the edge registers of the fill response
+inputs, hold +5.4 ps at FF, no electrical miss, and the frozen outline, pins
+and macros kept (``runs/010-signoff-base-and-eco.rst``). The base of run 025
+meets setup by 5.0 ps.
 
 Two earlier settings of the stage missed setup at sign-off. With hold repair
 padding every narrow end, 137 hold buffers and 113 resized cells left -2.6 ps

@@ -351,7 +351,9 @@ sign-off run of run 025 the check caught 29 of the 30 mutants drawn over all
 modules and 18 of the 20 in control logic. Its survivors were 26, 95 and 104
 below. A fifth frame of ``cache_sets`` was then written for 95, and a
 rebuilt copy of the mutated bench fails on it (frame 4, cell (3,20), beat 0)
-and passes without a mutant. The retried prefetch below is no longer drawn
+and passes without a mutant. With it, the mutant check of both sign-off runs
+in ``runs/010-signoff-base-and-eco.rst`` caught 29 of 30 and 19 of 20, and
+only 26 and 104 survived. The retried prefetch below is no longer drawn
 since the last changes to the cache tags, and its place went to a strip
 prefetch turn stuck at 1, which ``registers`` catches.
 

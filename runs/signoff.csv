@@ -16,16 +16,16 @@ frc-base,timed_endpoints,169683
 frc-base,wire_length_um,1.39636e+06
 frc-eco,bench_cycles,8083
 frc-eco,bench_pixels_per_lane_cycle,1
-frc-eco,cell_area_um2,24574.6
+frc-eco,cell_area_um2,24542.9
 frc-eco,core_area_um2,63707.2
 frc-eco,die_area_um2,65937.6
 frc-eco,excepted_endpoints,2524
 frc-eco,exceptions,20
-frc-eco,hold_slack_ns,0.008379
+frc-eco,hold_slack_ns,0.005369
 frc-eco,max_delays_ns,13.2407
 frc-eco,period_ns,0.74074
-frc-eco,power_mw,339.236
-frc-eco,setup_slack_ns,-0.012996
+frc-eco,power_mw,339.186
+frc-eco,setup_slack_ns,0.002765
 frc-eco,synth_cells,114056
 frc-eco,timed_endpoints,169683
-frc-eco,wire_length_um,1.39604e+06
+frc-eco,wire_length_um,1.3956e+06

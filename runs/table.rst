@@ -294,6 +294,17 @@ DRC the detailed router's.
      - 0
      - 63,707
      - :doc:`009-second-review-closure`
+   * - 025 ECO, final
+     - as 025
+     - ECO with input buffers freed and hold repair of misses only, and its
+       whole sign-off run (SIGNOFF PASS)
+     - -2.6
+     - -2.6
+     - 6.9
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`010-signoff-base-and-eco`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
