@@ -59,7 +59,7 @@ and after, the router's DRC report and ``figures.txt``. The steps are:
    hold buffers have no larger drive and become ``BUFx2`` of their flavour.
 #. Free the input buffers of the fill and vector ports whose paths have
    less than the 15 ps setup margin. The flow keeps every port buffer from
-   repair, and many of these stand 20 to 80 um from their pins and edge
+   repair, and many of these stand 20 to 84 um from their pins and edge
    registers, where a drive-3 buffer passes a slow edge on to the hold
    buffers behind it.
 #. Legalize with every unchanged cell locked, so that only swapped cells

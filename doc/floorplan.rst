@@ -306,7 +306,7 @@ beside the pin and takes ``test_mode`` from a buffer of its own.
 
 The input registers beside their pins have short input paths, and hold
 repair puts two or three hold buffers on many of them. The port buffers in
-front of them are not moved with them, and many stay 20 to 80 um away, where
+front of them are not moved with them, and many stay 20 to 84 um away, where
 global placement put them for the register's first place (134 of the
 ``next_fill_rsp_data`` buffers are over 20 um from their pins). On the base
 these paths meet setup by 5.0 ps, but with the kit update's slower wires they

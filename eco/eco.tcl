@@ -202,7 +202,7 @@ if {$failed > 0} {
 
 # INPUT BUFFERS FREED FOR REPAIR
 # The flow keeps every port buffer from repair. Many input buffers of the fill
-# and vector ports stand 20 to 80 um from their pins and edge registers, and
+# and vector ports stand 20 to 84 um from their pins and edge registers, and
 # with the updated wire values a drive-3 buffer there passes a slow edge to
 # the hold buffers behind it. Those on a path under the setup margin are
 # freed, so that setup repair can size them.

@@ -41,7 +41,7 @@ ECO
 The ECO database of the previous stage setting missed setup at SS by 2.6 ps
 on 6 endpoints in sign-off's slack check, each the edge register of a fill
 response input. These paths run from the pin through the input buffer, which
-the flow keeps from repair and which stands 20 to 80 um away, to two or three
+the flow keeps from repair and which stands 20 to 84 um away, to two or three
 hold buffers beside the register. The stage's hold repair padded every end
 that met hold narrowly, and its 137 buffers and 113 resized cells took those
 paths below setup, although the stage's own start met hold by 6.9 ps at FF.
