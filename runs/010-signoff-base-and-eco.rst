@@ -129,14 +129,18 @@ mode and corner, with the base's for comparison:
 IR drop was 1.16%, the clock skew 48.8 ps and the port skew 19.5 ps, against
 1.16%, 47.8 ps and 19.4 ps on the base.
 
+CI
+--
+
+``.ci/run`` in a fresh clone with an empty HOME at commit 930a9a8 passed all
+8 steps in 79 minutes (function 427 s, layout 552 s, early checks 213 s,
+layout sign-off checks 3,485 s, equivalence 71 s, target check 24 s), and
+rebuilt the synthesized netlist and the routed DEF of run 025 byte for byte.
+
 Not run
 -------
 
-- The ECO stage is not part of CI. ``.ci/run`` in a fresh clone with an
-  empty HOME at commit 930a9a8 passed all 8 steps in 79 minutes (function
-  427 s, layout 552 s, early checks 213 s, layout sign-off checks 3,485 s,
-  equivalence 71 s, target check 24 s) and rebuilt the synthesized netlist
-  and the routed DEF of run 025 byte for byte.
+- The ECO stage is not part of CI; ``make signoff`` runs it.
 - The flow still leaves the fill and vector input buffers where global
   placement put them. Moving them to their pins in the base would give the
   ECO more margin, but would change the signed-off base, and was not tried.
