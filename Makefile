@@ -56,7 +56,7 @@ ci:
 
 # SIGN-OFF
 clean-build:
-	rm -rf build/synth build/flow build/eco build/signoff build/eqcheck build/checks
+	rm -rf build/synth build/flow build/eco build/signoff $(EQ_DIR) build/checks
 
 signoff: clean-build
 	$(MAKE) layout
