@@ -375,9 +375,15 @@ current strip instead. While the lookup passes column 0 of a strip it keeps
 the bounding box of the blocks those cells use. At the first cell of column
 ``W - 8`` (column 1 for ``W`` up to 9), if the frame has a further strip, it
 fetches two block columns from the left of that box, moved down by eight block
-rows and limited to ten block rows and to the frame. Under a uniform pan this
-is what the next strip starts with, and its first cells fetch the column after
-as their column ahead.
+rows and limited to ten block rows and to the frame. Under a uniform pan with
+no vertical projection this is what the next strip starts with, and its first
+cells fetch the column after as their column ahead. The window falls short in
+two cases, both measured as throughput shortfalls (Verification, section
+"Mutants"). With a vertical projection of two cells or more, the rows at a
+strip's edge get the zero vector from hole fill, so the box's left edge comes
+from cells that do not move and the window misses the blocks of the moving
+rows. With an upward sample offset, the next strip's first block row is one
+above the window.
 
 The end of a strip often uses sets that the start of the next one needs. A
 strip block is therefore not allocated while its set is busy, nor while the

@@ -437,6 +437,28 @@ The bench holds 1.0 only in ``workload`` and in the short strips of
 ``tall_frame``, whose vertical motion is 4 pixels, and prints the other
 figures.
 
+We traced the shortfalls in scratch simulations outside the bench (Verilator,
+the bench's options, 32-cycle fills). On the 64 x 64 frame every lost cycle
+(101) falls in column 0 of the second strip, and on the 36 x 96 frame at
+PHASE 128, 132 and 140 fall in column 0 of the second and third strips, with
+52 more at hole-filled cells of row 31. Those cells wait on demand misses
+that the strip-start prefetch should have covered. Candidates that land
+outside a strip are dropped and hole fill reaches one cell deep, so with a
+vertical projection of two cells or more the edge rows of each strip get the
+zero vector. The box of column 0 then takes its left edge from those rows,
+and the prefetch fetched block columns 0 and 1 where the moving rows use
+block column 4. In the 256 x 64 frame the first block row of the second
+strip's moving cells lies one above the window, which starts eight block rows
+below the box's top. A trial in a scratch copy of the RTL took the box's left
+edge from row 16 of column 0 and started the window one block row higher. It
+gave 1.0000 on the 256 x 64 frame, 0.9990 on the 64 x 64 frame and 0.942 on
+the 36 x 96 frame, where a second effect remains: on frames wider than the
+cache window, the strip end and the next strip's prefetch compete for the
+same sets. The twelve runs still passed with it, but the unbounded figures of
+several random runs moved by up to 0.1 either way, and PHASE 64 on the
+36 x 96 frame fell from 0.951 to 0.944. It has not been adopted, synthesized
+or laid out.
+
 Limits
 ------
 
