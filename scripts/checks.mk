@@ -29,7 +29,7 @@ $(CHECK_CELLS): $(CHECK_CELL_SOURCES)
 	  done; done; } > $@.tmp
 	mv $@.tmp $@
 
-.PHONY: check-targets check-reset-x check-scan check-cases
+.PHONY: check-targets check-reset-x check-scan check-cases throughput
 
 # FLOORPLAN AND SCAN TARGETS
 # Utilization and region density are targets of the first placement, so the
@@ -87,6 +87,22 @@ check-scan: $(CHECK_CELLS)
 	$(call check_sim_netlist,scan_shift,+incdir+$(CHECK_SCAN_DIR) scripts/scan_shift.sv $(CHECK_SCAN_NETLIST) $(CHECK_SRAM_MODEL) $(CHECK_CELLS),$(CHECK_SCAN_DIR)/shift.log) \
 	  || { grep -E 'scan-shift|ERROR|error' $(CHECK_SCAN_DIR)/shift.log | head -40; exit 1; }
 	grep 'scan-shift: PASS' $(CHECK_SCAN_DIR)/shift.log
+
+# THROUGHPUT SWEEP
+# Uniform pans under the throughput conditions of Interface, outside CI
+# (about 15 minutes on 8 threads). The bench is built afresh on every call.
+TPUT_DIR ?= build/throughput
+TPUT_JOBS ?= 8
+TPUT_CASES ?= tests/cases/throughput/pans.txt
+TPUT_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+throughput: $(CHECK_CELLS)
+	@test -n "$(CHECK_RTL_FILES)" -a -n "$(TPUT_BENCH_FILES)" || { echo "throughput: no sources in design.json"; exit 1; }
+	mkdir -p $(TPUT_DIR)
+	$(call sim_bench_build,$(TPUT_DIR)/bench,$(CHECK_CELLS) $(CHECK_RTL_FILES) $(TPUT_BENCH_FILES),$(TPUT_DIR)/bench.log) \
+	  || { tail $(TPUT_DIR)/bench.log; exit 1; }
+	python3 scripts/throughput_sweep.py --bench $(TPUT_DIR)/bench/bench --cases $(TPUT_CASES) \
+	  --out $(TPUT_DIR) --jobs $(TPUT_JOBS)
 
 # BAD INPUTS
 # Each check is run on inputs that must pass and on inputs that must fail,
@@ -165,3 +181,12 @@ check-cases: $(CHECK_CELLS)
 	  grep -q 'scan-shift: chain 5: ' $(CHECK_CASES_DIR)/scan_mode_inverted/trace.log \
 	    || { echo "cases: scan_mode_inverted failed for another reason"; cat $(CHECK_CASES_DIR)/scan_mode_inverted/trace.log; exit 1; }; \
 	  echo "cases: frc_scan_mode_inverted.v fails the chain trace as it should: $$(grep -m1 'scan-shift: chain 5: ' $(CHECK_CASES_DIR)/scan_mode_inverted/trace.log)"
+	@for entry in good:0 miss:1 no_figure:2 bench_fail:2 bad_line:2; do \
+	  case=$${entry%%:*}; want=$${entry#*:}; \
+	  python3 scripts/throughput_sweep.py --bench tests/cases/throughput/fake_bench.sh \
+	    --cases tests/cases/throughput/$$case.txt --out $(CHECK_CASES_DIR)/throughput_$$case --jobs 2 \
+	    > $(CHECK_CASES_DIR)/throughput_$$case.log 2>&1; got=$$?; \
+	  [ $$got = $$want ] || { echo "cases: throughput sweep on $$case.txt ended $$got, not $$want"; \
+	    cat $(CHECK_CASES_DIR)/throughput_$$case.log; exit 1; }; \
+	  echo "cases: throughput sweep on $$case.txt ends $$want as it should: $$(tail -1 $(CHECK_CASES_DIR)/throughput_$$case.log)"; \
+	done

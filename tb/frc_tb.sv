@@ -777,6 +777,28 @@ module frc_tb;
     if (figure_min < 1.0) fail($sformatf("throughput %0.4f is below 1.0", figure_min));
   endtask
 
+  // One uniform pan under the throughput conditions of Interface, for the
+  // throughput sweep outside the twelve runs. The frame size in cells, the
+  // phase and the forward vector in quarter pixels come from plusargs; the
+  // backward vector is its negation. The figure is printed, not bounded: the
+  // sweep script judges it.
+  task automatic test_pan();
+    int width;
+    int height;
+    int phase;
+    int vx;
+    int vy;
+    if (!$value$plusargs("pan_width=%d", width)) width = 64;
+    if (!$value$plusargs("pan_height=%d", height)) height = 96;
+    if (!$value$plusargs("pan_phase=%d", phase)) phase = 128;
+    if (!$value$plusargs("pan_vx=%d", vx)) vx = 384;
+    if (!$value$plusargs("pan_vy=%d", vy)) vy = 16;
+    queue_frame(pan_frame(width, height, phase, 16, 201, vx, vy, 40));
+    wait_frames_done(1);
+    $display("PAN width %0d height %0d phase %0d vx %0d vy %0d figure %0.6f", width, height, phase, vx, vy,
+             last_figure);
+  endtask
+
   task automatic test_stress();
     vec_valid_pct = 70;
     pix_ready_pct = 60;
@@ -1554,6 +1576,7 @@ module frc_tb;
     case (test_name)
       "workload": test_workload();
       "stress": test_stress();
+      "pan": test_pan();
       "core_reset": test_core_reset();
       "fabric_reset": test_fabric_reset();
       "registers": test_registers();
