@@ -310,6 +310,9 @@ front of them are not moved with them, and many stay 20 to 84 um away, where
 global placement put them for the register's first place (134 of the
 ``next_fill_rsp_data`` buffers are over 20 um from their pins). On the base
 these paths meet setup by 5.0 ps, but with the kit update's slower wires they
-are the ECO's worst setup paths (ECO, section "Results"). Moving the buffers
-with their registers would shorten them. It would change the signed-off base
-and has not been tried.
+are the ECO's worst setup paths (ECO, section "Results"). Run 026 moved the
+buffers with their registers. The input paths then lost the wire that had
+given them their hold time, hold repair put about one more hold buffer on
+each moved port, and the sign-off slack check read -2.4 ps of setup at SS on
+``next_fill_rsp_data[140]``, against +5.0 ps for run 025. The change was not
+adopted (``runs/026-port-buffers-at-pins.rst``).

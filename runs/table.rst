@@ -305,6 +305,17 @@ DRC the detailed router's.
      - 0
      - 63,707
      - :doc:`010-signoff-base-and-eco`
+   * - 026
+     - as 025
+     - GDS with each input register's port buffer moved beside its pin
+       (not adopted); slack from the sign-off slack check, not the flow
+     - -2.4
+     - n/a
+     - 4.2
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`026-port-buffers-at-pins`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
