@@ -7,7 +7,7 @@ reported only faults it could show. The throughput figures in the failing
 cases of rows O1 to B3 come from small cycle models written for the review
 and are estimates. Every fix is in the Specification.
 
-Rows A1 to A20 record the architecture changes made while the design was
+Rows A1 to A21 record the architecture changes made while the design was
 built, in the same form: the case in which the plan's version failed or cost
 too much, the change, and what covers it. Their figures come from the runs,
 model runs, syntheses and commits that each row names. An independent pass
@@ -453,6 +453,25 @@ table.
      - The request list takes demand misses first, then the lowest array.
      - ``tall_frame``, 16-row last strip of a 256 x 48 frame
      - passes (1.0000)
+   * - A21
+     - The throughput sweep of run 027 (350 uniform pans within Interface's
+       conditions) found two losses at strip starts and block column starts.
+       The strip prefetch kept only the sets of rows in column 0's box, which
+       at the left edge can hold only hole-filled cells, and took a set that
+       the strip's last cells still used (108 cycles at 3840 cells with the
+       workload's pan). And a lookup never allocated in the cycle after an
+       allocation, so when the first two cells of a column both started a new
+       block column the second waited (0.9950 at 256 cells, PHASE 200,
+       (0, 4) pixels).
+     - minor
+     - The keep rule takes the block rows that the strip's cells have used
+       since its first cell. A lookup may allocate in the cycle after an
+       allocation of one block when the request list has room for five.
+     - ``tall_frame``, (0, 4) pan on a 256 x 96 frame; ``cache_sets``,
+       workload's pan on a 512 x 96 frame; ``make throughput`` outside CI
+     - passes (1.0000 and 0.99936, against 0.9950 and 0.99675 before); the
+       sweep has 59 of 350 pans at 1.0 against 44, and the others stay in
+       the pending list
    * - S1
      - At a frame's end the next block column is prefetched although no cell
        uses it, and the fills are still in flight when every tag is

@@ -298,7 +298,14 @@ lookup apart from the 128 write enables.
   meets a demand miss in its array is dropped, and the next cell of the
   column asks for it again.
 - A cell that allocates commits only when the request list has room for four
-  more blocks, and the cycle after an allocation allocates nothing.
+  more blocks. The list counts a lookup's blocks only when they arrive, so
+  in the cycle after an allocation a cell may allocate only when that
+  allocation was one block, which leaves the slots as it arrives, and the
+  list has room for five. The freeze allowed no allocation in that cycle,
+  which cost a cycle whenever the first two cells of a column both started
+  a new block column (row A21). The Tile cache model lets a lookup allocate
+  in any cycle in which the list has room for its blocks, so its checks
+  take in both the old rule and the new one; it does not model the slots.
 - A pending fill is a reference of its own, apart from the live bit.
 
 Fill requests
@@ -387,7 +394,12 @@ above the window.
 
 The end of a strip often uses sets that the start of the next one needs. A
 strip block is therefore not allocated while its set is busy, nor while the
-set holds a block of this strip within two block columns of the cells. Such a
+set holds a block of this strip within two block columns of the cells. A
+block is of this strip when its row lies within the block rows that the
+strip's cells have used since its first cell. The freeze took these rows
+from column 0's box, which misses the rows of moving cells when column 0
+holds only hole-filled cells, and the prefetch then took sets that the
+strip's last cells still needed (row A21). Such a
 block waits in a short list, two per tag array, and is looked up again once
 its set is free. Without the list the first cells of each strip of a 48-pixel
 pan waited for one fill latency (Tile cache model, section "Strip-start
@@ -455,8 +467,8 @@ the 3.98 Gpixel/s of 8K at 120 Hz.
 
 ``LANES`` is 4. The frozen netlist has 109,765 cells, just under the sign-off
 flow's capacity of about 110,000 in one level, so the fallback to 2 lanes was
-not needed. The changes after the freeze (below) brought it to 114,096 cells,
-and the whole sign-off run of run 025 fitted at 4 jobs.
+not needed. The changes after the freeze (below) brought it to 114,355 cells,
+and the whole sign-off runs of runs 025 and 028 ran at 8 jobs.
 
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,10 +483,15 @@ failing test, named in its commit and in Design review:
   (row A18, from the sign-off timing report of a trial layout).
 - The fill request list takes demand misses first (row A20, from the failing
   ``tall_frame`` run).
+- The strip prefetch keeps the sets of the rows that the strip's cells have
+  used, and a lookup may allocate in the cycle after an allocation of one
+  block (row A21, from the throughput sweep of run 027, and the new frames
+  of ``tall_frame`` and ``cache_sets``, which the frozen RTL fails).
 
-The netlist of run 025 has 114,096 cells, 39,621 registers and 2,540 clock
-gates, with 45,992 um2 of area with the macros. The outline of the freeze
-was kept.
+The netlist of run 028 has 114,355 cells, 39,663 registers and 2,544 clock
+gates, with 46,028 um2 of area with the macros, as synthesis counts them
+(run 025: 114,096 cells, 39,621 registers, 2,540 clock gates, 45,992 um2).
+The outline of the freeze was kept.
 
 Clocks, resets and modes
 ------------------------

@@ -29,6 +29,7 @@ module cache_tags
 
   // FILL REQUESTS AND COMPLETION
   input  logic                      request_room,
+  input  logic                      request_room_next,
   output logic [3:0]                allocate,       // per tag array
   output logic [3:0]                allocate_demand,
   output logic [3:0][6:0]           allocate_set,
@@ -208,8 +209,15 @@ module cache_tags
     return (column >= held.blocks.left) && (column <= held.blocks.left + 10'd2);
   endfunction
 
+  // The rows of this strip are those that its cells have used so far, kept
+  // from the strip's first cell on. Column 0's box served here before, but
+  // at the left edge column 0 may hold only hole-filled cells, and the strip
+  // prefetch then took sets whose blocks the strip's moving cells still used.
+  logic [9:0] run_top;
+  logic [9:0] run_bottom;
+
   function automatic logic near_row(logic [9:0] row);
-    return (row >= box_top) && (row <= box_bottom);
+    return (row >= run_top) && (row <= run_bottom);
   endfunction
 
   logic [3:0][3:0]       row_valid;       // [array][bx[2:1]]
@@ -284,7 +292,12 @@ module cache_tags
   logic load;
   logic start_strip;
 
-  assign commit = active & !(|stall) & ((request_room & !(|commit_alloc)) | !(|{demand_new, ahead_new})) &
+  logic one_alloc;
+
+  assign one_alloc = (commit_alloc != 4'd0) & ((commit_alloc & (commit_alloc - 4'd1)) == 4'd0);
+  assign commit = active & !(|stall) &
+                  ((request_room & !(|commit_alloc)) | (request_room_next & one_alloc) |
+                   !(|{demand_new, ahead_new})) &
                   !(demand & queue_full);
   assign flush = held_valid & !strip_active & held.sof & !flushed & queue_empty & !(|pending) & !(|commit_alloc);
   assign load = !held_valid | (commit & demand);
@@ -296,8 +309,12 @@ module cache_tags
   // demand miss in its array is dropped, and the next cell of the column
   // asks for it again. The tags, stamps, queue and request list take the
   // commit from registers, which keeps the lookup apart from their write
-  // enables. The cycle after an allocation allocates nothing, because the
-  // request list counts the blocks only when they arrive.
+  // enables. The request list counts the blocks only when they arrive, so
+  // the cycle after an allocation allocates only when that allocation was
+  // one block, which leaves the list's slots as it arrives, and the list
+  // has room for one block more (request_room_next). Without this, the
+  // first two cells of a column that both start a new block column cost a
+  // cycle under vertical motion.
   logic [3:0]       commit_alloc;
   logic [3:0]       commit_demand;      // the block is a demand miss
   logic [3:0][6:0]  commit_set;
@@ -473,6 +490,17 @@ module cache_tags
       end
       if (held.strip_top || (held_bottom > box_bottom)) begin
         box_bottom <= held_bottom;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit & demand) begin
+      if ((held.first_column & held.strip_top) || (held.blocks.top < run_top)) begin
+        run_top <= held.blocks.top;
+      end
+      if ((held.first_column & held.strip_top) || (held_bottom > run_bottom)) begin
+        run_bottom <= held_bottom;
       end
     end
   end

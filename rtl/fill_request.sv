@@ -10,6 +10,7 @@ module fill_request (
   input  logic [3:0][12:0] allocate_tag,
   input  logic             seq,
   output logic             room,          // a lookup may allocate
+  output logic             room_next,     // also right after one block
 
   // REQUEST PORT
   output logic             req_valid,
@@ -104,11 +105,16 @@ module fill_request (
   end
 
   // Room for four more blocks, counted with those still in the slots.
+  // A lookup right after an allocation of one block may allocate too: that
+  // block leaves the slots in the cycle it arrives, and one place more is
+  // kept for it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 1'b0;
+      room_next <= 1'b0;
     end else begin
       room <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - 4));
+      room_next <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - 5));
     end
   end
 

@@ -135,6 +135,7 @@ module tile_cache
   logic [3:0][6:0]      probe_set;
   logic [5:0]           release_number;
   logic                 request_room;
+  logic                 request_room_next;
   logic [3:0]           allocate;
   logic [3:0]           allocate_demand;
   logic [3:0][6:0]      allocate_set;
@@ -166,6 +167,7 @@ module tile_cache
     .probe_set     (probe_set),
     .release_number (release_number),
     .request_room  (request_room),
+    .request_room_next (request_room_next),
     .allocate      (allocate),
     .allocate_demand (allocate_demand),
     .allocate_set  (allocate_set),
@@ -193,6 +195,7 @@ module tile_cache
     .allocate_tag (allocate_tag),
     .seq          (seq),
     .room         (request_room),
+    .room_next    (request_room_next),
     .req_valid    (req_valid),
     .req_ready    (req_ready),
     .req_addr     (req_addr),

@@ -1481,6 +1481,17 @@ module frc_tb;
         fail($sformatf("throughput %0.4f below 1.0 with a last strip of %0d rows", last_figure, short_rows[i]));
     end
     check_counters(4);
+
+    // A pan of three full strips on a frame 256 cells wide, so that the
+    // window holds a strip start. Under (0, 4) pixels at PHASE 200 the first
+    // two cells of each column start a new block column together; the
+    // throughput sweep of the frozen RTL gave 0.9950 (run 027).
+    queue_frame(pan_frame(256, 96, 200, 16, 96, 0, 16, 40));
+    wait_frames_done(5);
+    $display("three_strips_vertical pixels_per_lane_cycle %0.4f", last_figure);
+    if (last_figure < 1.0)
+      fail($sformatf("throughput %0.4f below 1.0 over a strip start", last_figure));
+    check_counters(5);
   endtask
 
   // A core clock slower than hclk, so the core takes its snapshot more than
@@ -1567,6 +1578,20 @@ module frc_tb;
     queue_frame(bank_row_frame());
     wait_frames_done(5);
     check_counters(5);
+
+    // The workload's pan over three full strips of a frame 512 cells wide.
+    // The strip prefetch must leave the sets whose blocks the strip's last
+    // cells still use: when it took one, each strip start lost 107 cycles
+    // (0.99675). The design loses 21 there (0.99936), which the pending list
+    // names, so the figure is held to 0.999, at most 32 cycles lost.
+    fill_latency_min = 32;
+    fill_latency_max = 32;
+    queue_frame(pan_frame(512, 96, 128, 16, 97, 384, 16, 40));
+    wait_frames_done(6);
+    $display("three_strips_workload_pan pixels_per_lane_cycle %0.5f", last_figure);
+    if (last_figure < 0.999)
+      fail($sformatf("throughput %0.5f below 0.999 over a strip start with the workload's pan", last_figure));
+    check_counters(6);
   endtask
 
   initial begin
