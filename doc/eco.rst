@@ -113,7 +113,7 @@ own figures are in ``figures.txt``.
 Results
 -------
 
-The figures below come from the ECO stage on the base of run 025, as
+The figures below come from the ECO stage on the base of run 028, as
 ``make eco`` wrote them to ``figures.txt``. Slack is in ps, from the router's
 extraction with the updated rules, in functional operation. The base already
 held no banned cell, because synthesis and the layout flow bar the cells that
@@ -130,46 +130,46 @@ the higher wire capacitance.
      - 0
      - 0
    * - Setup WNS, SS
-     - -3.8
-     - -2.6
+     - 1.8
+     - 6.2
    * - Setup TNS, SS
-     - -7.7
-     - -2.6
+     - 0.0
+     - 0.0
    * - Hold WNS, SS
-     - 23.2
-     - 23.2
+     - 15.7
+     - 14.6
    * - Setup WNS, FF
-     - 95.7
-     - 97.9
+     - 103.8
+     - 102.8
    * - Hold WNS, FF
-     - 6.9
-     - 6.9
+     - 3.8
+     - 2.8
    * - Input buffers freed
      -
-     - 70
+     - 29
    * - Cells changed / added
      -
-     - 9 / 0
+     - 657 / 466
    * - Nets rerouted
      -
-     - 19
+     - 2,062
    * - Router DRC violations
-     - 0
+     -
      - 0
    * - SLVT share
      -
-     - 13.5%
+     - 13.6%
    * - Run time of the stage
      -
-     - 64 s
+     - 57 s
 
-The stage's one remaining miss is the enable of ``clockgate$_144``, whose
-setup the router's timer takes as 111.8 ps, and which setup repair left at
--3.1 ps. The whole sign-off run of this database ended in SIGNOFF PASS,
-with setup +2.8 ps at SS, worst on the edge registers of the fill response
-inputs, hold +5.4 ps at FF, no electrical miss, and the frozen outline, pins
-and macros kept (``runs/010-signoff-base-and-eco.rst``). The base of run 025
-meets setup by 5.0 ps.
+On this base the start met setup by only 1.8 ps against the stage's 15 ps
+margin, so setup repair changed far more cells than on the base of run 025
+(9 changed, none added, 19 nets rerouted, which ended at -2.6 ps). The whole
+sign-off run of this database ended in SIGNOFF PASS, with setup +10.0 ps at
+SS, hold +3.9 ps at FF, no electrical miss, and the frozen outline, pins and
+macros kept (``runs/028-row-a21-signoff.rst``). The base of run 028 meets
+setup by 11.6 ps.
 
 Two earlier settings of the stage missed setup at sign-off. With hold repair
 padding every narrow end, 137 hold buffers and 113 resized cells left -2.6 ps

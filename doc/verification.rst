@@ -70,9 +70,9 @@ because Interface leaves it undefined before then.
 2.5 ns. ``slow_core`` sets the core clock to 3 ns with ``+core_ns``, slower
 than ``hclk``, because Interface makes the two clocks asynchronous. A watchdog
 ends every run after 100 us (``+watchdog_us``). Most frames are at most
-64 x 48 cells, so their second strip is 16 rows. ``cache_sets`` runs a frame
-of three strips, and ``tall_frame`` one of 65 and frames 128 and 256 cells
-wide.
+64 x 48 cells, so their second strip is 16 rows. ``cache_sets`` runs frames
+of three strips, one of them 512 cells wide, and ``tall_frame`` one of 65
+and frames 128 and 256 cells wide.
 
 Runs
 ----
@@ -166,22 +166,28 @@ Runs
      - One 16 x 2050 frame at PHASE 128, every forward and backward
        candidate past the horizontal limit. Then frames of 256 x 48,
        128 x 33 and 128 x 34 cells, whose last strips have 16, 1 and 2 rows,
-       under the throughput conditions of Interface with the workload's pan
+       under the throughput conditions of Interface with the workload's pan.
+       Then a 256 x 96 frame under the same conditions with (0, 4) pixels
+       at PHASE 200, whose window holds a strip start
      - The frame cut on a HEIGHT with bit 11 set, DROP_COUNT of 65,600
        (past the carry out of its low 16 bits). ``pixels_per_lane_cycle`` of
        the three frames, printed as ``short_strip``, ``short_strip_1`` and
        ``short_strip_2``. The first is held to 1.0; Interface states no rate
-       for strips under 16 rows, so the other two are printed only
+       for strips under 16 rows, so the other two are printed only. The
+       figure of the (0, 4) pan, ``three_strips_vertical``, is held to 1.0
    * - ``cache_sets``
      - A 64 x 96 frame panned by (8, 4) pixels, then three small frames
        whose cell (0,0) samples pixels 13 to 15 of rows 5 to 7 of block
        (1, 0) in the previous image, and in the second of them also in the
        next image, then a 4 x 32 frame with 100-cycle fills in which a
        fill's row 3 lands while the bank of row 3 and odd word columns is
-       read in every cycle
+       read in every cycle, then a 512 x 96 frame with the workload's pan
+       under the throughput conditions of Interface
      - Blocks of rows 12 to 15, which share their sets between block
        columns 7 and 15, a first cell that waits for the last beat of
-       its block, and a cell that needs a row whose bank write waits
+       its block, and a cell that needs a row whose bank write waits. The
+       last frame's figure, ``three_strips_workload_pan``, held to 0.999:
+       the strip prefetch leaves the sets of the strip's last cells
    * - ``slow_core``
      - A 2 x 2050 frame and a 24 x 20 frame, random vectors, core clock at
        3 ns
@@ -418,6 +424,20 @@ twelve runs) never differed, and the ports of every run matched the
 unmutated design in every cycle. The sign-off proof of 104 did not finish in
 its time limit. Both stay in the pending list.
 
+In the whole sign-off run of run 028 (row A21) the check caught 28 of 30
+mutants over all modules and 19 of 20 in control logic. Besides 26 and 104,
+mutant 1 survived: it holds off the update of the bottom of the strip's rows
+in the next image's tags, so that register keeps its start value. The
+mutant check starts every register at all ones, and from block row 1023 the
+keep rule keeps every set at or below the strip's top row near the cells,
+which gives the same sets as the design, since no set near the cells holds
+a block below the rows that they use. From a start of 0 the keep rule keeps
+nothing and the strip prefetch takes the sets of the strip's last cells. The
+512 x 96 frame of ``cache_sets`` was written for it: in a scratch build that
+starts registers at 0 the mutant gives 0.99675 there against the bound of
+0.999, and the design 0.99936. The mutant check on the new bench still lists
+1, 26 and 104, and all three stand in the pending list.
+
 The retried strip-start prefetch matters only when the sets that the first
 blocks of the next strip need are still in use at the end of a strip. We ran
 248 uniform pans under the throughput conditions of Interface, on frames 36
@@ -427,37 +447,72 @@ them, by -0.010 to +0.018, and in none of the 24 whose figure is 1.0. In all
 66 the block is below 1.0 without the mutant, so no check that the block
 passes today can see it.
 
-The same pans show a shortfall of the block itself. Only 24 of the 248 reach
-1.0, and the lowest gives 0.891 (36 x 96, motion of (-32, +8) pixels).
-Vertical motion costs throughput within a strip as well: a 64 x 64 frame,
-whose figure covers its second strip alone, gives 0.953 for a motion of
-(-64, +16) pixels at PHASE 128. Interface states one pixel per lane per cycle
-under these conditions, and a uniform pan always meets the 48-pixel span.
-The bench holds 1.0 only in ``workload`` and in the short strips of
-``tall_frame``, whose vertical motion is 4 pixels, and prints the other
-figures.
+Throughput sweep
+----------------
 
-We traced the shortfalls in scratch simulations outside the bench (Verilator,
-the bench's options, 32-cycle fills). On the 64 x 64 frame every lost cycle
-(101) falls in column 0 of the second strip, and on the 36 x 96 frame at
-PHASE 128, 132 and 140 fall in column 0 of the second and third strips, with
-52 more at hole-filled cells of row 31. Those cells wait on demand misses
-that the strip-start prefetch should have covered. Candidates that land
-outside a strip are dropped and hole fill reaches one cell deep, so with a
-vertical projection of two cells or more the edge rows of each strip get the
-zero vector. The box of column 0 then takes its left edge from those rows,
-and the prefetch fetched block columns 0 and 1 where the moving rows use
-block column 4. In the 256 x 64 frame the first block row of the second
-strip's moving cells lies one above the window, which starts eight block rows
-below the box's top. A trial in a scratch copy of the RTL took the box's left
-edge from row 16 of column 0 and started the window one block row higher. It
-gave 1.0000 on the 256 x 64 frame, 0.9990 on the 64 x 64 frame and 0.942 on
-the 36 x 96 frame, where a second effect remains: on frames wider than the
-cache window, the strip end and the next strip's prefetch compete for the
-same sets. The twelve runs still passed with it, but the unbounded figures of
-several random runs moved by up to 0.1 either way, and PHASE 64 on the
-36 x 96 frame fell from 0.951 to 0.944. It has not been adopted, synthesized
-or laid out.
+``make throughput`` (outside CI, about 5 minutes on 8 threads) builds the
+bench once in the simulator and runs its ``pan`` test on the 350 pans of
+``tests/cases/throughput/pans.txt``: frames of three strips, 36, 64, 100,
+256 and 3840 cells wide (3840 cells are the 7680 pixels of an 8K line),
+PHASE 64, 128 and 200, and motion up to -64 and +96 pixels across and 32
+down, each within the 48-pixel condition of Interface. Each run checks every
+pixel and prints its figure to six places; ``scripts/throughput_sweep.py``
+tabulates them and fails on a pan below 1.0, or on a run that gives no
+figure. Its own cases (a stand-in bench that gives a full figure, a low one,
+none, or a failed bench, and a bad case line) run in ``check-cases``. The
+bench binary that the sweep builds fails ``core_reset`` at the fall of the
+reset (``pix_valid`` seen at 1) on the frozen RTL as well, where the
+sign-off command's build of the same bench passes; the sweep runs only the
+``pan`` test.
+
+Run 027 swept the frozen RTL of run 025: 44 of the 350 pans reached 1.0, 11
+of the 70 at 3840 cells, and the lowest gave 0.8787 (36 cells wide) and
+0.9628 (3840 cells). The workload's pan loses 107 cycles at the strip start
+inside the window at every width from 64 cells up, which ``workload`` cannot
+see because its 64 x 48 frame has no strip start inside its window. Two
+causes were traced in scratch simulations with a trace of the cache tags:
+
+- The strip prefetch took sets whose blocks the strip's last cells still
+  used. A prefetch keeps a set whose block lies near the cells' columns and
+  within the rows of this strip, and took those rows from column 0's box.
+  At the left edge column 0 can hold only hole-filled cells, and with the
+  workload's pan at 3840 cells the box missed the block row above the strip
+  that the moving cells sample. Cell (3835, 32) waited 108 cycles.
+- A lookup could not allocate in the cycle after an allocation. Under
+  vertical motion the top two cells of a column can both start a new block
+  column, and the second waited a cycle: at PHASE 200 and (0, 4) pixels one
+  cycle every 4 columns once the queue's lead was spent, 0.9950 at 256
+  cells and 0.9924 at 3840.
+
+Row A21 of Design review fixes both (run 028): the keep rule takes the rows
+that the strip's cells have used since its first cell, and a lookup may
+allocate right after an allocation of one block when the request list has
+room for one more. The sweep then gave 59 of 350 at 1.0, 17 of 70 at 3840
+cells, lowest 0.8828 and 0.9990; 93 pans rose, 8 fell by 0.0002 to 0.0027
+(all on frames 36 and 100 cells wide), and none fell from 1.0.
+``tall_frame`` now holds the (0, 4) pan on a 256 x 96 frame to 1.0, which the
+frozen RTL fails (0.9950). ``cache_sets`` holds the workload's pan on a
+512 x 96 frame to 0.999, at most 32 cycles lost at its strip start: the design
+loses 21 (0.99936), and the frozen RTL, or a strip prefetch that takes the
+sets of the strip's last cells, 107 (0.99675). That frame was written for a
+mutant of the whole sign-off run of run 028 that holds the bottom of the
+strip's rows at its start value (see Mutants).
+
+What remains below 1.0 was traced earlier, on the frozen RTL, in column 0 of
+each strip after the first: candidates that land outside a strip are dropped
+and hole fill reaches one cell deep, so with a vertical projection of two
+cells or more the edge rows of each strip get the zero vector. The box of
+column 0 then takes its left edge from those rows, and the strip window
+fetched block columns 0 and 1 where the moving rows use block column 4 (a
+64 x 64 frame, motion (-64, +16) pixels, 0.953). In a 256 x 64 frame the
+first block row of the second strip's moving cells lies one above the
+window, which starts eight block rows below the box's top. On frames that
+are not a multiple of 32 cells wide, the strip end and the next strip's
+prefetch compete for the same sets, which costs cycles even without motion
+(45 cycles at 36 and 100 cells). Trial G of run 027, which takes the box's
+left edge from row 16 of column 0 and starts the window one block row
+higher on top of row A21, raised the mean figure from 0.9814 to 0.9890 but
+lowered 88 pans, 5 of them from 1.0, and was not adopted.
 
 Limits
 ------
@@ -471,8 +526,11 @@ Limits
 - Snapshot timing is checked only as far as Interface fixes it. The bench
   writes the next frame's configuration after the previous frame's first beat
   is taken and before its own first beat is offered.
-- Throughput is held to 1.0 in ``workload`` and in the three short strips of
-  ``tall_frame``. Other runs print their figures without a check.
+- Throughput is held to 1.0 in ``workload``, in the 16-row last strip and in
+  the (0, 4) pan of ``tall_frame``, and to 0.999 in the 512 x 96 frame of
+  ``cache_sets``. Other runs print their figures without a check. The
+  throughput sweep covers 350 pans outside the bench and outside CI, and
+  most of them stay below 1.0.
 - ``vec_ready`` is judged in a simulation without delays, so a change just
   after an edge means a change in the edge's time step. The hold time that a
   source flop needs after the edge is not checked.

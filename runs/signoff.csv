@@ -1,31 +1,31 @@
 name,figure,value
 frc-base,bench_cycles,8083
 frc-base,bench_pixels_per_lane_cycle,1
-frc-base,cell_area_um2,24542.4
+frc-base,cell_area_um2,24708.1
 frc-base,core_area_um2,63707.2
 frc-base,die_area_um2,65937.6
 frc-base,excepted_endpoints,2524
 frc-base,exceptions,20
-frc-base,hold_slack_ns,0.004575
+frc-base,hold_slack_ns,0.003832
 frc-base,max_delays_ns,13.2407
 frc-base,period_ns,0.74074
-frc-base,power_mw,338.324
-frc-base,setup_slack_ns,0.004979
-frc-base,synth_cells,114056
-frc-base,timed_endpoints,169683
-frc-base,wire_length_um,1.39636e+06
+frc-base,power_mw,340.751
+frc-base,setup_slack_ns,0.011606
+frc-base,synth_cells,114315
+frc-base,timed_endpoints,169859
+frc-base,wire_length_um,1.39966e+06
 frc-eco,bench_cycles,8083
 frc-eco,bench_pixels_per_lane_cycle,1
-frc-eco,cell_area_um2,24542.9
+frc-eco,cell_area_um2,24739.2
 frc-eco,core_area_um2,63707.2
 frc-eco,die_area_um2,65937.6
 frc-eco,excepted_endpoints,2524
 frc-eco,exceptions,20
-frc-eco,hold_slack_ns,0.005369
+frc-eco,hold_slack_ns,0.003933
 frc-eco,max_delays_ns,13.2407
 frc-eco,period_ns,0.74074
-frc-eco,power_mw,339.186
-frc-eco,setup_slack_ns,0.002765
-frc-eco,synth_cells,114056
-frc-eco,timed_endpoints,169683
-frc-eco,wire_length_um,1.3956e+06
+frc-eco,power_mw,341.691
+frc-eco,setup_slack_ns,0.009999
+frc-eco,synth_cells,114315
+frc-eco,timed_endpoints,169859
+frc-eco,wire_length_um,1.39878e+06

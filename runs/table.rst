@@ -316,6 +316,38 @@ DRC the detailed router's.
      - 0
      - 63,707
      - :doc:`026-port-buffers-at-pins`
+   * - 027
+     - as 025
+     - no layout: throughput sweep of 350 uniform pans on the RTL, and two
+       trial RTL changes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`027-throughput-sweep`
+   * - 028
+     - row A21: strip prefetch keep rule and allocation pacing
+     - GDS by ``make signoff`` from an empty build folder, and the whole
+       sign-off run (SIGNOFF PASS)
+     - 4.6
+     - 0
+     - 5.0
+     - 2,182 tracks
+     - 0
+     - 63,707
+     - :doc:`028-row-a21-signoff`
+   * - 028 ECO
+     - as 028
+     - ECO stage on run 028, and its whole sign-off run
+     - 6.2
+     - 0
+     - 2.8
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`028-row-a21-signoff`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
