@@ -468,7 +468,7 @@ sign-off command's build of the same bench passes; the sweep runs only the
 Run 027 swept the frozen RTL of run 025: 44 of the 350 pans reached 1.0, 11
 of the 70 at 3840 cells, and the lowest gave 0.8787 (36 cells wide) and
 0.9628 (3840 cells). The workload's pan loses 107 cycles at the strip start
-inside the window at every width from 64 cells up, which ``workload`` cannot
+inside the window at 64, 256 and 3840 cells, which ``workload`` cannot
 see because its 64 x 48 frame has no strip start inside its window. Two
 causes were traced in scratch simulations with a trace of the cache tags:
 
@@ -487,7 +487,7 @@ causes were traced in scratch simulations with a trace of the cache tags:
 Row A21 of Design review fixes both (run 028): the keep rule takes the rows
 that the strip's cells have used since its first cell, and a lookup may
 allocate right after an allocation of one block when the request list has
-room for one more. The sweep then gave 59 of 350 at 1.0, 17 of 70 at 3840
+room for five blocks. The sweep then gave 59 of 350 at 1.0, 17 of 70 at 3840
 cells, lowest 0.8828 and 0.9990; 93 pans rose, 8 fell by 0.0002 to 0.0027
 (all on frames 36 and 100 cells wide), and none fell from 1.0.
 ``tall_frame`` now holds the (0, 4) pan on a 256 x 96 frame to 1.0, which the
@@ -512,7 +512,8 @@ prefetch compete for the same sets, which costs cycles even without motion
 (45 cycles at 36 and 100 cells). Trial G of run 027, which takes the box's
 left edge from row 16 of column 0 and starts the window one block row
 higher on top of row A21, raised the mean figure from 0.9814 to 0.9890 but
-lowered 88 pans, 5 of them from 1.0, and was not adopted.
+lowered 97 of the 350 pans against row A21 alone, 7 of them from 1.0, and
+was not adopted.
 
 Limits
 ------

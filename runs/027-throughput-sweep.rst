@@ -107,7 +107,7 @@ Each trial changed the RTL in a scratch copy and ran the same sweep
      - Mean
      - Lowest
      - Lowest, 3840 cells
-     - Pans better / worse
+     - Pans better / worse than frozen
    * - Frozen (this run)
      - 44
      - 11
@@ -132,7 +132,8 @@ Each trial changed the RTL in a scratch copy and ran the same sweep
 
 With the fix no pan falls from 1.0, and the 8 that lose are frames 36 and
 100 cells wide (by 0.0002 to 0.0027). Trial G raises the mean further, but 88
-pans lose, 5 of them from 1.0. A scratch trial of the keep rule with two
+pans lose against the frozen RTL, 5 of them from 1.0, and 97 against the fix
+alone, 7 of them from 1.0. A scratch trial of the keep rule with two
 block rows of margin around column 0's box, in place of the fix's rows, moved
 40 pans up and 54 down. Every run of every trial passed its pixel check.
 ``runs/027-throughput-sweep-trial-g.csv`` holds trial G's table.
