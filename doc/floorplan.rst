@@ -308,9 +308,11 @@ The input registers beside their pins have short input paths, and hold
 repair puts two or three hold buffers on many of them. The port buffers in
 front of them are not moved with them, and many stay 20 to 84 um away, where
 global placement put them for the register's first place (134 of the
-``next_fill_rsp_data`` buffers are over 20 um from their pins). On the base
-these paths meet setup by 5.0 ps, but with the kit update's slower wires they
-are the ECO's worst setup paths (ECO, section "Results"). Run 026 moved the
+``next_fill_rsp_data`` buffers are over 20 um from their pins, in run 025).
+On the base of run 025 these paths met setup by 5.0 ps, and with the kit
+update's slower wires they were the ECO's worst setup paths. On run 028 they
+meet it by 12.6 ps on the base and remain the ECO's worst at +10.0 ps
+(``runs/028-row-a21-signoff.rst``). Run 026 moved the
 buffers with their registers. The input paths then lost the wire that had
 given them their hold time, hold repair put about one more hold buffer on
 each moved port, and the sign-off slack check read -2.4 ps of setup at SS on
