@@ -148,8 +148,10 @@ lowest 0.8828 (36 cells wide) and 0.9990 (3840 cells), the same table as the
 fix of :doc:`027-throughput-sweep`. ``runs/028-throughput-sweep.csv`` is the
 script's table.
 
-Not run
--------
+CI
+--
 
-``.ci/run`` was not rehearsed again on this RTL; the clone of ``make
-signoff`` started from an empty build folder but not an empty HOME.
+``.ci/run`` in a fresh clone with an empty HOME at commit 39a615b passed all
+8 steps in 80 minutes (function 443 s, layout 488 s, early checks 239 s,
+layout sign-off checks 3,529 s, equivalence 65 s, target check 19 s), and
+rebuilt the synthesized netlist and the routed DEF of run 028 byte for byte.
