@@ -30,6 +30,7 @@ module cache_tags
   // FILL REQUESTS AND COMPLETION
   input  logic                      request_room,
   input  logic                      request_room_next,
+  input  logic                      request_room_strip,
   output logic [3:0]                allocate,       // per tag array
   output logic [3:0]                allocate_demand,
   output logic [3:0][6:0]           allocate_set,
@@ -62,6 +63,9 @@ module cache_tags
   // lower, a few columns before the strip ends.
   logic       box_valid;
   logic [9:0] box_left;
+  logic [9:0] box_middle_left;            // of the middle eight rows
+  logic [4:0] box_row;                    // row of the next column 0 cell
+  logic [9:0] window_left;
   logic [9:0] box_top;
   logic [9:0] box_bottom;
   logic       strip_active;
@@ -91,7 +95,9 @@ module cache_tags
   // A prefetch takes the lookup only in cycles in which the request list has
   // room, so cells that hit keep moving while its blocks drain. The turn is
   // chosen a cycle ahead from the room of that cycle, and a prefetch turn
-  // that meets a full list allocates nothing and tries again.
+  // that meets a full list allocates nothing and tries again. The next
+  // strip's prefetch waits for more room than a lookup needs, which leaves
+  // the list's last places to the blocks ahead of this strip's cells.
   logic    prefetch_turn;
   logic    strip_turn;
   logic    retry_turn;
@@ -480,8 +486,20 @@ module cache_tags
     end
   end
 
+  // The middle eight rows of column 0 (rows 12 to 19) give the box a second
+  // left edge. Under vertical motion the rows at a strip's edges get the
+  // zero vector from hole fill, and the box's left edge then lies where the
+  // moving rows do not sample.
+  logic box_middle;
+
+  assign box_middle = (box_row >= 5'd12) && (box_row <= 5'd19);
+
   always_ff @(posedge clk) begin
     if (commit & demand & held.first_column) begin
+      box_row <= held.strip_top ? 5'd1 : box_row + 5'd1;
+      if (held.strip_top || (box_middle && ((box_row == 5'd12) || (held.blocks.left < box_middle_left)))) begin
+        box_middle_left <= held.blocks.left;
+      end
       if (held.strip_top || (held.blocks.left < box_left)) begin
         box_left <= held.blocks.left;
       end
@@ -506,8 +524,8 @@ module cache_tags
   end
 
   // STRIP PREFETCH SEQUENCE
-  // Two block columns from the left of the box and up to ten block rows, two
-  // rows per lookup. The first cells of the strip fetch the column after
+  // Two block columns from the window's left edge and up to ten block rows,
+  // two rows per lookup. The first cells of the strip fetch the column after
   // these as their column ahead.
   logic [9:0] start_top;
   logic [9:0] start_bottom;
@@ -515,6 +533,10 @@ module cache_tags
   logic [9:0] next_top;
 
   assign start_top = box_top + 10'd8;
+
+  // The window starts at the box's left edge when its two columns reach the
+  // middle rows' left edge, and otherwise one column left of the middle rows.
+  assign window_left = (box_left + 10'd1 >= box_middle_left) ? box_left : box_middle_left - 10'd1;
   assign start_bottom = box_bottom + 10'd8;
   assign start_last = (start_bottom < start_top + 10'd9) ? start_bottom : start_top + 10'd9;
   assign next_top = strip_top + 10'd2;
@@ -531,7 +553,7 @@ module cache_tags
   logic strip_turn_next;
   logic retry_turn_next;
 
-  assign strip_turn_next = strip_active_next & request_room & !(|commit_next);
+  assign strip_turn_next = strip_active_next & request_room_strip & !(|commit_next);
   assign retry_turn_next = !strip_active_next & retry_valid_next & request_room & !(|commit_next);
   assign strip_active_next = start_strip | (strip_active & !(strip_turn & commit & (next_top > strip_last_row)));
 
@@ -556,11 +578,11 @@ module cache_tags
   always_ff @(posedge clk) begin
     if (start_strip) begin
       strip_last_row <= (start_last < in_cell.last_row) ? start_last : in_cell.last_row;
-      strip_left <= box_left;
-      strip_two_columns <= box_left + 10'd1 <= in_cell.last_column;
+      strip_left <= window_left;
+      strip_two_columns <= window_left + 10'd1 <= in_cell.last_column;
       strip_top <= start_top;
       strip_two_rows <= (start_top + 10'd1 <= start_last) && (start_top + 10'd1 <= in_cell.last_row);
-      strip_index <= prefetch_entries(box_left, box_left + 10'd1, start_top, start_top + 10'd1);
+      strip_index <= prefetch_entries(window_left, window_left + 10'd1, start_top, start_top + 10'd1);
     end else if (strip_turn & commit) begin
       strip_top <= next_top;
       strip_two_rows <= next_top + 10'd1 <= strip_last_row;

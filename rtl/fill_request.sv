@@ -11,6 +11,7 @@ module fill_request (
   input  logic             seq,
   output logic             room,          // a lookup may allocate
   output logic             room_next,     // also right after one block
+  output logic             room_strip,    // a strip prefetch may allocate
 
   // REQUEST PORT
   output logic             req_valid,
@@ -107,14 +108,22 @@ module fill_request (
   // Room for four more blocks, counted with those still in the slots.
   // A lookup right after an allocation of one block may allocate too: that
   // block leaves the slots in the cycle it arrives, and one place more is
-  // kept for it.
+  // kept for it. The next strip's prefetch allocates only while the list
+  // holds at most five blocks, so that the blocks ahead of the cells of
+  // this strip still find room behind it. With the room of a lookup, the
+  // prefetch took every cycle with room at the end of a strip, and the
+  // cells that started a new block column waited for the list to drain.
+  localparam int STRIP_ROOM = 11;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 1'b0;
       room_next <= 1'b0;
+      room_strip <= 1'b0;
     end else begin
       room <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - 4));
       room_next <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - 5));
+      room_strip <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - STRIP_ROOM));
     end
   end
 

@@ -136,6 +136,7 @@ module tile_cache
   logic [5:0]           release_number;
   logic                 request_room;
   logic                 request_room_next;
+  logic                 request_room_strip;
   logic [3:0]           allocate;
   logic [3:0]           allocate_demand;
   logic [3:0][6:0]      allocate_set;
@@ -168,6 +169,7 @@ module tile_cache
     .release_number (release_number),
     .request_room  (request_room),
     .request_room_next (request_room_next),
+    .request_room_strip (request_room_strip),
     .allocate      (allocate),
     .allocate_demand (allocate_demand),
     .allocate_set  (allocate_set),
@@ -196,6 +198,7 @@ module tile_cache
     .seq          (seq),
     .room         (request_room),
     .room_next    (request_room_next),
+    .room_strip   (request_room_strip),
     .req_valid    (req_valid),
     .req_ready    (req_ready),
     .req_addr     (req_addr),

@@ -1492,6 +1492,31 @@ module frc_tb;
     if (last_figure < 1.0)
       fail($sformatf("throughput %0.4f below 1.0 over a strip start", last_figure));
     check_counters(5);
+
+    // A pan of (32, 0) pixels at PHASE 64 on a frame 64 cells wide. At the
+    // end of each strip the next strip's prefetch may not keep the request
+    // list from the blocks ahead of the strip's last cells: when it took
+    // every cycle in which the list had room, 35 cycles were lost (0.9915,
+    // the throughput sweep of run 028).
+    queue_frame(pan_frame(64, 96, 64, 16, 98, 128, 0, 40));
+    wait_frames_done(6);
+    $display("strip_end_pan pixels_per_lane_cycle %0.4f", last_figure);
+    if (last_figure < 1.0)
+      fail($sformatf("throughput %0.4f below 1.0 at a strip end", last_figure));
+
+    // A pan of (-32, 4) pixels at PHASE 200 on a frame 64 cells wide. The
+    // top row of each strip gets the zero vector from hole fill, so column
+    // 0's box reaches block column 0, while the moving rows sample block
+    // column 3. A strip prefetch from the box's left edge missed them, and
+    // the next strip's first column waited for each of its blocks: 248
+    // cycles lost (0.9429, run 028). The design loses 13 (0.9968), which
+    // the pending list names, so the figure is held to 0.995.
+    queue_frame(pan_frame(64, 96, 200, 16, 99, -128, 16, 40));
+    wait_frames_done(7);
+    $display("strip_window_pan pixels_per_lane_cycle %0.4f", last_figure);
+    if (last_figure < 0.995)
+      fail($sformatf("throughput %0.4f below 0.995 at a strip start under vertical motion", last_figure));
+    check_counters(7);
   endtask
 
   // A core clock slower than hclk, so the core takes its snapshot more than
@@ -1582,7 +1607,7 @@ module frc_tb;
     // The workload's pan over three full strips of a frame 512 cells wide.
     // The strip prefetch must leave the sets whose blocks the strip's last
     // cells still use: when it took one, each strip start lost 107 cycles
-    // (0.99675). The design loses 21 there (0.99936), which the pending list
+    // (0.99675). The design loses 2 there (0.99994), which the pending list
     // names, so the figure is held to 0.999, at most 32 cycles lost.
     fill_latency_min = 32;
     fill_latency_max = 32;
