@@ -131,3 +131,5 @@ if { $moved > 0 } {
 } elseif { [llength $marked] > 0 } {
   puts "route: [llength $marked] cells in markers, none moved"
 }
+
+source [file join [file dirname [info script]] route_repair.tcl]
