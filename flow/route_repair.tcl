@@ -2,8 +2,8 @@
 # Global routing ends with repair against estimated wires, and detailed
 # routing can move a path by tens of picoseconds from that estimate (run 029:
 # +0.8 ps at global route, -26.2 ps at the flow's final report, on clock gate
-# enables of a tile cache's tags). Here the routed design is extracted and
-# timed. Where setup or hold misses its margin, repair edits the routed
+# enables of a tile cache's lookup register). Here the routed design is
+# extracted and timed. Where setup or hold is missed, repair edits the routed
 # database as the ECO stage does: unchanged cells stay locked, the nets of
 # new, resized or moved cells lose their wires, and the router connects them
 # again. Without a miss the database is left as routed. The flow sources
@@ -27,6 +27,16 @@ proc closing_time { label } {
   set ::clock_tree_built 1
   read_sdc $::env(FRC_SDC)
   set_propagated_clock [all_clocks]
+  # The inputs of the fill and vector edges are timed 10 ps later than their
+  # budgets. Sign-off's extraction loads their port nets more: on run 029 it
+  # read next_fill_rsp_data[253] 9.6 ps worse than the flow, 7.6 ps of it in
+  # the delay of the port's driver, and failed six such endpoints by up to
+  # 5.9 ps where the flow read +0.3 ps or more.
+  set core [at_mean_arrival core_clk]
+  set fill_inputs [get_ports {prev_fill_req_ready prev_fill_rsp_valid prev_fill_rsp_data*
+                              next_fill_req_ready next_fill_rsp_valid next_fill_rsp_data*}]
+  set_input_delay {*}$core -max [expr {ceil(0.65 * 740.74 * 10.0) / 10.0 + 10.0}] $fill_inputs
+  set_input_delay {*}$core -max [expr {ceil(0.40 * 740.74 * 10.0) / 10.0 + 10.0}] [get_ports {vec_valid vec_data*}]
   set figures [dict create]
   foreach corner {slow fast} {
     set scene [sta::find_corner $corner]
