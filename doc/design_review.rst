@@ -7,7 +7,7 @@ reported only faults it could show. The throughput figures in the failing
 cases of rows O1 to B3 come from small cycle models written for the review
 and are estimates. Every fix is in the Specification.
 
-Rows A1 to A21 record the architecture changes made while the design was
+Rows A1 to A22 record the architecture changes made while the design was
 built, in the same form: the case in which the plan's version failed or cost
 too much, the change, and what covers it. Their figures come from the runs,
 model runs, syntheses and commits that each row names. An independent pass
@@ -471,6 +471,26 @@ table.
        workload's pan on a 512 x 96 frame; ``make throughput`` outside CI
      - passes (1.0000 and 0.99936, against 0.9950 and 0.99675 before); the
        sweep has 59 of 350 pans at 1.0 against 44, and the others stay in
+       the pending list
+   * - A22
+     - Traces of the throughput sweep of run 028 found two more losses. At
+       the end of a strip the next strip's prefetch took every lookup cycle
+       in which the request list had room, so the cells that started a new
+       block column waited for the list to drain (35 cycles at PHASE 64,
+       (32, 0) pixels, in each window). Under vertical motion the top row of
+       each strip gets the zero vector from hole fill, so column 0's box
+       reached block column 0 while the moving rows sampled block column 3,
+       and the next strip's first column waited for every block (248 cycles
+       at PHASE 200, (-32, 4) pixels).
+     - minor
+     - The next strip's prefetch allocates only while the request list holds
+       at most five blocks. Column 0's box also keeps the left edge of the
+       middle eight rows, and the window starts one column left of it unless
+       the box's own two columns reach it.
+     - ``tall_frame``, ``strip_end_pan`` and ``strip_window_pan`` on 64 x 96
+       frames; ``make throughput`` outside CI
+     - passes (1.0000 and 0.9968, against 0.9915 and 0.9429 before); the
+       sweep has 108 of 350 pans at 1.0 against 59, and the others stay in
        the pending list
    * - S1
      - At a frame's end the next block column is prefetched although no cell

@@ -140,6 +140,13 @@ strip starts with and the column after them. The box goes through the lookup
 as prefetch-only cells of two block columns and two block rows each, which
 take the lookup only in cycles in which the request list has room.
 
+Row A22 of Design review changed two points after the model was run: the
+window's left edge also follows the middle rows of column 0, and the strip
+prefetch waits for room for eleven blocks. Both choose which blocks are
+prefetched and when. The model's source offers a prefetch-only cell of any
+block in any cycle, so both lie within what it checked, and it was not run
+again.
+
 The end of a strip often uses sets that the start of the next one needs. A
 strip block is therefore not allocated while its set is busy, nor while the
 set holds a block of this strip's rows within two block columns of the cells,

@@ -379,18 +379,24 @@ next strip will sample. The plan computed them from the next strip's own
 vectors as they were ingested. The gather sees only filled vectors, in gather
 order, so those vectors reach it too late. We take the blocks from the
 current strip instead. While the lookup passes column 0 of a strip it keeps
-the bounding box of the blocks those cells use. At the first cell of column
-``W - 8`` (column 1 for ``W`` up to 9), if the frame has a further strip, it
-fetches two block columns from the left of that box, moved down by eight block
-rows and limited to ten block rows and to the frame. Under a uniform pan with
-no vertical projection this is what the next strip starts with, and its first
-cells fetch the column after as their column ahead. The window falls short in
-two cases, both measured as throughput shortfalls (Verification, section
-"Mutants"). With a vertical projection of two cells or more, the rows at a
-strip's edge get the zero vector from hole fill, so the box's left edge comes
-from cells that do not move and the window misses the blocks of the moving
-rows. With an upward sample offset, the next strip's first block row is one
-above the window.
+the bounding box of the blocks those cells use, and apart from it the left
+edge of the blocks that its middle eight rows (12 to 19) use. At the first
+cell of column ``W - 8`` (column 1 for ``W`` up to 9), if the frame has a
+further strip, it fetches two block columns, moved down by eight block rows
+and limited to ten block rows and to the frame. The window starts at the
+box's left edge when its two columns reach the middle rows' left edge, and
+otherwise one column left of the middle rows. Under a uniform pan this is
+what the next strip starts with, and its first cells fetch the column after
+as their column ahead. Under vertical motion the rows at a strip's edges get
+the zero vector from hole fill, since candidates that land outside a strip
+are dropped, so the box's own left edge can lie where the moving rows do not
+sample. The freeze took the window from the box's left edge alone, and the
+next strip's first column then waited for every block of the moving rows
+(row A22). The window still falls short in two cases, both measured as
+throughput shortfalls (Verification, section "Throughput sweep"): where the
+edge rows and the middle rows lie more than one column apart, the edge rows'
+blocks are not fetched; and with an upward sample offset the next strip's
+first block row is one above the window.
 
 The end of a strip often uses sets that the start of the next one needs. A
 strip block is therefore not allocated while its set is busy, nor while the
@@ -399,17 +405,34 @@ block is of this strip when its row lies within the block rows that the
 strip's cells have used since its first cell. The freeze took these rows
 from column 0's box, which misses the rows of moving cells when column 0
 holds only hole-filled cells, and the prefetch then took sets that the
-strip's last cells still needed (row A21). Such a
+strip's last cells still needed (row A21). The cells' columns are those
+of the cell at the lookup, which for a hole-filled cell lie where the moving
+cells do not sample; a strip prefetch started earlier than ``W - 8`` took
+sets that the moving cells still used for this reason (run 029). Such a
 block waits in a short list, two per tag array, and is looked up again once
 its set is free. Without the list the first cells of each strip of a 48-pixel
 pan waited for one fill latency (Tile cache model, section "Strip-start
-prefetch"). Prefetches take the lookup only in cycles in which the request
-list has room.
+prefetch").
 
-With these rules the rate holds for fill latencies up to 32 cycles while the
-sample offsets of the cells in flight span at most 48 pixels horizontally.
-The 24-column projection limit gives this for all content except opposing fast
-motions. Outside it, misses stall the gather and the output stays correct.
+Prefetches take the lookup only in cycles in which the request list has
+room. The next strip's prefetch needs room for eleven blocks, so that it
+allocates only while the list holds at most five, and leaves the rest to the
+blocks ahead of this strip's cells. These need 56% of the fill port at a
+block column start, and the strip's up to 20 blocks (160 beats) share the
+other 44%. With the room of a lookup the prefetch took every cycle in which
+the list had room at the end of a strip, and the cells that started a new
+block column waited for the list to drain: 35 cycles in each window of a
+(32, 0) pixel pan (row A22).
+
+The plan states that with these rules the rate holds for fill latencies up
+to 32 cycles while the sample offsets of the cells in flight span at most 48
+pixels horizontally, which the 24-column projection limit gives for all
+content except opposing fast motions. The throughput sweep (Verification,
+section "Throughput sweep") shows that it does not hold at every strip start
+and strip end: most uniform pans within these conditions lose a few cycles
+there, and frames that are not a multiple of 32 cells wide lose more. The
+pending list names this. Outside the conditions, misses stall the gather and
+the output stays correct.
 
 Frame boundaries
 ~~~~~~~~~~~~~~~~
@@ -467,8 +490,8 @@ the 3.98 Gpixel/s of 8K at 120 Hz.
 
 ``LANES`` is 4. The frozen netlist has 109,765 cells, just under the sign-off
 flow's capacity of about 110,000 in one level, so the fallback to 2 lanes was
-not needed. The changes after the freeze (below) brought it to 114,355 cells,
-and the whole sign-off runs of runs 025 and 028 ran at 8 jobs.
+not needed. The changes after the freeze (below) brought it to 114,787 cells,
+and the whole sign-off runs of runs 025, 028 and 029 ran at 8 jobs.
 
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -487,10 +510,16 @@ failing test, named in its commit and in Design review:
   used, and a lookup may allocate in the cycle after an allocation of one
   block (row A21, from the throughput sweep of run 027, and the new frames
   of ``tall_frame`` and ``cache_sets``, which the frozen RTL fails).
+- The next strip's prefetch waits for room for eleven blocks in the request
+  list, and its window follows the left edge of column 0's middle rows (row
+  A22, from the throughput sweep of run 028, and the frames
+  ``strip_end_pan`` and ``strip_window_pan`` of ``tall_frame``, which the
+  RTL of run 028 fails).
 
-The netlist of run 028 has 114,355 cells, 39,663 registers and 2,544 clock
-gates, with 46,028 um2 of area with the macros, as synthesis counts them
-(run 025: 114,096 cells, 39,621 registers, 2,540 clock gates, 45,992 um2).
+The netlist of run 029 has 114,787 cells, 39,695 registers and 2,546 clock
+gates, with 46,049 um2 of area with the macros, as synthesis counts them
+(run 028: 114,355 cells, 39,663 registers, 2,544 clock gates, 46,028 um2;
+run 025: 114,096 cells, 39,621 registers, 2,540 clock gates, 45,992 um2).
 The outline of the freeze was kept.
 
 Clocks, resets and modes

@@ -72,7 +72,7 @@ than ``hclk``, because Interface makes the two clocks asynchronous. A watchdog
 ends every run after 100 us (``+watchdog_us``). Most frames are at most
 64 x 48 cells, so their second strip is 16 rows. ``cache_sets`` runs frames
 of three strips, one of them 512 cells wide, and ``tall_frame`` one of 65
-and frames 128 and 256 cells wide.
+and frames 64, 128 and 256 cells wide.
 
 Runs
 ----
@@ -168,7 +168,9 @@ Runs
        128 x 33 and 128 x 34 cells, whose last strips have 16, 1 and 2 rows,
        under the throughput conditions of Interface with the workload's pan.
        Then a 256 x 96 frame under the same conditions with (0, 4) pixels
-       at PHASE 200, whose window holds a strip start
+       at PHASE 200, whose window holds a strip start, and two 64 x 96
+       frames with (32, 0) pixels at PHASE 64 and (-32, 4) pixels at PHASE
+       200, printed as ``strip_end_pan`` and ``strip_window_pan``
      - The frame cut on a HEIGHT with bit 11 set, DROP_COUNT of 65,600
        (past the carry out of its low 16 bits). ``pixels_per_lane_cycle`` of
        the three frames, printed as ``short_strip``, ``short_strip_1`` and
@@ -438,6 +440,12 @@ starts registers at 0 the mutant gives 0.99675 there against the bound of
 0.999, and the design 0.99936. The mutant check on the new bench still lists
 1, 26 and 104, and all three stand in the pending list.
 
+In the whole sign-off run of run 029 (row A22) the check caught 29 of 30
+mutants over all modules and 19 of 20 in control logic, and proved one more
+equivalent (93). Survivors 26 and 104 are those above. It drew other mutants
+than run 028 and not mutant 1 of that run, which stays listed untried on this
+bench. The 512 x 96 frame of ``cache_sets`` gives 0.99994 on row A22.
+
 The retried strip-start prefetch matters only when the sets that the first
 blocks of the next strip need are still in use at the end of a strip. We ran
 248 uniform pans under the throughput conditions of Interface, on frames 36
@@ -515,6 +523,73 @@ higher on top of row A21, raised the mean figure from 0.9814 to 0.9890 but
 lowered 97 of the 350 pans against row A21 alone, 7 of them from 1.0, and
 was not adopted.
 
+Run 029 traced the sweep of run 028 again, in scratch simulations with a
+trace of the cache tags and of the gaps in the output (the 64-cell frames
+lose the same cycles as the wider ones, so they served for the traces).
+Two causes accounted for most of what remained:
+
+- With (32, 0) pixels at PHASE 64 the output lost 35 cycles in each window,
+  all at column 59 of the frame's second strip. The next strip's prefetch
+  began at column ``W - 8`` and took every lookup cycle in which the request
+  list had room, so each cell that started a new block column waited for the
+  list to drain before it could request its block ahead, 4 or 5 cycles each.
+- With (-32, 4) pixels at PHASE 200 the prefetch fetched block columns 0 and
+  1, from column 0's box, whose top row is hole-filled, while the moving
+  rows sample block column 3: each new block row of the next strip's first
+  column then missed, 248 cycles in the window.
+
+Row A22 of Design review fixes both: the next strip's prefetch allocates only
+while the list holds at most five blocks, and its window follows the left
+edge of column 0's middle eight rows. Scratch trials that led to it, each on
+the 70 pans 64 cells wide and the better ones on all 350:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - 64 cells: at 1.0, mean
+     - 350 pans: at 1.0, mean, lowest
+   * - Run 028
+     - 17, 0.9794
+     - 59, 0.9814, 0.8828
+   * - Strip prefetch at room for 8, 9, 10, 11 or 12 blocks
+     - 26, 29, 31, 31, 22 (means 0.9830 to 0.9865)
+     - room for 10: 107, 0.9843, 0.8828; room for 11: 108, 0.9847, 0.8841
+   * - Room for 11, window from the middle rows' left edge alone
+     - 29, 0.9979
+     - 103, 0.9932, 0.9136, with 3 pans below 1.0 that reached it
+   * - Room for 11, window from the middle rows, one column left of them
+       unless the box reaches them (row A22)
+     - 31, 0.9958
+     - 108, 0.9917, 0.9136; 255 pans rose and 4 fell against run 028
+   * - Row A22 with a third column where the edge rows lie one column left
+     - 29, 0.9978
+     -
+   * - Row A22 with the prefetch started at ``W - 12``, ``W - 16`` or
+       ``W - 20``
+     - 29, 21, 19, all below row A22's mean
+     -
+
+The earlier start lost because the keep rule judges the cells' columns by
+the cell at the lookup: at the top of a column that is a hole-filled cell, so
+the prefetch took the set of a block that the moving cells still sampled
+(block (9, 7), in the set of the window's block (1, 23)), and the cell that
+needed it stalled 64 cycles. Retries of deferred blocks at the same room as
+the strip prefetch moved 9 pans up and 2 down, and were left out.
+
+``make throughput`` at commit ``e51c5e1`` (``runs/029-throughput-sweep.csv``)
+gives 108 of 350 pans at 1.0 (59 before), mean 0.9917 (0.9814), lowest
+0.9136 on a frame 36 cells wide (0.8828). At 3840 cells 31 of 70 pans reach
+1.0 (17), every pan is at 0.999 or above, 52 at 0.9999 or above, the lowest
+is 0.99967 (0.99898) and the median loss is 2 cycles. The workload's pan
+loses 2 cycles at a strip start instead of 21. Against run 028, 255 pans
+rose and 4 fell, all on frames 36 and 100 cells wide: (-32, -16) pixels at
+PHASE 64 fell from 1.0 to 0.9957 on the 36-cell frame. Every run passed its
+pixel check. ``tall_frame`` holds the two pans of the traces:
+``strip_end_pan`` to 1.0 (1.0000; 0.9915 on the RTL of run 028) and
+``strip_window_pan`` to 0.995 (0.9968; 0.9429). A scratch build of this
+bench on the RTL of run 028 fails both frames with those figures.
+
 Limits
 ------
 
@@ -527,8 +602,9 @@ Limits
 - Snapshot timing is checked only as far as Interface fixes it. The bench
   writes the next frame's configuration after the previous frame's first beat
   is taken and before its own first beat is offered.
-- Throughput is held to 1.0 in ``workload``, in the 16-row last strip and in
-  the (0, 4) pan of ``tall_frame``, and to 0.999 in the 512 x 96 frame of
+- Throughput is held to 1.0 in ``workload``, in the 16-row last strip, the
+  (0, 4) pan and ``strip_end_pan`` of ``tall_frame``, to 0.995 in its
+  ``strip_window_pan``, and to 0.999 in the 512 x 96 frame of
   ``cache_sets``. Other runs print their figures without a check. The
   throughput sweep covers 350 pans outside the bench and outside CI, and
   most of them stay below 1.0.
