@@ -113,6 +113,17 @@ own figures are in ``figures.txt``.
 Results
 -------
 
+On the base of run 029 (row A22, with the flow's closing step after
+routing) the stage did not close: the base held 322 banned cells that the
+closing step had added, 299 of them hold buffers, and after swapping them
+(the hold buffers for ``BUFx2``) and repairing, setup at SS read -18.1 ps at
+the stage's extraction (-6.6 ps before, TNS -231.6 ps after), hold at FF
++1.7 ps, with 330 cells changed, 7 added, 80 input buffers freed, 423 nets
+rerouted, no router DRC violation, no banned cell left and 12.6% SLVT, in
+95 s. Its whole sign-off run was stopped at its start, and the ECO database
+on the current RTL is not signed off (``runs/029-row-a22-signoff.rst``). The
+table below and the text after it are those of run 028.
+
 The figures below come from the ECO stage on the base of run 028, as
 ``make eco`` wrote them to ``figures.txt``. Slack is in ps, from the router's
 extraction with the updated rules, in functional operation. The base already

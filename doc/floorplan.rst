@@ -318,3 +318,43 @@ given them their hold time, hold repair put about one more hold buffer on
 each moved port, and the sign-off slack check read -2.4 ps of setup at SS on
 ``next_fill_rsp_data[140]``, against +5.0 ps for run 025. The change was not
 adopted (``runs/026-port-buffers-at-pins.rst``).
+
+Closing after routing
+---------------------
+
+Global routing ends with the flow's repair against estimated wires, and
+detailed routing can move a path by tens of picoseconds from that estimate.
+On the netlist of row A22 (run 029) the worst setup path went from +0.8 ps
+at global route to -26.2 ps at the flow's final report, and the sign-off
+slack check read -17.1 ps: the enables of four ``ICGx8DC`` gates of the
+previous-frame cache's lookup register, launched from ``select_strip``
+through the lookup. These gates sit about 110 ps higher in the tree than
+the registers that launch their enables, and the DC gates need about 85 ps
+of enable setup at SS, against 45 to 55 ps for ``ICGx4`` and ``ICGx5``.
+Repair sizes no clock gate.
+
+The route stage therefore ends with a closing step (``flow/route_repair.tcl``,
+run from the router's hook). It extracts the routed design, times both
+corners, and where setup or hold is missed, repairs the routed database as
+the ECO stage does: a DC clock gate whose enable misses the 15 ps setup
+margin takes ``ICGx5`` of its flavour (same pins, narrower), input buffers on
+failing paths are freed, setup repair runs at 15 ps and hold repair at 3 ps,
+the routed cells stay locked while the new and resized ones are legalized,
+and the nets of touched cells are routed again. It runs up to three rounds
+and stops when one gains nothing. A design that meets both as routed is
+left alone.
+
+The closing times the fill and vector inputs 10 ps later than their
+budgets. A sign-off slack run on a closed layout without this margin failed
+six fill input endpoints by up to 5.9 ps where the flow read +0.3 ps or
+more: sign-off's extraction loads the port nets more, and on
+``next_fill_rsp_data[253]`` the port's driver took 7.6 ps more of the 9.6 ps
+difference. The constraints themselves are not changed.
+
+The closing step of run 029 gave its repair no dont-use list, and the
+router's step sets none, so repair used 322 cells that the kit update bans,
+299 of them hold buffers, where every earlier step of the flow bars them.
+The base signed off, but the ECO stage then swapped them and ended 18.1 ps
+short of setup (``runs/029-row-a22-signoff.rst``). The closing step is to
+take the flow's dont-use list before it repairs; that change is not yet made
+or laid out, and the pending list names it.

@@ -1,19 +1,19 @@
 name,figure,value
 frc-base,bench_cycles,8083
 frc-base,bench_pixels_per_lane_cycle,1
-frc-base,cell_area_um2,24708.1
+frc-base,cell_area_um2,24854.8
 frc-base,core_area_um2,63707.2
 frc-base,die_area_um2,65937.6
 frc-base,excepted_endpoints,2524
 frc-base,exceptions,20
-frc-base,hold_slack_ns,0.003832
+frc-base,hold_slack_ns,0.000324
 frc-base,max_delays_ns,13.2407
 frc-base,period_ns,0.74074
-frc-base,power_mw,340.751
-frc-base,setup_slack_ns,0.011606
-frc-base,synth_cells,114315
-frc-base,timed_endpoints,169859
-frc-base,wire_length_um,1.39966e+06
+frc-base,power_mw,339.455
+frc-base,setup_slack_ns,0.000877
+frc-base,synth_cells,114747
+frc-base,timed_endpoints,169991
+frc-base,wire_length_um,1.38789e+06
 frc-eco,bench_cycles,8083
 frc-eco,bench_pixels_per_lane_cycle,1
 frc-eco,cell_area_um2,24739.2

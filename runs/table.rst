@@ -348,6 +348,50 @@ DRC the detailed router's.
      - 0
      - 63,707
      - :doc:`028-row-a21-signoff`
+   * - 029 first
+     - row A22: strip prefetch room and window
+     - GDS without the closing step; the whole sign-off run stopped on its
+       slack check (-17.1 ps on clock gate enables, -0.2 ps on an output)
+     - -26.2
+     - -152
+     - 1.0
+     - 1,741 tracks
+     - 0
+     - 63,707
+     - :doc:`029-row-a22-signoff`
+   * - 029 trial
+     - as 029
+     - GDS with the closing step, without its input margin; sign-off slack
+       check -5.9 ps on six fill inputs
+     - 2.4
+     - 0
+     - 1.9
+     - 1,741 tracks
+     - 0
+     - 63,707
+     - :doc:`029-row-a22-signoff`
+   * - 029
+     - as 029
+     - GDS with the closing step by ``make signoff`` from an empty build
+       folder, and the whole sign-off run (SIGNOFF PASS)
+     - 1.8
+     - 0
+     - 0.9
+     - 1,741 tracks
+     - 0
+     - 63,707
+     - :doc:`029-row-a22-signoff`
+   * - 029 ECO
+     - as 029
+     - ECO stage on run 029, 18.1 ps short of setup at its extraction; no
+       whole sign-off run
+     - -18.1
+     - -232
+     - 1.7
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`029-row-a22-signoff`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
