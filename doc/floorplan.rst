@@ -355,6 +355,7 @@ The closing step of run 029 gave its repair no dont-use list, and the
 router's step sets none, so repair used 322 cells that the kit update bans,
 299 of them hold buffers, where every earlier step of the flow bars them.
 The base signed off, but the ECO stage then swapped them and ended 18.1 ps
-short of setup (``runs/029-row-a22-signoff.rst``). The closing step is to
-take the flow's dont-use list before it repairs; that change is not yet made
-or laid out, and the pending list names it.
+short of setup (``runs/029-row-a22-signoff.rst``). With the flow's dont-use
+list given to its repair, a scratch layout ended at setup -1.65 ps and hold
+-0.13 ps in the flow's final report, so that change alone does not close and
+was not adopted; the pending list names the open step.

@@ -189,9 +189,16 @@ no dont-use list, and the closing step's repair ran without one. The ECO
 stage swapped them (the hold buffers for ``BUFx2``) and ended 18.1 ps short
 of setup at its own extraction, so its whole sign-off run was stopped at its
 start, and the ECO database of this run is not signed off. The fix is to
-give the closing step the flow's dont-use list before it repairs; it is not
-yet made or laid out, and the pending list names it. The ECO database of run
-028, on the RTL of row A21, stays the last one signed off.
+give the closing step the flow's dont-use list before it repairs, but that
+alone does not close. A scratch layout at commit ``c5e9bbb`` with
+``set_dont_use`` of that list ahead of the closing step's repair ended its
+three rounds at -9.4 ps in the step's stricter view (102, 32 and 3 cells
+changed, 77, 3 and 0 added), and the flow's final report read setup -1.65 ps
+at SS and hold -0.13 ps at FF: without the hold buffers, hold repair cannot
+keep the fill inputs' hold while setup repair takes their delay. It was not
+adopted and had no sign-off run, and the pending list names the open step.
+The ECO database of run 028, on the RTL of row A21, stays the last one
+signed off.
 
 ``runs/signoff.csv`` holds the base figures of this run, written by
 ``--record``; its ECO rows are still those of run 028.
