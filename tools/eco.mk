@@ -10,3 +10,7 @@ ECO_EXTRACT_ARGS = -allow_connection_faults
 # this the router pads narrow ends too, and on the fill response inputs that
 # padding cost more setup than the updated wires left.
 ECO_HOLD_ARGS = -hold_missed_only
+
+# The router's repair of routed timing, which the ECO stage runs where the
+# routed ECO still misses.
+ECO_ROUTED_REPAIR = $(FRC_ROOT)/tools/routed_repair.tcl
