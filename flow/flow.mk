@@ -81,7 +81,7 @@ flow-grt: flow-cts
 	$(call flow_stage,grt,cts,$(FRC_ROOT)/flow/grt.tcl,do-5_1_grt)
 
 flow-route: flow-grt
-	$(call flow_stage,route,grt,$(addprefix $(FRC_ROOT)/flow/,route_post.tcl route_repair.tcl),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,route,grt,$(addprefix $(FRC_ROOT)/flow/,route_post.tcl route_repair.tcl port_gates.tcl) $(FRC_ROOT)/tools/routed_repair.tcl,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 flow-finish: flow-route
 	$(call flow_stage,finish,route,$(addprefix $(FRC_ROOT)/flow/,final.tcl clock_arrivals.tcl),do-finish do-gds)

@@ -3,17 +3,22 @@
 # routing can move a path by tens of picoseconds from that estimate (run 029:
 # +0.8 ps at global route, -26.2 ps at the flow's final report, on clock gate
 # enables of a tile cache's lookup register). Here the routed design is
-# extracted and timed. Where setup or hold is missed, repair edits the routed
-# database as the ECO stage does: unchanged cells stay locked, the nets of
-# new, resized or moved cells lose their wires, and the router connects them
-# again. Without a miss the database is left as routed. The flow sources
-# this file inside a procedure, so what its procedures share is global.
+# extracted and timed. The outputs' last gates are moved to their pins, and
+# where setup or hold is then missed, the routed repair of the tool include
+# (FRC_ROUTED_REPAIR) repairs it with the flow's dont-use list, routes the
+# touched nets again and takes back a round that loses. Without a miss the
+# database is left as routed. The flow sources this file inside a procedure,
+# so what its procedures share is global.
 set closing_block [ord::get_db_block]
 set ::closing_results $::env(RESULTS_DIR)
 # The setup margin is the flow's (SETUP_SLACK_MARGIN), which the flow does
-# not pass to the routing step.
+# not pass to the routing step. Sign-off read hold at a fill input register
+# 1.9 ps under this step's view on run 029 (+0.3 ps against +2.2 ps), so the
+# hold margin is 6 ps; at the fill input registers, whose window between the
+# two budgets is narrow, the repair keeps less where more hold would cost the
+# setup margin.
 set closing_setup_margin 15
-set closing_hold_margin 3
+set closing_hold_margin 6
 set closing_drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
 
 # TIMING ON EXTRACTED WIRES
@@ -48,45 +53,75 @@ proc closing_time { label } {
   return $figures
 }
 
-proc closing_inst_state { inst } {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-proc closing_net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 set closing_start [closing_time routed]
+
+# CLOCK GATES ON FAILING ENABLES
+# Repair sized some clock gates up to the DC variants, whose enable needs
+# about 85 ps of setup at SS against 45 to 55 ps for the plain ICGx4 and
+# ICGx5. On run 029 the worst paths ended on the enables of four such gates
+# in a tile cache's lookup, which sit about 110 ps early in the tree, and
+# repair cannot size clock gates. A DC gate whose enable misses the margin
+# takes the plain gate of drive 5 in its own flavour, which has the same
+# pins and a narrower footprint, and its nets are routed again below.
+set closing_gates {}
+foreach inst [$closing_block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^ICGx[0-9p]+DC_ASAP7_75t_(L|R|SL)$} $master -> flavour] } {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if { [string is double -strict $slack] && 1e12 * $slack < $closing_setup_margin } {
+    if { ![replace_cell [get_cells [$inst getName]] ICGx5_ASAP7_75t_$flavour] } {
+      error "closing: [$inst getName] could not take ICGx5_ASAP7_75t_$flavour"
+    }
+    lappend closing_gates $inst
+  }
+}
+puts "closing: [llength $closing_gates] clock gates of the DC kind replaced"
+
+# OUTPUT GATES AT THEIR PINS
+# See port_gates.tcl. The moved cells are legalized with every other cell
+# locked, and their nets and those of the replaced clock gates are routed
+# again.
+source [file join [file dirname [info script]] port_gates.tcl]
+global_route -start_incremental -allow_congestion
+set closing_moved [port_gates_move]
+if { [llength $closing_moved] > 0 } {
+  set closing_locked {}
+  foreach inst [$closing_block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $closing_moved $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend closing_locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $closing_locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental
+if { [llength $closing_moved] + [llength $closing_gates] > 0 } {
+  foreach inst [concat $closing_moved $closing_gates] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  detailed_route -output_drc $closing_drc_report
+  set closing_start [closing_time moved]
+}
 set closing_setup [tcl::mathfunc::min [dict get $closing_start slow setup] [dict get $closing_start fast setup]]
 set closing_hold [tcl::mathfunc::min [dict get $closing_start slow hold] [dict get $closing_start fast hold]]
 
-# A round repairs, legalizes and routes the touched nets again, and the next
-# round starts from the new extraction. Rounds end once setup and hold are
-# met, after three rounds, or when a round gains nothing.
-set closing_round 0
 if { $closing_setup >= 0.0 && $closing_hold >= 0.0 } {
   puts "closing: setup and hold met as routed, no repair"
-}
-while { ($closing_setup < 0.0 || $closing_hold < 0.0) && $closing_round < 3 } {
-  incr closing_round
-  # STATE AS ROUTED
-  set closing_insts [dict create]
-  foreach inst [$closing_block getInsts] {
-    dict set closing_insts [$inst getName] [closing_inst_state $inst]
-  }
-  set closing_nets [dict create]
-  foreach net [$closing_block getNets] {
-    if { ![$net isSpecial] } {
-      dict set closing_nets [$net getName] [closing_net_pins $net]
-    }
-  }
+} else {
+  # The router's step sets no dont-use list. Without one, the repair of run
+  # 029 put 322 cells that the kit update bans into the base, 299 of them
+  # hold buffers, and the ECO's swaps of them cost 11.5 ps of setup.
+  set_dont_use $::env(DONT_USE_CELLS)
 
   # INPUT BUFFERS ON FAILING PATHS
   # The flow keeps every port buffer from repair. Those on an input path
@@ -114,111 +149,9 @@ while { ($closing_setup < 0.0 || $closing_hold < 0.0) && $closing_round < 3 } {
   }
   puts "closing: $closing_freed input buffers freed for repair"
 
-  # CLOCK GATES ON FAILING ENABLES
-  # Repair sized some clock gates up to the DC variants, whose enable needs
-  # about 85 ps of setup at SS against 45 to 55 ps for the plain ICGx4 and
-  # ICGx5. On run 029 the worst paths ended on the enables of four such gates
-  # in a tile cache's lookup, which sit about 110 ps early in the tree, and
-  # repair cannot size clock gates. A DC gate whose enable misses the margin
-  # takes the plain gate of drive 5 in its own flavour, which has the same
-  # pins and a narrower footprint.
-  set closing_gates 0
-  foreach inst [$closing_block getInsts] {
-    set master [[$inst getMaster] getName]
-    if { ![regexp {^ICGx[0-9p]+DC_ASAP7_75t_(L|R|SL)$} $master -> flavour] } {
-      continue
-    }
-    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
-    if { [string is double -strict $slack] && 1e12 * $slack < $closing_setup_margin } {
-      if { ![replace_cell [get_cells [$inst getName]] ICGx5_ASAP7_75t_$flavour] } {
-        error "closing: [$inst getName] could not take ICGx5_ASAP7_75t_$flavour"
-      }
-      incr closing_gates
-    }
-  }
-  puts "closing: $closing_gates clock gates of the DC kind replaced"
-
   # REPAIR
-  # Setup first, then hold where it misses its small margin: hold buffers on
-  # paths that already met hold took input paths below setup at sign-off
-  # (ECO, run 025).
-  global_route -start_incremental -allow_congestion
-  repair_timing -setup -setup_margin $closing_setup_margin
-  repair_timing -hold -hold_margin $closing_hold_margin
-
-  # LEGALIZATION WITH THE ROUTED CELLS LOCKED
-  set closing_locked {}
-  foreach inst [$closing_block getInsts] {
-    set name [$inst getName]
-    if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $closing_insts $name] } {
-      continue
-    }
-    if { [lindex [dict get $closing_insts $name] 0] ne [[$inst getMaster] getName] } {
-      continue
-    }
-    $inst setPlacementStatus LOCKED
-    lappend closing_locked $inst
-  }
-  detailed_placement
-  foreach inst $closing_locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-
-  # WIRES OF TOUCHED NETS
-  set closing_touched [dict create]
-  set closing_changed 0
-  set closing_added 0
-  foreach inst [$closing_block getInsts] {
-    set name [$inst getName]
-    if { ![dict exists $closing_insts $name] } {
-      dict set closing_touched $name 1
-      incr closing_added
-      continue
-    }
-    lassign [dict get $closing_insts $name] master location orient
-    if { $master ne [[$inst getMaster] getName] } {
-      incr closing_changed
-      set old [[ord::get_db] findMaster $master]
-      if { [$old getWidth] != [[$inst getMaster] getWidth] } {
-        dict set closing_touched $name 1
-      }
-    }
-    if { $location ne [$inst getLocation] || $orient ne [$inst getOrient] } {
-      dict set closing_touched $name 1
-    }
-  }
-  set closing_rerouted 0
-  foreach net [$closing_block getNets] {
-    if { [$net isSpecial] } {
-      continue
-    }
-    set name [$net getName]
-    set pins [closing_net_pins $net]
-    set touched [expr {![dict exists $closing_nets $name] || [dict get $closing_nets $name] ne $pins}]
-    foreach pin $pins {
-      if { [dict exists $closing_touched [lindex [split $pin /] 0]] } {
-        set touched 1
-        break
-      }
-    }
-    if { $touched } {
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr closing_rerouted
-    }
-  }
-  puts "closing: round $closing_round: $closing_changed cells changed, $closing_added added, $closing_rerouted nets rerouted"
-
-  detailed_route -output_drc $closing_drc_report
-  set closing_end [closing_time round$closing_round]
-  set setup [tcl::mathfunc::min [dict get $closing_end slow setup] [dict get $closing_end fast setup]]
-  set hold [tcl::mathfunc::min [dict get $closing_end slow hold] [dict get $closing_end fast hold]]
-  if { $setup <= $closing_setup && $hold <= $closing_hold } {
-    puts "closing: round $closing_round gained nothing"
-    break
-  }
-  set closing_setup $setup
-  set closing_hold $hold
+  source $::env(FRC_ROUTED_REPAIR)
+  set closing_rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+  routed_repair $closing_rules {} $closing_setup_margin $closing_hold_margin $closing_drc_report
+  closing_time repaired
 }
