@@ -52,11 +52,11 @@ eco: eco-kit $(ECO_BASE)
 	@test -f $(ECO_START) || { echo "eco: no routed base $(ECO_START)"; exit 1; }
 	@test -f $(ECO_BASE_DEF) || { echo "eco: no base DEF $(ECO_BASE_DEF)"; exit 1; }
 	$(call eco_stage,eco,kit,$(FRC_ROOT)/eco/eco.tcl $(FRC_ROOT)/eco/count_banned.tcl $(FRC_ROOT)/eco/base_frame.tcl \
-	    $(ECO_START) $(ECO_BASE_DEF) $(ECO_SDC), \
+	    $(ECO_ROUTED_REPAIR) $(ECO_START) $(ECO_BASE_DEF) $(ECO_SDC), \
 	  rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 	  tclsh $(FRC_ROOT)/eco/base_frame.tcl $(ECO_BASE_DEF) $(ECO_DIR)/base_frame.def $(ECO_MACROS) && \
 	  ECO_PLATFORM=$(ECO_PLATFORM) ECO_KIT=$(ECO_KIT) ECO_RESULTS=$(ECO_RESULTS) ECO_THREADS=$(ECO_THREADS) \
-	  ECO_START=$(ECO_START) ECO_SDC=$(ECO_SDC) ECO_EXTRACT_ARGS='$(ECO_EXTRACT_ARGS)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' \
+	  ECO_START=$(ECO_START) ECO_SDC=$(ECO_SDC) ECO_EXTRACT_ARGS='$(ECO_EXTRACT_ARGS)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' ECO_ROUTED_REPAIR=$(ECO_ROUTED_REPAIR) \
 	  $(ECO_TOOL) $(FRC_ROOT)/eco/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }; \
 	  python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/KLayout/asap7.lyt \
 	    --output $(ECO_RESULTS)/klayout.lyt --reference-dir $(ECO_RESULTS) \

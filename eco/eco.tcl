@@ -317,8 +317,29 @@ foreach net [$block getNets] {
 }
 puts "eco: $cells_changed cells changed, $cells_added added, $rerouted nets rerouted"
 
-# DETAILED ROUTE AND FILL
+# DETAILED ROUTE
 detailed_route -output_drc [file join $results eco_drc.rpt] -verbose 1
+
+# REPAIR ON THE ROUTED ECO
+# The repair above times the new nets on their global routes. Where the
+# routed ECO, extracted with the updated rules, still misses setup or hold,
+# the routed repair of the tool include (ECO_ROUTED_REPAIR) mends it with
+# the same bars and margins and routes the touched nets again. It runs in
+# functional operation: with the test controls free its first round read
+# setup 1.3 ns short and was taken back. On a scratch base of row A22 the
+# stage ended 8.5 ps short of setup without this repair, on the
+# previous-frame cache's lookup paths, which the updated wires slow and one
+# pass of repair on global routes did not mend; on a later base the repair
+# took the routed ECO from -2.0 ps to -0.3 ps.
+set routed [extract_and_report routed]
+set routed_setup [tcl::mathfunc::min [dict get $routed slow setup_wns] [dict get $routed fast setup_wns]]
+set routed_hold [tcl::mathfunc::min [dict get $routed slow hold_wns] [dict get $routed fast hold_wns]]
+if {$routed_setup < 0.0 || $routed_hold < 0.0} {
+  source $::env(ECO_ROUTED_REPAIR)
+  routed_repair $rules $extract_args $eco_setup_margin 3 [file join $results eco_drc.rpt]
+}
+
+# FILL
 set fill {}
 foreach vt {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
