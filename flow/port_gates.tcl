@@ -62,7 +62,7 @@ proc port_gates_move { } {
         break
       }
       set master [$driver getMaster]
-      if { [regexp {^(BUF|INV|HB)} [$master getName]] } {
+      if { [regexp {^(BUF|INV|CKINV|HB)} [$master getName]] } {
         lappend chain $driver
         set input ""
         foreach iterm [$driver getITerms] {
