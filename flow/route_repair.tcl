@@ -62,22 +62,42 @@ set closing_start [closing_time routed]
 # in a tile cache's lookup, which sit about 110 ps early in the tree, and
 # repair cannot size clock gates. A DC gate whose enable misses the margin
 # takes the plain gate of drive 5 in its own flavour, which has the same
-# pins and a narrower footprint, and its nets are routed again below.
-set closing_gates {}
-foreach inst [$closing_block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { ![regexp {^ICGx[0-9p]+DC_ASAP7_75t_(L|R|SL)$} $master -> flavour] } {
-    continue
-  }
-  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
-  if { [string is double -strict $slack] && 1e12 * $slack < $closing_setup_margin } {
-    if { ![replace_cell [get_cells [$inst getName]] ICGx5_ASAP7_75t_$flavour] } {
-      error "closing: [$inst getName] could not take ICGx5_ASAP7_75t_$flavour"
+# pins and a narrower footprint, and its nets are routed again. The step
+# runs on the routed design and again after the repair, which can leave
+# another such enable short (-0.5 ps in a scratch layout of run 030).
+proc closing_swap_gates { margin } {
+  set swapped {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^ICGx[0-9p]+DC_ASAP7_75t_(L|R|SL)$} $master -> flavour] } {
+      continue
     }
-    lappend closing_gates $inst
+    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+    if { [string is double -strict $slack] && 1e12 * $slack < $margin } {
+      if { ![replace_cell [get_cells [$inst getName]] ICGx5_ASAP7_75t_$flavour] } {
+        error "closing: [$inst getName] could not take ICGx5_ASAP7_75t_$flavour"
+      }
+      lappend swapped $inst
+    }
   }
+  puts "closing: [llength $swapped] clock gates of the DC kind replaced"
+  return $swapped
 }
-puts "closing: [llength $closing_gates] clock gates of the DC kind replaced"
+
+# Nets of moved or swapped cells lose their wires and are routed again.
+proc closing_reroute { insts drc_report } {
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  detailed_route -output_drc $drc_report
+}
+
+set closing_gates [closing_swap_gates $closing_setup_margin]
 
 # OUTPUT GATES AT THEIR PINS
 # See port_gates.tcl. The moved cells are legalized with every other cell
@@ -101,15 +121,7 @@ if { [llength $closing_moved] > 0 } {
 }
 global_route -end_incremental
 if { [llength $closing_moved] + [llength $closing_gates] > 0 } {
-  foreach inst [concat $closing_moved $closing_gates] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  detailed_route -output_drc $closing_drc_report
+  closing_reroute [concat $closing_moved $closing_gates] $closing_drc_report
   set closing_start [closing_time moved]
 }
 set closing_setup [tcl::mathfunc::min [dict get $closing_start slow setup] [dict get $closing_start fast setup]]
@@ -153,5 +165,16 @@ if { $closing_setup >= 0.0 && $closing_hold >= 0.0 } {
   source $::env(FRC_ROUTED_REPAIR)
   set closing_rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
   routed_repair $closing_rules {} $closing_setup_margin $closing_hold_margin $closing_drc_report
-  closing_time repaired
+  set closing_end [closing_time repaired]
+
+  # A second pass where the repair left a DC clock gate's enable short.
+  if { [dict get $closing_end slow setup] < 0.0 } {
+    set closing_gates [closing_swap_gates 0.0]
+    if { [llength $closing_gates] > 0 } {
+      closing_reroute $closing_gates $closing_drc_report
+      closing_time swapped
+      routed_repair $closing_rules {} $closing_setup_margin $closing_hold_margin $closing_drc_report
+      closing_time repaired_again
+    }
+  }
 }
