@@ -224,6 +224,30 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $freed_buffers input buffers freed for repair"
 
+# CLOCK GATES ON FAILING ENABLES
+# As in the flow's closing step: a DC clock gate takes about 70 to 85 ps of
+# enable setup at SS, against 45 to 55 ps for ICGx4 and ICGx5, and repair
+# sizes no clock gate. A DC gate whose enable is under the setup margin with
+# the updated wire values takes ICGx5 of its own flavour, which has the same
+# pins and a narrower footprint; its nets are routed again below. On the
+# base of the closing step with the second swap, the stage ended 4.8 ps short
+# at the enable of such a gate without this step.
+set swapped_gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICGx[0-9p]+DC_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {[string is double -strict $slack] && 1e12 * $slack < $eco_setup_margin} {
+    if {![replace_cell [get_cells [$inst getName]] ICGx5_ASAP7_75t_$flavour]} {
+      error "eco: [$inst getName] could not take ICGx5_ASAP7_75t_$flavour"
+    }
+    incr swapped_gates
+  }
+}
+puts "eco: $swapped_gates clock gates of the DC kind replaced"
+
 # LEGALIZATION WITH THE START LOCKED
 # Only the swapped cells and what repair adds may move. Cells that were
 # placed go back to PLACED afterwards, so the database stays editable.
@@ -401,6 +425,7 @@ foreach corner {slow fast} {
 puts $channel "cells_changed $cells_changed"
 puts $channel "cells_added $cells_added"
 puts $channel "input_buffers_freed $freed_buffers"
+puts $channel "clock_gates_swapped $swapped_gates"
 puts $channel "nets_rerouted $rerouted"
 puts $channel "router_drc $drc_count"
 puts $channel "antenna_nets $antenna_nets"
