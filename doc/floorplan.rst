@@ -334,15 +334,33 @@ of enable setup at SS, against 45 to 55 ps for ``ICGx4`` and ``ICGx5``.
 Repair sizes no clock gate.
 
 The route stage therefore ends with a closing step (``flow/route_repair.tcl``,
-run from the router's hook). It extracts the routed design, times both
-corners, and where setup or hold is missed, repairs the routed database as
-the ECO stage does: a DC clock gate whose enable misses the 15 ps setup
-margin takes ``ICGx5`` of its flavour (same pins, narrower), input buffers on
-failing paths are freed, setup repair runs at 15 ps and hold repair at 3 ps,
-the routed cells stay locked while the new and resized ones are legalized,
-and the nets of touched cells are routed again. It runs up to three rounds
-and stops when one gains nothing. A design that meets both as routed is
-left alone.
+run from the router's hook). It extracts the routed design and times both
+corners. A DC clock gate whose enable misses the 15 ps setup margin takes
+``ICGx5`` of its flavour (same pins, narrower). The last gate and buffers of
+each vector, fill and pixel output that leaves the block through logic after
+its last register are moved to their pin (``flow/port_gates.tcl``), with every
+other cell locked, and the nets of moved and swapped cells are routed again.
+Where setup or hold is then missed, input buffers on failing paths are
+freed, and the routed repair of the tool include repairs setup at 15 ps and
+hold at 6 ps with the flow's dont-use list, routes the touched nets again
+and takes back a round that loses. Where it leaves a DC clock gate's enable
+short, that gate is swapped too, its nets are routed again, and the repair
+runs once more. A design that meets both as routed is left alone.
+
+The output gates move because the placer puts such a gate between its
+inputs. On run 029 the gate of ``next_fill_rsp_ready`` and its port buffer
+stood 60 um south of the pin, between the fill reset synchronizer beside the
+pin and a cache register 75 um away, and the path from the synchronizer ran
+127 um of wire over 6 um, 9.5 ps short at SS with the flow's dont-use list.
+Every input of such a gate has to reach the pin anyway, so at the pin no
+path from an input to the port is longer than its own distance. Four
+outputs qualify on the netlist of row A22 (``next_fill_req_valid``,
+``next_fill_rsp_ready``, ``pix_valid`` and ``vec_ready``, 11 cells). The walk
+back from a pin passes buffers and inverters, clock inverters among them,
+which repair also uses on data paths. Moved at
+the placement instead, in a scratch layout, the same netlist routed 46 ps
+short on other paths, so the move is made on the routed database, which
+keeps the placement that the earlier steps were timed on.
 
 The closing times the fill and vector inputs 10 ps later than their
 budgets. A sign-off slack run on a closed layout without this margin failed
@@ -355,7 +373,13 @@ The closing step of run 029 gave its repair no dont-use list, and the
 router's step sets none, so repair used 322 cells that the kit update bans,
 299 of them hold buffers, where every earlier step of the flow bars them.
 The base signed off, but the ECO stage then swapped them and ended 18.1 ps
-short of setup (``runs/029-row-a22-signoff.rst``). With the flow's dont-use
-list given to its repair, a scratch layout ended at setup -1.65 ps and hold
--0.13 ps in the flow's final report, so that change alone does not close and
-was not adopted; the pending list names the open step.
+short of setup (``runs/029-row-a22-signoff.rst``): a drive-1 SLVT reset
+synchronizer on the ``next_fill_rsp_ready`` path became LVT, and drive-1
+SLVT cells on the previous-frame cache's lookup paths became LVT. With the
+dont-use list alone the step's own rounds of repair, legalization and
+detailed routing stopped 9.4 ps short on the detoured output path, and 5.5
+ps short once the output gates were at their pins; the routed repair of the
+tool include reached +0.3 ps of setup and +1.9 ps of hold in the step's view
+on the same layout, and the flow's final report read +1.69 ps and +0.60 ps. At the fill input registers it keeps less hold than its
+margin where more hold would cost the setup margin (1.5 ps at some ends),
+because the window between their two budgets is narrow.

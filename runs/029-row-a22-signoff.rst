@@ -72,8 +72,8 @@ from the routed database of the first layout, on 6 threads:
      - -13.1 ps
      - 4.0 ps
      - not run
-   * - The same with more area per period (``-area_per_period 20``, high
-       effort)
+   * - The same with a higher price of area for speed in the router's
+       repair settings, at high effort
      - 1
      - -15.2 ps
      - 4.0 ps
@@ -83,7 +83,7 @@ from the routed database of the first layout, on 6 threads:
      - +0.4 ps (final report +2.4 ps)
      - 3.1 ps (final report 1.9 ps)
      - failed: -5.9 ps on six fill inputs, hold +1.6 ps
-   * - The same with ``-area_per_period 20``
+   * - The same with that higher price of area
      - 3
      - -6.0 ps (-6.3 ps after the second round, the figure that commit
        ``2c9bf20`` gives)
