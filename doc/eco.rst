@@ -62,6 +62,10 @@ and after, the router's DRC report and ``figures.txt``. The steps are:
    repair, and many of these stand 20 to 84 um from their pins and edge
    registers, where a drive-3 buffer passes a slow edge on to the hold
    buffers behind it.
+#. Swap each DC clock gate whose enable has less than the 15 ps setup
+   margin with the updated wire values for ``ICGx5`` of its flavour, as the
+   flow's closing step does: the DC gates take about 70 to 85 ps of enable
+   setup at SS against 45 to 55 ps, and repair sizes no clock gate.
 #. Legalize with every unchanged cell locked, so that only swapped cells
    that no longer fit move.
 #. Open an incremental global route, repair slew and load, repair setup in
@@ -74,8 +78,17 @@ and after, the router's DRC report and ``figures.txt``. The steps are:
 #. Remove the wires of every net whose pins changed or whose cells moved
    or changed footprint. Flavour swaps keep every pin shape, so their nets
    keep their wires.
-#. Route in detail, place fillers without barred cells, connect supplies,
-   check the placement and stop if a macro moved.
+#. Route in detail, then extract with the updated rules. Where setup or
+   hold is still missed, run the routed repair of the tool include
+   (``tools/routed_repair.tcl``) with the same dont-use list and margins,
+   in functional operation: it repairs on the extracted wires, routes the
+   touched nets again and takes back a round that loses. With the test
+   controls free its first round read setup 1.3 ns short and was taken
+   back. On a scratch base of row A22 the stage had ended 8.5 ps short on
+   the previous-frame cache's lookup paths, which the updated wires slow
+   and one pass of repair on global routes did not mend.
+#. Place fillers without barred cells, connect supplies, check the
+   placement and stop if a macro moved.
 #. Extract again, record the same figures with the cells changed and added,
    the nets rerouted, the router's DRC count, the SLVT share and the run
    time, and write the results. The run fails if a banned instance is left.
@@ -113,23 +126,12 @@ own figures are in ``figures.txt``.
 Results
 -------
 
-On the base of run 029 (row A22, with the flow's closing step after
-routing) the stage did not close: the base held 322 banned cells that the
-closing step had added, 299 of them hold buffers, and after swapping them
-(the hold buffers for ``BUFx2``) and repairing, setup at SS read -18.1 ps at
-the stage's extraction (-6.6 ps before, TNS -231.6 ps after), hold at FF
-+1.7 ps, with 330 cells changed, 7 added, 80 input buffers freed, 423 nets
-rerouted, no router DRC violation, no banned cell left and 12.6% SLVT, in
-95 s. Its whole sign-off run was stopped at its start, and the ECO database
-on the current RTL is not signed off (``runs/029-row-a22-signoff.rst``). The
-table below and the text after it are those of run 028.
-
-The figures below come from the ECO stage on the base of run 028, as
-``make eco`` wrote them to ``figures.txt``. Slack is in ps, from the router's
-extraction with the updated rules, in functional operation. The base already
-held no banned cell, because synthesis and the layout flow bar the cells that
-the update bans from the start, so the stage only had to repair timing for
-the higher wire capacitance.
+The figures below come from the ECO stage on the base of run 030 (row A22,
+with the flow's closing step of commit ``d126a98``), as ``make eco`` at
+commit ``bca685a`` wrote them to ``figures.txt``. Slack is in ps, from the
+router's extraction with the updated rules, in functional operation. The base
+held no banned cell: synthesis and every step of the layout flow, the
+closing step after routing among them, bar the cells that the update bans.
 
 .. list-table::
    :header-rows: 1
@@ -141,46 +143,60 @@ the higher wire capacitance.
      - 0
      - 0
    * - Setup WNS, SS
-     - 1.8
-     - 6.2
+     - -8.9
+     - -1.9
    * - Setup TNS, SS
-     - 0.0
-     - 0.0
+     - -34.3
+     - -9.8
    * - Hold WNS, SS
-     - 15.7
-     - 14.6
+     - 17.4
+     - 15.0
    * - Setup WNS, FF
-     - 103.8
-     - 102.8
+     - 99.6
+     - 98.2
    * - Hold WNS, FF
-     - 3.8
-     - 2.8
+     - 1.6
+     - 1.7
    * - Input buffers freed
      -
-     - 29
+     - 52
+   * - DC clock gates swapped
+     -
+     - 1
    * - Cells changed / added
      -
-     - 657 / 466
+     - 43 / 0
    * - Nets rerouted
      -
-     - 2,062
+     - 110
    * - Router DRC violations
      -
      - 0
    * - SLVT share
      -
-     - 13.6%
+     - 12.7%
    * - Run time of the stage
      -
-     - 57 s
+     - 188 s
 
-On this base the start met setup by only 1.8 ps against the stage's 15 ps
-margin, so setup repair changed far more cells than on the base of run 025
-(9 changed, none added, 19 nets rerouted, which ended at -2.6 ps). The whole
-sign-off run of this database ended in SIGNOFF PASS, with setup +10.0 ps at
-SS, hold +3.9 ps at FF, no electrical miss, and the frozen outline, pins and
-macros kept (``runs/028-row-a21-signoff.rst``). The base of run 028 meets
-setup by 11.6 ps.
+After the repair on global routes and detailed routing the ECO read -4.2 ps
+(TNS -34.9 ps), and the routed repair took it to -1.9 ps. The paths left
+short run in the previous-frame cache's lookup: the enable of a plain
+``ICGx5`` gate, whose clock arrives 108 ps before that of its launching
+register, from the strip turn's retry select (-1.9 ps), and the lookup
+register's ``read_select`` and count (-1.6 ps). The whole
+sign-off run of this ECO database ended in SIGNOFF PASS, with setup +3.9 ps
+at SS, hold +1.8 ps at FF, no electrical miss, and the frozen outline, pins
+and macros kept (``runs/030-closing-signoff.rst``).
+
+On the base of run 029 the stage did not close: that base held 322 banned
+cells that its closing step had added, 299 of them hold buffers, and after
+swapping them (the hold buffers for ``BUFx2``) and repairing, setup at SS
+read -18.1 ps at the stage's extraction (-6.6 ps before, TNS -231.6 ps
+after) (``runs/029-row-a22-signoff.rst``). On the base of run 028 the stage
+ended at +6.2 ps, and the whole sign-off run of that ECO database ended in
+SIGNOFF PASS with setup +10.0 ps at SS and hold +3.9 ps at FF
+(``runs/028-row-a21-signoff.rst``).
 
 Two earlier settings of the stage missed setup at sign-off. With hold repair
 padding every narrow end, 137 hold buffers and 113 resized cells left -2.6 ps

@@ -392,6 +392,29 @@ DRC the detailed router's.
      - 0
      - 63,707
      - :doc:`029-row-a22-signoff`
+   * - 030
+     - as 029
+     - GDS with the closing step's output gates at their pins and routed
+       repair by ``make signoff`` from an empty build folder, and the whole
+       sign-off run (SIGNOFF PASS, setup +6.9 ps, hold +1.3 ps)
+     - 1.7
+     - 0
+     - 0.6
+     - 1,741 tracks
+     - 0
+     - 63,707
+     - :doc:`030-closing-signoff`
+   * - 030 ECO
+     - as 029
+     - ECO stage on run 030 with DC gates swapped and routed repair, and
+       its whole sign-off run (SIGNOFF PASS, setup +3.9 ps, hold +1.8 ps)
+     - -1.9
+     - -10
+     - 1.7
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`030-closing-signoff`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
