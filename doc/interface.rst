@@ -130,8 +130,8 @@ order.
 The block counts beats. The first beat after the last beat of a frame starts a
 frame, and so does the first beat with ``sof`` = 1 after a core reset.
 ``sof`` must be 1 on a beat that starts a frame and 0 on all others; a
-mismatch sets STATUS.SOF_ERROR, and ``sof`` is used for nothing else once a
-frame has started.
+mismatch sets STATUS.SOF_ERROR no later than the first pixel beat of its cell,
+and ``sof`` is used for nothing else once a frame has started.
 
 The vector source is not reset with the core, so after a core reset it may go
 on with the frame that the reset cut. Once the fields are cleared, the block
@@ -241,7 +241,7 @@ of the output pixel is:
 A pixel is ``{c2, c1, c0}``, 10 bits each. In a pixel beat lane ``n`` is
 ``pix_data[30n+29:30n]``. At 4 lanes one beat carries one cell, in the order
 ``(x0, y0)``, ``(x0+1, y0)``, ``(x0, y0+1)``, ``(x0+1, y0+1)``. At 2 lanes a
-cell leaves in two beats, the top row first.
+cell leaves in two beats, the top row first, with the left pixel in lane 0.
 
 Fill ports
 ----------
@@ -257,8 +257,10 @@ no other beats in between. Beat ``k`` holds image row ``8 by + k``. Word ``w``
 of a beat (``rsp_data[64w+63:64w]``) is ``{4'b0, I(8bx+2w+1), I(8bx+2w)}``.
 Pixels of a block that lie outside the frame are never used, and the fill
 source may return any value for them. Any number of requests may be
-outstanding, and the response may follow at any latency. A beat that arrives
-when no request is outstanding is dropped and counted in STRAY_COUNT.
+outstanding, and the response may follow at any latency. A request is
+outstanding from the edge after its transfer until its eighth beat transfers.
+A beat that arrives when no request is outstanding is dropped and counted in
+STRAY_COUNT.
 
 Every request names a block that holds at least one pixel of the frame. The
 block may request the same block more than once in a frame.
@@ -267,11 +269,12 @@ Throughput
 ----------
 
 With the vector source offering a beat in every cycle, the pixel sink always
-ready, and every fill answered with its first beat 32 cycles after the request
-and the other beats in the following cycles, the block gives one pixel per lane
-per cycle within a strip of 16 rows or more. This holds while the sampling
-offsets of the cells in flight within one frame span at most 48 pixels
-horizontally. Beyond it, misses stall the output, which stays correct.
+ready, and every fill answered with its first beat 32 cycles after the request,
+or right after the previous response if that is later, and the other beats in
+the following cycles, the block gives one pixel per lane per cycle within a
+strip of 16 rows or more. This holds while the sampling offsets of the cells
+in flight within one frame span at most 48 pixels horizontally in each image.
+Beyond it, misses stall the output, which stays correct.
 
 A shorter last strip is held back by the fill ports. In a strip of ``R`` rows
 one block column holds ``4 R`` cells, and their footprints can reach
@@ -298,7 +301,8 @@ access gets a response with no wait state (``hreadyout`` stays 1), except an
 access whose ``hsize`` is not 32-bit, which gets the two-cycle ERROR response
 and changes nothing. Reads of unmapped addresses return 0 and writes to them or
 to read-only fields are ignored, with an OKAY response. A write takes effect at
-the end of its data phase.
+the end of its data phase. Bits that the table does not name read 0 and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +368,13 @@ same bit fall in the same cycle, the bit stays set.
 The counters and the status bits of the core are copied to the fabric clock by
 a handshake. A read returns a copy that is at most 64 ``hclk`` cycles old. The
 counters wrap at 2^32 and restart from 0 at a core reset. They follow the
-core, so a fabric reset does not change them. A FRAME_DONE or SOF_ERROR event
-in the last few ``hclk`` cycles before a core reset may be lost.
+core, so a fabric reset does not change them.
+
+At the rated clocks a FRAME_DONE or SOF_ERROR event sets its bit 3.9 to 12.4
+``hclk`` cycles after the ``core_clk`` edge that raises it (the transfer of the
+frame's last pixel beat, or the core's check of the beat whose ``sof`` is
+wrong). An event in the last 12 ``hclk`` cycles before ``core_rst_n`` falls
+can be lost.
 
 Resets
 ------
@@ -390,17 +399,25 @@ for 256 further cycles while the fields are cleared. Resets shorter than a
 A core reset drops all frames in flight and the cached blocks. After the reset
 the block drops vector beats until one with ``sof`` = 1 is offered, which
 starts a frame (Vector beats). Registers keep their
-values and the counters restart at 0. STATUS.CORE_RESET reads 1 from a few
-``hclk`` cycles after ``core_rst_n`` falls until a few ``hclk`` cycles after it
-rises, and a reset shorter than an ``hclk`` cycle is still seen.
+values and the counters restart at 0. At the rated clocks STATUS.CORE_RESET
+reads 1 from 1.9 to 3.2 ``hclk`` cycles after ``core_rst_n`` falls. It reads 0
+again 2.5 to 3.8 ``hclk`` cycles after the rise, but not before the status
+handshake has seen the reset, 3.5 to 6.1 ``hclk`` cycles after the fall. It
+therefore reads 1 for at least two ``hclk`` cycles, and a reset shorter than a
+cycle of either clock is still seen.
 
 A fabric reset alone returns the registers to their reset values. The core
 finishes the frame it is working on with its snapshot, and takes no further
 snapshot until CFG_VALID is written to 1 again. A snapshot whose handshake is
 under way when ``hresetn`` falls is either taken whole, with the register
 values written before the reset, or not taken. It never holds reset values
-or a mixture of old and new bits. AHB accesses in the first
-cycle after ``hresetn`` releases complete normally.
+or a mixture of old and new bits. A FRAME_DONE or SOF_ERROR event whose bit
+would be set while ``hresetn`` is low, or at the first two ``hclk`` edges after
+it rises, is lost, and FRAME_COUNT still counts the frame. Events from 12.4
+``hclk`` cycles before ``hresetn`` falls until 1.9 cycles before it rises can
+therefore be lost (Registers gives the bits' delay), and later ones set their
+bits. AHB accesses in the first cycle after ``hresetn`` releases complete
+normally.
 
 The block's order is free where this page does not fix it: the latency from a
 vector beat to its pixel beat, the timing of ready signals, when fill requests

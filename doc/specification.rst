@@ -320,8 +320,10 @@ of a 256-cell frame, the output stopped for four cycles (``tall_frame``,
 of its response, so the list also gives the set of the block that the next
 beat belongs to. An entry is staged behind the request edge register, so
 ``*_fill_req_ready`` only selects between prepared values. A request leaves
-at most every other cycle, against one block per eight response beats, and a
-block that enters an empty list is staged in the cycle it arrives. The
+at most every other cycle while ``*_fill_req_ready`` stays 1, against one
+block per eight response beats. After ready has held a request, the next entry
+is staged behind it and can follow on the next edge. A block that enters an
+empty list is staged in the cycle it arrives. The
 request list of one cache went from 5,100 to 1,150 cells with this scheme
 (commit ``a3d5702``).
 
@@ -484,8 +486,8 @@ Sizing parameter
 ``LANES`` is the number of output pixel lanes, 4 or 2. The four pixels of a
 cell must split evenly over the lanes, so 3 is not supported. At 2 lanes a
 cell leaves in two beats (top row, then bottom row), ``pix_data`` is 60 bits
-wide, and ingest accepts one beat every other cycle. Throughput is one pixel
-per lane per cycle in both cases. Note that 2 lanes give 2.7 Gpixel/s, below
+wide, and ingest accepts one beat every other cycle on average. Throughput is
+one pixel per lane per cycle in both cases. Note that 2 lanes give 2.7 Gpixel/s, below
 the 3.98 Gpixel/s of 8K at 120 Hz.
 
 ``LANES`` is 4. The frozen netlist has 109,765 cells, just under the sign-off

@@ -132,9 +132,11 @@ module fill_request (
   // EDGE REGISTER
   // req_ready only selects between prepared values, because the port
   // leaves little of the cycle inside the block. An entry is staged once
-  // the last one has moved to the port, so a request leaves at most every
-  // other cycle, against one block per eight beats on the response side. A
-  // block that enters an empty list is staged in the same cycle.
+  // the last one has moved to the port. A request leaves at most every
+  // other cycle while req_ready stays 1, against one block per eight beats
+  // on the response side; after req_ready has held one, the next can
+  // follow on the next edge. A block that enters an empty list is staged
+  // in the same cycle.
   logic        staged_valid;
   logic [19:0] staged;
   logic        take;
