@@ -38,7 +38,11 @@ module cache_tags
   output logic                      seq,
   input  logic                      clear_valid,
   input  logic [6:0]                clear_set,
-  output logic [127:0]              pending
+  output logic [127:0]              pending,
+
+  // FRAME END
+  input  logic                      close,          // the frame's last cell waits at the output
+  output logic                      prefetching     // a prefetch turn may allocate
 );
 
   // LINE STATE
@@ -550,12 +554,32 @@ module cache_tags
   assign strip_blocks.two_rows = strip_two_rows;
   assign strip_blocks.ahead_valid = 1'b0;
 
+  // FRAME END
+  // No prefetch of a frame starts once its last cell has reached the output,
+  // because its requests could leave after the frame's last pixel beat.
+  logic frame_closed;
+  logic stop;
+
+  assign stop = close | frame_closed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_closed <= 1'b0;
+    end else if (flush) begin
+      frame_closed <= 1'b0;
+    end else if (close) begin
+      frame_closed <= 1'b1;
+    end
+  end
+
   logic strip_turn_next;
   logic retry_turn_next;
 
-  assign strip_turn_next = strip_active_next & request_room_strip & !(|commit_next);
-  assign retry_turn_next = !strip_active_next & retry_valid_next & request_room & !(|commit_next);
-  assign strip_active_next = start_strip | (strip_active & !(strip_turn & commit & (next_top > strip_last_row)));
+  assign strip_turn_next = strip_active_next & request_room_strip & !(|commit_next) & !stop;
+  assign retry_turn_next = !strip_active_next & retry_valid_next & request_room & !(|commit_next) & !stop;
+  assign strip_active_next = start_strip |
+                             (strip_active & !stop & !(strip_turn & commit & (next_top > strip_last_row)));
+  assign prefetching = prefetch_turn;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -21,7 +21,8 @@ module fill_request (
 
   // RESPONSE ORDER
   output logic [6:0]       head_set,      // oldest request not yet answered
-  input  logic             head_done
+  input  logic             head_done,
+  output logic             idle           // every request has left
 );
 
   localparam int DEPTH = 16;
@@ -185,6 +186,8 @@ module fill_request (
       sent <= req_valid & req_ready;
     end
   end
+
+  assign idle = (slot_valid == 4'd0) & (unsent == 5'd0) & !staged_valid & !req_valid;
 
   always_ff @(posedge clk) begin
     if (refill) begin

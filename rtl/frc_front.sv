@@ -213,8 +213,9 @@ module frc_front
   );
 
   // FRAME RETIRE
-  // A frame keeps its sequence slot until its last pixel has left, so that no
-  // more than two frames can have fill requests in flight.
+  // A frame gives up its slot and sequence bit at its last pixel beat. The
+  // gather holds the frame's last cell until neither tile cache has a request
+  // of the frame left to send, so no request carries the bit after this.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_seq <= 1'b0;

@@ -52,8 +52,8 @@ module gather
   assign next_phase = 9'd256 - {1'b0, in_cell.cfg.phase};
 
   // CACHES
-  localparam int PREV_SIDE = 12;          // {cls, phase, sof, eof}
-  localparam int NEXT_SIDE = 1;           // eof
+  localparam int PREV_SIDE = 13;          // {seq, cls, phase, sof, eof}
+  localparam int NEXT_SIDE = 2;           // {seq, eof}
 
   logic                 prev_out_valid;
   logic [8:0][29:0]     prev_pixels;
@@ -66,6 +66,8 @@ module gather
   logic [3:0]           next_fy;
   logic [NEXT_SIDE-1:0] next_side;
   logic                 pop;
+  logic                 prev_closed;
+  logic                 next_closed;
 
   tile_cache #(
     .SIDE_BITS (PREV_SIDE)
@@ -84,7 +86,7 @@ module gather
     .in_height  (in_cell.cfg.height),
     .in_sof     (in_cell.sof),
     .in_seq     (in_cell.cfg.seq),
-    .in_side    ({in_cell.cls, in_cell.cfg.phase, in_cell.sof, in_cell.eof}),
+    .in_side    ({in_cell.cfg.seq, in_cell.cls, in_cell.cfg.phase, in_cell.sof, in_cell.eof}),
     .req_valid  (prev_req_valid),
     .req_ready  (prev_req_ready),
     .req_addr   (prev_req_addr),
@@ -97,7 +99,10 @@ module gather
     .out_pixels (prev_pixels),
     .out_fx     (prev_fx),
     .out_fy     (prev_fy),
-    .out_side   (prev_side)
+    .out_side   (prev_side),
+    .close      (prev_out_valid & prev_side[0]),
+    .close_seq  (prev_side[PREV_SIDE-1]),
+    .closed     (prev_closed)
   );
 
   tile_cache #(
@@ -117,7 +122,7 @@ module gather
     .in_height  (in_cell.cfg.height),
     .in_sof     (in_cell.sof),
     .in_seq     (in_cell.cfg.seq),
-    .in_side    (in_cell.eof),
+    .in_side    ({in_cell.cfg.seq, in_cell.eof}),
     .req_valid  (next_req_valid),
     .req_ready  (next_req_ready),
     .req_addr   (next_req_addr),
@@ -130,11 +135,18 @@ module gather
     .out_pixels (next_pixels),
     .out_fx     (next_fx),
     .out_fy     (next_fy),
-    .out_side   (next_side)
+    .out_side   (next_side),
+    .close      (next_out_valid & next_side[0]),
+    .close_seq  (next_side[NEXT_SIDE-1]),
+    .closed     (next_closed)
   );
 
   // JOIN
-  assign out_valid = prev_out_valid & next_out_valid;
+  // The last cell of a frame waits until neither cache has a request of the
+  // frame left to send. Its last pixel beat retires the frame and frees the
+  // frame's sequence bit, and a prefetch that left after it would name a
+  // block of whichever frame takes the bit next.
+  assign out_valid = prev_out_valid & next_out_valid & (!prev_side[0] | (prev_closed & next_closed));
   assign pop = out_valid & out_ready;
 
   assign out_cell.prev_px = prev_pixels;
@@ -143,12 +155,12 @@ module gather
   assign out_cell.next_px = next_pixels;
   assign out_cell.next_fx = next_fx;
   assign out_cell.next_fy = next_fy;
-  assign {out_cell.cls, out_cell.phase, out_cell.sof, out_cell.eof} = prev_side;
+  assign {out_cell.cls, out_cell.phase, out_cell.sof, out_cell.eof} = prev_side[PREV_SIDE-2:0];
 
   // Both caches see the same cells in the same order.
   always_comb begin
     if (out_valid) begin
-      assert (next_side == prev_side[0]);
+      assert (next_side == {prev_side[PREV_SIDE-1], prev_side[0]});
     end
   end
 

@@ -37,7 +37,12 @@ module tile_cache
   output logic [8:0][29:0]     out_pixels,
   output logic [3:0]           out_fx,
   output logic [3:0]           out_fy,
-  output logic [SIDE_BITS-1:0] out_side
+  output logic [SIDE_BITS-1:0] out_side,
+
+  // FRAME END
+  input  logic                 close,         // last cell of a frame at the output
+  input  logic                 close_seq,
+  output logic                 closed         // no request of that frame is left to send
 );
 
   // LOCAL RESETS
@@ -145,6 +150,8 @@ module tile_cache
   logic                 clear_valid;
   logic [6:0]           clear_set;
   logic [127:0]         pending;
+  logic                 closing;
+  logic                 prefetching;
 
   cache_tags #(
     .SIDE_BITS (SIDE_BITS)
@@ -177,10 +184,13 @@ module tile_cache
     .seq           (seq),
     .clear_valid   (clear_valid),
     .clear_set     (clear_set),
-    .pending       (pending)
+    .pending       (pending),
+    .close         (closing),
+    .prefetching   (prefetching)
   );
 
   // FILL REQUESTS
+  logic       request_idle;
   logic       sent;
   logic [6:0] head_set;
   logic       head_done;
@@ -204,8 +214,15 @@ module tile_cache
     .req_addr     (req_addr),
     .sent         (sent),
     .head_set     (head_set),
-    .head_done    (head_done)
+    .head_done    (head_done),
+    .idle         (request_idle)
   );
+
+  // FRAME END
+  // Once the tags have moved to the next frame, every request of the last one
+  // has been answered.
+  assign closing = close & (close_seq == seq);
+  assign closed = !closing | (request_idle & !prefetching & (allocate == 4'd0));
 
   // FILL RECEIVE
   logic [15:0]       write_valid;

@@ -10,6 +10,7 @@ module frc_fill_source
   input  int           latency_max,
   input  int           req_ready_pct,
   input  int           rsp_valid_pct,
+  input  logic         serial,             // req_ready only with no response outstanding
   input  int           key_of_seq [2],     // image key of the frame with each sequence bit
   input  int           width_of_seq [2],   // -1 where no frame is live
   input  int           height_of_seq [2],
@@ -167,7 +168,7 @@ module frc_fill_source
         end
       end
 
-      req_ready <= chance(req_ready_pct);
+      req_ready <= chance(req_ready_pct) && !(serial && queue_bx.size() > 0);
     end
   end
 

@@ -125,6 +125,7 @@ module frc_tb;
   int fill_latency_min = 32;
   int fill_latency_max = 32;
   int fill_req_ready_pct = 100;
+  bit fill_serial = 1'b0;
   int fill_rsp_valid_pct = 100;
   bit vec_hold = 1'b0;
 
@@ -196,6 +197,7 @@ module frc_tb;
     .latency_min   (fill_latency_min),
     .latency_max   (fill_latency_max),
     .req_ready_pct (fill_req_ready_pct),
+    .serial        (fill_serial),
     .rsp_valid_pct (fill_rsp_valid_pct),
     .key_of_seq    (key_of_seq),
     .width_of_seq  (width_of_seq),
@@ -221,6 +223,7 @@ module frc_tb;
     .latency_min   (fill_latency_min),
     .latency_max   (fill_latency_max),
     .req_ready_pct (fill_req_ready_pct),
+    .serial        (fill_serial),
     .rsp_valid_pct (fill_rsp_valid_pct),
     .key_of_seq    (key_of_seq),
     .width_of_seq  (width_of_seq),
@@ -249,6 +252,22 @@ module frc_tb;
       column8_cycle[key_of_seq[prev_fill_req_addr[20]]][0] = core_cycle;
     if (next_fill_req_valid === 1'b1 && next_fill_req_ready && next_fill_req_addr[9:0] == 10'd8)
       column8_cycle[key_of_seq[next_fill_req_addr[20]]][1] = core_cycle;
+  end
+
+  // REQUESTS OF A RETIRED FRAME
+  // A sequence bit is retired from the last pixel beat of its frame until the
+  // next frame with that bit starts, and no request may carry it then.
+  bit seq_retired[2] = '{1'b0, 1'b0};
+
+  always @(posedge core_clk) begin
+    if (!block_in_reset()) begin
+      if (prev_fill_req_valid === 1'b1 && prev_fill_req_ready && seq_retired[prev_fill_req_addr[20]])
+        fail($sformatf("prev_fill request %h at cycle %0d after the last pixel beat of its frame",
+                       prev_fill_req_addr, core_cycle));
+      if (next_fill_req_valid === 1'b1 && next_fill_req_ready && seq_retired[next_fill_req_addr[20]])
+        fail($sformatf("next_fill request %h at cycle %0d after the last pixel beat of its frame",
+                       next_fill_req_addr, core_cycle));
+    end
   end
 
   function automatic bit chance(int pct);
@@ -295,6 +314,7 @@ module frc_tb;
       frames_started = 0;
       expected_drops = 0;
       key_of_seq = '{-1, -1};
+      seq_retired <= '{1'b0, 1'b0};
       width_of_seq = '{-1, -1};
       height_of_seq = '{-1, -1};
     end
@@ -316,6 +336,7 @@ module frc_tb;
             int seq;
             seq = frames_started % 2;
             key_of_seq[seq] = frame.image_key;
+            seq_retired[seq] <= 1'b0;
             width_of_seq[seq] = frame.width;
             height_of_seq[seq] = frame.height;
             sink_frames.push_back(frame);
@@ -473,6 +494,7 @@ module frc_tb;
             end
             void'(sink_frames.pop_front());
             frame_end_cycle[frame.image_key] = core_cycle;
+            seq_retired[frames_done % 2] <= 1'b1;
             sink_cell = 0;
             frames_done++;
           end
@@ -1258,6 +1280,7 @@ module frc_tb;
   task automatic test_frames();
     int pan[4] = '{128, 128, -128, -128};
     int latency[3] = '{32, 72, 100};
+    frc_frame frame;
     fill_latency_min = 1;
     fill_latency_max = 120;
     queue_frame(random_frame(64, 40, 64, 20, 51, 120, 2));
@@ -1294,6 +1317,28 @@ module frc_tb;
       end
     end
     check_counters(18);
+
+    // Frame ends under fill sources that take one request at a time. The
+    // samples of frame 19 lie 25 pixels left of their cells in both images,
+    // so its right-hand block columns are only prefetched, and frame 21
+    // takes its sequence bit. No request of frame 21 may leave in the wait
+    // at the end.
+    fill_serial = 1'b1;
+    fill_latency_min = 20;
+    fill_latency_max = 40;
+    queue_frame(random_frame(8, 3, 64, 16, 91, 40, 0));
+    frame = new(32, 31, 128, 16, 92);
+    for (int cy = 0; cy < frame.height; cy++) begin
+      for (int cx = 0; cx < frame.width; cx++) begin
+        frame.set_cell(cx, cy, 200, 0, 30, 200, 0, 30);
+      end
+    end
+    queue_frame(frame);
+    queue_frame(random_frame(5, 3, 128, 16, 93, 40, 0));
+    queue_frame(random_frame(3, 30, 128, 16, 94, 40, 0));
+    wait_frames_done(22);
+    core_wait(2000);
+    check_counters(22);
   endtask
 
   // Moving object, collisions, holes and motion past the limits in one frame.
