@@ -93,24 +93,32 @@ module frc
 
   // Three more synchronizers of the core reset gate the handshakes of the
   // ports whose partners are reset with the core, one beside each port group,
-  // so that each gating net stays short. They assert at once and release
-  // before the core's logic does, while its valid and ready flops are still
-  // held low.
-  reset_sync u_port_reset (
+  // so that each gating net stays short. They assert at once and release at
+  // the fifth edge after core_rst_n rises, the last edge at which the core's
+  // logic is held in reset. The logic enters reset only at the fourth edge
+  // after the fall, and the tile caches' request lists one edge later, so a
+  // reset shorter than that must keep the ports closed until then.
+  reset_sync #(
+    .STAGES (5)
+  ) u_port_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (port_rst_n_sync)
   );
 
-  reset_sync u_prev_fill_reset (
+  reset_sync #(
+    .STAGES (5)
+  ) u_prev_fill_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (prev_fill_rst_n_sync)
   );
 
-  reset_sync u_next_fill_reset (
+  reset_sync #(
+    .STAGES (5)
+  ) u_next_fill_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),

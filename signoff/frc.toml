@@ -47,9 +47,9 @@ reason = "The fabric reset asserts at once and releases through its own synchron
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_port_reset.stage1", "u_port_reset.stage2", "u_prev_fill_reset.stage1", "u_prev_fill_reset.stage2", "u_next_fill_reset.stage1", "u_next_fill_reset.stage2", "u_vec_close.stage1"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_port_reset.stage1", "u_port_reset.g_hold.hold", "u_port_reset.stage2", "u_prev_fill_reset.stage1", "u_prev_fill_reset.g_hold.hold", "u_prev_fill_reset.stage2", "u_next_fill_reset.stage1", "u_next_fill_reset.g_hold.hold", "u_next_fill_reset.stage2", "u_vec_close.stage1"]
 modes = ["func"]
-reason = "The core reset asserts at once and releases through four synchronizers, one for the core and three for the handshake gating of the pixel port and the two fill ports; the core's copy, which asserts at once with the raw reset, is synchronized once more (u_vec_close) for its assertion before it gates the vector port and resets the core's logic."
+reason = "The core reset asserts at once and releases through four synchronizers, one for the core and three of five stages for the handshake gating of the pixel port and the two fill ports, which release as the core's logic leaves reset; the core's copy, which asserts at once with the raw reset, is synchronized once more (u_vec_close) for its assertion before it gates the vector port and resets the core's logic."
 
 [[crossing]]
 scheme = "qualified"

@@ -190,9 +190,14 @@ module frc_tb;
   always @(posedge hclk) hclk_cycle <= hclk_cycle + 1;
 
   // FILL SOURCES
+  // The sources are reset with the core, as the pixel sink is below, for the
+  // first three edges after core_rst_n falls and while it stays low, so that
+  // a reset between two edges reaches them too.
+  logic partner_rst_n;
+
   frc_fill_source u_prev_source (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (partner_rst_n),
     .which         (1'b0),
     .latency_min   (fill_latency_min),
     .latency_max   (fill_latency_max),
@@ -218,7 +223,7 @@ module frc_tb;
 
   frc_fill_source u_next_source (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (partner_rst_n),
     .which         (1'b1),
     .latency_min   (fill_latency_min),
     .latency_max   (fill_latency_max),
@@ -281,14 +286,17 @@ module frc_tb;
   // enters reset by the third edge, and a beat taken up to then is dropped.
   int edges_since_fall = 1000;
   longint release_cycle = 0;
+  bit reset_quiet = 1'b0;                // from a fall until a frame starts
 
-  always @(negedge core_rst_n) edges_since_fall = 0;
+  always @(negedge core_rst_n) edges_since_fall <= 0;
   always @(posedge core_rst_n) release_cycle = core_cycle;
   always @(posedge core_clk) if (edges_since_fall < 1000) edges_since_fall <= edges_since_fall + 1;
 
   function automatic bit block_in_reset();
     return !core_rst_n || edges_since_fall < 3;
   endfunction
+
+  assign partner_rst_n = core_rst_n && edges_since_fall >= 3;
 
   // vec_ready is defined from the third edge after the first reset falls.
   bit ready_armed = 1'b0;
@@ -343,6 +351,7 @@ module frc_tb;
             expected_drops += frame.drops;
             frames_started++;
             frame_start_time = $realtime;
+            reset_quiet = 1'b0;
             $display("frame %0d started at cycle %0d", frames_started - 1, core_cycle);
           end
           BEAT_DROP: begin
@@ -528,6 +537,34 @@ module frc_tb;
 
   always @(posedge core_clk or negedge core_clk) begin
     if (checks_armed && !core_rst_n && $realtime != reset_fall_time) check_reset_ports("at a clock edge");
+  end
+
+  // QUIET WINDOW AFTER A CORE RESET
+  // A core reset drops every frame, and the block's logic enters reset by the
+  // fourth edge after the fall. Until a frame starts after the reset no pixel
+  // beat or fill request may be offered, and up to that edge no fill beat may
+  // be taken. Each output is reported once a reset.
+  bit [4:0] quiet_reported;
+
+  always @(negedge core_rst_n) begin
+    reset_quiet = 1'b1;
+    quiet_reported = '0;
+  end
+
+  task automatic check_quiet(int index, string name, logic value, bit window, string rule);
+    if (checks_armed && window && value !== 1'b0 && !quiet_reported[index]) begin
+      quiet_reported[index] = 1'b1;
+      fail($sformatf("%s is %b %0.3f ns after a core reset fell, %s", name, value, $realtime - reset_fall_time,
+                     rule));
+    end
+  endtask
+
+  always @(posedge core_clk or negedge core_clk) begin
+    check_quiet(0, "pix_valid", pix_valid, reset_quiet, "before a frame has started");
+    check_quiet(1, "prev_fill_req_valid", prev_fill_req_valid, reset_quiet, "before a frame has started");
+    check_quiet(2, "next_fill_req_valid", next_fill_req_valid, reset_quiet, "before a frame has started");
+    check_quiet(3, "prev_fill_rsp_ready", prev_fill_rsp_ready, edges_since_fall < 4, "before the fourth edge");
+    check_quiet(4, "next_fill_rsp_ready", next_fill_rsp_ready, edges_since_fall < 4, "before the fourth edge");
   end
 
   // AHB-LITE MASTER
@@ -854,6 +891,7 @@ module frc_tb;
     frc_frame sweep_cut[$];
     frc_frame sweep_whole[$];
     real offsets[9] = '{0.001, 0.1, 0.25, 0.36, 0.5, 0.61, 0.7, 0.735, 0.739};
+    real short_lengths[3] = '{0.228, 0.389, 1.76};
     fill_latency_min = 1;
     fill_latency_max = 32;
     pix_ready_pct = 90;
@@ -980,6 +1018,35 @@ module frc_tb;
     check_counters(1);
     reg_expect(REG_STATUS, 32'h0, STATUS_SOF_ERROR | STATUS_CORE_RESET);
     if (ingest.sof_error) fail("model: a sof mismatch in the core reset run");
+
+    // Resets shorter than the block's own reset chain, falling 0.1 ns after
+    // an edge with a pixel beat and a fill request on offer and fills
+    // outstanding: two that rise before the next edge and one across two
+    // edges. The fill sources take a request in one cycle of four, so that
+    // requests are still queued in the block. The monitor of the quiet window
+    // judges the ports, and the frame after the reset must come out whole.
+    fill_req_ready_pct = 25;
+    foreach (short_lengths[i]) begin
+      cut = random_frame(64, 48, 130, 16, 40 + 2 * i, 120, 2);
+      queue_frame(cut);
+      wait_beat_taken(cut, 2000);
+      do begin
+        @(posedge core_clk);
+        #0.1;
+      end while (!(pix_valid === 1'b1 && prev_outstanding + next_outstanding > 0 &&
+                   (prev_fill_req_valid === 1'b1 || next_fill_req_valid === 1'b1)));
+      core_rst_n = 1'b0;
+      source_stop();
+      #(short_lengths[i]);
+      core_rst_n = 1'b1;
+      $display("core reset of %0.3f ns in mid-frame at cycle %0d", short_lengths[i], core_cycle);
+      frames_queued = 0;
+      cells_checked = 0;
+      queue_frame(random_frame(32, 32, 70, 16, 41 + 2 * i, 120, 2));
+      wait_frames_done(1);
+      check_counters(1);
+    end
+    fill_req_ready_pct = 100;
   endtask
 
   // Asserts hresetn alone between hclk edges and releases it 0.1 ns after an
