@@ -68,6 +68,7 @@ module cache_tags
   logic       box_valid;
   logic [9:0] box_left;
   logic [9:0] box_middle_left;            // of the middle eight rows
+  logic       box_middle_two;             // their footprints span two columns
   logic [4:0] box_row;                    // row of the next column 0 cell
   logic [9:0] window_left;
   logic [9:0] box_top;
@@ -503,6 +504,9 @@ module cache_tags
       box_row <= held.strip_top ? 5'd1 : box_row + 5'd1;
       if (held.strip_top || (box_middle && ((box_row == 5'd12) || (held.blocks.left < box_middle_left)))) begin
         box_middle_left <= held.blocks.left;
+        box_middle_two <= held.blocks.two_columns;
+      end else if (box_middle && (held.blocks.left == box_middle_left)) begin
+        box_middle_two <= box_middle_two | held.blocks.two_columns;
       end
       if (held.strip_top || (held.blocks.left < box_left)) begin
         box_left <= held.blocks.left;
@@ -513,6 +517,15 @@ module cache_tags
       if (held.strip_top || (held_bottom > box_bottom)) begin
         box_bottom <= held_bottom;
       end
+    end
+  end
+
+  // First block row of the next strip
+  logic [9:0] next_strip_row;
+
+  always_ff @(posedge clk) begin
+    if (commit & demand & held.first_column & held.strip_top) begin
+      next_strip_row <= held.sof ? 10'd8 : next_strip_row + 10'd8;
     end
   end
 
@@ -536,11 +549,17 @@ module cache_tags
   logic [9:0] start_last;
   logic [9:0] next_top;
 
-  assign start_top = box_top + 10'd8;
+  // Where the frame's bottom cuts the next strip, its moving rows sample
+  // the last block rows while its hole-filled rows sample their own, so the
+  // window then starts no lower than the next strip's first block row.
+  assign start_top = ((next_strip_row + 10'd7 > in_cell.last_row) && (next_strip_row < box_top + 10'd8)) ?
+                     next_strip_row : box_top + 10'd8;
 
   // The window starts at the box's left edge when its two columns reach the
-  // middle rows' left edge, and otherwise one column left of the middle rows.
-  assign window_left = (box_left + 10'd1 >= box_middle_left) ? box_left : box_middle_left - 10'd1;
+  // middle rows' left edge. Otherwise it takes both columns of the middle
+  // rows' footprints, or one column left of them when they span one.
+  assign window_left = (box_left + 10'd1 >= box_middle_left) ? box_left :
+                       box_middle_two ? box_middle_left : box_middle_left - 10'd1;
   assign start_bottom = box_bottom + 10'd8;
   assign start_last = (start_bottom < start_top + 10'd9) ? start_bottom : start_top + 10'd9;
   assign next_top = strip_top + 10'd2;

@@ -1629,6 +1629,30 @@ module frc_tb;
     if (last_figure < 0.995)
       fail($sformatf("throughput %0.4f below 0.995 at a strip start under vertical motion", last_figure));
     check_counters(7);
+
+    // Two pans whose strip starts fall short of 1.0: on a frame 17 cells
+    // wide the edge rows and the moving rows sample two block columns
+    // apart, and a frame 36 cells wide has a 16-row last strip under fast
+    // vertical motion. The pending list names the shortfall, so each figure
+    // is held to what the design reaches (0.8983 and 0.9305).
+    begin
+      int width[2] = '{17, 36};
+      int height[2] = '{112, 48};
+      int phase[2] = '{102, 166};
+      int vx[2] = '{150, -25};
+      int vy[2] = '{155, -175};
+      real bound[2] = '{0.898, 0.930};
+      foreach (width[i]) begin
+        queue_frame(pan_frame(width[i], height[i], phase[i], 16, 121 + i, vx[i], vy[i], 40));
+        wait_frames_done(8 + i);
+        $display("strip_pan_%0d pixels_per_lane_cycle %0.4f (%0d x %0d, PHASE %0d, vf (%0d, %0d))", i,
+                 last_figure, width[i], height[i], phase[i], vx[i], vy[i]);
+        if (last_figure < bound[i])
+          fail($sformatf("throughput %0.4f below %0.3f on a %0d x %0d pan", last_figure, bound[i], width[i],
+                         height[i]));
+      end
+    end
+    check_counters(9);
   endtask
 
   // A core clock slower than hclk, so the core takes its snapshot more than
