@@ -110,9 +110,11 @@ if {$scan_controls_free} {
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 # Removal at the synchronizer is settled by its two stages, not by timing.
 set_false_path -hold -from [get_ports core_rst_n]
-# hresetn is released through its own synchronizer, bounded to one hclk cycle.
+# hresetn is released through its own synchronizer and clears the bus port's
+# ERROR mask directly, both bounded to one hclk cycle.
 set_max_delay -ignore_clock_latency -from [get_ports hresetn] $fabric_period
-# Removal at the synchronizer is settled by its two stages, not by timing.
+# Removal is not timed. The synchronizer settles it in two stages, and the mask
+# changes a response only for a non-word access sampled at the release edge.
 set_false_path -hold -from [get_ports hresetn]
 
 # CROSSINGS

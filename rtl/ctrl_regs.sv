@@ -7,6 +7,7 @@ module ctrl_regs
   // FABRIC
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        hresetn,
   input  logic        hsel,
   input  logic [31:0] haddr,
   input  logic [1:0]  htrans,
@@ -83,6 +84,7 @@ module ctrl_regs
   // BUS PORT
   ahb_slave u_bus (
     .hclk         (hclk),
+    .hresetn      (hresetn),
     .hsel         (hsel),
     .haddr        (haddr[7:0]),
     .htrans       (htrans),

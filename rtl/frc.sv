@@ -258,6 +258,7 @@ module frc
   ) u_ctrl_regs (
     .hclk            (hclk),
     .hrst_n          (fabric_rst_n_sync),
+    .hresetn         (hresetn),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),

@@ -38,6 +38,13 @@ from = ["u_ctrl_regs.u_cfg_core.request", "u_ctrl_regs.u_cfg_fabric.ack", "u_ctr
 reason = "Request and acknowledge levels of the two four-phase handshakes between hclk and core_clk, and the core reset notice with its return, each through a two-stage synchronizer."
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ctrl_regs.u_bus.error_enable"]
+modes = ["func"]
+reason = "The bus port's ERROR mask is cleared by the pin and set by the next hclk edge, so that hreadyout is 1 from the fall of hresetn and a non-word access in the first cycle after the release still gets its ERROR. Its release can change a response only for a non-word access sampled at the release edge."
+
+[[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 to = ["u_fabric_reset.stage1", "u_fabric_reset.stage2"]

@@ -567,6 +567,29 @@ module frc_tb;
     check_quiet(4, "next_fill_rsp_ready", next_fill_rsp_ready, edges_since_fall < 4, "before the fourth edge");
   end
 
+  // FABRIC RESET AT THE AHB PORT
+  // AHB-Lite asks every slave to hold hreadyout high in reset, from the fall
+  // of hresetn on. The fall is judged 1 ps after it, as above. hresetn first
+  // falls before the first hclk edge, while the flops hold their start state.
+  realtime fabric_fall_time = 0.0;
+
+  task automatic check_fabric_reset_port(string where);
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+      fail($sformatf("hreadyout %b, hresp %b in fabric reset (%s)", hreadyout, hresp, where));
+  endtask
+
+  initial #0.1 hresetn = 1'b0;
+
+  always @(negedge hresetn) begin
+    fabric_fall_time = $realtime;
+    #0.001;
+    if (!hresetn) check_fabric_reset_port(hclk_cycle == 0 ? "at the fall, before the first hclk edge" : "at the fall");
+  end
+
+  always @(hreadyout or hresp) begin
+    if (!hresetn && $realtime > fabric_fall_time) check_fabric_reset_port("while low");
+  end
+
   // AHB-LITE MASTER
   // The master drives its signals 0.1 ns after a rising hclk edge, never at
   // the edge, because the core clock's edges can fall in the same time step.
@@ -1060,6 +1083,43 @@ module frc_tb;
     hresetn = 1'b1;
   endtask
 
+  // A byte write to PHASE has its address phase at edge 0, and hresetn falls
+  // 0.3 ns later, in the first cycle of its ERROR. With edges at 0 it rises
+  // width ns later, before edge 1, otherwise 0.1 ns after the given number of
+  // edges. The master then puts an access to PHASE in the first cycle after
+  // the release, and the interconnect, also reset, gives hready 1.
+  task automatic error_cut_by_reset(real width, int edges, bit [2:0] size, bit [31:0] data);
+    bit [31:0] rdata;
+    bit error;
+    ahb_sync();
+    hsel = 1'b1;
+    haddr = REG_PHASE;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'b000;
+    @(posedge hclk);
+    #0.1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hsize = 3'b010;
+    hwdata = 32'h0000_FFFF;
+    if (hreadyout !== 1'b0 || hresp !== 1'b1)
+      fail($sformatf("byte write to PHASE: first ERROR cycle has hreadyout %b, hresp %b", hreadyout, hresp));
+    #0.2;
+    hresetn = 1'b0;
+    if (edges == 0) begin
+      #(width);
+    end else begin
+      hclk_wait(edges);
+      #0.1;
+    end
+    hresetn = 1'b1;
+    other_slave_ready = 1'b1;
+    ahb_access(1'b1, REG_PHASE, data, size, rdata, error);
+    reg_expect(REG_PHASE, (size == 3'b010) ? data : 32'h0000_1080);
+  endtask
+
   task automatic wait_frames_done_within(int count, int cycles, string what);
     int waited;
     waited = 0;
@@ -1207,6 +1267,15 @@ module frc_tb;
     other_slave_ready = 1'b1;
     ahb_access(1'b0, REG_FRAME_SIZE, 32'h0, 3'b010, rdata, error);
     if (rdata !== 32'h0870_0F00) fail($sformatf("FRAME_SIZE reads %h in the first cycle on a shared bus", rdata));
+
+    // an ERROR under way when hresetn pulses with no hclk edge inside, or
+    // spans edges, and an access in the first cycle after the release
+    error_cut_by_reset(0.02, 0, 3'b010, 32'h0000_1A31);
+    error_cut_by_reset(0.5, 0, 3'b010, 32'h0000_1B32);
+    error_cut_by_reset(1.8, 0, 3'b010, 32'h0000_1C33);
+    error_cut_by_reset(0.5, 0, 3'b000, 32'h0000_1D34);
+    error_cut_by_reset(0.0, 1, 3'b010, 32'h0000_1E35);
+    error_cut_by_reset(0.0, 3, 3'b010, 32'h0000_1F36);
 
     // hresetn swept over the snapshot handshake of a frame, from 8 ns before
     // its first beat is offered to 10 ns after the snapshot is taken, in
