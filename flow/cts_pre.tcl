@@ -50,9 +50,12 @@ foreach {prefix ports} $gating {
     incr y_sum $y
   }
   lassign [inside_core [expr {$x_sum / [llength $ports]}] [expr {$y_sum / [llength $ports]}]] x y
+  # The tie cells that placement names after a synchronizer flop can drive
+  # the set pins of other synchronizers' flops as well, so they stay put and
+  # only flops are followed to their loads.
   set moving {}
   foreach inst [$block getInsts] {
-    if { [string match "$prefix.*" [$inst getName]] } {
+    if { [string match "$prefix.*" [$inst getName]] && [[$inst getMaster] isSequential] } {
       lappend moving $inst
     }
   }
