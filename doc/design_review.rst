@@ -7,7 +7,7 @@ reported only faults it could show. The throughput figures in the failing
 cases of rows O1 to B3 come from small cycle models written for the review
 and are estimates. Every fix is in the Specification.
 
-Rows A1 to A22 record the architecture changes made while the design was
+Rows A1 to A26 record the architecture changes made while the design was
 built, in the same form: the case in which the plan's version failed or cost
 too much, the change, and what covers it. Their figures come from the runs,
 model runs, syntheses and commits that each row names. An independent pass
@@ -492,6 +492,56 @@ table.
      - passes (1.0000 and 0.9968, against 0.9915 and 0.9429 before); the
        sweep has 108 of 350 pans at 1.0 against 59, and the others stay in
        the pending list
+   * - A23
+     - A core reset that rose before the second edge after its fall opened
+       the fill and pixel gates two edges after the rise, while the units
+       behind them entered reset only at the fourth edge after the fall and
+       the request lists at the fifth. A pixel beat of the dropped frame was
+       offered, a fill beat could be taken and lost, and a pending request
+       came back, also after a reset of 1.76 ns.
+     - serious
+     - The three gating synchronizers have five stages and release at the
+       fifth edge after the rise, the last edge at which the core's logic
+       is held in reset.
+     - ``core_reset``, resets of 228 ps, 389 ps and 1.76 ns in mid-frame,
+       quiet-window monitor in every run
+     - passes; fails on the RTL of run 030
+   * - A24
+     - ``error_first`` and ``error_second`` of the bus port had no reset. A
+       fabric reset with no ``hclk`` edge inside carried an ERROR into the
+       first access after the release, and ``hreadyout`` was 0 from the
+       fall of ``hresetn`` to the first edge of every reset.
+     - serious
+     - A mask flop that ``hresetn`` clears and the next ``hclk`` edge sets
+       holds ``hreadyout`` at 1 and ``hresp`` at 0 until the first edge
+       after the release.
+     - ``fabric_reset``, ERROR cut by resets with and without edges inside,
+       AHB reset check in every run
+     - passes; fails on the RTL of run 030
+   * - A25
+     - A frame released its slot and sequence bit at its last pixel beat
+       while the request lists still held unsent prefetches of it, which
+       then left under the sequence bit of the frame after next, naming
+       blocks outside that frame.
+     - serious
+     - The gather holds a frame's last cell until neither cache has a request
+       of the frame left to send, and the tags start no prefetch of the
+       frame once that cell has reached the cache's output.
+     - ``frames``, serial fill sources on a 32 x 31 pan followed by 5 x 3
+       and 3 x 30 frames, request check in every run
+     - passes; fails on the RTL of run 030; the sweep is unchanged
+   * - A26
+     - Uniform pans outside the sweep's frames fell far below 1.0 (0.8685
+       on a 17 x 112 frame, 0.9071 on a 36 x 48 frame): the strip window
+       missed the second block column of the middle rows, and on a last
+       strip cut by the frame's bottom the hole-filled rows' own blocks.
+     - minor
+     - The window takes both columns of the middle rows where their
+       footprints span two block columns, and starts no lower than the next
+       strip's first block row.
+     - ``tall_frame``, ``strip_pan_0`` and ``strip_pan_1``
+     - 0.8983 and 0.9305, held to 0.898 and 0.930; the causes that remain
+       stand in the pending list
    * - S1
      - At a frame's end the next block column is prefetched although no cell
        uses it, and the fills are still in flight when every tag is

@@ -271,10 +271,21 @@ Throughput
 With the vector source offering a beat in every cycle, the pixel sink always
 ready, and every fill answered with its first beat 32 cycles after the request,
 or right after the previous response if that is later, and the other beats in
-the following cycles, the block gives one pixel per lane per cycle within a
-strip of 16 rows or more. This holds while the sampling offsets of the cells
-in flight within one frame span at most 48 pixels horizontally in each image.
-Beyond it, misses stall the output, which stays correct.
+the following cycles, the block aims at one pixel per lane per cycle within
+a strip of 16 rows or more, while the sampling offsets of the cells in flight
+within one frame span at most 48 pixels horizontally in each image. Beyond
+that span, misses stall the output, which stays correct.
+
+Within these conditions the rate is reached without motion, under the
+workload's pan of (+96, +4) pixels and on the vertical pans that the bench
+runs, but not under every uniform pan. Where the rows at a strip's edges and
+its middle rows sample more than one block column apart, or the frame's last
+column holds only hole-filled cells, cells at a strip's start or end wait for
+fills. No lower bound has been derived for these pans. The lowest figure
+measured is 0.8983, on a 17 x 112 frame at PHASE 102 with ``vf`` (150, 155)
+and ``vb`` = -``vf``, and 242 of the 350 pans of the throughput sweep stay
+below 1.0, the lowest of them at 0.9136 (Verification, section "Throughput
+sweep").
 
 A shorter last strip is held back by the fill ports. In a strip of ``R`` rows
 one block column holds ``4 R`` cells, and their footprints can reach
@@ -291,7 +302,8 @@ both included. Its target is 1.0.
 Between frames the block waits until the last cell of the previous frame has
 read its samples before it samples the first cell of the next, and then
 forgets all cached blocks, so the first cells of a frame wait for their fills.
-A frame start also waits for its configuration snapshot.
+A frame start also waits for its configuration snapshot. The last pixel beat of
+a frame is sent only after every fill request of the frame has been sent.
 
 Registers
 ---------
@@ -385,7 +397,9 @@ together, and release in their own clock domain.
 While the core is in reset, ``pix_valid``, ``prev_fill_req_valid``,
 ``next_fill_req_valid``, ``prev_fill_rsp_ready`` and ``next_fill_rsp_ready``
 are 0. This holds from the cycle in which ``core_rst_n`` falls, before any
-clock edge. The fill sources and the pixel sink are reset with the core.
+clock edge, until the fifth rising ``core_clk`` edge after it rises, and
+nothing of a frame that the reset dropped is offered afterwards. The fill
+sources and the pixel sink are reset with the core.
 
 The vector source is not, so ``vec_ready`` changes only just after a rising
 ``core_clk`` edge, a reset included. After ``core_rst_n`` falls, ``vec_ready``
@@ -406,7 +420,10 @@ handshake has seen the reset, 3.5 to 6.1 ``hclk`` cycles after the fall. It
 therefore reads 1 for at least two ``hclk`` cycles, and a reset shorter than a
 cycle of either clock is still seen.
 
-A fabric reset alone returns the registers to their reset values. The core
+A fabric reset alone returns the registers to their reset values. From the
+fall of ``hresetn`` until the first ``hclk`` edge after it rises, ``hreadyout``
+is 1 and ``hresp`` is 0, and an ERROR response that the reset cuts short does
+not go on after it. The core
 finishes the frame it is working on with its snapshot, and takes no further
 snapshot until CFG_VALID is written to 1 again. A snapshot whose handshake is
 under way when ``hresetn`` falls is either taken whole, with the register

@@ -385,20 +385,31 @@ the bounding box of the blocks those cells use, and apart from it the left
 edge of the blocks that its middle eight rows (12 to 19) use. At the first
 cell of column ``W - 8`` (column 1 for ``W`` up to 9), if the frame has a
 further strip, it fetches two block columns, moved down by eight block rows
-and limited to ten block rows and to the frame. The window starts at the
-box's left edge when its two columns reach the middle rows' left edge, and
-otherwise one column left of the middle rows. Under a uniform pan this is
+and limited to ten block rows and to the frame. Where the frame's bottom
+leaves the next strip fewer than eight block rows, the window starts no lower
+than that strip's first block row. The window starts at the box's left edge
+when its two columns reach the middle rows' left edge. Otherwise it starts at
+the middle rows' left edge when their footprints span two block columns, and
+one column left of it when they span one. Under a uniform pan this is
 what the next strip starts with, and its first cells fetch the column after
 as their column ahead. Under vertical motion the rows at a strip's edges get
 the zero vector from hole fill, since candidates that land outside a strip
 are dropped, so the box's own left edge can lie where the moving rows do not
 sample. The freeze took the window from the box's left edge alone, and the
 next strip's first column then waited for every block of the moving rows
-(row A22). The window still falls short in two cases, both measured as
-throughput shortfalls (Verification, section "Throughput sweep"): where the
-edge rows and the middle rows lie more than one column apart, the edge rows'
-blocks are not fetched; and with an upward sample offset the next strip's
-first block row is one above the window.
+(row A22). The window still falls short in three cases, all measured as
+throughput shortfalls (Verification, section "Throughput sweep"):
+
+- where the edge rows and the middle rows lie more than one column apart, the
+  edge rows' blocks are not fetched, and their demand fills queue behind the
+  prefetches already in the request list, because demand goes first only
+  within one lookup (the 17 x 112 pan of ``tall_frame``);
+- with an upward sample offset the next strip's first block row is one above
+  the window;
+- where the frame's last column holds only hole-filled cells, its blocks are
+  fetched by no prefetch and miss one after another at the strip's end, and
+  the next strip's first cell waits for a set that they hold (the 36 x 48 pan
+  of ``tall_frame``).
 
 The end of a strip often uses sets that the start of the next one needs. A
 strip block is therefore not allocated while its set is busy, nor while the
@@ -517,10 +528,18 @@ failing test, named in its commit and in Design review:
   A22, from the throughput sweep of run 028, and the frames
   ``strip_end_pan`` and ``strip_window_pan`` of ``tall_frame``, which the
   RTL of run 028 fails).
+- The gating synchronizers of the fill and pixel ports release at the fifth
+  edge after a core reset rises (row A23), the bus port masks its ERROR
+  response from the fall of ``hresetn`` (row A24), a frame's last cell waits
+  until no request of the frame is left to send (row A25), and the strip
+  window covers both columns of the middle rows and the first rows of a cut
+  last strip (row A26). Each comes from a fault seen at the ports after run
+  030 and from a bench case that the RTL of run 030 fails.
 
-The netlist of run 029 has 114,787 cells, 39,695 registers and 2,546 clock
-gates, with 46,049 um2 of area with the macros, as synthesis counts them
-(run 028: 114,355 cells, 39,663 registers, 2,544 clock gates, 46,028 um2;
+The netlist of run 031 has 116,037 cells, 39,999 registers and 2,547 clock
+gates, with 46,206 um2 of area with the macros, as synthesis counts them
+(run 029: 114,787 cells, 39,695 registers, 2,546 clock gates, 46,049 um2;
+run 028: 114,355 cells, 39,663 registers, 2,544 clock gates, 46,028 um2;
 run 025: 114,096 cells, 39,621 registers, 2,540 clock gates, 45,992 um2).
 The outline of the freeze was kept.
 
@@ -567,15 +586,23 @@ bit, and travels with its frame down the pipeline, so the tail of one frame
 and the head of the next each use their own phase. A slot is released when
 the frame's last pixel beat has left ``blend_out`` (``frame_done``), and the
 next snapshot waits for its slot. At most two frames are therefore in the
-block, and only they can have fill requests in flight. The first RTL released
-the slot when the frame left the readout, and the gather could still be
-requesting fills for a frame whose slot was already given to the frame after
-next, so the ``frames`` run judged those requests against the wrong frame
-(commit ``1d99cec``).
+block. The gather holds the last cell of a frame until neither tile cache has
+a request of the frame left to send, and the tags start no prefetch of the
+frame once that cell has reached the cache's output. No request of a frame
+therefore leaves after its last pixel beat, and only the two frames in the
+block can have fill requests in flight.
 
 ``core_rst_n`` and ``hresetn`` assert asynchronously and release through
 ``reset_sync`` in their own domain. Other flops reset synchronously or not at
-all, because no ASAP7 scan flop has an asynchronous reset. While the core is
+all, because no ASAP7 scan flop has an asynchronous reset. The one exception
+is the ERROR mask of ``ahb_slave``, a non-scan flop that ``hresetn`` clears
+directly and the next ``hclk`` edge sets. It holds ``hreadyout`` at 1 and
+``hresp`` at 0 from the fall of ``hresetn`` to the first edge after its
+release, so that the port is idle in reset and an ERROR cut short by a reset
+does not go on after it. The synchronized reset would release it two edges
+late and turn the ERROR of a non-word access in the first cycle after the
+release into OKAY. Its release is not synchronized, which can change the
+response only of a non-word access sampled at the release edge. While the core is
 in reset, ``vec_ready``, both ``*_fill_rsp_ready``, both ``*_fill_req_valid``
 and ``pix_valid`` are low. The fill and pixel outputs are gated by a
 synchronized reset, which asserts at once, because their synchronous-reset
@@ -608,9 +635,12 @@ The fill and pixel gating take their resets from three more synchronizers of
 edge, and ``u_port_reset`` for ``pix_valid``, instead of the core's own. On the
 core's reset tree the gating had only 17 to 31 ps left at synthesis (commit
 ``ba897d5``), and with one synchronizer in the south band the north fill
-ports missed their output budget by 6.5 ps at sign-off (run 022). They release
-three edges before the core's logic, while its valid and ready flops are
-still held low. Inside each tile cache the
+ports missed their output budget by 6.5 ps at sign-off (run 022). They have
+five stages and release at the fifth edge after ``core_rst_n`` rises, the
+last edge at which the core's logic is held in reset. The logic enters reset
+only at the fourth edge after the fall and the request lists one edge later,
+so for a reset of any length every flop behind the gated outputs has been
+reset before its port opens. Inside each tile cache the
 tags, the cell queue and the request list take registered copies of the core
 reset, which keeps the reset tree off their late paths. They leave reset a
 cycle after the rest, before any cell can reach them.
@@ -625,8 +655,9 @@ ns (100 MHz), ``test_mode`` and ``scan_en`` are 1, the reset synchronizers
 are bypassed by ``test_mode``, and clock gates are enabled through their test
 pin. Scan is full mux-D, with 16 chains in the ``core_clk`` domain (about
 2,400 flops each with the frozen netlist) and 1 in the ``hclk`` domain, so no
-chain crosses a clock. The ten flops of the five reset synchronizers have an
-asynchronous reset and stay off the chains. Scan outputs are gated by
+chain crosses a clock. Twenty flops have an asynchronous reset and stay off
+the chains: the nineteen of the five reset synchronizers and the bus port's
+ERROR mask. Scan outputs are gated by
 ``test_mode`` and are constant in ``func``. The SRAM chip enables are held
 off while ``scan_en`` is 1. Chains are stitched by location after placement
 and reordered once the clock tree is built, so that the flops of one clock
@@ -872,12 +903,12 @@ and we counted them per unit. The plan's flop estimates are set beside them.
      - 35
      - 38,681
 
-The previous-frame cache holds 3,588 registers in its tags, 3,433 in the fill
-receive path, 2,406 in the cell queue, 1,456 in the output FIFO, 960 in the
-bank read registers, 911 in the lookup FIFO, 651 in the footprint read, 476
-in the position stages and 471 in the request list. The next-frame cache is
-the same but for its queue and FIFOs, which carry fewer side bits (1,680 in
-the queue). The tile caches, with 72% of the registers, are where the plan
+In the netlist of run 031 the previous-frame cache holds 3,641 registers in
+its tags, 3,433 in the fill receive path, 2,472 in the cell queue, 1,461 in
+the output FIFO, 960 in the bank read registers, 919 in the lookup FIFO, 655
+in the footprint read, 481 in the position stages and 477 in the request list.
+The next-frame cache is the same but for its queue and FIFOs, which carry
+fewer side bits (1,812 in the queue). The tile caches, with 72% of the registers, are where the plan
 undercounted.
 
 Per-unit cell figures exist only from earlier syntheses of single units, each

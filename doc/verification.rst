@@ -25,6 +25,11 @@ Testbench
   with gaps and request back-pressure set by the run. It checks the sequence
   bit and that every request names a block with a pixel in its frame. It can
   offer a stray beat, also during a core reset, and hold it until it is taken.
+  In serial mode it takes one request at a time, with ``req_ready`` at 0
+  while a response is outstanding.
+- A request that transfers under the sequence bit of a frame whose last
+  pixel beat the sink has taken fails, until the next frame with that bit
+  starts.
 - The vector source and the pixel sink each have a valid or ready percentage,
   and the vector source can hold valid low for a set number of cycles before
   a given beat. The sink compares each beat with the model and times the
@@ -46,13 +51,23 @@ Testbench
   stands for another slave on a shared bus that ends its transfer during the
   block's address phase and drives ``hready`` to 1. An address phase that
   sees ``hready`` at 0 fails.
-- The fill sources and the sink are reset with the core at the clock edge, so
+- The fill sources and the sink are reset at the core clock edge, at every
+  edge while ``core_rst_n`` is low and at the first three edges after it
+  falls. A reset that ends between two edges therefore reaches them too, and
   a valid is still high at the first edge of a reset.
 
 Before the first reset the bench judges no output. From the fall of
 ``core_rst_n`` on, immediate assertions hold ``pix_valid``, both
 ``*_fill_req_valid`` and both ``*_fill_rsp_ready`` at 0, 1 ps after the fall
-and at every core clock edge while the reset is low.
+and at every core clock edge while the reset is low. A monitor of the quiet
+window after the fall then requires ``pix_valid`` and both
+``*_fill_req_valid`` to stay 0 until a frame starts after the reset, and
+both ``*_fill_rsp_ready`` up to the fourth rising edge after the fall. It
+samples at both edges of ``core_clk`` and reports each output once a reset.
+
+``hreadyout`` must be 1 and ``hresp`` 0 while ``hresetn`` is low, judged 1 ps
+after each fall and at every change. The first fall comes 0.1 ns into the
+run, before the first ``hclk`` edge.
 
 ``vec_ready`` is judged by its own rules in every run:
 
@@ -72,7 +87,7 @@ than ``hclk``, because Interface makes the two clocks asynchronous. A watchdog
 ends every run after 100 us (``+watchdog_us``). Most frames are at most
 64 x 48 cells, so their second strip is 16 rows. ``cache_sets`` runs frames
 of three strips, one of them 512 cells wide, and ``tall_frame`` one of 65
-and frames 64, 128 and 256 cells wide.
+and frames 17, 36, 64, 128 and 256 cells wide.
 
 Runs
 ----
@@ -101,29 +116,43 @@ Runs
        stopping at the reset. Then, with the source going on with the cut
        frame and the next one, a reset after beat 1,500 of a 64 x 48 frame,
        and nine resets falling 1 to 739 ps after a rising edge, each cutting a
-       16 x 8 frame after 50 beats
+       16 x 8 frame after 50 beats. Last, three resets that cut a 64 x 48
+       frame 0.1 ns after an edge with a pixel beat and a fill request on
+       offer and fills outstanding, with fill sources that take a request in
+       one cycle of four and the vector source stopping. Two of them, of
+       228 ps and 389 ps, rise before the next edge, and one of 1.76 ns spans
+       two edges. Each is followed by a 32 x 32 frame
      - STATUS.CORE_RESET during the reset, AHB access and vector beat in the
        first cycle after it, the ``vec_ready`` rules in every reset,
        STRAY_COUNT of 2, no request before the stray beats are taken, counters
        restarting at 0, sequence bit 0 after each reset, the rest of each cut
-       frame dropped and the next frame started on its ``sof``, SOF_ERROR at 0
+       frame dropped and the next frame started on its ``sof``, SOF_ERROR at 0.
+       After each short reset, the quiet window at the ports, the next frame
+       whole and the counters
    * - ``fabric_reset``
      - A fabric reset in mid-frame, then the next frame offered. Four more
        fabric resets, each followed in the first ``hclk`` cycle by a write
        and its read back or by a read, on a bus of its own and with another
-       slave driving ``hready`` to 1 during the address phase. Then
-       ``hresetn`` falling at 43 offsets from 8 ns before the first beat of a
-       10 x 6 frame is offered to 10 ns after its snapshot is taken, 0.3 ns
-       apart from 3 to 9 ns and 1.1 ns elsewhere, with a size and phase other
-       than the reset values written before and a second size and phase
-       written from the first cycle after the release
+       slave driving ``hready`` to 1 during the address phase. Then the
+       ERROR of a byte write to PHASE cut by resets of 0.02, 0.5 and 1.8 ns
+       with no ``hclk`` edge inside and by resets over one and three edges,
+       each followed in the first cycle after the release by a word write to
+       PHASE with ``hready`` 1 from the interconnect, and once (0.5 ns) by a
+       byte write. Then ``hresetn`` falling at 43 offsets from 8 ns before
+       the first beat of a 10 x 6 frame is offered to 10 ns after its
+       snapshot is taken, 0.3 ns apart from 3 to 9 ns and 1.1 ns elsewhere,
+       with a size and phase other than the reset values written before and
+       a second size and phase written from the first cycle after the
+       release
      - An access in the first ``hclk`` cycle after the release, reset values,
        the frame in flight finishing on its snapshot, no frame start until
        CFG_VALID is written, ``irq`` off with IRQ_EN at its reset value.
        OKAY with no wait state, and the write in effect, for every
        first-cycle access. Each frame of the sweep on the values written
        before the reset, or waiting for CFG_VALID and then on the second
-       values
+       values. ``hreadyout`` 1 and ``hresp`` 0 in every reset. After a cut
+       ERROR, the word write read back and the byte write given the two-cycle
+       ERROR, with PHASE left at its reset value
    * - ``registers``
      - Three 16 x 8 frames
      - Reset values, unmapped offsets, decode of ``haddr[7:0]`` only, read-only
@@ -138,10 +167,16 @@ Runs
        of (+32, 0) and (-32, 0) pixels at PHASE 128 that put the samples of
        one image 16 pixels to the left, so that the last column prefetches
        block column 8, which no cell uses and which shares its sets with
-       block column 0. Fills of 32, 72 and 100 cycles, four frames each
+       block column 0. Fills of 32, 72 and 100 cycles, four frames each.
+       Last, with fill sources that take one request at a time and answer
+       after 20 to 40 cycles, an 8 x 3 frame, a 32 x 31 pan at PHASE 128 and
+       sequence bit 1 whose samples lie 25 pixels left of its cells in both
+       images, frames of 5 x 3 and 3 x 30 cells, and a wait of 2,000 cycles
      - Each frame on its own snapshot, images and sequence bit. The cycle of
        the request for block column 8 and of the frame's last pixel beat are
-       printed
+       printed. In the last case, no request of the 32 x 31 frame after its
+       last pixel beat, and none outside the 3 x 30 frame, which takes its
+       sequence bit
    * - ``projection``
      - A moving object over a static background, forward and backward
        collisions with lower, higher and equal cost, motion past the
@@ -170,13 +205,17 @@ Runs
        Then a 256 x 96 frame under the same conditions with (0, 4) pixels
        at PHASE 200, whose window holds a strip start, and two 64 x 96
        frames with (32, 0) pixels at PHASE 64 and (-32, 4) pixels at PHASE
-       200, printed as ``strip_end_pan`` and ``strip_window_pan``
+       200, printed as ``strip_end_pan`` and ``strip_window_pan``. Last,
+       two uniform pans under the same conditions, 17 x 112 cells at PHASE
+       102 with ``vf`` (150, 155) and 36 x 48 cells at PHASE 166 with ``vf``
+       (-25, -175), printed as ``strip_pan_0`` and ``strip_pan_1``
      - The frame cut on a HEIGHT with bit 11 set, DROP_COUNT of 65,600
        (past the carry out of its low 16 bits). ``pixels_per_lane_cycle`` of
        the three frames, printed as ``short_strip``, ``short_strip_1`` and
        ``short_strip_2``. The first is held to 1.0; Interface states no rate
        for strips under 16 rows, so the other two are printed only. The
-       figure of the (0, 4) pan, ``three_strips_vertical``, is held to 1.0
+       figure of the (0, 4) pan, ``three_strips_vertical``, is held to 1.0,
+       and those of the last two pans to 0.898 and 0.930
    * - ``cache_sets``
      - A 64 x 96 frame panned by (8, 4) pixels, then three small frames
        whose cell (0,0) samples pixels 13 to 15 of rows 5 to 7 of block
@@ -203,68 +242,57 @@ slow fills of ``fill_sweep``, and the fill latency of ``frames``.
 Results
 -------
 
-Verilator runs of the RTL at commit ``670c338``, one thread each, built with
-the options of the sign-off command's bench check. The twelve runs take 5.0 s
-together. The bench check itself measured 4.8 to 4.9 s of simulation,
-against 2.9 s before the directed cases of the second review were added.
+The sign-off command's bench check at commit ``03f4d34`` passes all twelve
+runs, with 4.3 s of simulation in total. The core cycles of each run are
+taken from its log.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Core cycles
-     - Wall time (s)
      - Result
    * - ``workload``
      - 8,083
-     - 0.20
      - passes, ``pixels_per_lane_cycle`` 1.000
    * - ``stress``
-     - 10,786
-     - 0.24
+     - 10,840
      - passes
    * - ``core_reset``
-     - 32,269
-     - 0.80
+     - 47,448
      - passes
    * - ``fabric_reset``
-     - 24,846
-     - 0.68
-     - passes, 25 frames of the sweep on the values before the reset and 18 waiting for CFG_VALID
+     - 25,208
+     - passes, 22 frames of the sweep on the values before the reset and 20 waiting for CFG_VALID
    * - ``registers``
-     - 4,509
-     - 0.10
+     - 4,512
      - passes
    * - ``frames``
-     - 23,498
-     - 0.51
+     - 29,302
      - passes
    * - ``projection``
      - 7,857
-     - 0.20
      - passes
    * - ``fill_sweep``
-     - 24,363
-     - 0.50
+     - 24,343
      - passes
    * - ``proj_hazards``
-     - 13,275
-     - 0.20
+     - 13,188
      - passes
    * - ``tall_frame``
-     - 59,319
-     - 1.24
-     - fails on the 16-row strip, ``short_strip`` 0.9990; ``short_strip_1`` 0.5401 and ``short_strip_2`` 0.4523 with no bound
+     - 105,988
+     - passes, ``strip_window_pan`` 0.9968, ``strip_pan_0`` 0.8983, ``strip_pan_1`` 0.9305 and the other held figures 1.0000. ``short_strip_1`` 0.5401 and ``short_strip_2`` 0.4491 have no bound
    * - ``cache_sets``
-     - 8,373
-     - 0.20
-     - passes
+     - 59,363
+     - passes, ``three_strips_workload_pan`` 0.99994
    * - ``slow_core``
-     - 5,773
-     - 0.09
+     - 5,808
      - passes
 
-The directed cases of the second review gave the following.
+The directed cases gave the following. Those of the second review were run
+at commit ``670c338``. The last four were added with the mends of commits
+``70a21bb`` to ``03f4d34``, and were run on the RTL of commit ``7f5ee85`` and
+at ``03f4d34``.
 
 - Frame end with prefetches in flight (``frames``) passes. Block column 8 is
   requested 75 or 76 cycles before the frame's last pixel beat in every
@@ -306,33 +334,47 @@ The directed cases of the second review gave the following.
   both are held to 0.5. Interface now states the rate for strips of 16 rows or
   more and gives this bound for shorter ones, and the bench runs the 1- and
   2-row strips for their pixels and prints their figures without a bound.
+- Core resets shorter than the block's own reset chain (``core_reset``)
+  failed with 12 errors, among them ``pix_valid is 1 1.750 ns after a core
+  reset fell, before a frame has started``. They pass at ``03f4d34``.
+- An ERROR cut short by a fabric reset (``fabric_reset``) failed with 11
+  errors, among them ``BENCH ERROR at 6200000: word access at 00000008 got
+  hresp 1 after 0 waits``. It passes at ``03f4d34``.
+- Frame ends under serial fill sources (``frames``) failed with ``BENCH ERROR
+  at 1961900: prev_fill request 101405 at cycle 26512 after the last pixel
+  beat of its frame``. They pass at ``03f4d34``.
+- The two pans at the end of ``tall_frame`` failed with ``BENCH ERROR at
+  7617400: throughput 0.8685 below 0.898 on a 17 x 112 pan``, and 0.9071 on
+  the 36 x 48 pan. They pass at ``03f4d34`` with 0.8983 and 0.9305.
 
-With row A20 (the demand-first request order) the bench check passes all
-sixteen items, and ``tall_frame`` gives 1.0000 for the 16-row strip, 0.5401
-and 0.4491 for the 1- and 2-row strips. The other runs pass with figures
-within a few cycles of the table above, but for the per-strip figures of
-``core_reset`` (0.8812, 0.9014, 0.9275 against 0.8904, 0.8951, 0.9078) and
-``frames`` (0.7121, 0.8737, 0.4494 against 0.6966, 0.8658, 0.4469), which
-carry no bound. The simulator, in four states, passes ``tall_frame`` with
-the same figures. The 256 x 64 frame still gives 0.9999 in a one-off run:
-after 24 hole-filled columns at the start of its second strip, cell (24,32)
-misses on a block that the strip-start prefetch does not cover, with 17
-cells fewer in the queue than at the strip's start. No bench run holds this
-frame to 1.0, and the miss stands in the pending list.
+With row A20 (the demand-first request order, commit ``da8e9ec``) the bench
+check passed all sixteen items, and ``tall_frame`` gave 1.0000 for the 16-row
+strip, 0.5401 and 0.4491 for the 1- and 2-row strips. The other runs passed
+with figures within a few cycles of those at ``670c338``, but for the
+per-strip figures of ``core_reset`` (0.8812, 0.9014, 0.9275 against 0.8904,
+0.8951, 0.9078) and ``frames`` (0.7121, 0.8737, 0.4494 against 0.6966,
+0.8658, 0.4469), which carry no bound. The simulator, in four states, passed
+``tall_frame`` with the same figures. The 256 x 64 frame still gave 0.9999 in
+a one-off run: after 24 hole-filled columns at the start of its second strip,
+cell (24,32) missed on a block that the strip-start prefetch does not cover,
+with 17 cells fewer in the queue than at the strip's start. No bench run
+holds this frame to 1.0, and the miss stands in the pending list.
 
 Before row A20, the simulator ran the same twelve runs on the RTL at
 ``670c338`` in four states, with its own random numbers. All passed but
-``tall_frame``, which gave the same three figures. Before the unknown check on ``vec_ready`` started at the third edge,
+``tall_frame``, which gave the same three figures (0.9990, 0.5401 and
+0.4523). Before the unknown check on ``vec_ready`` started at the third edge,
 ``vec_ready`` was unknown at the first two edges of the power-up reset there.
 
-The new checks were seen to fail on patched copies of the bench, with the
-block unchanged: ``vec_ready`` gated by ``core_rst_n`` at once, ``vec_ready``
-delayed by 0.1 ns, ``vec_ready`` forced to 1 after the third and fourth edges
-of a reset, an expectation that the first beat after a reset starts a frame,
-a limit of three cycles between dropped beats, ``hresetn`` released two
-``hclk`` cycles late inside the block, CFG_VALID written with the second
-values in the snapshot sweep, and the previous image of the frame before
-returned for block column 0 in the frame-end case. Each run failed.
+The checks of the second review were seen to fail on patched copies of the
+bench, with the block unchanged: ``vec_ready`` gated by ``core_rst_n`` at
+once, ``vec_ready`` delayed by 0.1 ns, ``vec_ready`` forced to 1 after the
+third and fourth edges of a reset, an expectation that the first beat after a
+reset starts a frame, a limit of three cycles between dropped beats,
+``hresetn`` released two ``hclk`` cycles late inside the block, CFG_VALID
+written with the second values in the snapshot sweep, and the previous image
+of the frame before returned for block column 0 in the frame-end case. Each
+run failed.
 
 At commit ``f40ce47`` the first nine runs failed in ``workload`` (0.981),
 ``fabric_reset`` (a frame started with CFG_VALID at 0) and ``frames`` (the
@@ -590,6 +632,24 @@ pixel check. ``tall_frame`` holds the two pans of the traces:
 ``strip_window_pan`` to 0.995 (0.9968; 0.9429). A scratch build of this
 bench on the RTL of run 028 fails both frames with those figures.
 
+Uniform pans outside the sweep's frames of three strips give less. On the RTL
+of run 030, with fills at 32 cycles or right after the previous response, a
+17 x 112 frame at PHASE 102 with ``vf`` (150, 155) gave 0.8685, a 36 x 48
+frame at PHASE 166 with ``vf`` (-25, -175) 0.9071, and a 3840 x 48 frame at
+PHASE 43 with ``vf`` (191, 23) 0.99940. Traces of the cache tags showed the
+causes that Specification, section "Prefetch", lists. Commit ``ceb3759``
+takes both columns of the middle rows into the strip window where their
+footprints span two block columns, and starts the window of a last strip cut
+by the frame's bottom no lower than its first block row. The three pans then
+give 0.8983, 0.9305 and 0.99990, and ``tall_frame`` holds the first two to
+0.898 and 0.930 (``strip_pan_0`` and ``strip_pan_1``). Two further trials
+were not adopted: the middle rows' own column also where their samples span
+one block column raised 87 sweep pans and lowered 9, and a window one row
+higher in every strip lowered the 17 x 112 pan to 0.8586. ``make
+throughput`` at commit ``03f4d34`` (``runs/031-throughput-sweep.csv``) gives
+every one of the 350 pans exactly its figure of run 029: 242 below 1.0,
+lowest 0.9136.
+
 Limits
 ------
 
@@ -604,7 +664,8 @@ Limits
   is taken and before its own first beat is offered.
 - Throughput is held to 1.0 in ``workload``, in the 16-row last strip, the
   (0, 4) pan and ``strip_end_pan`` of ``tall_frame``, to 0.995 in its
-  ``strip_window_pan``, and to 0.999 in the 512 x 96 frame of
+  ``strip_window_pan``, to 0.898 and 0.930 in its ``strip_pan_0`` and
+  ``strip_pan_1``, and to 0.999 in the 512 x 96 frame of
   ``cache_sets``. Other runs print their figures without a check. The
   throughput sweep covers 350 pans outside the bench and outside CI, and
   most of them stay below 1.0.
@@ -620,6 +681,6 @@ Limits
   frame's last pixel beat. Only the 72 and 100-cycle fills keep it in flight
   over the frame end.
 - Scan ports are held at 0 and ``scan_out`` is not checked.
-- Reserved register bits are not checked, because Interface does not say how
-  they read.
+- Register bits that Interface's table does not name are not checked,
+  though Interface says that they read 0 and ignore writes.
 - Only LANES of 4 is run, because the bench does not override parameters.
