@@ -300,7 +300,11 @@ The synchronizers that gate the fill and pixel handshakes in reset, with the
 gates that they drive, are moved to the mean of their ports, and the vector
 port's synchronizer to ``vec_ready``. Their reset pins would otherwise pull
 them towards ``core_rst_n`` in the south band, 218 um from the north fill
-ports. Port buffers are kept from later repair, which took out the buffer of
+ports. Only their flops are moved and followed to their loads: placement's
+tie repair names a shared tie cell after one of them, which also drives the
+set pins of the other synchronizers, and when it was taken for a flop the
+fill ports' second stages went to the pixel port and their gates missed by
+146 ps after routing (run 031). Port buffers are kept from later repair, which took out the buffer of
 ``pix_ready`` once. Each scan output gate drives its port through a buffer
 beside the pin and takes ``test_mode`` from a buffer of its own.
 
