@@ -126,9 +126,9 @@ own figures are in ``figures.txt``.
 Results
 -------
 
-The figures below come from the ECO stage on the base of run 030 (row A22,
-with the flow's closing step of commit ``d126a98``), as ``make eco`` at
-commit ``bca685a`` wrote them to ``figures.txt``. Slack is in ps, from the
+The figures below come from the ECO stage on the base of run 031 (the RTL
+mends of rows A23 to A26, with the flow's closing step), as ``make eco`` at
+commit ``0527075`` wrote them to ``figures.txt``. Slack is in ps, from the
 router's extraction with the updated rules, in functional operation. The base
 held no banned cell: synthesis and every step of the layout flow, the
 closing step after routing among them, bar the cells that the update bans.
@@ -143,51 +143,53 @@ closing step after routing among them, bar the cells that the update bans.
      - 0
      - 0
    * - Setup WNS, SS
-     - -8.9
-     - -1.9
+     - -4.3
+     - +1.1
    * - Setup TNS, SS
-     - -34.3
-     - -9.8
+     - -8.0
+     - 0.0
    * - Hold WNS, SS
-     - 17.4
-     - 15.0
+     - 23.3
+     - 23.3
    * - Setup WNS, FF
-     - 99.6
-     - 98.2
+     - 108.5
+     - 108.5
    * - Hold WNS, FF
-     - 1.6
-     - 1.7
+     - 6.4
+     - 6.4
    * - Input buffers freed
      -
-     - 52
+     - 23
    * - DC clock gates swapped
      -
-     - 1
+     - 3
    * - Cells changed / added
      -
-     - 43 / 0
+     - 10 / 1
    * - Nets rerouted
      -
-     - 110
+     - 33
    * - Router DRC violations
      -
      - 0
    * - SLVT share
      -
-     - 12.7%
+     - 14.0%
    * - Run time of the stage
      -
-     - 188 s
+     - 59 s
 
-After the repair on global routes and detailed routing the ECO read -4.2 ps
-(TNS -34.9 ps), and the routed repair took it to -1.9 ps. The paths left
-short run in the previous-frame cache's lookup: the enable of a plain
-``ICGx5`` gate, whose clock arrives 108 ps before that of its launching
-register, from the strip turn's retry select (-1.9 ps), and the lookup
-register's ``read_select`` and count (-1.6 ps). The whole
-sign-off run of this ECO database ended in SIGNOFF PASS, with setup +3.9 ps
-at SS, hold +1.8 ps at FF, no electrical miss, and the frozen outline, pins
-and macros kept (``runs/030-closing-signoff.rst``).
+After the repair on global routes and detailed routing the ECO read +1.2 ps
+(TNS 0), so the routed repair did not run. The whole sign-off run of
+this ECO database ended in SIGNOFF PASS, with setup +9.4 ps at SS, hold
++5.9 ps at FF, no electrical miss, and the frozen outline, pins and macros
+kept (``runs/031-rtl-mends-signoff.rst``).
+
+On the base of run 030 the stage went from -8.9 ps to -4.2 ps after
+detailed routing and to -1.9 ps (TNS -9.8 ps) after the routed repair, short
+on the previous-frame cache's lookup, and the whole sign-off run of that ECO
+database ended in SIGNOFF PASS with setup +3.9 ps at SS and hold +1.8 ps at
+FF (``runs/030-closing-signoff.rst``).
 
 On the base of run 029 the stage did not close: that base held 322 banned
 cells that its closing step had added, 299 of them hold buffers, and after

@@ -415,6 +415,39 @@ DRC the detailed router's.
      - 0
      - 63,707
      - :doc:`030-closing-signoff`
+   * - 031, first
+     - RTL mends of rows A23 to A26, 116,037 cells
+     - GDS; the fill ports' gating synchronizers moved to the pixel port with
+       a tie cell named after one of them, not kept
+     - -142.9
+     - -17,939
+     - -0.8
+     - not kept
+     - not kept
+     - 63,707
+     - :doc:`031-rtl-mends-signoff`
+   * - 031
+     - as 031, first
+     - GDS from the clock tree on with flops only moved to the ports, and
+       the whole sign-off run (SIGNOFF PASS, setup +13.4 ps, hold +3.5 ps)
+     - 9.2
+     - 0
+     - 2.3
+     - 2,235 tracks
+     - 0
+     - 63,707
+     - :doc:`031-rtl-mends-signoff`
+   * - 031 ECO
+     - as 031
+     - ECO stage on run 031, no routed repair needed, and its whole sign-off
+       run (SIGNOFF PASS, setup +9.4 ps, hold +5.9 ps)
+     - 1.1
+     - 0
+     - 6.4
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`031-rtl-mends-signoff`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
