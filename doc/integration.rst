@@ -173,16 +173,20 @@ Resets
 ------
 
 ``core_rst_n`` and ``hresetn`` are active low. Each may assert at any time,
-on its own or with the other, and is released through a two-stage
-synchronizer in its own clock domain, so the top may drive them from any
-clock or none. Both are constrained to one period of their own clock from
-the pin, and neither has a removal check at the pin.
+on its own or with the other, and is released through synchronizers in its
+own clock domain, so the top may drive them from any clock or none. Both are
+constrained to one period of their own clock from the pin, and neither has a
+removal check at the pin.
 
 From the cycle in which ``core_rst_n`` falls, before any clock edge,
-``vec_ready``, ``pix_valid``, both ``*_fill_req_valid`` and both
-``*_fill_rsp_ready`` are 0. These outputs are gated by the reset itself, so
-the timing models carry combinational arcs from ``core_rst_n`` to them.
-``vec_ready`` stays 0 for 256 more core cycles while the fields are cleared.
+``pix_valid``, both ``*_fill_req_valid`` and both ``*_fill_rsp_ready`` are 0,
+until the fifth rising ``core_clk`` edge after it rises. These outputs are
+gated by the reset itself, so the timing models carry combinational arcs
+from ``core_rst_n`` to them. ``vec_ready`` falls on a clock edge two or three
+edges after the fall, and stays 0 for 256 more core cycles after the release
+while the fields are cleared. From the fall of ``hresetn`` until the first
+``hclk`` edge after it rises, ``hreadyout`` is 1 and ``hresp`` 0, so the
+timing models also carry arcs from ``hresetn`` to them.
 What each reset does on its own is given in Interface, section "Resets".
 
 Scan
