@@ -185,8 +185,10 @@ gated by the reset itself, so the timing models carry combinational arcs
 from ``core_rst_n`` to them. ``vec_ready`` falls on a clock edge two or three
 edges after the fall, and stays 0 for 256 more core cycles after the release
 while the fields are cleared. From the fall of ``hresetn`` until the first
-``hclk`` edge after it rises, ``hreadyout`` is 1 and ``hresp`` 0, so the
-timing models also carry arcs from ``hresetn`` to them.
+``hclk`` edge after it rises, ``hreadyout`` is 1 and ``hresp`` 0. The
+hand-off timing models of run 031 carry no arc from ``hresetn`` to these two
+outputs, only their arcs from ``hclk``, so a top that times them from the
+reset must add that path itself.
 What each reset does on its own is given in Interface, section "Resets".
 
 Scan

@@ -174,5 +174,9 @@ Not run or not checked
   end builds, fails ``core_reset`` and the new reset check of
   ``fabric_reset`` at the fall of a reset, as it failed ``core_reset``
   before; the sign-off command's Verilator build passes both.
+* The hand-off Liberty views of the ECO database carry an arc from
+  ``core_rst_n`` to ``pix_valid``, but none from ``hresetn`` to
+  ``hreadyout`` or ``hresp``, which the ERROR mask now drives from the reset
+  pin. Why the model writer leaves it out was not looked into.
 * The throughput shortfall stands in the pending list with the causes that
   remain.
