@@ -44,6 +44,13 @@ now moves and follows flops only (Floorplan, section "Port cells").
 Base
 ----
 
+The steps of ``make signoff`` ran by hand, one after the other, in a fresh
+clone with an empty build folder: ``make layout`` at ``03f4d34`` (the first
+layout), ``make layout`` again at ``0527075``, which redid the stages from the
+clock tree on since the earlier stages' inputs had not changed, ``make
+equivalence check-targets check-reset-x check-scan``, the base's whole
+sign-off run, ``make eco``, ``make handoff`` and the ECO's whole sign-off run.
+
 The second layout ran from the clock tree on. The synchronizers stood at
 their ports (6 cells each), the closing step read -23.4 ps of setup after
 routing, swapped 5 DC clock gates, moved the last gates of four outputs
