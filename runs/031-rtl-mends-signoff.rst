@@ -169,6 +169,10 @@ at most and power 342.6 mW. Mutants and coverage gave the base's figures.
      - +15.1 ps
      - +5.9 ps
 
+``.ci/run`` in a fresh clone with an empty HOME at commit ``8c8652f`` passed
+all 8 steps in 62 minutes (layout checks 2,684 s), and its synthesized
+netlist and routed DEF equal those of this run byte for byte.
+
 Not run or not checked
 ----------------------
 
