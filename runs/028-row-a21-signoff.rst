@@ -26,7 +26,7 @@ cells. The flow reached GDS in about 10 minutes on 6 threads with no
 router DRC violation; its last report read
 setup +4.6 ps at SS and hold +5.0 ps at FF, and global routing ended with an
 overflow of 2,182 tracks (1,623 in run 025), which detailed routing cleared.
-The routed netlist is equivalent to the RTL (eqcheck, exit 0). The target
+The routed netlist is equivalent to the RTL (the equivalence checker, exit 0). The target
 check read utilization 65.7% and the densest region 70.3% at the first legal
 placement (both listed), SLVT 11.0%, and every other target met.
 

@@ -107,7 +107,7 @@ Base
 
 ``make signoff`` in a fresh clone at ``3048d04`` with an empty build folder
 rebuilt synthesis, the layout (the closing step ended after two rounds, 322
-and 51 cells changed, 33 and 2 added), equivalence (eqcheck, exit 0) and the
+and 51 cells changed, 33 and 2 added), equivalence (the equivalence checker, exit 0) and the
 project's checks, and ran both whole sign-off runs on 8 jobs with
 ``--record``. The target check read utilization 65.8% and the densest region
 70.1% (north band) at the first legal placement (both listed), SLVT 11.5%,

@@ -107,7 +107,7 @@ one more DC gate was swapped, and the second repair ended at +0.3 ps of
 setup and +1.9 ps of hold in the step's view. The flow's final report read
 setup +1.69 ps at SS (TNS 0) and hold +0.60 ps at FF; global routing ended
 with the same overflow of 1,741 tracks as run 029, and detailed routing with
-no violation. Equivalence of the routed netlist with the RTL (eqcheck, exit
+no violation. Equivalence of the routed netlist with the RTL (the equivalence checker, exit
 0), the target check (utilization 65.8% and the north band's 70.1% listed as
 open, SLVT 11.5%, every other target met), reset-x, scan shift and the scan
 trace passed.
