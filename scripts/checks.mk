@@ -181,7 +181,7 @@ check-cases: $(CHECK_CELLS)
 	  grep -q 'scan-shift: chain 5: ' $(CHECK_CASES_DIR)/scan_mode_inverted/trace.log \
 	    || { echo "cases: scan_mode_inverted failed for another reason"; cat $(CHECK_CASES_DIR)/scan_mode_inverted/trace.log; exit 1; }; \
 	  echo "cases: frc_scan_mode_inverted.v fails the chain trace as it should: $$(grep -m1 'scan-shift: chain 5: ' $(CHECK_CASES_DIR)/scan_mode_inverted/trace.log)"
-	@for entry in good:0 miss:1 no_figure:2 bench_fail:2 bad_line:2; do \
+	@for entry in good:0 miss:1 no_figure:2 no_strips:2 bench_fail:2 bad_line:2; do \
 	  case=$${entry%%:*}; want=$${entry#*:}; \
 	  python3 scripts/throughput_sweep.py --bench tests/cases/throughput/fake_bench.sh \
 	    --cases tests/cases/throughput/$$case.txt --out $(CHECK_CASES_DIR)/throughput_$$case --jobs 2 \

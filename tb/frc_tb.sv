@@ -449,6 +449,35 @@ module frc_tb;
   int sink_part = 0;
   longint strip_start_cycle = 0;
 
+  // Per strip of the frame at the sink, for the pan test, which also prints
+  // each gap in the pixel stream at the beat that ends it.
+  longint strip_first[$];
+  longint strip_last[$];
+  longint last_beat_cycle = 0;
+  bit show_gaps = 1'b0;
+
+  function automatic void book_beat(frc_frame frame, int index, int part);
+    int strip;
+    int offset;
+    int rows;
+    strip = index / (STRIP_ROWS * frame.width);
+    offset = index % (STRIP_ROWS * frame.width);
+    rows = frame.strip_rows(strip);
+    if (index == 0 && part == 0) begin
+      strip_first.delete();
+      strip_last.delete();
+    end else if (show_gaps && core_cycle > last_beat_cycle + 1) begin
+      $display("GAP strip %0d column %0d row %0d beat %0d cycles %0d at cycle %0d", strip, offset / rows,
+               strip * STRIP_ROWS + offset % rows, part, core_cycle - last_beat_cycle - 1, core_cycle);
+    end
+    if (offset == 0 && part == 0) begin
+      strip_first.push_back(core_cycle);
+      strip_last.push_back(core_cycle);
+    end
+    strip_last[strip] = core_cycle;
+    last_beat_cycle = core_cycle;
+  endfunction
+
   function automatic string cell_name(frc_frame frame, int index);
     int strip;
     int offset;
@@ -484,6 +513,7 @@ module frc_tb;
             end
           end
           if (sink_cell == STRIP_ROWS * frame.width && sink_part == 0) strip_start_cycle = core_cycle;
+          book_beat(frame, sink_cell, sink_part);
           sink_part++;
           if (sink_part == BEATS_PER_CELL) begin
             sink_part = 0;
@@ -862,9 +892,11 @@ module frc_tb;
   // One uniform pan under the throughput conditions of Interface, for the
   // throughput sweep outside the twelve runs. The frame size in cells, the
   // phase and the forward vector in quarter pixels come from plusargs; the
-  // backward vector is its negation. The figure is printed, not bounded: the
-  // sweep script judges it.
+  // backward vector is its negation. The figure, every gap in the pixel
+  // stream and one STRIP line per strip are printed, not bounded: the sweep
+  // script judges them.
   task automatic test_pan();
+    frc_frame frame;
     int width;
     int height;
     int phase;
@@ -875,10 +907,15 @@ module frc_tb;
     if (!$value$plusargs("pan_phase=%d", phase)) phase = 128;
     if (!$value$plusargs("pan_vx=%d", vx)) vx = 384;
     if (!$value$plusargs("pan_vy=%d", vy)) vy = 16;
-    queue_frame(pan_frame(width, height, phase, 16, 201, vx, vy, 40));
+    show_gaps = 1'b1;
+    frame = pan_frame(width, height, phase, 16, 201, vx, vy, 40);
+    queue_frame(frame);
     wait_frames_done(1);
     $display("PAN width %0d height %0d phase %0d vx %0d vy %0d figure %0.6f", width, height, phase, vx, vy,
              last_figure);
+    foreach (strip_first[i])
+      $display("STRIP %0d rows %0d cells %0d first %0d last %0d", i, frame.strip_rows(i),
+               width * frame.strip_rows(i), strip_first[i], strip_last[i]);
   endtask
 
   task automatic test_stress();
