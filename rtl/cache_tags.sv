@@ -30,6 +30,7 @@ module cache_tags
   // FILL REQUESTS AND COMPLETION
   input  logic                      request_room,
   input  logic                      request_room_next,
+  input  logic                      request_room_two,
   input  logic                      request_room_strip,
   output logic [3:0]                allocate,       // per tag array
   output logic [3:0]                allocate_demand,
@@ -303,13 +304,19 @@ module cache_tags
   logic load;
   logic start_strip;
 
-  logic one_alloc;
+  logic [2:0] alloc_count;
+  logic       alloc_room;
 
-  assign one_alloc = (commit_alloc != 4'd0) & ((commit_alloc & (commit_alloc - 4'd1)) == 4'd0);
-  assign commit = active & !(|stall) &
-                  ((request_room & !(|commit_alloc)) | (request_room_next & one_alloc) |
-                   !(|{demand_new, ahead_new})) &
-                  !(demand & queue_full);
+  always_comb begin
+    alloc_count = 3'd0;
+    for (int a = 0; a < 4; a++) begin
+      alloc_count = alloc_count + {2'd0, commit_alloc[a]};
+    end
+  end
+
+  assign alloc_room = (request_room & (alloc_count == 3'd0)) | (request_room_next & (alloc_count == 3'd1)) |
+                      (request_room_two & (alloc_count == 3'd2));
+  assign commit = active & !(|stall) & (alloc_room | !(|{demand_new, ahead_new})) & !(demand & queue_full);
   assign flush = held_valid & !strip_active & held.sof & !flushed & queue_empty & !(|pending) & !(|commit_alloc);
   assign load = !held_valid | (commit & demand);
   assign in_take = load & in_valid;
@@ -322,10 +329,10 @@ module cache_tags
   // commit from registers, which keeps the lookup apart from their write
   // enables. The request list counts the blocks only when they arrive, so
   // the cycle after an allocation allocates only when that allocation was
-  // one block, which leaves the list's slots as it arrives, and the list
-  // has room for one block more (request_room_next). Without this, the
-  // first two cells of a column that both start a new block column cost a
-  // cycle under vertical motion.
+  // one or two blocks, which leave the list's slots as they arrive, and the
+  // list has room for as many blocks more. Otherwise a cell that starts a
+  // new block column right after a two-block allocation, such as the top
+  // cell of a column after the bottom cell of the last, loses a cycle.
   logic [3:0]       commit_alloc;
   logic [3:0]       commit_demand;      // the block is a demand miss
   logic [3:0][6:0]  commit_set;

@@ -11,6 +11,7 @@ module fill_request (
   input  logic             seq,
   output logic             room,          // a lookup may allocate
   output logic             room_next,     // also right after one block
+  output logic             room_two,      // also right after two blocks
   output logic             room_strip,    // a strip prefetch may allocate
 
   // REQUEST PORT
@@ -28,12 +29,12 @@ module fill_request (
   localparam int DEPTH = 16;
 
   // ALLOCATION SLOTS
-  // The blocks of one lookup enter the list one per cycle, the first in the
-  // cycle in which they arrive and the others from the slots. Demand misses
-  // go first, because a block ahead in front of one delays the fill that a
-  // queued cell waits for, and otherwise the lowest array goes first. The
-  // lookup allocates only when at most one block is left, so new blocks
-  // arrive with the slots empty.
+  // The blocks of one lookup enter the list two per cycle, the first two in
+  // the cycle in which they arrive and the others from the slots. Demand
+  // misses go first, because a block ahead in front of one delays the fill
+  // that a queued cell waits for, and otherwise the lowest array goes first.
+  // The lookup allocates only when no block will be left in the slots, so
+  // new blocks arrive with the slots empty.
   logic [3:0]       slot_valid;
   logic [3:0][19:0] slot;                 // {tag, set}
   logic [3:0]       slot_demand;
@@ -42,8 +43,14 @@ module fill_request (
   logic [3:0]       source_pick;
   logic [3:0][19:0] source;
   logic [3:0]       slot_first;
+  logic [3:0]       rest_valid;
+  logic [3:0]       rest_demand;
+  logic [3:0]       rest_pick;
+  logic [3:0]       slot_second;
   logic [19:0]      slot_entry;
+  logic [19:0]      second_entry;
   logic             slot_move;
+  logic             second_move;
   logic [2:0]       slot_count;
 
   always_comb begin
@@ -54,23 +61,32 @@ module fill_request (
     source_demand = source_valid & ((slot_valid != 4'd0) ? slot_demand : allocate_demand);
     source_pick = (source_demand != 4'd0) ? source_demand : source_valid;
     slot_first = source_pick & ~(source_pick - 4'd1);
+    rest_valid = source_valid & ~slot_first;
+    rest_demand = source_demand & ~slot_first;
+    rest_pick = (rest_demand != 4'd0) ? rest_demand : rest_valid;
+    slot_second = rest_pick & ~(rest_pick - 4'd1);
     slot_entry = '0;
+    second_entry = '0;
     slot_count = 3'd0;
     for (int k = 0; k < 4; k++) begin
       if (slot_first[k]) begin
         slot_entry = source[k];
+      end
+      if (slot_second[k]) begin
+        second_entry = source[k];
       end
       slot_count = slot_count + {2'd0, source_valid[k]};
     end
   end
 
   assign slot_move = source_valid != 4'd0;
+  assign second_move = (source_valid & (source_valid - 4'd1)) != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 4'd0;
     end else begin
-      slot_valid <= source_valid & ~slot_first;
+      slot_valid <= rest_valid & ~slot_second;
     end
   end
 
@@ -89,41 +105,51 @@ module fill_request (
   // belongs to the frame in seq, because a frame starts with no fill pending.
   logic [19:0] entry [DEPTH];
   logic [3:0]  write_index;
+  logic [3:0]  write_second;
   logic [3:0]  issue_index;
   logic [3:0]  receive_index;
   logic [4:0]  used;
   logic [4:0]  unsent;
   logic [4:0]  used_kept;
   logic [4:0]  used_less;
+  logic [4:0]  moved;
 
   // The last beat of a block comes late, so it only selects between counts.
-  assign used_kept = used + {4'd0, slot_move};
+  assign moved = {4'd0, slot_move} + {4'd0, second_move};
+  assign used_kept = used + moved;
   assign used_less = used_kept - 5'd1;
+  assign write_second = write_index + 4'd1;
 
   always_ff @(posedge clk) begin
     if (slot_move) begin
       entry[write_index] <= slot_entry;
     end
+    if (second_move) begin
+      entry[write_second] <= second_entry;
+    end
   end
 
   // Room for four more blocks, counted with those still in the slots.
-  // A lookup right after an allocation of one block may allocate too: that
-  // block leaves the slots in the cycle it arrives, and one place more is
-  // kept for it. The next strip's prefetch allocates only while the list
-  // holds at most five blocks, so that the blocks ahead of the cells of
-  // this strip still find room behind it. With the room of a lookup, the
-  // prefetch took every cycle with room at the end of a strip, and the
-  // cells that started a new block column waited for the list to drain.
+  // A lookup right after an allocation of one or two blocks may allocate
+  // too: they leave the slots in the cycle they arrive, and one or two
+  // places more are kept for them. The next strip's prefetch allocates
+  // only while the list holds at most five blocks, so that the blocks
+  // ahead of the cells of this strip still find room behind it. With the
+  // room of a lookup, the prefetch took every cycle with room at the end
+  // of a strip, and the cells that started a new block column waited for
+  // the list to drain.
   localparam int STRIP_ROOM = 11;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       room <= 1'b0;
       room_next <= 1'b0;
+      room_two <= 1'b0;
       room_strip <= 1'b0;
     end else begin
       room <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - 4));
       room_next <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - 5));
+      room_two <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - 6));
       room_strip <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - STRIP_ROOM));
     end
   end
@@ -163,16 +189,14 @@ module fill_request (
       req_valid <= 1'b0;
       sent <= 1'b0;
     end else begin
-      if (slot_move) begin
-        write_index <= write_index + 4'd1;
-      end
+      write_index <= write_index + moved[3:0];
       used <= head_done ? used_less : used_kept;
       if (refill | bypass) begin
         issue_index <= issue_index + 4'd1;
-        unsent <= unsent + {4'd0, slot_move} - 5'd1;
+        unsent <= unsent + moved - 5'd1;
         staged_valid <= 1'b1;
       end else begin
-        unsent <= unsent + {4'd0, slot_move};
+        unsent <= unsent + moved;
         if (take) begin
           staged_valid <= 1'b0;
         end

@@ -141,6 +141,7 @@ module tile_cache
   logic [5:0]           release_number;
   logic                 request_room;
   logic                 request_room_next;
+  logic                 request_room_two;
   logic                 request_room_strip;
   logic [3:0]           allocate;
   logic [3:0]           allocate_demand;
@@ -176,6 +177,7 @@ module tile_cache
     .release_number (release_number),
     .request_room  (request_room),
     .request_room_next (request_room_next),
+    .request_room_two (request_room_two),
     .request_room_strip (request_room_strip),
     .allocate      (allocate),
     .allocate_demand (allocate_demand),
@@ -208,6 +210,7 @@ module tile_cache
     .seq          (seq),
     .room         (request_room),
     .room_next    (request_room_next),
+    .room_two     (request_room_two),
     .room_strip   (request_room_strip),
     .req_valid    (req_valid),
     .req_ready    (req_ready),

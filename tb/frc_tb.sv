@@ -1859,6 +1859,18 @@ module frc_tb;
     if (last_figure < 0.999)
       fail($sformatf("throughput %0.5f below 0.999 over a strip start with the workload's pan", last_figure));
     check_counters(6);
+
+    // A pan of (-15, 30) pixels at PHASE 229 over three full strips of a
+    // frame 384 cells wide. Every strip but the last lost one cycle in each
+    // block column from about cell column 236 on, at the top cell of the
+    // column (0.9951, 121 cycles). The design loses 28 at the strip ends
+    // (0.9989), which the pending list names, so the figure is held to 0.998.
+    queue_frame(pan_frame(384, 96, 229, 16, 123, -60, 121, 40));
+    wait_frames_done(7);
+    $display("block_column_pan pixels_per_lane_cycle %0.5f", last_figure);
+    if (last_figure < 0.998)
+      fail($sformatf("throughput %0.5f below 0.998 across the block columns of full strips", last_figure));
+    check_counters(7);
   endtask
 
   initial begin
