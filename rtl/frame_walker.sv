@@ -15,6 +15,7 @@ module frame_walker #(
   output logic [4:0]      right,          // columns to the strip's right edge, at most 24
   output logic            first,          // first step of the frame
   output logic            column_end,     // last step of its column
+  output logic            last_strip,
   output logic            frame_end       // last step of the frame
 );
 
@@ -22,7 +23,6 @@ module frame_walker #(
 
   logic [6:0]  strip;                     // cy >> 5
   logic        last_column;
-  logic        last_strip;
 
   assign cy = {strip, row};
   assign frame_end = column_end & last_column & last_strip;

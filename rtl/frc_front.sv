@@ -48,6 +48,7 @@ module frc_front
   logic [4:0]  beat_right;
   logic [4:0]  beat_row;
   logic [4:0]  beat_down;
+  logic [1:0]  beat_bank_step;
   logic [7:0]  beat_column;
   logic        beat_column_end;
 
@@ -79,6 +80,7 @@ module frc_front
     .beat_right      (beat_right),
     .beat_row        (beat_row),
     .beat_down       (beat_down),
+    .beat_bank_step  (beat_bank_step),
     .beat_column     (beat_column),
     .beat_column_end (beat_column_end),
     .sof_error       (sof_error)
@@ -95,6 +97,7 @@ module frc_front
   logic [5:0]       req_slot;
   logic [3:0]       req_word;
   logic             req_column_end;
+  logic [1:0]       req_bank_step;
   logic             word_valid_fwd;
   logic             word_valid_bwd;
   logic [63:0]      word_fwd;
@@ -125,6 +128,7 @@ module frc_front
     .in_right       (beat_right),
     .in_row         (beat_row),
     .in_down        (beat_down),
+    .in_bank_step   (beat_bank_step),
     .in_slot        (beat_column[5:0]),
     .in_column_end  (beat_column_end),
     .drop           (drop_fwd),
@@ -136,6 +140,7 @@ module frc_front
     .req_slot       (req_slot),
     .req_word       (req_word),
     .req_column_end (req_column_end),
+    .req_bank_step  (req_bank_step),
     .cleared_column (cleared_fwd),
     .word_valid     (word_valid_fwd),
     .word_pop       (word_pop),
@@ -161,6 +166,7 @@ module frc_front
     .in_right       (beat_right),
     .in_row         (beat_row),
     .in_down        (beat_down),
+    .in_bank_step   (beat_bank_step),
     .in_slot        (beat_column[5:0]),
     .in_column_end  (beat_column_end),
     .drop           (drop_bwd),
@@ -172,6 +178,7 @@ module frc_front
     .req_slot       (req_slot),
     .req_word       (req_word),
     .req_column_end (req_column_end),
+    .req_bank_step  (req_bank_step),
     .cleared_column (cleared_bwd),
     .word_valid     (word_valid_bwd),
     .word_pop       (word_pop),
@@ -238,6 +245,7 @@ module frc_front
     .req_slot       (req_slot),
     .req_word       (req_word),
     .req_column_end (req_column_end),
+    .req_bank_step  (req_bank_step),
     .word_valid_fwd (word_valid_fwd),
     .word_valid_bwd (word_valid_bwd),
     .word_fwd       (word_fwd),

@@ -7,6 +7,22 @@ package frc_pkg;
   localparam int PROJ_LIMIT = 24;         // horizontal projection limit in cells
   localparam int PIXEL_BITS = 30;
 
+  // FIELD BANKS
+  // Word wr of field column col sits in bank (wr + col * step) mod 4, with
+  // step one more than the strip's words per column, so that in every strip
+  // the bank moves on by 2 from one column to the next, as in a full strip.
+  // With step 1, strips of 17 to 30 rows held the readout one bank behind the
+  // projection's reads, at one word every other cycle. Strips of up to 4 rows
+  // keep step 1, because step 2 leaves two banks unused by one-word columns
+  // and step 3 slowed the readout of 3-row strips.
+  function automatic logic [1:0] bank_step(input logic [4:0] strip_rows_m1);
+    return (strip_rows_m1[4:2] == 3'd0) ? 2'd1 : strip_rows_m1[2:1] + 2'd2;
+  endfunction
+
+  function automatic logic [1:0] bank_offset(input logic [1:0] column, input logic [1:0] step);
+    return {(column[1] & step[0]) ^ (column[0] & step[1]), column[0] & step[0]};
+  endfunction
+
   // CLASSES
   localparam logic [1:0] CLASS_NORMAL = 2'd0;
   localparam logic [1:0] CLASS_COVERED = 2'd1;

@@ -17,6 +17,7 @@ module proj
   input  logic [4:0]       in_right,
   input  logic [4:0]       in_row,
   input  logic [4:0]       in_down,
+  input  logic [1:0]       in_bank_step,
   input  logic [5:0]       in_slot,
   input  logic             in_column_end,
   output logic             drop,
@@ -32,6 +33,7 @@ module proj
   input  logic [5:0]       req_slot,
   input  logic [3:0]       req_word,
   input  logic             req_column_end,
+  input  logic [1:0]       req_bank_step,
   output logic [7:0]       cleared_column,        // columns read out, clears queued
   output logic             word_valid,
   input  logic             word_pop,
@@ -75,6 +77,8 @@ module proj
   logic [4:0]        scale_down;
   logic [5:0]        scale_slot;
   logic              scale_column_end;
+  logic [1:0]        scale_bank_step;
+  logic [1:0]        scale_slot_bank;           // bank offset of the source column
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,6 +103,8 @@ module proj
       scale_down <= in_down;
       scale_slot <= in_slot;
       scale_column_end <= in_column_end;
+      scale_bank_step <= in_bank_step;
+      scale_slot_bank <= bank_offset(in_slot[1:0], in_bank_step);
     end
   end
 
@@ -138,12 +144,13 @@ module proj
     end
   end
 
-  // diagonal interleave: successive words of a column in successive banks
+  // diagonal interleave: successive words of a column in successive banks,
+  // with the source column's offset taken from the scale stage
   always_ff @(posedge clk) begin
     if (scale_valid) begin
       incoming.live <= in_range;
       incoming.column_end <= scale_column_end;
-      incoming.bank <= target_word[1:0] + target_column[1:0];
+      incoming.bank <= target_word[1:0] + scale_slot_bank + bank_offset(dx[1:0], scale_bank_step);
       incoming.addr <= {target_column, target_word[3:2]};
       incoming.half <= target_row[0];
       incoming.vx <= scale_vx;
@@ -233,6 +240,7 @@ module proj
   logic        a_match_b;
   logic        a_match_c;
   logic        a_blocked;
+  logic        a_merges;                  // takes its word from B or C, no read
   logic        a_read;
   logic        b_match_c;
   logic        b_match_m;
@@ -264,10 +272,12 @@ module proj
     if (!rst_n) begin
       a_match_b <= 1'b0;
       a_match_c <= 1'b0;
+      a_merges <= 1'b0;
       a_blocked <= 1'b0;
     end else begin
       a_match_b <= a_match_b_next;
       a_match_c <= a_match_c_next;
+      a_merges <= a_match_b_next | a_match_c_next;
       a_blocked <= a_blocked_next;
     end
   end
@@ -368,15 +378,17 @@ module proj
   logic [3:0]  clear_write;
 
   assign req_ready = ~request_valid[1];
-  assign push_bank = 4'b0001 << (req_word[1:0] + req_slot[1:0]);
+  assign push_bank = 4'b0001 << (req_word[1:0] + bank_offset(req_slot[1:0], req_bank_step));
   assign read_addr = request_addr[0];
 
-  // A readout read keeps off the banks of the write-back and of the address
-  // stage, and waits while its bank has no room for the clear.
+  // A readout read keeps off the banks of the write-back and of a read at the
+  // address stage, and waits while its bank has no room for the clear. A
+  // candidate that takes its word from B or C leaves its bank to the readout,
+  // so the readout is not held to one read for every word the projection reads.
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       bank_free[bank] = ~(write_back & (m_bank == 2'(bank))) &
-                        ~(a_valid & a.live & (a.bank == 2'(bank))) &
+                        ~(a_valid & a.live & ~a_merges & (a.bank == 2'(bank))) &
                         (clear_valid[bank] != 2'b11);
     end
   end

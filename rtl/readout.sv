@@ -17,6 +17,7 @@ module readout
   output logic [5:0]       req_slot,
   output logic [3:0]       req_word,
   output logic             req_column_end,
+  output logic [1:0]       req_bank_step,
 
   // FIELD WORDS
   input  logic             word_valid_fwd,
@@ -39,6 +40,8 @@ module readout
   logic [7:0]  read_column;
   logic [4:0]  read_right;                // source columns still to come after this one
   logic        read_column_end;
+  logic        read_last_strip;
+  logic [11:0] read_rows_m1;              // frame rows less one, low bits give the last strip's
   logic [1:0]  live;
   logic        stepped;
   logic        ahead_fwd;
@@ -64,6 +67,7 @@ module readout
     .right      (read_right),
     .first      (),
     .column_end (read_column_end),
+    .last_strip (read_last_strip),
     .frame_end  ()
   );
 
@@ -92,6 +96,14 @@ module readout
   assign req_slot = read_column[5:0];
   assign req_word = read_row[4:1];
   assign req_column_end = read_column_end;
+  assign read_rows_m1 = heights[read_seq] - 12'd1;
+
+  // The bank step is registered. A strip's first read comes after the skipped
+  // cycle of the column step, or for a new frame after its first columns are
+  // written back, so the walker has settled a cycle before.
+  always_ff @(posedge clk) begin
+    req_bank_step <= bank_step(read_last_strip ? read_rows_m1[4:0] : 5'd31);
+  end
 
   // OUTPUT WALKER
   logic        out_seq;
@@ -120,6 +132,7 @@ module readout
     .right      (),
     .first      (out_first),
     .column_end (out_column_end),
+    .last_strip (),
     .frame_end  (out_frame_end)
   );
 

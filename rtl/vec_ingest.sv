@@ -39,6 +39,7 @@ module vec_ingest
   output logic [4:0]            beat_right,
   output logic [4:0]            beat_row,
   output logic [4:0]            beat_down,          // rows below in the strip
+  output logic [1:0]            beat_bank_step,     // field bank step per column of the strip
   output logic [7:0]            beat_column,        // position in the column stream
   output logic                  beat_column_end,
 
@@ -346,6 +347,7 @@ module vec_ingest
       beat_right <= right;
       beat_row <= row;
       beat_down <= rows_below;
+      beat_bank_step <= bank_step(strip_rows_m1);
       beat_column <= column;
       beat_column_end <= column_end;
     end

@@ -1631,8 +1631,9 @@ module frc_tb;
   // DROP_COUNT carries into its upper half.
   task automatic test_tall_frame();
     frc_frame frame;
-    int short_rows[3] = '{16, 1, 2};
-    string short_names[3] = '{"", "_1", "_2"};
+    int short_rows[4] = '{16, 21, 1, 2};
+    string short_names[4] = '{"", "_21", "_1", "_2"};
+    int short_keys[4] = '{92, 131, 93, 94};
     frame = new(16, 2050, 128, 16, 91);
     for (int cy = 0; cy < frame.height; cy++) begin
       for (int cx = 0; cx < frame.width; cx++) begin
@@ -1646,13 +1647,15 @@ module frc_tb;
     check_counters(1);
 
     // Short last strips under the throughput conditions of Interface with the
-    // workload's pan: 16 rows on a frame 256 cells wide, then 1 and 2 rows
+    // workload's pan: 16 and 21 rows on frames 256 cells wide, then 1 and 2
+    // rows. A column of 21 rows takes 11 field words, against 16 and 8 in
+    // strips of 32 and 16 rows, and the rate must hold in mid-strip as well.
     foreach (short_rows[i]) begin
       longint start_cycle;
       int width;
-      width = (i == 0) ? 256 : 128;
+      width = (short_rows[i] >= 16) ? 256 : 128;
       start_cycle = core_cycle;
-      queue_frame(pan_frame(width, 32 + short_rows[i], 128, 16, 92 + i, 384, 16, 40));
+      queue_frame(pan_frame(width, 32 + short_rows[i], 128, 16, short_keys[i], 384, 16, 40));
       wait_frames_done(2 + i);
       $display("short_strip%s pixels_per_lane_cycle %0.4f (%0d x %0d, %0d cycles)", short_names[i], last_figure,
                width, 32 + short_rows[i], core_cycle - start_cycle);
@@ -1661,18 +1664,18 @@ module frc_tb;
       if (short_rows[i] >= 16 && last_figure < 1.0)
         fail($sformatf("throughput %0.4f below 1.0 with a last strip of %0d rows", last_figure, short_rows[i]));
     end
-    check_counters(4);
+    check_counters(5);
 
     // A pan of three full strips on a frame 256 cells wide, so that the
     // window holds a strip start. Under (0, 4) pixels at PHASE 200 the first
     // two cells of each column start a new block column together; the
     // throughput sweep of the frozen RTL gave 0.9950 (run 027).
     queue_frame(pan_frame(256, 96, 200, 16, 96, 0, 16, 40));
-    wait_frames_done(5);
+    wait_frames_done(6);
     $display("three_strips_vertical pixels_per_lane_cycle %0.4f", last_figure);
     if (last_figure < 1.0)
       fail($sformatf("throughput %0.4f below 1.0 over a strip start", last_figure));
-    check_counters(5);
+    check_counters(6);
 
     // A pan of (32, 0) pixels at PHASE 64 on a frame 64 cells wide. At the
     // end of each strip the next strip's prefetch may not keep the request
@@ -1680,7 +1683,7 @@ module frc_tb;
     // every cycle in which the list had room, 35 cycles were lost (0.9915,
     // the throughput sweep of run 028).
     queue_frame(pan_frame(64, 96, 64, 16, 98, 128, 0, 40));
-    wait_frames_done(6);
+    wait_frames_done(7);
     $display("strip_end_pan pixels_per_lane_cycle %0.4f", last_figure);
     if (last_figure < 1.0)
       fail($sformatf("throughput %0.4f below 1.0 at a strip end", last_figure));
@@ -1693,11 +1696,11 @@ module frc_tb;
     // cycles lost (0.9429, run 028). The design loses 13 (0.9968), which
     // the pending list names, so the figure is held to 0.995.
     queue_frame(pan_frame(64, 96, 200, 16, 99, -128, 16, 40));
-    wait_frames_done(7);
+    wait_frames_done(8);
     $display("strip_window_pan pixels_per_lane_cycle %0.4f", last_figure);
     if (last_figure < 0.995)
       fail($sformatf("throughput %0.4f below 0.995 at a strip start under vertical motion", last_figure));
-    check_counters(7);
+    check_counters(8);
 
     // Two pans whose strip starts fall short of 1.0: on a frame 17 cells
     // wide the edge rows and the moving rows sample two block columns
@@ -1713,7 +1716,7 @@ module frc_tb;
       real bound[2] = '{0.898, 0.930};
       foreach (width[i]) begin
         queue_frame(pan_frame(width[i], height[i], phase[i], 16, 121 + i, vx[i], vy[i], 40));
-        wait_frames_done(8 + i);
+        wait_frames_done(9 + i);
         $display("strip_pan_%0d pixels_per_lane_cycle %0.4f (%0d x %0d, PHASE %0d, vf (%0d, %0d))", i,
                  last_figure, width[i], height[i], phase[i], vx[i], vy[i]);
         if (last_figure < bound[i])
@@ -1721,7 +1724,7 @@ module frc_tb;
                          height[i]));
       end
     end
-    check_counters(9);
+    check_counters(10);
   endtask
 
   // A core clock slower than hclk, so the core takes its snapshot more than
