@@ -100,9 +100,11 @@ RTL follows them.
   and retries in the next cycle. A prefetch never stalls. It allocates only a
   set that is not busy and is otherwise dropped.
 - A cell that allocates commits only when the request list has room for four
-  blocks, one per tag array, and its blocks enter the list one per cycle. In
-  the RTL the cycle after an allocation allocates nothing, because the list
-  counts the blocks only when they arrive.
+  blocks, one per tag array. The model enters a lookup's blocks into the list
+  at once. In the RTL they enter two per cycle, and the cycle after an
+  allocation of three or four blocks allocates nothing, because the list
+  counts the blocks only when they arrive. Request order is the same in both:
+  allocation order, demand misses first within one lookup.
 - A set is freed in the cycle its last user leaves the queue. Its bank read
   is issued in the next cycle, while a new fill of the same set needs at
   least six cycles from allocation to its first bank write.

@@ -25,13 +25,14 @@ The checks are:
   the accepted beats one at a time in beat order, with the lower cost winning
   and the stored entry winning a tie;
 - ownership: no clear is pending for a word that a candidate in B or C owns,
-  a write-back never meets a pending clear of its word, and the readout never
-  reads a word that has a pending clear or a candidate in flight;
+  a write-back never meets a pending clear of its word, the readout never
+  reads a word that has a pending clear or a candidate in flight, and the
+  readout and the address stage never read one bank in the same cycle;
 - order: the readout never passes the write-back, which never passes ingest;
 - deadlock: from every state the readout sink can receive another word.
 
 ``make -f model/model.mk model-proj`` runs the model twice. The data run has
-three candidate values and takes about 3.5 minutes on three threads (4.4
+three candidate values and takes about 3.7 minutes on three threads (4.6
 million states). The liveness run keeps one value, because data never steers
 the pipeline, and takes a few seconds (0.1 million states). Both report no
 error.
@@ -73,8 +74,13 @@ RTL follows them.
   of column s-40 has queued its clears, not that they are written. Pending
   clears are covered by the cancellation above.
 - Readout reads keep off the banks of the write-back and of the address stage
-  while it holds a candidate, also when that candidate skips its read. This
-  keeps the readout grant off the issue logic.
+  while it holds a candidate that reads its bank. A candidate that takes its
+  word from B or C leaves its bank to the readout. The RTL registers this
+  from the same early matches, so the readout grant stays off the issue
+  logic. With the readout kept off that bank for such candidates as well, a
+  last strip of 23 rows lost output cycles at the readout (Specification,
+  section "Field window"). A copy of the
+  model whose readout ignores the address stage fails the bank check above.
 - A readout read waits while its bank's clear buffer is full. Clears drain in
   order, so the clear of the word that a slot held 64 columns earlier is always
   written before the slot is read again.

@@ -258,12 +258,13 @@ begin
   end;
   readout := ahead(done, out_column) > need &
              !(write_back & m.bank = out_bank) &
-             !(a.valid & a.live & a.bank = out_bank) &
+             !(a.valid & a.live & !(same_word(a, b) | same_word(a, c)) & a.bank = out_bank) &
              clear_count(out_bank) < CLEAR_DEPTH &
              prefetch + (read_pipe[0] ? 1 : 0) + (read_pipe[1] ? 1 : 0) < READ_DEPTH;
 
   -- ownership and data at the readout read
   if readout then
+    assert !(issue_read & a.bank = out_bank) "readout and the address stage read one bank";
     assert !pending_clear(out_bank, out_addr) "readout reads a word with a pending clear";
     assert !(b.valid & b.live & b.bank = out_bank & b.addr = out_addr) "readout reads a word in flight";
     assert !(c.valid & c.live & c.bank = out_bank & c.addr = out_addr) "readout reads a word in flight";
