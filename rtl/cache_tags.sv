@@ -318,7 +318,20 @@ module cache_tags
                       (request_room_two & (alloc_count == 3'd2));
   assign commit = active & !(|stall) & (alloc_room | !(|{demand_new, ahead_new})) & !(demand & queue_full);
   assign flush = held_valid & !strip_active & held.sof & !flushed & queue_empty & !(|pending) & !(|commit_alloc);
-  assign load = !held_valid | (commit & demand);
+
+  // HELD CELL LOAD
+  // The held cell moves on only after a commit of its own lookup, in which
+  // the keep rule of prefetches plays no part. Its commit is therefore
+  // formed here without the keep rule's column and row compares, which
+  // would otherwise lie on the lookup's longest loop, from the turn selects
+  // through the tag compare to the held cell and the lookup FIFO.
+  logic [3:0] cell_new;
+  logic       cell_commit;
+
+  assign cell_new = demand_valid & ~demand_hit & ~demand_busy;
+  assign cell_commit = held_valid & (!held.sof | flushed) & !(|stall) & (alloc_room | !(|{cell_new, ahead_new})) &
+                       !queue_full;
+  assign load = !held_valid | (cell_commit & demand);
   assign in_take = load & in_valid;
   assign start_strip = in_take & in_cell.trigger & !strip_active & box_valid & (box_top + 10'd8 <= in_cell.last_row);
 
