@@ -8,15 +8,17 @@ package frc_pkg;
   localparam int PIXEL_BITS = 30;
 
   // FIELD BANKS
-  // Word wr of field column col sits in bank (wr + col * step) mod 4, with
-  // step one more than the strip's words per column, so that in every strip
-  // the bank moves on by 2 from one column to the next, as in a full strip.
-  // With step 1, strips of 17 to 30 rows held the readout one bank behind the
-  // projection's reads, at one word every other cycle. Strips of up to 4 rows
-  // keep step 1, because step 2 leaves two banks unused by one-word columns
-  // and step 3 slowed the readout of 3-row strips.
+  // Word wr of field column col sits in bank (wr + col * step) mod 4. The step
+  // is the strip's words per column made odd (W | 1), so 1 in strips of 32
+  // and 16 rows. It must be odd because the readout's bank against the
+  // projection's reads and write-backs then changes with the number of
+  // columns between them. With an even step it does not, and under motion a
+  // readout that met the write-back's bank in every read cycle of the
+  // projection took one word every other cycle for the rest of the strip.
+  // Strips of up to 4 rows keep step 1, because step 3 slowed the readout of
+  // 3-row strips.
   function automatic logic [1:0] bank_step(input logic [4:0] strip_rows_m1);
-    return (strip_rows_m1[4:2] == 3'd0) ? 2'd1 : strip_rows_m1[2:1] + 2'd2;
+    return (strip_rows_m1[4:2] == 3'd0) ? 2'd1 : {strip_rows_m1[2] ^ strip_rows_m1[1], 1'b1};
   endfunction
 
   function automatic logic [1:0] bank_offset(input logic [1:0] column, input logic [1:0] step);

@@ -1562,6 +1562,29 @@ module frc_tb;
     queue_frame(pan_frame(64, 48, 128, 16, 62, 32, 0, 50));
     wait_frames_done(2);
     check_counters(2);
+
+    // Pans over a last strip of 17 rows, (-63, -6.75) pixels at PHASE 156 on
+    // a frame 512 cells wide, and of 25 rows, (49.25, 6.5) pixels at PHASE 103
+    // on a frame 557 cells wide, under the throughput conditions of Interface.
+    // The output lost one cycle in every three columns from about cell column
+    // 190 of the last strip on (0.9877 and 0.9896). The design loses only at
+    // the strip starts (0.9979 and 0.9974), so the figures are held to 0.997.
+    begin
+      int pan_width[2] = '{512, 557};
+      int pan_height[2] = '{49, 57};
+      int pan_phase[2] = '{156, 103};
+      int pan_vx[2] = '{-252, 197};
+      int pan_vy[2] = '{-27, 26};
+      foreach (pan_width[i]) begin
+        queue_frame(pan_frame(pan_width[i], pan_height[i], pan_phase[i], 16, 63 + i, pan_vx[i], pan_vy[i], 40));
+        wait_frames_done(3 + i);
+        $display("last_strip_pan_%0d pixels_per_lane_cycle %0.5f", pan_height[i] - 32, last_figure);
+        if (last_figure < 0.997)
+          fail($sformatf("throughput %0.5f below 0.997 in a last strip of %0d rows under a pan", last_figure,
+                         pan_height[i] - 32));
+      end
+    end
+    check_counters(4);
   endtask
 
   // Read-modify-write hazards of the projection pipeline: two candidates for
