@@ -542,6 +542,40 @@ table.
      - ``tall_frame``, ``strip_pan_0`` and ``strip_pan_1``
      - 0.8983 and 0.9305, held to 0.898 and 0.930; the causes that remain
        stand in the pending list
+   * - A27
+     - The throughput campaign of run 032 (1,264 uniform pans within
+       Interface's conditions) found last strips of 17 to 30 rows losing 1 to
+       2 cycles a cell column, also without motion (256 x 53 at 0.9354, 2176
+       x 53 at 0.9156). The readout reads a column's field words in the
+       projection's bank order and keeps off the banks of stage A and of the
+       write-back; under the map ``(wr + col) mod 4`` it stayed one bank
+       behind the projection at one word every other cycle. A first mend with
+       an even step for 9 and 13 words a column lost 0.0174 on a 2521 x 49
+       pan under motion, where the readout met the write-back's bank in every
+       read cycle.
+     - minor
+     - Bank ``(wr + col * step) mod 4`` with an odd step, the words per column
+       made odd, and 1 in strips of up to 4 rows. The readout may use the bank
+       of a candidate in stage A that takes its word from B or C.
+     - ``tall_frame``, 21-row last strip of a 256 x 53 frame held to 1.0;
+       ``projection``, 17- and 25-row last strips of 512 x 49 and 557 x 57
+       pans held to 0.997; the campaign of run 033
+     - passes (1.0000, 0.99794 and 0.99742; 0.9353 on the RTL of run 031,
+       0.98774 and 0.98955 with the even step)
+   * - A28
+     - The same campaign found full strips losing one cycle a block column
+       under some pans, from a column near 190 to 280 on (2048 x 96, PHASE
+       70, ``vf`` (-222, 27): 0.99587). The bottom cell of a column allocated
+       the two blocks ahead of its footprint, and the top cell of the next
+       column, which starts a new block column, could not allocate in the
+       following cycle, since the list took one block a cycle.
+     - minor
+     - The request list writes the first two blocks of an allocation in the
+       cycle they arrive, and a lookup may allocate right after an
+       allocation of two blocks when the list has room for six.
+     - ``cache_sets``, a 384 x 96 pan at PHASE 229 with ``vf`` (-60, 121)
+       held to 0.998
+     - passes (0.99886, against 0.99510 before)
    * - S1
      - At a frame's end the next block column is prefetched although no cell
        uses it, and the fills are still in flight when every tag is

@@ -271,21 +271,54 @@ Throughput
 With the vector source offering a beat in every cycle, the pixel sink always
 ready, and every fill answered with its first beat 32 cycles after the request,
 or right after the previous response if that is later, and the other beats in
-the following cycles, the block aims at one pixel per lane per cycle within
-a strip of 16 rows or more, while the sampling offsets of the cells in flight
+the following cycles, the block is built for one pixel per lane per cycle
+within a strip of 16 rows or more, while the sampling offsets of the cells in flight
 within one frame span at most 48 pixels horizontally in each image. Beyond
 that span, misses stall the output, which stays correct.
 
-Within these conditions the rate is reached without motion, under the
-workload's pan of (+96, +4) pixels and on the vertical pans that the bench
-runs, but not under every uniform pan. Where the rows at a strip's edges and
-its middle rows sample more than one block column apart, or the frame's last
-column holds only hole-filled cells, cells at a strip's start or end wait for
-fills. No lower bound has been derived for these pans. The lowest figure
-measured is 0.8983, on a 17 x 112 frame at PHASE 102 with ``vf`` (150, 155)
-and ``vb`` = -``vf``, and 242 of the 350 pans of the throughput sweep stay
-below 1.0, the lowest of them at 0.9136 (Verification, section "Throughput
-sweep").
+Within these conditions the block loses cycles where one strip ends and the
+next begins, and keeps the rate inside a strip. The following was measured on
+1,264 uniform pans
+(``vb`` = -``vf``) within these conditions, frames 16 to 3840 cells wide and
+48 to 160 rows tall with last strips of 16 to 32 rows, at ``LANES`` 4
+(Verification, section "Throughput campaign"). It is measured, not derived,
+and no bound has been derived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frames
+     - Pans at 1.0
+     - Most cycles lost at one strip boundary
+     - Lowest figure
+   * - Width a multiple of 32 cells
+     - 187 of 331
+     - 95
+     - 0.9532
+   * - Other widths, 40 cells and more
+     - 230 of 728
+     - 201
+     - 0.9445
+   * - Other widths under 40 cells
+     - 88 of 205
+     - 149
+     - 0.8439
+
+Without motion the rate is 1.0 on every frame whose width is a multiple of
+32 cells, and other widths lose up to 48 cycles at a strip boundary, where
+the strip's last block columns and the next strip's first ones share cache
+sets. Under motion cells wait for fills at a strip's start where the rows at
+its edges and its middle rows sample more than one block column apart, or
+the frame's last column holds only hole-filled cells, and at a strip's end
+where the next strip's prefetch shares the fill port with the strip's last
+block columns. The figure of a frame therefore depends on its cells per
+strip. At 95 cycles a strip boundary, a frame 3840 cells wide, whose strips
+hold 122,880 cells, would lose under 0.1%; the four such pans of the campaign
+gave 1.0 three times and 0.99994. A narrow frame loses the most:
+0.8439 on a 22 x 160 frame at PHASE 130 with ``vf`` (-308, -7), whose moving
+cells sample 39 pixels from the hole-filled column that sets the strip
+window. One pan of the campaign (2496 x 80 cells) lost 7 cycles inside a
+strip, 47 columns after its start.
 
 A shorter last strip is held back by the fill ports. In a strip of ``R`` rows
 one block column holds ``4 R`` cells, and their footprints can reach

@@ -173,13 +173,29 @@ over the column stream. For a cell in column ``column`` and strip row ``row``:
 
 - word row ``wr = row >> 1`` (0 to 15);
 - slot column ``col = column mod 64``;
-- bank ``(wr + col) mod 4``;
+- bank ``(wr + col * step) mod 4``;
 - address ``col*4 + (wr >> 2)``.
+
+The step is the strip's words per column made odd (``ceil(R/2) | 1`` for a
+strip of ``R`` rows), modulo 4, which is 1 in strips of 16 and 32 rows, and it
+is 1 in strips of 4 rows or fewer. The ingest sends it with each vector beat
+and the readout's walker with each read.
 
 The diagonal interleave sends the successive words of one column to successive
 banks. In a uniform motion field the two candidates of one word arrive on
 consecutive cycles and merge, and a projection read never meets a write-back
-in the same bank.
+in the same bank. The readout reads a column's words in the same bank order
+as the projection and keeps off the banks that stage A and the write-back
+use. With the plain map ``(wr + col) mod 4`` the bank moves by ``2 - W``
+between columns of ``W`` words, and in last strips of 21, 22, 29 and 30 rows,
+and at some phases 17, 19 and 23, the readout stayed one bank behind the
+projection at one word every other cycle, so the output lost 1 to 2 cycles
+a column (row A27). The step must be odd: the readout's bank parity against
+the projection's then changes with the number of columns between them.
+With an even step (2, for 9 and 13 words) a readout that met the write-back's
+bank in every read cycle under motion stayed at one word every other cycle
+for the rest of the strip (0.9821 on a 2521 x 49 frame, row A27). Step 3 in
+strips of up to 4 rows slowed the readout of 3-row strips.
 
 Readout of column ``k`` waits until source column
 ``min(k+24, last column of the frame)`` has been written back, since no later
@@ -214,8 +230,9 @@ Per direction and cycle the banks see one projection read, at most one
 write-back, half a readout and half a clear. That is 3 accesses over 4
 single-port banks. Bank priority is write-back, projection read, readout,
 clear. A readout read also keeps off the bank of the candidate in stage A,
-even when that candidate skips its read, which keeps the readout grant off
-the issue logic. Readout has a prefetch buffer of four words, and clears wait
+unless that candidate takes its word from B or C and skips its read. A
+registered flag tells this, so the readout grant stays off the issue logic.
+Readout has a prefetch buffer of four words, and clears wait
 in their buffers, so both absorb bank conflicts instead of stalling ingest.
 
 Occlusion, hole fill and classes
@@ -300,19 +317,23 @@ lookup apart from the 128 write enables.
 - A cell that allocates commits only when the request list has room for four
   more blocks. The list counts a lookup's blocks only when they arrive, so
   in the cycle after an allocation a cell may allocate only when that
-  allocation was one block, which leaves the slots as it arrives, and the
-  list has room for five. The freeze allowed no allocation in that cycle,
-  which cost a cycle whenever the first two cells of a column both started
-  a new block column (row A21). The Tile cache model lets a lookup allocate
-  in any cycle in which the list has room for its blocks, so its checks
-  take in both the old rule and the new one; it does not model the slots.
+  allocation was one or two blocks, which leave the slots as they arrive,
+  and the list has room for five or six blocks. The freeze allowed no
+  allocation in that cycle, which cost a cycle whenever the first two cells
+  of a column both started a new block column (row A21). With one block
+  only, the top cell of each column lost a cycle after the bottom cell of
+  the last had allocated the two blocks ahead of its footprint, and full
+  strips lost a cycle a block column once the queue's slack was used (row
+  A28). The Tile cache model lets a lookup allocate in any cycle in which
+  the list has room for its blocks, so its checks take in these rules; it
+  does not model the slots.
 - A pending fill is a reference of its own, apart from the live bit.
 
 Fill requests
 ~~~~~~~~~~~~~
 
 Allocated blocks wait in four slots, one per tag array, and enter a 16-entry
-request list one per cycle, demand misses first and then by tag array. A
+request list two per cycle, demand misses first and then by tag array. A
 block ahead that entered ahead of a demand miss of the same lookup delayed
 the fill that a queued cell waited for: at the start of a 16-row last strip
 of a 256-cell frame, the output stopped for four cycles (``tall_frame``,
@@ -440,12 +461,14 @@ block column waited for the list to drain: 35 cycles in each window of a
 The plan states that with these rules the rate holds for fill latencies up
 to 32 cycles while the sample offsets of the cells in flight span at most 48
 pixels horizontally, which the 24-column projection limit gives for all
-content except opposing fast motions. The throughput sweep (Verification,
-section "Throughput sweep") shows that it does not hold at every strip start
-and strip end: most uniform pans within these conditions lose a few cycles
-there, and frames that are not a multiple of 32 cells wide lose more. The
-pending list names this. Outside the conditions, misses stall the gather and
-the output stays correct.
+content except opposing fast motions. The throughput sweep and campaign
+(Verification, sections "Throughput sweep" and "Throughput campaign") show
+that it holds inside strips but not at every strip start and strip end: most
+uniform pans within these conditions lose cycles there, up to 201 at one
+strip boundary, and frames that are not a multiple of 32 cells wide lose
+more. Interface, section "Throughput", gives the measured figures, and the
+pending list names the shortfall. Outside the conditions, misses stall the
+gather and the output stays correct.
 
 Frame boundaries
 ~~~~~~~~~~~~~~~~
@@ -535,6 +558,16 @@ failing test, named in its commit and in Design review:
   window covers both columns of the middle rows and the first rows of a cut
   last strip (row A26). Each comes from a fault seen at the ports after run
   030 and from a bench case that the RTL of run 030 fails.
+- The field banks take an odd bank step per strip height, and the readout may
+  use the bank of a candidate that merges (row A27). The request list takes
+  two blocks a cycle, so a lookup may allocate right after an allocation of
+  two (row A28). Both come from the throughput campaign of run 032 and from
+  bench cases that the RTL of run 031 fails.
+- The held cell of each tile cache's lookup loads on a commit formed without
+  the keep rule of prefetches, which a demand lookup never meets. The layout
+  of the two mends above closed the lookup's longest loop with no margin; the
+  change keeps the function, as an equivalence proof of the module before
+  and after showed (run 033).
 
 The netlist of run 031 has 116,037 cells, 39,999 registers and 2,547 clock
 gates, with 46,206 um2 of area with the macros, as synthesis counts them

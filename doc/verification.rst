@@ -181,9 +181,14 @@ Runs
      - A moving object over a static background, forward and backward
        collisions with lower, higher and equal cost, motion past the
        horizontal limit, at it and out of the strip, then a right pan of
-       8 pixels at the frame edge
+       8 pixels at the frame edge. Last, under the throughput conditions of
+       Interface, a 512 x 49 pan at PHASE 156 with ``vf`` (-252, -27) and a
+       557 x 57 pan at PHASE 103 with ``vf`` (197, 26), whose last strips
+       have 17 and 25 rows
      - The model's scene: the object's body normal and not occluded, its
-       trailing edge uncovered and its leading edge covered; DROP_COUNT
+       trailing edge uncovered and its leading edge covered; DROP_COUNT.
+       The two pans, printed as ``last_strip_pan_17`` and
+       ``last_strip_pan_25``, held to 0.997
    * - ``fill_sweep``
      - Fill latency 1, 8, 12 to 32 on frames 36 cells wide, whose last block
        column shares its cache sets with the first, a 48-pixel pan on a frame
@@ -200,7 +205,8 @@ Runs
    * - ``tall_frame``
      - One 16 x 2050 frame at PHASE 128, every forward and backward
        candidate past the horizontal limit. Then frames of 256 x 48,
-       128 x 33 and 128 x 34 cells, whose last strips have 16, 1 and 2 rows,
+       256 x 53, 128 x 33 and 128 x 34 cells, whose last strips have 16, 21,
+       1 and 2 rows,
        under the throughput conditions of Interface with the workload's pan.
        Then a 256 x 96 frame under the same conditions with (0, 4) pixels
        at PHASE 200, whose window holds a strip start, and two 64 x 96
@@ -211,9 +217,10 @@ Runs
        (-25, -175), printed as ``strip_pan_0`` and ``strip_pan_1``
      - The frame cut on a HEIGHT with bit 11 set, DROP_COUNT of 65,600
        (past the carry out of its low 16 bits). ``pixels_per_lane_cycle`` of
-       the three frames, printed as ``short_strip``, ``short_strip_1`` and
-       ``short_strip_2``. The first is held to 1.0; Interface states no rate
-       for strips under 16 rows, so the other two are printed only. The
+       the four frames, printed as ``short_strip``, ``short_strip_21``,
+       ``short_strip_1`` and ``short_strip_2``. The first two are held to
+       1.0; Interface states no rate for strips under 16 rows, so the other
+       two are printed only. The
        figure of the (0, 4) pan, ``three_strips_vertical``, is held to 1.0,
        and those of the last two pans to 0.898 and 0.930
    * - ``cache_sets``
@@ -223,12 +230,15 @@ Runs
        next image, then a 4 x 32 frame with 100-cycle fills in which a
        fill's row 3 lands while the bank of row 3 and odd word columns is
        read in every cycle, then a 512 x 96 frame with the workload's pan
-       under the throughput conditions of Interface
+       and a 384 x 96 frame at PHASE 229 with ``vf`` (-60, 121), both under
+       the throughput conditions of Interface
      - Blocks of rows 12 to 15, which share their sets between block
        columns 7 and 15, a first cell that waits for the last beat of
        its block, and a cell that needs a row whose bank write waits. The
-       last frame's figure, ``three_strips_workload_pan``, held to 0.999:
-       the strip prefetch leaves the sets of the strip's last cells
+       workload pan's figure, ``three_strips_workload_pan``, held to 0.999:
+       the strip prefetch leaves the sets of the strip's last cells. The last
+       frame's, ``block_column_pan``, held to 0.998: no block column of a
+       full strip loses a lookup cycle
    * - ``slow_core``
      - A 2 x 2050 frame and a 24 x 20 frame, random vectors, core clock at
        3 ns
@@ -648,7 +658,46 @@ one block column raised 87 sweep pans and lowered 9, and a window one row
 higher in every strip lowered the 17 x 112 pan to 0.8586. ``make
 throughput`` at commit ``03f4d34`` (``runs/031-throughput-sweep.csv``) gives
 every one of the 350 pans exactly its figure of run 029: 242 below 1.0,
-lowest 0.9136.
+lowest 0.9136. At commit ``bac1b1b`` (run 033,
+``runs/033-throughput-sweep.csv``) 46 pans are higher and none lower, 108
+reach 1.0 and the lowest is still 0.9136.
+
+Throughput campaign
+-------------------
+
+The sweep's frames have three whole strips, so they miss losses that grow
+with the frame or come only with a cut last strip. The campaign runs the same
+``pan`` test, through the same script, on the 1,264 pans of
+``tests/cases/throughput/campaign.txt``::
+
+    make throughput TPUT_CASES=tests/cases/throughput/campaign.txt TPUT_DIR=build/campaign
+
+``make_campaign.py`` beside the case file writes it with a fixed seed: 1,200
+random pans within the conditions of Interface (widths 16 to 3840 cells, two
+to five strips with a last strip of 16 to 32 rows, PHASE 1 to 255, ``vf.x``
+within the 48-pixel span and ``vf.y`` over the whole field entry), the three
+pans of ``tall_frame``'s strip cases, 40 pans from a neighbourhood search
+around the 20 random pans that lost most at a strip boundary, and 21 pans
+that show losses inside strips. The ``pan`` test prints one STRIP line per
+strip and one GAP line per run of cycles without a pixel beat, and the
+script adds the loss at the worst strip boundary and any loss that lies
+away from strip boundaries (a cell column ``c`` with ``8 + R <= c < W - 8 -
+R``, where ``R`` is the larger sample offset in cell columns). A run with a
+figure but no STRIP lines ends the script with 2 (``no_strips.txt`` in
+``check-cases``). The campaign takes about 10 minutes on 8 threads and runs
+outside CI.
+
+On the RTL of run 031 (``runs/032-throughput-campaign.csv``) 428 pans
+reached 1.0 and 174 lost cycles inside strips, in proportion to the frame's
+width: last strips of 17 to 30 rows lost 1 to 2 cycles a cell column, also
+without motion (2176 x 53 at 0.9156), and full strips one cycle a block
+column under some pans (2048 x 96, PHASE 70, ``vf`` (-222, 27) at 0.9959).
+Design review rows A27 and A28 give the causes and mends. On the RTL of run
+033 (``runs/033-throughput-campaign.csv``) 505 pans reach 1.0, 298 are
+higher and 3 lower (50 x 87 at PHASE 52 by 0.0024, two others by under
+0.00004), and one pan loses cycles inside a strip (7 cycles, 2496 x 80).
+Interface, section "Throughput", gives the figures by frame width. Every run
+passed its pixel check.
 
 Limits
 ------
@@ -662,13 +711,19 @@ Limits
 - Snapshot timing is checked only as far as Interface fixes it. The bench
   writes the next frame's configuration after the previous frame's first beat
   is taken and before its own first beat is offered.
-- Throughput is held to 1.0 in ``workload``, in the 16-row last strip, the
-  (0, 4) pan and ``strip_end_pan`` of ``tall_frame``, to 0.995 in its
-  ``strip_window_pan``, to 0.898 and 0.930 in its ``strip_pan_0`` and
-  ``strip_pan_1``, and to 0.999 in the 512 x 96 frame of
-  ``cache_sets``. Other runs print their figures without a check. The
-  throughput sweep covers 350 pans outside the bench and outside CI, and
-  most of them stay below 1.0.
+- Throughput is held to 1.0 in ``workload``, in the 16- and 21-row last
+  strips, the (0, 4) pan and ``strip_end_pan`` of ``tall_frame``, to 0.995
+  in its ``strip_window_pan``, to 0.898 and 0.930 in its ``strip_pan_0``
+  and ``strip_pan_1``, to 0.997 in the two last-strip pans of
+  ``projection``, and to 0.999 and 0.998 in the 512 x 96 and 384 x 96
+  frames of ``cache_sets``. Other runs print their figures without a check.
+  The throughput sweep (350 pans) and the campaign (1,264 pans) run outside
+  the bench and outside CI, and most of their pans stay below 1.0. Last
+  strips of 17, 19 and 30 rows have no bench case of their own.
+- The figures by frame width in Interface are the campaign's, on uniform
+  pans with ``vb`` = -``vf``. Content with several motions, the fill latency
+  of a real source and ``LANES`` 2 were not measured, and no bound has been
+  derived.
 - ``vec_ready`` is judged in a simulation without delays, so a change just
   after an edge means a change in the edge's time step. The hold time that a
   source flop needs after the edge is not checked.
