@@ -126,11 +126,11 @@ own figures are in ``figures.txt``.
 Results
 -------
 
-The figures below come from the ECO stage on the base of run 031 (the RTL
-mends of rows A23 to A26, with the flow's closing step), as ``make eco`` at
-commit ``0527075`` wrote them to ``figures.txt``. Slack is in ps, from the
-router's extraction with the updated rules, in functional operation. The base
-held no banned cell: synthesis and every step of the layout flow, the
+The figures below come from the ECO stage on the base of run 033 (the
+throughput mends of rows A27 and A28, with the flow's closing step), as ``make
+eco`` at commit ``bac1b1b`` wrote them to ``figures.txt``. Slack is in ps, from
+the router's extraction with the updated rules, in functional operation. The
+base held no banned cell: synthesis and every step of the layout flow, the
 closing step after routing among them, bar the cells that the update bans.
 
 .. list-table::
@@ -143,47 +143,54 @@ closing step after routing among them, bar the cells that the update bans.
      - 0
      - 0
    * - Setup WNS, SS
-     - -4.3
-     - +1.1
+     - -2.0
+     - +1.6
    * - Setup TNS, SS
-     - -8.0
+     - -5.7
      - 0.0
    * - Hold WNS, SS
-     - 23.3
-     - 23.3
+     - 16.8
+     - 16.8
    * - Setup WNS, FF
-     - 108.5
-     - 108.5
+     - 101.5
+     - 101.5
    * - Hold WNS, FF
-     - 6.4
-     - 6.4
+     - 4.9
+     - 5.0
    * - Input buffers freed
      -
      - 23
    * - DC clock gates swapped
      -
-     - 3
+     - 0
    * - Cells changed / added
      -
-     - 10 / 1
+     - 54 / 0
    * - Nets rerouted
      -
-     - 33
+     - 133
    * - Router DRC violations
      -
      - 0
    * - SLVT share
      -
-     - 14.0%
+     - 12.8%
    * - Run time of the stage
      -
-     - 59 s
+     - 53 s
 
-After the repair on global routes and detailed routing the ECO read +1.2 ps
+After the repair on global routes and detailed routing the ECO read +1.6 ps
 (TNS 0), so the routed repair did not run. The whole sign-off run of
-this ECO database ended in SIGNOFF PASS, with setup +9.4 ps at SS, hold
-+5.9 ps at FF, no electrical miss, and the frozen outline, pins and macros
-kept (``runs/031-rtl-mends-signoff.rst``).
+this ECO database ended in SIGNOFF PASS, with setup +4.3 ps at SS, hold
++6.3 ps at FF, no electrical miss, and the frozen outline, pins and macros
+kept (``runs/033-throughput-mends-signoff.rst``).
+
+On the base of run 031 the stage went from -4.3 ps to +1.1 ps without the
+routed repair, and the whole sign-off run of that ECO database ended in
+SIGNOFF PASS with setup +9.4 ps at SS and hold +5.9 ps at FF
+(``runs/031-rtl-mends-signoff.rst``). On a trial base of run 033's RTL
+without the held cell's load change it ended at -6.4 ps after the routed
+repair (``runs/033-throughput-mends-signoff.rst``).
 
 On the base of run 030 the stage went from -8.9 ps to -4.2 ps after
 detailed routing and to -1.9 ps (TNS -9.8 ps) after the routed repair, short

@@ -569,9 +569,10 @@ failing test, named in its commit and in Design review:
   change keeps the function, as an equivalence proof of the module before
   and after showed (run 033).
 
-The netlist of run 031 has 116,037 cells, 39,999 registers and 2,547 clock
-gates, with 46,206 um2 of area with the macros, as synthesis counts them
-(run 029: 114,787 cells, 39,695 registers, 2,546 clock gates, 46,049 um2;
+The netlist of run 033 has 117,510 cells, 40,015 registers and 2,528 clock
+gates, with 46,328 um2 of area with the macros, as synthesis counts them
+(run 031: 116,037 cells, 39,999 registers, 2,547 clock gates, 46,206 um2;
+run 029: 114,787 cells, 39,695 registers, 2,546 clock gates, 46,049 um2;
 run 028: 114,355 cells, 39,663 registers, 2,544 clock gates, 46,028 um2;
 run 025: 114,096 cells, 39,621 registers, 2,540 clock gates, 45,992 um2).
 The outline of the freeze was kept.

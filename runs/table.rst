@@ -448,6 +448,58 @@ DRC the detailed router's.
      - 0
      - 63,707
      - :doc:`031-rtl-mends-signoff`
+   * - 033, first
+     - RTL with both throughput mends, 117,483 cells
+     - GDS; routed repair stopped at the held cell's clock gate enables
+     - -16.9
+     - -301
+     - 5.9
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`033-throughput-mends-signoff`
+   * - 033, gates
+     - as 033 first, held cell without clock gates
+     - GDS; sign-off slack check +5.8 ps, ECO stage on it -6.4 ps
+     - -0.6
+     - -1.0
+     - 0.2
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`033-throughput-mends-signoff`
+   * - 033, load
+     - as 033 gates, held cell load without the keep rule
+     - GDS; sign-off slack check missed hold at FF by 0.0007 ns
+     - -0.3
+     - -0.3
+     - 2.6
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`033-throughput-mends-signoff`
+   * - 033
+     - commit ``bac1b1b``, odd bank step, 117,510 cells
+     - GDS in a fresh clone, and the whole sign-off run (SIGNOFF PASS,
+       setup +8.1 ps, hold +4.4 ps)
+     - 5.6
+     - 0
+     - 0.9
+     - 2,192 tracks
+     - 0
+     - 63,707
+     - :doc:`033-throughput-mends-signoff`
+   * - 033 ECO
+     - as 033
+     - ECO stage on run 033, no routed repair needed, and its whole sign-off
+       run (SIGNOFF PASS, setup +4.3 ps, hold +6.3 ps)
+     - 1.6
+     - 0
+     - 5.0
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`033-throughput-mends-signoff`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
