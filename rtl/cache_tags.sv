@@ -32,6 +32,7 @@ module cache_tags
   input  logic                      request_room_next,
   input  logic                      request_room_two,
   input  logic                      request_room_strip,
+  input  logic                      request_room_idle,
   output logic [3:0]                allocate,       // per tag array
   output logic [3:0]                allocate_demand,
   output logic [3:0][6:0]           allocate_set,
@@ -68,6 +69,7 @@ module cache_tags
   // lower, a few columns before the strip ends.
   logic       box_valid;
   logic [9:0] box_left;
+  logic [7:0] box_mask;                   // block columns 0 to 7 that column 0 used
   logic [9:0] box_middle_left;            // of the middle eight rows
   logic       box_middle_two;             // their footprints span two columns
   logic [4:0] box_row;                    // row of the next column 0 cell
@@ -214,12 +216,40 @@ module cache_tags
   end
 
   // HIT AND BUSY
-  // A prefetch also keeps a block that the cells use now or reach next,
-  // which may not be queued yet: its column lies within two of theirs and
-  // its row within the rows of this strip.
-  function automatic logic near_column(logic [9:0] column);
-    return (column >= held.blocks.left) && (column <= held.blocks.left + 10'd2);
+  // A prefetch also keeps a block that the cells may still use, which may
+  // not be queued yet: its row lies within the rows of this strip and its
+  // column at or right of the leftmost that the strip's later cells can
+  // sample. Those cells lie at or right of the held cell and sample no
+  // further left of their own position than any cell of the frame so far,
+  // one block column less for the cell that is not yet held. Only the held
+  // cell's columns counted before, and a strip prefetch then took a set that
+  // the cells of a later column sampled again where their motion changed.
+  logic signed [6:0] offset_low;          // leftmost sample offset of the frame so far
+  logic [9:0]        keep_from;           // first block column that is kept
+
+  function automatic logic near_column(logic [9:0] column, logic [9:0] from);
+    return column >= from;
   endfunction
+
+  logic signed [14:0] keep_x;
+
+  assign keep_x = $signed({2'b00, in_cell.own_x}) + 15'(offset_low);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_low <= '0;
+    end else if (flush) begin
+      offset_low <= '0;
+    end else if (commit & demand & (held.offset < offset_low)) begin
+      offset_low <= held.offset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_take) begin
+      keep_from <= (keep_x < 15'sd8) ? 10'd0 : keep_x[12:3] - 10'd1;
+    end
+  end
 
   // The rows of this strip are those that its cells have used so far, kept
   // from the strip's first cell on. Column 0's box served here before, but
@@ -228,9 +258,51 @@ module cache_tags
   logic [9:0] run_top;
   logic [9:0] run_bottom;
 
-  function automatic logic near_row(logic [9:0] row);
-    return (row >= run_top) && (row <= run_bottom);
+  // Rows that the strip's cells may sample also count: its own rows moved
+  // by the lowest and highest vertical offsets of the frame so far. Under
+  // vertical motion a later column whose cells change region samples rows
+  // that the strip's first columns did not.
+  logic signed [6:0] offset_top;          // lowest vertical offset of the frame so far
+  logic signed [6:0] offset_bottom;       // highest
+  logic [9:0]        reach_top;
+  logic [9:0]        reach_bottom;
+  logic signed [14:0] reach_top_y;
+  logic signed [14:0] reach_bottom_y;
+
+  logic [9:0]        keep_top;
+  logic [9:0]        keep_bottom;
+
+  function automatic logic near_row(logic [9:0] row, logic [9:0] top, logic [9:0] bottom);
+    return (row >= top) && (row <= bottom);
   endfunction
+
+  always_ff @(posedge clk) begin
+    keep_top <= (run_top < reach_top) ? run_top : reach_top;
+    keep_bottom <= (run_bottom > reach_bottom) ? run_bottom : reach_bottom;
+  end
+
+  assign reach_top_y = $signed({2'b00, in_cell.strip_row, 3'd0}) + 15'(offset_top);
+  assign reach_bottom_y = $signed({2'b00, in_cell.strip_row, 3'd0}) + 15'sd65 + 15'(offset_bottom);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset_top <= '0;
+      offset_bottom <= '0;
+    end else if (flush) begin
+      offset_top <= '0;
+      offset_bottom <= '0;
+    end else if (commit & demand) begin
+      if (held.offset_y < offset_top) offset_top <= held.offset_y;
+      if (held.offset_y > offset_bottom) offset_bottom <= held.offset_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_take) begin
+      reach_top <= (reach_top_y < 15'sd0) ? 10'd0 : reach_top_y[12:3];
+      reach_bottom <= reach_bottom_y[12:3];
+    end
+  end
 
   logic [3:0][3:0]       row_valid;       // [array][bx[2:1]]
   logic [3:0][3:0]       row_busy;
@@ -289,14 +361,22 @@ module cache_tags
       ahead_busy[a] = row_busy[a][ahead_column] | ahead_written |
                       (commit_ref[a] & (commit_ref_set[a] == ahead_set[a]));
       owner[a] = {owner_tag[12:6], demand_set[a][6:4]};
-      owner_row_near[a] = near_row({owner_tag[5:0], demand_set[a][3:0]});
-      kept[a] = demand_busy[a] | (!demand & owner_valid & near_column(owner[a]) & owner_row_near[a]);
+      owner_row_near[a] = near_row({owner_tag[5:0], demand_set[a][3:0]}, keep_top, keep_bottom);
+      kept[a] = demand_busy[a] | (!demand & owner_valid & near_column(owner[a], keep_from) & owner_row_near[a]);
       stall[a] = demand & demand_valid[a] & !demand_hit[a] & demand_busy[a];
       dropped[a] = !demand & demand_valid[a] & !demand_hit[a] & kept[a];
       demand_new[a] = demand_valid[a] & !demand_hit[a] & !kept[a];
       ahead_new[a] = ahead_valid[a] & !ahead_hit & !ahead_busy[a];
     end
   end
+
+  // WINDOW PREFETCH PORT
+  // Blocks of whole windows are looked up through a port of their own, one
+  // block a cycle, in a tag array that the lookup does not use in that
+  // cycle. See WINDOW PREFETCH below.
+  logic [3:0]  window_alloc;
+  logic [6:0]  window_set;
+  logic [12:0] window_tag;
 
   // COMMIT
   logic commit;
@@ -355,7 +435,7 @@ module cache_tags
 
   logic [3:0] commit_next;
 
-  assign commit_next = {4{commit}} & (demand_new | ahead_new);
+  assign commit_next = ({4{commit}} & (demand_new | ahead_new)) | window_alloc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -373,8 +453,8 @@ module cache_tags
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 4; a++) begin
-      commit_set[a] <= demand_new[a] ? demand_set[a] : ahead_set[a];
-      commit_tag[a] <= demand_new[a] ? demand_tag[a] : ahead_tag[a];
+      commit_set[a] <= window_alloc[a] ? window_set : demand_new[a] ? demand_set[a] : ahead_set[a];
+      commit_tag[a] <= window_alloc[a] ? window_tag : demand_new[a] ? demand_tag[a] : ahead_tag[a];
       commit_ref_set[a] <= demand_set[a];
     end
     if (commit & demand) begin
@@ -517,6 +597,17 @@ module cache_tags
   // moving rows do not sample.
   logic box_middle;
 
+  // Block columns 0 to 7 that a column 0 cell uses, and the one ahead when
+  // the footprint of column 1 at the same offset reaches it.
+  function automatic logic [7:0] column_bits(blocks_t b, logic reach);
+    logic [7:0] bits;
+    bits = '0;
+    if (b.left < 10'd8) bits[b.left[2:0]] = 1'b1;
+    if (b.two_columns && (b.right < 10'd8)) bits[b.right[2:0]] = 1'b1;
+    if (reach && (b.ahead < 10'd8)) bits[b.ahead[2:0]] = 1'b1;
+    return bits;
+  endfunction
+
   assign box_middle = (box_row >= 5'd12) && (box_row <= 5'd19);
 
   always_ff @(posedge clk) begin
@@ -531,6 +622,7 @@ module cache_tags
       if (held.strip_top || (held.blocks.left < box_left)) begin
         box_left <= held.blocks.left;
       end
+      box_mask <= (held.strip_top ? 8'd0 : box_mask) | column_bits(held.blocks, held.reach_ahead);
       if (held.strip_top || (held.blocks.top < box_top)) begin
         box_top <= held.blocks.top;
       end
@@ -667,7 +759,7 @@ module cache_tags
         logic [6:0] set;
         set = {deferred_column[a][k][2:1], 1'(a >> 1), deferred_row[a][k][3:1], 1'(a)};
         deferred_free[2 * a + k] = deferred[a][k] & !line_busy[set] &
-                                   !(deferred_near[a][k] & near_column(deferred_owner[a][k]));
+                                   !(deferred_near[a][k] & near_column(deferred_owner[a][k], keep_from));
       end
     end
     retry_pick = deferred_free & ~(deferred_free - 8'd1);
@@ -735,6 +827,319 @@ module cache_tags
       retry_column <= pick_column;
       retry_row <= pick_row;
       retry_index <= prefetch_entries(pick_column, pick_column, pick_row, pick_row);
+    end
+  end
+
+  // WINDOW PREFETCH
+  // Under a uniform pan the cells of a strip sample in two regions: rows and
+  // columns that the projection reaches sample at the motion's offset, and
+  // the others, which hole fill gives the zero vector, at their own
+  // position. The column ahead of each footprint follows one region only, so
+  // where a strip changes region, and where the next strip starts, the
+  // blocks of the other region are fetched as windows, whole block columns
+  // over a range of block rows:
+  //
+  // - at column W - 16 (column 1 on frames up to 32 cells wide), every block
+  //   column that column 0 of this strip used, and the one its column 1
+  //   reaches, over the rows it used moved one strip down and the next
+  //   strip's own rows, for the next strip's first cells;
+  // - at the first cell of a strip (after its top cell) whose sample lies
+  //   within three block columns of the frame's right edge and two block
+  //   columns or more right of the cell itself, the two block columns where
+  //   the zero vector cells of its row begin, over the strip's own rows: no
+  //   source lies right of the frame, so no candidate lands right of the
+  //   column where that sample would cross the edge;
+  // - at column W - 16, that second window one strip down when its columns
+  //   lie within the first four, where the next strip reaches them within
+  //   sixteen cell columns.
+  //
+  // Each window is walked once, rows outer, through a port of its own, in a
+  // tag array that the lookup leaves unused in the cycle, so it takes no
+  // lookup cycle. It allocates like a prefetch, only a set that is not busy
+  // and holds no block that the cells may still use, in a cycle after one
+  // without allocation and with room for the strip prefetch in the list.
+  typedef struct packed {
+    logic [9:0] base;                     // block column of mask bit 0
+    logic [7:0] mask;
+    logic [9:0] top;
+    logic [9:0] last;
+  } window_t;
+
+  logic [2:0]      window_valid;          // strip start, zero edge next strip, zero edge
+  window_t [2:0]   window;
+  logic [2:0]      window_push;
+  window_t [2:0]   window_new;
+
+  logic            walk_valid;            // a window is being walked
+  window_t         walk;
+  logic [2:0]      walk_bit;
+  logic [9:0]      walk_row;
+
+  logic            edge_done;             // this strip's zero edge window was pushed
+  logic [9:0]      edge_left;
+
+  // Rows of the next strip's window: those that column 0 used, one strip
+  // down, and the next strip's own rows, where its hole-filled cells sample.
+  logic [9:0] own_last;
+  logic [9:0] start_window_top;
+  logic [9:0] start_window_last;
+  logic [9:0] start_window_cap;
+
+  assign own_last = (next_strip_row + 10'd8 < in_cell.last_row) ? next_strip_row + 10'd8 : in_cell.last_row;
+  assign start_window_top = (box_top + 10'd8 < next_strip_row) ? box_top + 10'd8 : next_strip_row;
+  assign start_window_cap = (box_bottom + 10'd8 > own_last) ? box_bottom + 10'd8 : own_last;
+  assign start_window_last = (start_window_cap > start_window_top + 10'd10) ? start_window_top + 10'd10 :
+                             (start_window_cap > in_cell.last_row) ? in_cell.last_row : start_window_cap;
+
+  logic strip_begin;                      // the top cell of a strip's column 0 commits
+  assign strip_begin = commit & demand & held.first_column & held.strip_top;
+
+  logic [9:0] held_strip_last;
+  assign held_strip_last = (held.strip_row + 10'd8 < held.last_row) ? held.strip_row + 10'd8 : held.last_row;
+
+  logic start_windows;
+  logic [7:0] frame_bits;                 // block columns 0 to 7 inside the frame
+
+  assign frame_bits = (in_cell.last_column >= 10'd7) ? 8'hff : (8'd2 << in_cell.last_column[2:0]) - 8'd1;
+
+  assign start_windows = in_take & in_cell.early & box_valid & (box_top + 10'd8 <= in_cell.last_row);
+
+  always_comb begin
+    window_push = 3'd0;
+    window_new = '0;
+    if (start_windows) begin
+      window_push[0] = 1'b1;
+      window_new[0].base = '0;
+      window_new[0].mask = box_mask & frame_bits;
+      window_new[0].top = start_window_top;
+      window_new[0].last = start_window_last;
+      window_push[1] = edge_done & (edge_left < 10'd4);
+      window_new[1].base = edge_left;
+      window_new[1].mask = (edge_left + 10'd1 <= in_cell.last_column) ? 8'd3 : 8'd1;
+      window_new[1].top = next_strip_row;
+      window_new[1].last = own_last;
+    end
+    if (commit & demand & held.edge_near & !edge_done & !strip_begin) begin
+      window_push[2] = 1'b1;
+      window_new[2].base = held.zero_left;
+      window_new[2].mask = (held.zero_left + 10'd1 <= held.last_column) ? 8'd3 : 8'd1;
+      window_new[2].top = held.strip_row;
+      window_new[2].last = held_strip_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_done <= 1'b0;
+    end else if (flush | strip_begin) begin
+      edge_done <= 1'b0;
+    end else if (window_push[2]) begin
+      edge_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_push[2]) begin
+      edge_left <= held.zero_left;
+    end
+  end
+
+  // THE PORT
+  // The port looks up one block a cycle, from a registered block position:
+  // the next block of the window being walked, or a block that an earlier
+  // look skipped. A block is skipped when its set is busy or holds a block
+  // that the cells may still use, and then waits in a list of eight, which
+  // the port looks up again in every other cycle, one entry at a time, until
+  // it hits or allocates. An entry is dropped at the second strip start
+  // after it was skipped, or when the list is full.
+  logic        wport_valid;
+  logic [9:0]  wport_column;
+  logic [9:0]  wport_row;
+  logic        wport_skip;                 // the block is an entry of the list
+  logic [2:0]  wport_entry;
+
+  logic [7:0]       skip_valid;
+  logic [7:0][9:0]  skip_column;
+  logic [7:0][9:0]  skip_row;
+  logic [7:0]       skip_aged;            // a strip has started since it was skipped
+  logic [2:0]       skip_next;            // entry looked up next
+  logic [2:0]       skip_free;            // free entry
+  logic             skip_full;
+  logic             skip_turn;            // the list's turn at the port
+
+  logic        wport_free;                 // the lookup leaves the block's array free
+  logic [1:0]  wport_array;
+  logic        wport_written;
+  logic        wport_line_valid;
+  logic [12:0] wport_line_tag;
+  logic        wport_hit;
+  logic        wport_busy;
+  logic        wport_kept;
+  logic        wport_room;
+  logic        wport_look;
+  logic        wport_take;
+  logic        wport_done;
+  logic        wport_load;
+  logic [3:0]  used_arrays;
+
+  assign wport_array = {wport_column[0], wport_row[0]};
+  assign window_set = {wport_column[2:0], wport_row[3:0]};
+  assign window_tag = {wport_column[9:3], wport_row[9:4]};
+  assign used_arrays = {4{active}} & (demand_valid | ahead_valid);
+  assign wport_free = !used_arrays[wport_array];
+  assign wport_written = commit_alloc[wport_array] & (commit_set[wport_array] == window_set);
+  assign wport_line_valid = wport_written | line_valid[window_set];
+  assign wport_line_tag = wport_written ? commit_tag[wport_array] : line_tag[window_set];
+  assign wport_hit = wport_line_valid & (wport_line_tag == window_tag);
+  assign wport_busy = line_busy[window_set] | wport_written |
+                     (commit_ref[wport_array] & (commit_ref_set[wport_array] == window_set));
+  assign wport_kept = !wport_hit &
+                     (wport_busy | (wport_line_valid & near_column({wport_line_tag[12:6], window_set[6:4]}, keep_from) &
+                                   near_row({wport_line_tag[5:0], window_set[3:0]}, keep_top, keep_bottom)));
+  assign wport_room = request_room_strip & (alloc_count == 3'd0) & !stop;
+  assign wport_look = wport_valid & wport_free & !flush & !stop;
+  assign wport_take = wport_look & !wport_hit & !wport_kept & wport_room;
+  assign wport_done = wport_look & (wport_hit | wport_kept | wport_take);
+  assign wport_load = !wport_valid | wport_done;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      window_alloc[a] = wport_take & (wport_array == 2'(a));
+    end
+  end
+
+  // THE WALK
+  // Rows outer, the mask's columns inner.
+  logic [7:0]  walk_above;
+  logic [7:0]  walk_next_bits;
+  logic [7:0]  walk_first_bits;
+  logic [2:0]  walk_next_bit;
+  logic [2:0]  walk_first_bit;
+  logic        walk_row_end;
+  logic        walk_end;
+  logic [1:0]  walk_pick;
+  logic        walk_start;
+  logic        walk_give;                 // the walk's block moves to the port
+  logic [2:0]  window_pick_bits;
+  logic [7:0]  start_bits;
+  logic [2:0]  start_bit;
+
+  assign walk_above = walk.mask & ~((8'd2 << walk_bit) - 8'd1);
+  assign walk_next_bits = walk_above & ~(walk_above - 8'd1);
+  assign walk_first_bits = walk.mask & ~(walk.mask - 8'd1);
+  assign walk_row_end = walk_above == 8'd0;
+  assign walk_end = walk_row_end & (walk_row >= walk.last);
+
+  // The strip start first, then the zero edges.
+  assign window_pick_bits = window_valid & ~(window_valid - 3'd1);
+  assign walk_pick = window_pick_bits[0] ? 2'd0 : window_pick_bits[1] ? 2'd1 : 2'd2;
+  assign walk_start = !walk_valid & (window_valid != 3'd0) & !flush & !stop;
+  window_t picked;
+
+  assign picked = window_pick_bits[0] ? window[0] : window_pick_bits[1] ? window[1] : window[2];
+  assign start_bits = picked.mask & ~(picked.mask - 8'd1);
+
+  always_comb begin
+    walk_next_bit = '0;
+    walk_first_bit = '0;
+    start_bit = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (walk_next_bits[k]) walk_next_bit = 3'(k);
+      if (walk_first_bits[k]) walk_first_bit = 3'(k);
+      if (start_bits[k]) start_bit = 3'(k);
+    end
+  end
+
+  // The list and the walk take turns at the port.
+  assign skip_turn = (skip_valid != 8'd0) & (wport_skip ? !walk_valid : 1'b1);
+  assign walk_give = wport_load & walk_valid & !skip_turn;
+
+  always_comb begin
+    skip_next = wport_entry;
+    skip_free = '0;
+    for (int k = 7; k >= 0; k--) begin
+      logic [2:0] entry;
+      entry = wport_entry + 3'(k + 1);
+      if (skip_valid[entry]) skip_next = entry;
+      if (!skip_valid[k]) skip_free = 3'(k);
+    end
+  end
+  assign skip_full = skip_valid == 8'hff;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_valid <= 3'd0;
+      walk_valid <= 1'b0;
+      wport_valid <= 1'b0;
+      skip_valid <= 8'd0;
+    end else if (flush | stop) begin
+      window_valid <= 3'd0;
+      walk_valid <= 1'b0;
+      wport_valid <= 1'b0;
+      skip_valid <= 8'd0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        if (window_push[k] && (window_new[k].mask != 8'd0) && (window_new[k].top <= window_new[k].last)) begin
+          window_valid[k] <= 1'b1;
+        end else if (walk_start && (walk_pick == 2'(k))) begin
+          window_valid[k] <= 1'b0;
+        end
+      end
+      if (walk_start) begin
+        walk_valid <= 1'b1;
+      end else if (walk_give && walk_end) begin
+        walk_valid <= 1'b0;
+      end
+      if (wport_load) begin
+        wport_valid <= skip_turn | walk_valid;
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (wport_done && !wport_skip && wport_kept && !skip_full && (skip_free == 3'(k))) begin
+          skip_valid[k] <= 1'b1;
+        end else if (wport_done && wport_skip && !wport_kept && (wport_entry == 3'(k))) begin
+          skip_valid[k] <= 1'b0;
+        end else if (strip_begin && skip_aged[k]) begin
+          skip_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      if (window_push[k]) begin
+        window[k] <= window_new[k];
+      end
+    end
+    if (walk_start) begin
+      walk <= picked;
+      walk_bit <= start_bit;
+      walk_row <= picked.top;
+    end else if (walk_give) begin
+      walk_bit <= walk_row_end ? walk_first_bit : walk_next_bit;
+      if (walk_row_end) begin
+        walk_row <= walk_row + 10'd1;
+      end
+    end
+    if (wport_load) begin
+      wport_skip <= skip_turn;
+      if (skip_turn) begin
+        wport_entry <= skip_next;
+        wport_column <= skip_column[skip_next];
+        wport_row <= skip_row[skip_next];
+      end else begin
+        wport_column <= walk.base + {7'd0, walk_bit};
+        wport_row <= walk_row;
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (wport_done && !wport_skip && wport_kept && !skip_full && (skip_free == 3'(k))) begin
+        skip_column[k] <= wport_column;
+        skip_row[k] <= wport_row;
+        skip_aged[k] <= 1'b0;
+      end else if (strip_begin) begin
+        skip_aged[k] <= 1'b1;
+      end
     end
   end
 

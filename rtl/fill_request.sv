@@ -13,6 +13,7 @@ module fill_request (
   output logic             room_next,     // also right after one block
   output logic             room_two,      // also right after two blocks
   output logic             room_strip,    // a strip prefetch may allocate
+  output logic             room_idle,     // the list holds two blocks or fewer
 
   // REQUEST PORT
   output logic             req_valid,
@@ -146,11 +147,13 @@ module fill_request (
       room_next <= 1'b0;
       room_two <= 1'b0;
       room_strip <= 1'b0;
+      room_idle <= 1'b0;
     end else begin
       room <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - 4));
       room_next <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - 5));
       room_two <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - 6));
       room_strip <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'(DEPTH - STRIP_ROOM));
+      room_idle <= (slot_count <= 3'd2) & (used + {2'd0, slot_count} <= 5'd2);
     end
   end
 

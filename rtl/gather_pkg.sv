@@ -32,6 +32,14 @@ package gather_pkg;
     logic first_column;                   // cell column 0
     logic strip_top;                      // first cell row of a strip
     logic trigger;                        // starts the next strip's prefetch
+    logic early;                          // starts the next strip's windows
+    logic reach_ahead;                    // the next cell column's footprint reaches ahead
+    logic edge_near;                      // samples near the right edge, two blocks right of the cell
+    logic [9:0] zero_left;                // block column where this row's zero vector cells begin
+    logic [9:0] strip_row;                // first block row of the cell's strip
+    logic [12:0] own_x;                   // first pixel column of the cell itself
+    logic signed [6:0] offset;            // sample less own_x, pixels, limited to -64..63
+    logic signed [6:0] offset_y;          // sample row less the cell's own, likewise
     logic sof;
     logic seq;
   } lookup_t;

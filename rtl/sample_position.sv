@@ -96,11 +96,13 @@ module sample_position
   logic signed [18:0] offset_x;
   logic signed [18:0] offset_y;
   logic [11:0]        trigger_column;
+  logic [11:0]        early_column;
   logic [12:0]        next_strip_row;
 
   assign offset_x = (b_product_x + 19'sd32) >>> 6;
   assign offset_y = (b_product_y + 19'sd32) >>> 6;
   assign trigger_column = (b_width > 12'd9) ? b_width - 12'd8 : 12'd1;
+  assign early_column = (b_width > 12'd32) ? b_width - 12'd16 : 12'd1;
   assign next_strip_row = {1'b0, b_cy} + 13'd32;
 
   logic                 c_valid;
@@ -113,6 +115,10 @@ module sample_position
   logic                 c_first_column;
   logic                 c_strip_top;
   logic                 c_trigger;
+  logic                 c_early;
+  logic [12:0]          c_own_x;          // 2 cx, the cell's own first pixel column
+  logic [12:0]          c_own_y;          // 2 cy
+  logic [6:0]           c_strip;          // cy[11:5]
   logic                 c_sof;
   logic                 c_seq;
   logic [SIDE_BITS-1:0] c_side;
@@ -136,6 +142,10 @@ module sample_position
       c_first_column <= b_cx == 12'd0;
       c_strip_top <= b_cy[4:0] == 5'd0;
       c_trigger <= (b_cx == trigger_column) && (b_cy[4:0] == 5'd0) && (next_strip_row < {1'b0, b_height});
+      c_early <= (b_cx == early_column) && (b_cy[4:0] == 5'd0) && (next_strip_row < {1'b0, b_height});
+      c_own_x <= {b_cx, 1'b0};
+      c_own_y <= {b_cy, 1'b0};
+      c_strip <= b_cy[11:5];
       c_sof <= b_sof;
       c_seq <= b_seq;
       c_side <= b_side;
@@ -161,6 +171,11 @@ module sample_position
   logic                 d_first_column;
   logic                 d_strip_top;
   logic                 d_trigger;
+  logic                 d_early;
+  logic [12:0]          d_own_x;
+  logic [12:0]          d_own_y;
+  logic [12:0]          d_last_x;
+  logic [6:0]           d_strip;
   logic                 d_sof;
   logic                 d_seq;
   logic [SIDE_BITS-1:0] d_side;
@@ -186,6 +201,11 @@ module sample_position
       d_first_column <= c_first_column;
       d_strip_top <= c_strip_top;
       d_trigger <= c_trigger;
+      d_early <= c_early;
+      d_own_x <= c_own_x;
+      d_own_y <= c_own_y;
+      d_last_x <= c_last_x;
+      d_strip <= c_strip;
       d_sof <= c_sof;
       d_seq <= c_seq;
       d_side <= c_side;
@@ -202,6 +222,40 @@ module sample_position
   assign third_x = d_edge_x ? d_xi + 13'd1 : d_xi + 13'd2;
   assign third_y = d_edge_y ? d_yi + 13'd1 : d_yi + 13'd2;
   assign ahead_column = third_x[12:3] + 10'd1;
+
+  // The footprint of the next cell column at the same offset, two pixels on,
+  // reaches the block column ahead.
+  logic [12:0] reach_x;
+  assign reach_x = third_x + 13'd2;
+
+  // RIGHT EDGE OF THE PROJECTION
+  // A cell that samples two block columns or more to its right, within
+  // three block columns of the frame's right edge, has its source near that
+  // edge. No source lies beyond it, so the cells of this row from the column
+  // where the sample would cross the edge on get no candidate and sample
+  // their own position. Their first blocks are named here, from the pixel
+  // column that lies as far right of the cell as the edge lies right of its
+  // sample, two pixels on for the hole-filled column between.
+  logic        edge_near;
+  logic [12:0] zero_x;
+
+  assign edge_near = (d_xi >= d_own_x + 13'd16) && (d_xi + 13'd24 >= d_last_x);
+  assign zero_x = d_own_x + (d_last_x - d_xi) + 13'd2;
+
+  // Horizontal offset of the sample from the cell, in pixels, limited to
+  // -64 to 63.
+  logic signed [13:0] offset_px;
+  logic signed [6:0]  offset_kept;
+
+  assign offset_px = $signed({1'b0, d_xi}) - $signed({1'b0, d_own_x});
+  assign offset_kept = (offset_px < -14'sd64) ? -7'sd64 : (offset_px > 14'sd63) ? 7'sd63 : offset_px[6:0];
+
+  // and vertically, from the cell's own first pixel row
+  logic signed [13:0] offset_py;
+  logic signed [6:0]  offset_kept_y;
+
+  assign offset_py = $signed({1'b0, d_yi}) - $signed({1'b0, d_own_y});
+  assign offset_kept_y = (offset_py < -14'sd64) ? -7'sd64 : (offset_py > 14'sd63) ? 7'sd63 : offset_py[6:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,11 +281,19 @@ module sample_position
       out_cell.blocks.two_columns <= third_x[12:3] != d_xi[12:3];
       out_cell.blocks.two_rows <= third_y[12:3] != d_yi[12:3];
       out_cell.blocks.ahead_valid <= ahead_column <= d_last_column;
+      out_cell.reach_ahead <= (reach_x[12:3] != third_x[12:3]) && (ahead_column <= d_last_column);
       out_cell.last_column <= d_last_column;
       out_cell.last_row <= d_last_row;
       out_cell.first_column <= d_first_column;
       out_cell.strip_top <= d_strip_top;
       out_cell.trigger <= d_trigger;
+      out_cell.early <= d_early;
+      out_cell.edge_near <= edge_near;
+      out_cell.zero_left <= zero_x[12:3];
+      out_cell.strip_row <= {d_strip, 3'd0};
+      out_cell.own_x <= d_own_x;
+      out_cell.offset <= offset_kept;
+      out_cell.offset_y <= offset_kept_y;
       out_cell.sof <= d_sof;
       out_cell.seq <= d_seq;
       out_side <= d_side;

@@ -143,6 +143,7 @@ module tile_cache
   logic                 request_room_next;
   logic                 request_room_two;
   logic                 request_room_strip;
+  logic                 request_room_idle;
   logic [3:0]           allocate;
   logic [3:0]           allocate_demand;
   logic [3:0][6:0]      allocate_set;
@@ -179,6 +180,7 @@ module tile_cache
     .request_room_next (request_room_next),
     .request_room_two (request_room_two),
     .request_room_strip (request_room_strip),
+    .request_room_idle (request_room_idle),
     .allocate      (allocate),
     .allocate_demand (allocate_demand),
     .allocate_set  (allocate_set),
@@ -212,6 +214,7 @@ module tile_cache
     .room_next    (request_room_next),
     .room_two     (request_room_two),
     .room_strip   (request_room_strip),
+    .room_idle    (request_room_idle),
     .req_valid    (req_valid),
     .req_ready    (req_ready),
     .req_addr     (req_addr),
