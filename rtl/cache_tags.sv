@@ -215,15 +215,32 @@ module cache_tags
     end
   end
 
+  // ARRIVAL OF THE HELD CELL
+  // What the windows and the keep rule learn from a cell is taken in the
+  // first cycle it is held, which keeps it off the commit.
+  logic held_new;                         // the held cell is not yet learned from
+  logic held_live;
+  logic strip_begun;                      // the held cell is the top of a strip's column 0
+
+  assign held_live = held_valid & (!held.sof | flushed);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strip_begun <= 1'b0;
+      held_new <= 1'b0;
+    end else begin
+      strip_begun <= held_new & held_live & held.first_column & held.strip_top;
+      held_new <= in_take | (held_new & !held_live);
+    end
+  end
+
   // HIT AND BUSY
   // A prefetch also keeps a block that the cells may still use, which may
   // not be queued yet: its row lies within the rows of this strip and its
   // column at or right of the leftmost that the strip's later cells can
   // sample. Those cells lie at or right of the held cell and sample no
-  // further left of their own position than any cell of the frame so far,
-  // one block column less for the cell that is not yet held. Only the held
-  // cell's columns counted before, and a strip prefetch then took a set that
-  // the cells of a later column sampled again where their motion changed.
+  // further left of their own position than any cell of the frame so far.
+  // The bound is registered from the held cell, one block column lower.
   logic signed [6:0] offset_low;          // leftmost sample offset of the frame so far
   logic [9:0]        keep_from;           // first block column that is kept
 
@@ -233,22 +250,20 @@ module cache_tags
 
   logic signed [14:0] keep_x;
 
-  assign keep_x = $signed({2'b00, in_cell.own_x}) + 15'(offset_low);
+  assign keep_x = $signed({2'b00, held.own_x}) + 15'(offset_low);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offset_low <= '0;
     end else if (flush) begin
       offset_low <= '0;
-    end else if (commit & demand & (held.offset < offset_low)) begin
+    end else if (held_new & held_live & (held.offset < offset_low)) begin
       offset_low <= held.offset;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_take) begin
-      keep_from <= (keep_x < 15'sd8) ? 10'd0 : keep_x[12:3] - 10'd1;
-    end
+    keep_from <= (keep_x < 15'sd8) ? 10'd0 : keep_x[12:3] - 10'd1;
   end
 
   // The rows of this strip are those that its cells have used so far, kept
@@ -281,8 +296,8 @@ module cache_tags
     keep_bottom <= (run_bottom > reach_bottom) ? run_bottom : reach_bottom;
   end
 
-  assign reach_top_y = $signed({2'b00, in_cell.strip_row, 3'd0}) + 15'(offset_top);
-  assign reach_bottom_y = $signed({2'b00, in_cell.strip_row, 3'd0}) + 15'sd65 + 15'(offset_bottom);
+  assign reach_top_y = $signed({2'b00, held.strip_row, 3'd0}) + 15'(offset_top);
+  assign reach_bottom_y = $signed({2'b00, held.strip_row, 3'd0}) + 15'sd65 + 15'(offset_bottom);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -291,17 +306,15 @@ module cache_tags
     end else if (flush) begin
       offset_top <= '0;
       offset_bottom <= '0;
-    end else if (commit & demand) begin
+    end else if (held_new & held_live) begin
       if (held.offset_y < offset_top) offset_top <= held.offset_y;
       if (held.offset_y > offset_bottom) offset_bottom <= held.offset_y;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_take) begin
-      reach_top <= (reach_top_y < 15'sd0) ? 10'd0 : reach_top_y[12:3];
-      reach_bottom <= reach_bottom_y[12:3];
-    end
+    reach_top <= (reach_top_y < 15'sd0) ? 10'd0 : reach_top_y[12:3];
+    reach_bottom <= reach_bottom_y[12:3];
   end
 
   logic [3:0][3:0]       row_valid;       // [array][bx[2:1]]
@@ -435,7 +448,12 @@ module cache_tags
 
   logic [3:0] commit_next;
 
-  assign commit_next = ({4{commit}} & (demand_new | ahead_new)) | window_alloc;
+  // A turn is chosen without the window port's allocations, which come late
+  // in the cycle. A turn that then finds too little room tries again.
+  logic [3:0] cell_alloc;
+
+  assign cell_alloc = {4{commit}} & (demand_new | ahead_new);
+  assign commit_next = cell_alloc | window_alloc;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -611,6 +629,12 @@ module cache_tags
   assign box_middle = (box_row >= 5'd12) && (box_row <= 5'd19);
 
   always_ff @(posedge clk) begin
+    if (held_new & held_live & held.first_column) begin
+      box_mask <= (held.strip_top ? 8'd0 : box_mask) | column_bits(held.blocks, held.reach_ahead);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (commit & demand & held.first_column) begin
       box_row <= held.strip_top ? 5'd1 : box_row + 5'd1;
       if (held.strip_top || (box_middle && ((box_row == 5'd12) || (held.blocks.left < box_middle_left)))) begin
@@ -622,7 +646,6 @@ module cache_tags
       if (held.strip_top || (held.blocks.left < box_left)) begin
         box_left <= held.blocks.left;
       end
-      box_mask <= (held.strip_top ? 8'd0 : box_mask) | column_bits(held.blocks, held.reach_ahead);
       if (held.strip_top || (held.blocks.top < box_top)) begin
         box_top <= held.blocks.top;
       end
@@ -706,8 +729,8 @@ module cache_tags
   logic strip_turn_next;
   logic retry_turn_next;
 
-  assign strip_turn_next = strip_active_next & request_room_strip & !(|commit_next) & !stop;
-  assign retry_turn_next = !strip_active_next & retry_valid_next & request_room & !(|commit_next) & !stop;
+  assign strip_turn_next = strip_active_next & request_room_strip & !(|cell_alloc) & !stop;
+  assign retry_turn_next = !strip_active_next & retry_valid_next & request_room & !(|cell_alloc) & !stop;
   assign strip_active_next = start_strip |
                              (strip_active & !stop & !(strip_turn & commit & (next_top > strip_last_row)));
   assign prefetching = prefetch_turn;
@@ -844,8 +867,8 @@ module cache_tags
   //   reaches, over the rows it used moved one strip down and the next
   //   strip's own rows, for the next strip's first cells;
   // - at the first cell of a strip (after its top cell) whose sample lies
-  //   within three block columns of the frame's right edge and two block
-  //   columns or more right of the cell itself, the two block columns where
+  //   within three block columns of the frame's right edge and a block
+  //   column or more right of the cell itself, the two block columns where
   //   the zero vector cells of its row begin, over the strip's own rows: no
   //   source lies right of the frame, so no candidate lands right of the
   //   column where that sample would cross the edge;
@@ -885,14 +908,12 @@ module cache_tags
   logic [9:0] start_window_last;
   logic [9:0] start_window_cap;
 
-  assign own_last = (next_strip_row + 10'd8 < in_cell.last_row) ? next_strip_row + 10'd8 : in_cell.last_row;
+  assign own_last = (next_strip_row + 10'd8 < held.last_row) ? next_strip_row + 10'd8 : held.last_row;
   assign start_window_top = (box_top + 10'd8 < next_strip_row) ? box_top + 10'd8 : next_strip_row;
   assign start_window_cap = (box_bottom + 10'd8 > own_last) ? box_bottom + 10'd8 : own_last;
   assign start_window_last = (start_window_cap > start_window_top + 10'd10) ? start_window_top + 10'd10 :
-                             (start_window_cap > in_cell.last_row) ? in_cell.last_row : start_window_cap;
+                             (start_window_cap > held.last_row) ? held.last_row : start_window_cap;
 
-  logic strip_begin;                      // the top cell of a strip's column 0 commits
-  assign strip_begin = commit & demand & held.first_column & held.strip_top;
 
   logic [9:0] held_strip_last;
   assign held_strip_last = (held.strip_row + 10'd8 < held.last_row) ? held.strip_row + 10'd8 : held.last_row;
@@ -900,9 +921,9 @@ module cache_tags
   logic start_windows;
   logic [7:0] frame_bits;                 // block columns 0 to 7 inside the frame
 
-  assign frame_bits = (in_cell.last_column >= 10'd7) ? 8'hff : (8'd2 << in_cell.last_column[2:0]) - 8'd1;
+  assign frame_bits = (held.last_column >= 10'd7) ? 8'hff : (8'd2 << held.last_column[2:0]) - 8'd1;
 
-  assign start_windows = in_take & in_cell.early & box_valid & (box_top + 10'd8 <= in_cell.last_row);
+  assign start_windows = held_new & held_live & held.early & box_valid & (box_top + 10'd8 <= held.last_row);
 
   always_comb begin
     window_push = 3'd0;
@@ -915,11 +936,11 @@ module cache_tags
       window_new[0].last = start_window_last;
       window_push[1] = edge_done & (edge_left < 10'd4);
       window_new[1].base = edge_left;
-      window_new[1].mask = (edge_left + 10'd1 <= in_cell.last_column) ? 8'd3 : 8'd1;
+      window_new[1].mask = (edge_left + 10'd1 <= held.last_column) ? 8'd3 : 8'd1;
       window_new[1].top = next_strip_row;
       window_new[1].last = own_last;
     end
-    if (commit & demand & held.edge_near & !edge_done & !strip_begin) begin
+    if (held_new & held_live & held.edge_near & !edge_done & !(held.first_column & held.strip_top)) begin
       window_push[2] = 1'b1;
       window_new[2].base = held.zero_left;
       window_new[2].mask = (held.zero_left + 10'd1 <= held.last_column) ? 8'd3 : 8'd1;
@@ -931,7 +952,7 @@ module cache_tags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       edge_done <= 1'b0;
-    end else if (flush | strip_begin) begin
+    end else if (flush | strip_begun) begin
       edge_done <= 1'b0;
     end else if (window_push[2]) begin
       edge_done <= 1'b1;
@@ -1079,7 +1100,7 @@ module cache_tags
       skip_valid <= 8'd0;
     end else begin
       for (int k = 0; k < 3; k++) begin
-        if (window_push[k] && (window_new[k].mask != 8'd0) && (window_new[k].top <= window_new[k].last)) begin
+        if (window_push[k] && (window_new[k].mask != 8'd0)) begin
           window_valid[k] <= 1'b1;
         end else if (walk_start && (walk_pick == 2'(k))) begin
           window_valid[k] <= 1'b0;
@@ -1098,7 +1119,7 @@ module cache_tags
           skip_valid[k] <= 1'b1;
         end else if (wport_done && wport_skip && !wport_kept && (wport_entry == 3'(k))) begin
           skip_valid[k] <= 1'b0;
-        end else if (strip_begin && skip_aged[k]) begin
+        end else if (strip_begun && skip_aged[k]) begin
           skip_valid[k] <= 1'b0;
         end
       end
@@ -1137,7 +1158,7 @@ module cache_tags
         skip_column[k] <= wport_column;
         skip_row[k] <= wport_row;
         skip_aged[k] <= 1'b0;
-      end else if (strip_begin) begin
+      end else if (strip_begun) begin
         skip_aged[k] <= 1'b1;
       end
     end

@@ -34,7 +34,7 @@ package gather_pkg;
     logic trigger;                        // starts the next strip's prefetch
     logic early;                          // starts the next strip's windows
     logic reach_ahead;                    // the next cell column's footprint reaches ahead
-    logic edge_near;                      // samples near the right edge, two blocks right of the cell
+    logic edge_near;                      // samples near the right edge, a block or more right of the cell
     logic [9:0] zero_left;                // block column where this row's zero vector cells begin
     logic [9:0] strip_row;                // first block row of the cell's strip
     logic [12:0] own_x;                   // first pixel column of the cell itself

@@ -156,6 +156,32 @@ module sample_position
   logic [16:0] clamped_x;
   logic [16:0] clamped_y;
 
+  // Offset of the sample from the cell itself, in whole pixels before the
+  // clamp, limited to -64 to 63.
+  logic signed [14:0] shift_x;
+  logic signed [14:0] shift_y;
+  logic signed [6:0]  shift_x_kept;
+  logic signed [6:0]  shift_y_kept;
+
+  assign shift_x = 15'(c_raw_x >>> 4) - $signed({2'b00, c_own_x});
+  assign shift_y = 15'(c_raw_y >>> 4) - $signed({2'b00, c_own_y});
+  assign shift_x_kept = (shift_x < -15'sd64) ? -7'sd64 : (shift_x > 15'sd63) ? 7'sd63 : shift_x[6:0];
+  assign shift_y_kept = (shift_y < -15'sd64) ? -7'sd64 : (shift_y > 15'sd63) ? 7'sd63 : shift_y[6:0];
+
+  // RIGHT EDGE OF THE PROJECTION
+  // A cell that samples a block column or more to its right, within three
+  // block columns of the frame's right edge, has its source near that edge.
+  // No source lies beyond it, so the cells of this row from the column where
+  // the sample would cross the edge on get no candidate and sample their own
+  // position. Their first pixel column lies as far left of the edge as the
+  // sample lies right of the cell, two pixels on for the hole-filled column
+  // between.
+  logic        edge_near;
+  logic [12:0] zero_x;
+
+  assign edge_near = (shift_x >= 15'sd8) && (15'(c_raw_x >>> 4) + 15'sd24 >= $signed({2'b00, c_last_x}));
+  assign zero_x = c_last_x - 13'(shift_x) + 13'd2;
+
   assign clamped_x = c_raw_x[18] ? 17'd0 : (c_raw_x[17:0] > {1'b0, c_limit_x}) ? c_limit_x : c_raw_x[16:0];
   assign clamped_y = c_raw_y[18] ? 17'd0 : (c_raw_y[17:0] > {1'b0, c_limit_y}) ? c_limit_y : c_raw_y[16:0];
 
@@ -172,9 +198,11 @@ module sample_position
   logic                 d_strip_top;
   logic                 d_trigger;
   logic                 d_early;
+  logic                 d_edge_near;
+  logic [9:0]           d_zero_left;
+  logic signed [6:0]    d_offset;
+  logic signed [6:0]    d_offset_y;
   logic [12:0]          d_own_x;
-  logic [12:0]          d_own_y;
-  logic [12:0]          d_last_x;
   logic [6:0]           d_strip;
   logic                 d_sof;
   logic                 d_seq;
@@ -202,9 +230,11 @@ module sample_position
       d_strip_top <= c_strip_top;
       d_trigger <= c_trigger;
       d_early <= c_early;
+      d_edge_near <= edge_near;
+      d_zero_left <= zero_x[12:3];
+      d_offset <= shift_x_kept;
+      d_offset_y <= shift_y_kept;
       d_own_x <= c_own_x;
-      d_own_y <= c_own_y;
-      d_last_x <= c_last_x;
       d_strip <= c_strip;
       d_sof <= c_sof;
       d_seq <= c_seq;
@@ -227,35 +257,6 @@ module sample_position
   // reaches the block column ahead.
   logic [12:0] reach_x;
   assign reach_x = third_x + 13'd2;
-
-  // RIGHT EDGE OF THE PROJECTION
-  // A cell that samples two block columns or more to its right, within
-  // three block columns of the frame's right edge, has its source near that
-  // edge. No source lies beyond it, so the cells of this row from the column
-  // where the sample would cross the edge on get no candidate and sample
-  // their own position. Their first blocks are named here, from the pixel
-  // column that lies as far right of the cell as the edge lies right of its
-  // sample, two pixels on for the hole-filled column between.
-  logic        edge_near;
-  logic [12:0] zero_x;
-
-  assign edge_near = (d_xi >= d_own_x + 13'd16) && (d_xi + 13'd24 >= d_last_x);
-  assign zero_x = d_own_x + (d_last_x - d_xi) + 13'd2;
-
-  // Horizontal offset of the sample from the cell, in pixels, limited to
-  // -64 to 63.
-  logic signed [13:0] offset_px;
-  logic signed [6:0]  offset_kept;
-
-  assign offset_px = $signed({1'b0, d_xi}) - $signed({1'b0, d_own_x});
-  assign offset_kept = (offset_px < -14'sd64) ? -7'sd64 : (offset_px > 14'sd63) ? 7'sd63 : offset_px[6:0];
-
-  // and vertically, from the cell's own first pixel row
-  logic signed [13:0] offset_py;
-  logic signed [6:0]  offset_kept_y;
-
-  assign offset_py = $signed({1'b0, d_yi}) - $signed({1'b0, d_own_y});
-  assign offset_kept_y = (offset_py < -14'sd64) ? -7'sd64 : (offset_py > 14'sd63) ? 7'sd63 : offset_py[6:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -288,12 +289,12 @@ module sample_position
       out_cell.strip_top <= d_strip_top;
       out_cell.trigger <= d_trigger;
       out_cell.early <= d_early;
-      out_cell.edge_near <= edge_near;
-      out_cell.zero_left <= zero_x[12:3];
+      out_cell.edge_near <= d_edge_near;
+      out_cell.zero_left <= d_zero_left;
       out_cell.strip_row <= {d_strip, 3'd0};
       out_cell.own_x <= d_own_x;
-      out_cell.offset <= offset_kept;
-      out_cell.offset_y <= offset_kept_y;
+      out_cell.offset <= d_offset;
+      out_cell.offset_y <= d_offset_y;
       out_cell.sof <= d_sof;
       out_cell.seq <= d_seq;
       out_side <= d_side;
