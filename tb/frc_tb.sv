@@ -456,6 +456,13 @@ module frc_tb;
   longint last_beat_cycle = 0;
   bit show_gaps = 1'b0;
 
+  // Cycles without a pixel beat in the counted window of the frame at the
+  // sink, and those of them that end at a beat beyond a strip's first column
+  longint frame_lost = 0;
+  longint frame_lost_inside = 0;
+  longint last_lost = 0;                 // of the last frame taller than one strip
+  longint last_lost_inside = 0;
+
   function automatic void book_beat(frc_frame frame, int index, int part);
     int strip;
     int offset;
@@ -466,7 +473,13 @@ module frc_tb;
     if (index == 0 && part == 0) begin
       strip_first.delete();
       strip_last.delete();
-    end else if (show_gaps && core_cycle > last_beat_cycle + 1) begin
+      frame_lost = 0;
+      frame_lost_inside = 0;
+    end else if (core_cycle > last_beat_cycle + 1 && strip >= 1 && !(strip == 1 && offset == 0 && part == 0)) begin
+      frame_lost += core_cycle - last_beat_cycle - 1;
+      if (offset / rows >= 1) frame_lost_inside += core_cycle - last_beat_cycle - 1;
+    end
+    if (!(index == 0 && part == 0) && show_gaps && core_cycle > last_beat_cycle + 1) begin
       $display("GAP strip %0d column %0d row %0d beat %0d cycles %0d at cycle %0d", strip, offset / rows,
                strip * STRIP_ROWS + offset % rows, part, core_cycle - last_beat_cycle - 1, core_cycle);
     end
@@ -529,6 +542,8 @@ module frc_tb;
                        figure);
               if (figure < figure_min) figure_min = figure;
               last_figure = figure;
+              last_lost = frame_lost;
+              last_lost_inside = frame_lost_inside;
               figure_frames++;
             end
             void'(sink_frames.pop_front());
@@ -1762,26 +1777,28 @@ module frc_tb;
       fail($sformatf("throughput %0.4f below 0.995 at a strip start under vertical motion", last_figure));
     check_counters(8);
 
-    // Two pans whose strip starts fall short of 1.0: on a frame 17 cells
-    // wide the edge rows and the moving rows sample two block columns
-    // apart, and a frame 36 cells wide has a 16-row last strip under fast
-    // vertical motion. The pending list names the shortfall, so each figure
-    // is held to what the design reaches (0.8983 and 0.9305).
+    // Two pans with a fast vertical motion. On a frame 17 cells wide the edge
+    // rows and the moving rows sample two block columns apart, and the rate
+    // must hold in every cycle. A frame 36 cells wide has a 16-row last strip
+    // whose fourth cell uses a cache set that the last column of the strip
+    // before still holds, on a width that is not a multiple of 32 cells. The
+    // pending list names that shortfall, so its figure is held to what the
+    // design reaches (0.9305).
     begin
       int width[2] = '{17, 36};
       int height[2] = '{112, 48};
       int phase[2] = '{102, 166};
       int vx[2] = '{150, -25};
       int vy[2] = '{155, -175};
-      real bound[2] = '{0.898, 0.930};
       foreach (width[i]) begin
         queue_frame(pan_frame(width[i], height[i], phase[i], 16, 121 + i, vx[i], vy[i], 40));
         wait_frames_done(9 + i);
         $display("strip_pan_%0d pixels_per_lane_cycle %0.4f (%0d x %0d, PHASE %0d, vf (%0d, %0d))", i,
                  last_figure, width[i], height[i], phase[i], vx[i], vy[i]);
-        if (last_figure < bound[i])
-          fail($sformatf("throughput %0.4f below %0.3f on a %0d x %0d pan", last_figure, bound[i], width[i],
-                         height[i]));
+        if (i == 0 && last_lost != 0)
+          fail($sformatf("%0d cycles lost on a %0d x %0d pan", last_lost, width[i], height[i]));
+        if (i == 1 && last_figure < 0.930)
+          fail($sformatf("throughput %0.4f below 0.930 on a %0d x %0d pan", last_figure, width[i], height[i]));
       end
     end
     check_counters(10);
@@ -1899,6 +1916,38 @@ module frc_tb;
     check_counters(7);
   endtask
 
+  // Uniform pans under the throughput conditions of Interface whose strips
+  // change region. Where the forward or backward projection stops reaching,
+  // hole fill gives the zero vector and the cells sample their own position,
+  // up to 45 pixels from the samples of the moving cells beside them; the
+  // edge rows of a strip do so from its first column. Each pan must keep one
+  // pixel per lane in every cycle of the counted window, but for the 40 x 155
+  // frame, whose last block columns share cache sets with the next strip's
+  // first ones: there the strip starts wait for a fill, and only the cycles
+  // lost beyond a strip's first column are held to none. The 128 x 48 frame
+  // has the 16-row last strip of a 3840 x 48 frame under the same motion.
+  task automatic test_region_edges();
+    int width[4] = '{32, 22, 128, 40};
+    int height[4] = '{114, 160, 48, 155};
+    int phase[4] = '{190, 130, 43, 140};
+    int vx[4] = '{-242, -308, 191, 129};
+    int vy[4] = '{-64, -7, 23, -105};
+    foreach (width[i]) begin
+      queue_frame(pan_frame(width[i], height[i], phase[i], 16, 141 + i, vx[i], vy[i], 40));
+      wait_frames_done(1 + i);
+      $display("region_edges_%0d pixels_per_lane_cycle %0.5f, %0d cycles lost, %0d beyond column 0 (%0d x %0d, PHASE %0d, vf (%0d, %0d))",
+               i, last_figure, last_lost, last_lost_inside, width[i], height[i], phase[i], vx[i], vy[i]);
+      if (width[i] == 40) begin
+        if (last_lost_inside != 0)
+          fail($sformatf("%0d cycles lost beyond the first column of a strip on a %0d x %0d pan", last_lost_inside,
+                         width[i], height[i]));
+      end else if (last_lost != 0) begin
+        fail($sformatf("%0d cycles lost on a %0d x %0d pan (%0.5f)", last_lost, width[i], height[i], last_figure));
+      end
+    end
+    check_counters(4);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("test %s", test_name);
@@ -1916,6 +1965,7 @@ module frc_tb;
       "proj_hazards": test_proj_hazards();
       "tall_frame": test_tall_frame();
       "cache_sets": test_cache_sets();
+      "region_edges": test_region_edges();
       "slow_core": test_slow_core();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
