@@ -12,6 +12,7 @@ module cache_tags
   input  lookup_t                   in_cell,
   input  logic [SIDE_BITS-1:0]      in_side,
   output logic                      in_take,
+  input  offsets_t                  offsets,        // of the frame so far
 
   // CELL QUEUE
   output logic                      queue_push,
@@ -241,29 +242,18 @@ module cache_tags
   // sample. Those cells lie at or right of the held cell and sample no
   // further left of their own position than any cell of the frame so far.
   // The bound is registered from the held cell, one block column lower.
-  logic signed [6:0] offset_low;          // leftmost sample offset of the frame so far
   logic [9:0]        keep_from;           // first block column that is kept
 
   function automatic logic near_column(logic [9:0] column, logic [9:0] from);
     return column >= from;
   endfunction
 
-  logic signed [14:0] keep_x;
+  logic signed [11:0] keep_column;
 
-  assign keep_x = $signed({2'b00, held.own_x}) + 15'(offset_low);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offset_low <= '0;
-    end else if (flush) begin
-      offset_low <= '0;
-    end else if (held_new & held_live & (held.offset < offset_low)) begin
-      offset_low <= held.offset;
-    end
-  end
+  assign keep_column = $signed({2'b00, held.own_column}) + 12'(offsets.left >>> 3);
 
   always_ff @(posedge clk) begin
-    keep_from <= (keep_x < 15'sd8) ? 10'd0 : keep_x[12:3] - 10'd1;
+    keep_from <= (keep_column < 12'sd1) ? 10'd0 : keep_column[9:0] - 10'd1;
   end
 
   // The rows of this strip are those that its cells have used so far, kept
@@ -273,17 +263,16 @@ module cache_tags
   logic [9:0] run_top;
   logic [9:0] run_bottom;
 
-  // Rows that the strip's cells may sample also count: its own rows moved
-  // by the lowest and highest vertical offsets of the frame so far. Under
-  // vertical motion a later column whose cells change region samples rows
-  // that the strip's first columns did not.
-  logic signed [6:0] offset_top;          // lowest vertical offset of the frame so far
-  logic signed [6:0] offset_bottom;       // highest
+  // Rows that the strip's cells may sample also count: its own rows, where
+  // the cells that hole fill gives the zero vector sample, moved by the
+  // lowest and highest vertical offsets of the frame so far, by one block
+  // row at most. Under small vertical motion a later column whose cells
+  // change region samples a row that the strip's first columns did not.
+  // Beyond one block row the next strip's first rows share the sets, and
+  // the next strip needs them first.
+  logic [9:0]        strip_row;           // first block row of this strip
   logic [9:0]        reach_top;
   logic [9:0]        reach_bottom;
-  logic signed [14:0] reach_top_y;
-  logic signed [14:0] reach_bottom_y;
-
   logic [9:0]        keep_top;
   logic [9:0]        keep_bottom;
 
@@ -292,29 +281,10 @@ module cache_tags
   endfunction
 
   always_ff @(posedge clk) begin
+    reach_top <= (offsets.top < 7'sd0 && strip_row != 10'd0) ? strip_row - 10'd1 : strip_row;
+    reach_bottom <= strip_row + ((offsets.bottom > 7'sd0) ? 10'd9 : 10'd8);
     keep_top <= (run_top < reach_top) ? run_top : reach_top;
     keep_bottom <= (run_bottom > reach_bottom) ? run_bottom : reach_bottom;
-  end
-
-  assign reach_top_y = $signed({2'b00, held.strip_row, 3'd0}) + 15'(offset_top);
-  assign reach_bottom_y = $signed({2'b00, held.strip_row, 3'd0}) + 15'sd65 + 15'(offset_bottom);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      offset_top <= '0;
-      offset_bottom <= '0;
-    end else if (flush) begin
-      offset_top <= '0;
-      offset_bottom <= '0;
-    end else if (held_new & held_live) begin
-      if (held.offset_y < offset_top) offset_top <= held.offset_y;
-      if (held.offset_y > offset_bottom) offset_bottom <= held.offset_y;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    reach_top <= (reach_top_y < 15'sd0) ? 10'd0 : reach_top_y[12:3];
-    reach_bottom <= reach_bottom_y[12:3];
   end
 
   logic [3:0][3:0]       row_valid;       // [array][bx[2:1]]
@@ -660,6 +630,7 @@ module cache_tags
 
   always_ff @(posedge clk) begin
     if (commit & demand & held.first_column & held.strip_top) begin
+      strip_row <= held.sof ? 10'd0 : next_strip_row;
       next_strip_row <= held.sof ? 10'd8 : next_strip_row + 10'd8;
     end
   end
@@ -916,7 +887,7 @@ module cache_tags
 
 
   logic [9:0] held_strip_last;
-  assign held_strip_last = (held.strip_row + 10'd8 < held.last_row) ? held.strip_row + 10'd8 : held.last_row;
+  assign held_strip_last = (strip_row + 10'd8 < held.last_row) ? strip_row + 10'd8 : held.last_row;
 
   logic start_windows;
   logic [7:0] frame_bits;                 // block columns 0 to 7 inside the frame
@@ -944,7 +915,7 @@ module cache_tags
       window_push[2] = 1'b1;
       window_new[2].base = held.zero_left;
       window_new[2].mask = (held.zero_left + 10'd1 <= held.last_column) ? 8'd3 : 8'd1;
-      window_new[2].top = held.strip_row;
+      window_new[2].top = strip_row;
       window_new[2].last = held_strip_last;
     end
   end
@@ -972,7 +943,8 @@ module cache_tags
   // that the cells may still use, and then waits in a list of eight, which
   // the port looks up again in every other cycle, one entry at a time, until
   // it hits or allocates. An entry is dropped at the second strip start
-  // after it was skipped, or when the list is full.
+  // after it was skipped, and a block skipped while the list is full is
+  // dropped at once.
   logic        wport_valid;
   logic [9:0]  wport_column;
   logic [9:0]  wport_row;
@@ -1071,9 +1043,41 @@ module cache_tags
     end
   end
 
-  // The list and the walk take turns at the port.
-  assign skip_turn = (skip_valid != 8'd0) & (wport_skip ? !walk_valid : 1'b1);
-  assign walk_give = wport_load & walk_valid & !skip_turn;
+  // The list takes the port's outcome a cycle late, which keeps the tag read
+  // off its enables. An entry looked up again in that cycle hits, or is
+  // skipped once more.
+  logic        skip_add;
+  logic [9:0]  skip_add_column;
+  logic [9:0]  skip_add_row;
+  logic        skip_drop;
+  logic [2:0]  skip_drop_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_add <= 1'b0;
+      skip_drop <= 1'b0;
+    end else begin
+      skip_add <= wport_done & !wport_skip & wport_kept;
+      skip_drop <= wport_done & wport_skip & !wport_kept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    skip_add_column <= wport_column;
+    skip_add_row <= wport_row;
+    skip_drop_entry <= wport_entry;
+  end
+
+  // The walk's next blocks wait in two registers, so the walk moves on from
+  // registers alone. The list and the walk take turns at the port.
+  logic [1:0]       next_valid;
+  logic [1:0][9:0]  next_column;
+  logic [1:0][9:0]  next_row;
+  logic             next_take;            // the port takes the walk's first block
+
+  assign skip_turn = (skip_valid != 8'd0) & (wport_skip ? !next_valid[0] : 1'b1);
+  assign next_take = wport_load & next_valid[0] & !skip_turn;
+  assign walk_give = walk_valid & !next_valid[1];
 
   always_comb begin
     skip_next = wport_entry;
@@ -1091,11 +1095,13 @@ module cache_tags
     if (!rst_n) begin
       window_valid <= 3'd0;
       walk_valid <= 1'b0;
+      next_valid <= 2'b00;
       wport_valid <= 1'b0;
       skip_valid <= 8'd0;
     end else if (flush | stop) begin
       window_valid <= 3'd0;
       walk_valid <= 1'b0;
+      next_valid <= 2'b00;
       wport_valid <= 1'b0;
       skip_valid <= 8'd0;
     end else begin
@@ -1112,12 +1118,17 @@ module cache_tags
         walk_valid <= 1'b0;
       end
       if (wport_load) begin
-        wport_valid <= skip_turn | walk_valid;
+        wport_valid <= skip_turn | next_valid[0];
       end
+      case ({next_take, walk_give})
+        2'b10: next_valid <= {1'b0, next_valid[1]};
+        2'b01: next_valid <= next_valid[0] ? 2'b11 : 2'b01;
+        default: ;
+      endcase
       for (int k = 0; k < 8; k++) begin
-        if (wport_done && !wport_skip && wport_kept && !skip_full && (skip_free == 3'(k))) begin
+        if (skip_add && !skip_full && (skip_free == 3'(k))) begin
           skip_valid[k] <= 1'b1;
-        end else if (wport_done && wport_skip && !wport_kept && (wport_entry == 3'(k))) begin
+        end else if (skip_drop && (skip_drop_entry == 3'(k))) begin
           skip_valid[k] <= 1'b0;
         end else if (strip_begun && skip_aged[k]) begin
           skip_valid[k] <= 1'b0;
@@ -1142,6 +1153,17 @@ module cache_tags
         walk_row <= walk_row + 10'd1;
       end
     end
+    if (next_take) begin
+      next_column[0] <= (next_valid[1] || !walk_give) ? next_column[1] : walk.base + {7'd0, walk_bit};
+      next_row[0] <= (next_valid[1] || !walk_give) ? next_row[1] : walk_row;
+    end else if (walk_give && !next_valid[0]) begin
+      next_column[0] <= walk.base + {7'd0, walk_bit};
+      next_row[0] <= walk_row;
+    end
+    if (walk_give && (next_valid[0] && !(next_take && !next_valid[1]))) begin
+      next_column[1] <= walk.base + {7'd0, walk_bit};
+      next_row[1] <= walk_row;
+    end
     if (wport_load) begin
       wport_skip <= skip_turn;
       if (skip_turn) begin
@@ -1149,14 +1171,14 @@ module cache_tags
         wport_column <= skip_column[skip_next];
         wport_row <= skip_row[skip_next];
       end else begin
-        wport_column <= walk.base + {7'd0, walk_bit};
-        wport_row <= walk_row;
+        wport_column <= next_column[0];
+        wport_row <= next_row[0];
       end
     end
     for (int k = 0; k < 8; k++) begin
-      if (wport_done && !wport_skip && wport_kept && !skip_full && (skip_free == 3'(k))) begin
-        skip_column[k] <= wport_column;
-        skip_row[k] <= wport_row;
+      if (skip_add && !skip_full && (skip_free == 3'(k))) begin
+        skip_column[k] <= skip_add_column;
+        skip_row[k] <= skip_add_row;
         skip_aged[k] <= 1'b0;
       end else if (strip_begun) begin
         skip_aged[k] <= 1'b1;

@@ -23,6 +23,14 @@ package gather_pkg;
     logic ahead_valid;                    // ahead lies inside the frame
   } blocks_t;
 
+  // SAMPLE OFFSETS OF THE FRAME SO FAR
+  // Pixels from the cell to its sample before the clamp, limited to -64 to 63
+  typedef struct packed {
+    logic signed [6:0] left;              // lowest across
+    logic signed [6:0] top;               // lowest down
+    logic signed [6:0] bottom;            // highest down
+  } offsets_t;
+
   // CELL AT THE LOOKUP
   typedef struct packed {
     sample_t sample;
@@ -36,10 +44,7 @@ package gather_pkg;
     logic reach_ahead;                    // the next cell column's footprint reaches ahead
     logic edge_near;                      // samples near the right edge, a block or more right of the cell
     logic [9:0] zero_left;                // block column where this row's zero vector cells begin
-    logic [9:0] strip_row;                // first block row of the cell's strip
-    logic [12:0] own_x;                   // first pixel column of the cell itself
-    logic signed [6:0] offset;            // sample less own_x, pixels, limited to -64..63
-    logic signed [6:0] offset_y;          // sample row less the cell's own, likewise
+    logic [9:0] own_column;               // block column of the cell itself
     logic sof;
     logic seq;
   } lookup_t;

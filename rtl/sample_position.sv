@@ -19,7 +19,8 @@ module sample_position
   input  logic [SIDE_BITS-1:0] in_side,
   output logic                 out_valid,
   output lookup_t              out_cell,
-  output logic [SIDE_BITS-1:0] out_side
+  output logic [SIDE_BITS-1:0] out_side,
+  output offsets_t             offsets
 );
 
   // STAGE A: INPUT REGISTER
@@ -101,6 +102,10 @@ module sample_position
 
   assign offset_x = (b_product_x + 19'sd32) >>> 6;
   assign offset_y = (b_product_y + 19'sd32) >>> 6;
+
+  function automatic logic signed [6:0] shift_kept(logic signed [14:0] shift);
+    return (shift < -15'sd64) ? -7'sd64 : (shift > 15'sd63) ? 7'sd63 : shift[6:0];
+  endfunction
   assign trigger_column = (b_width > 12'd9) ? b_width - 12'd8 : 12'd1;
   assign early_column = (b_width > 12'd32) ? b_width - 12'd16 : 12'd1;
   assign next_strip_row = {1'b0, b_cy} + 13'd32;
@@ -111,14 +116,14 @@ module sample_position
   logic [16:0]          c_limit_x;        // 16 (2W - 2)
   logic [16:0]          c_limit_y;
   logic [12:0]          c_last_x;         // 2W - 1
+  logic [16:0]          c_near_x;         // 16 (2W - 25), three block columns from the edge
   logic [12:0]          c_last_y;
   logic                 c_first_column;
   logic                 c_strip_top;
   logic                 c_trigger;
   logic                 c_early;
   logic [12:0]          c_own_x;          // 2 cx, the cell's own first pixel column
-  logic [12:0]          c_own_y;          // 2 cy
-  logic [6:0]           c_strip;          // cy[11:5]
+  logic [12:0]          c_own_y;
   logic                 c_sof;
   logic                 c_seq;
   logic [SIDE_BITS-1:0] c_side;
@@ -138,6 +143,7 @@ module sample_position
       c_limit_x <= {b_width - 12'd1, 5'd0};
       c_limit_y <= {b_height - 12'd1, 5'd0};
       c_last_x <= {b_width, 1'b0} - 13'd1;
+      c_near_x <= (b_width > 12'd12) ? {b_width, 5'd0} - 17'd400 : 17'd0;
       c_last_y <= {b_height, 1'b0} - 13'd1;
       c_first_column <= b_cx == 12'd0;
       c_strip_top <= b_cy[4:0] == 5'd0;
@@ -145,7 +151,6 @@ module sample_position
       c_early <= (b_cx == early_column) && (b_cy[4:0] == 5'd0) && (next_strip_row < {1'b0, b_height});
       c_own_x <= {b_cx, 1'b0};
       c_own_y <= {b_cy, 1'b0};
-      c_strip <= b_cy[11:5];
       c_sof <= b_sof;
       c_seq <= b_seq;
       c_side <= b_side;
@@ -156,8 +161,7 @@ module sample_position
   logic [16:0] clamped_x;
   logic [16:0] clamped_y;
 
-  // Offset of the sample from the cell itself, in whole pixels before the
-  // clamp, limited to -64 to 63.
+  // Pixels from the cell's own first pixel to its sample, before the clamp
   logic signed [14:0] shift_x;
   logic signed [14:0] shift_y;
   logic signed [6:0]  shift_x_kept;
@@ -165,8 +169,8 @@ module sample_position
 
   assign shift_x = 15'(c_raw_x >>> 4) - $signed({2'b00, c_own_x});
   assign shift_y = 15'(c_raw_y >>> 4) - $signed({2'b00, c_own_y});
-  assign shift_x_kept = (shift_x < -15'sd64) ? -7'sd64 : (shift_x > 15'sd63) ? 7'sd63 : shift_x[6:0];
-  assign shift_y_kept = (shift_y < -15'sd64) ? -7'sd64 : (shift_y > 15'sd63) ? 7'sd63 : shift_y[6:0];
+  assign shift_x_kept = shift_kept(shift_x);
+  assign shift_y_kept = shift_kept(shift_y);
 
   // RIGHT EDGE OF THE PROJECTION
   // A cell that samples a block column or more to its right, within three
@@ -179,8 +183,8 @@ module sample_position
   logic        edge_near;
   logic [12:0] zero_x;
 
-  assign edge_near = (shift_x >= 15'sd8) && (15'(c_raw_x >>> 4) + 15'sd24 >= $signed({2'b00, c_last_x}));
-  assign zero_x = c_last_x - 13'(shift_x) + 13'd2;
+  assign edge_near = (shift_x_kept >= 7'sd8) && !c_raw_x[18] && (c_raw_x[17:0] >= {1'b0, c_near_x});
+  assign zero_x = c_last_x - 13'(shift_x_kept) + 13'd2;
 
   assign clamped_x = c_raw_x[18] ? 17'd0 : (c_raw_x[17:0] > {1'b0, c_limit_x}) ? c_limit_x : c_raw_x[16:0];
   assign clamped_y = c_raw_y[18] ? 17'd0 : (c_raw_y[17:0] > {1'b0, c_limit_y}) ? c_limit_y : c_raw_y[16:0];
@@ -200,10 +204,7 @@ module sample_position
   logic                 d_early;
   logic                 d_edge_near;
   logic [9:0]           d_zero_left;
-  logic signed [6:0]    d_offset;
-  logic signed [6:0]    d_offset_y;
-  logic [12:0]          d_own_x;
-  logic [6:0]           d_strip;
+  logic [9:0]           d_own_column;
   logic                 d_sof;
   logic                 d_seq;
   logic [SIDE_BITS-1:0] d_side;
@@ -232,13 +233,24 @@ module sample_position
       d_early <= c_early;
       d_edge_near <= edge_near;
       d_zero_left <= zero_x[12:3];
-      d_offset <= shift_x_kept;
-      d_offset_y <= shift_y_kept;
-      d_own_x <= c_own_x;
-      d_strip <= c_strip;
+      d_own_column <= c_own_x[12:3];
       d_sof <= c_sof;
       d_seq <= c_seq;
       d_side <= c_side;
+    end
+  end
+
+  // OFFSETS OF THE FRAME
+  // Zero, the offset of a cell whose field entry stays empty, and those of
+  // every cell of the frame so far
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offsets <= '0;
+    end else if (c_valid) begin
+      offsets.left <= (c_sof || shift_x_kept < offsets.left) ? ((shift_x_kept < 7'sd0) ? shift_x_kept : 7'sd0) : offsets.left;
+      offsets.top <= (c_sof || shift_y_kept < offsets.top) ? ((shift_y_kept < 7'sd0) ? shift_y_kept : 7'sd0) : offsets.top;
+      offsets.bottom <= (c_sof || shift_y_kept > offsets.bottom) ? ((shift_y_kept > 7'sd0) ? shift_y_kept : 7'sd0) :
+                        offsets.bottom;
     end
   end
 
@@ -291,10 +303,7 @@ module sample_position
       out_cell.early <= d_early;
       out_cell.edge_near <= d_edge_near;
       out_cell.zero_left <= d_zero_left;
-      out_cell.strip_row <= {d_strip, 3'd0};
-      out_cell.own_x <= d_own_x;
-      out_cell.offset <= d_offset;
-      out_cell.offset_y <= d_offset_y;
+      out_cell.own_column <= d_own_column;
       out_cell.sof <= d_sof;
       out_cell.seq <= d_seq;
       out_side <= d_side;

@@ -86,6 +86,7 @@ module tile_cache
   logic                 position_valid;
   lookup_t              position_cell;
   logic [SIDE_BITS-1:0] position_side;
+  offsets_t             offsets;
 
   sample_position #(
     .SIDE_BITS (SIDE_BITS)
@@ -105,7 +106,8 @@ module tile_cache
     .in_side   (in_side),
     .out_valid (position_valid),
     .out_cell  (position_cell),
-    .out_side  (position_side)
+    .out_side  (position_side),
+    .offsets   (offsets)
   );
 
   logic                 lookup_valid;
@@ -164,6 +166,7 @@ module tile_cache
     .in_cell       (lookup_cell),
     .in_side       (lookup_side),
     .in_take       (lookup_take),
+    .offsets       (offsets),
     .queue_push    (queue_push),
     .queue_sample  (queue_sample),
     .queue_side    (queue_side),
