@@ -56,10 +56,11 @@ set_register_policy keep
 set_keep_registers
 
 # CLOCK GATING
-# The tile caches' lookup loads its held cell on an enable that comes from
-# the tag compare late in the cycle. A gate on it sits about 100 ps early in
-# the tree and needs 43 ps of setup, so these registers keep a multiplexer.
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -except {u_gather.*.u_tags.held*}
+# The tile caches' lookup loads its held cell, and the cell it pushes into
+# the queue, on enables that come from the tag compare late in the cycle. A
+# gate on them sits about 100 ps early in the tree and needs 43 ps of setup,
+# so these registers keep a multiplexer.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 8 -except {u_gather.*.u_tags.held* u_gather.*.u_tags.queue_*}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/frc_func.sdc
