@@ -83,7 +83,6 @@
       "+test=proj_hazards",
       "+test=tall_frame",
       "+test=cache_sets",
-      "+test=region_edges",
       "+test=slow_core +core_ns=3.0"
     ],
     "timescale": "1ns/1ps"

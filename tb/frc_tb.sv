@@ -1914,6 +1914,7 @@ module frc_tb;
     if (last_figure < 0.998)
       fail($sformatf("throughput %0.5f below 0.998 across the block columns of full strips", last_figure));
     check_counters(7);
+    region_edges(7);
   endtask
 
   // Uniform pans under the throughput conditions of Interface whose strips
@@ -1926,7 +1927,8 @@ module frc_tb;
   // first ones: there the strip starts wait for a fill, and only the cycles
   // lost beyond a strip's first column are held to none. The 128 x 48 frame
   // has the 16-row last strip of a 3840 x 48 frame under the same motion.
-  task automatic test_region_edges();
+  // The frames follow those of cache_sets, after frame count done.
+  task automatic region_edges(int done);
     int width[4] = '{32, 22, 128, 40};
     int height[4] = '{114, 160, 48, 155};
     int phase[4] = '{190, 130, 43, 140};
@@ -1934,7 +1936,7 @@ module frc_tb;
     int vy[4] = '{-64, -7, 23, -105};
     foreach (width[i]) begin
       queue_frame(pan_frame(width[i], height[i], phase[i], 16, 141 + i, vx[i], vy[i], 40));
-      wait_frames_done(1 + i);
+      wait_frames_done(done + 1 + i);
       $display("region_edges_%0d pixels_per_lane_cycle %0.5f, %0d cycles lost, %0d beyond column 0 (%0d x %0d, PHASE %0d, vf (%0d, %0d))",
                i, last_figure, last_lost, last_lost_inside, width[i], height[i], phase[i], vx[i], vy[i]);
       if (width[i] == 40) begin
@@ -1945,7 +1947,7 @@ module frc_tb;
         fail($sformatf("%0d cycles lost on a %0d x %0d pan (%0.5f)", last_lost, width[i], height[i], last_figure));
       end
     end
-    check_counters(4);
+    check_counters(done + 4);
   endtask
 
   initial begin
@@ -1965,7 +1967,6 @@ module frc_tb;
       "proj_hazards": test_proj_hazards();
       "tall_frame": test_tall_frame();
       "cache_sets": test_cache_sets();
-      "region_edges": test_region_edges();
       "slow_core": test_slow_core();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
