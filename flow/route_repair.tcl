@@ -178,3 +178,69 @@ if { $closing_setup >= 0.0 && $closing_hold >= 0.0 } {
     }
   }
 }
+
+# SLEW MARGIN
+# Sign-off's extraction reads slews a few percent above this step's: on run
+# 034 it read 182 ps at _140033_/B, a load of the vector ingest's ready
+# register 110 um away, where this view read 173.4 ps against the
+# constraints' limit of 180 ps. The repair above acts only on limits that
+# this view sees broken, so a pin within 6% of its limit here has its net's
+# driver take the next drive of its own cell, and that net is routed again.
+proc closing_drive { name } {
+  if { ![regexp {x(p?[0-9]+(p[0-9]+)?)_ASAP7} $name -> drive] } {
+    return 0
+  }
+  return [expr {[string map {p .} [regsub {^p} $drive {0p}]]}]
+}
+
+proc closing_slew_drivers { share } {
+  set handle [open $::env(FRC_SDC)]
+  regexp {set_max_transition\s+([0-9.]+)} [read $handle] -> limit
+  close $handle
+  set_max_transition [expr {$share * $limit}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition $limit [current_design]
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if { [string match $pattern $name] } { set banned 1 }
+      }
+      if { !$banned } { lappend masters $name }
+    }
+  }
+  set swapped {}
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin] } { continue }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+    if { $driver eq "" } { continue }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    if { $inst eq "NULL" || [lsearch -exact $swapped $inst] >= 0 } { continue }
+    set name [[$inst getMaster] getName]
+    regexp {^(.*x)p?[0-9]+(p[0-9]+)?(_ASAP7_75t_\w+)$} $name -> stem - flavour
+    set best ""
+    foreach candidate $masters {
+      if { [regexp "^[string map {. \\.} $stem]p?\[0-9\]+(p\[0-9\]+)?$flavour\$" $candidate]
+           && [closing_drive $candidate] > [closing_drive $name]
+           && ($best eq "" || [closing_drive $candidate] < [closing_drive $best]) } {
+        set best $candidate
+      }
+    }
+    if { $best ne "" && [replace_cell [get_cells [$inst getName]] $best] } {
+      puts "closing: $pin, [$inst getName] $name -> $best"
+      lappend swapped $inst
+    }
+  }
+  return $swapped
+}
+
+set closing_slewed [closing_slew_drivers 0.94]
+puts "closing: [llength $closing_slewed] drivers of nets near the slew limit resized"
+if { [llength $closing_slewed] > 0 } {
+  closing_reroute $closing_slewed $closing_drc_report
+  closing_time slewed
+}
