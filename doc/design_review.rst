@@ -7,7 +7,7 @@ reported only faults it could show. The throughput figures in the failing
 cases of rows O1 to B3 come from small cycle models written for the review
 and are estimates. Every fix is in the Specification.
 
-Rows A1 to A26 record the architecture changes made while the design was
+Rows A1 to A30 record the architecture changes made while the design was
 built, in the same form: the case in which the plan's version failed or cost
 too much, the change, and what covers it. Their figures come from the runs,
 model runs, syntheses and commits that each row names. An independent pass
@@ -576,6 +576,48 @@ table.
      - ``cache_sets``, a 384 x 96 pan at PHASE 229 with ``vf`` (-60, 121)
        held to 0.998
      - passes (0.99886, against 0.99510 before)
+   * - A29
+     - Uniform pans within Interface's conditions lost cycles where a strip
+       changes region, inside strips as well as at their starts. From the
+       column at which the projection stops reaching, hole fill gives the
+       zero vector and the cells sample their own position, up to 45 pixels
+       from the moving cells' samples, and no prefetch had fetched those
+       blocks: 32 x 114 at PHASE 190 under ``vf`` (-242, -64) lost 45
+       cycles in column 11 of its strips (0.9279), 22 x 160 at PHASE 130
+       under (-308, -7) 135 in column 3 (0.8439). At strip starts whose
+       column 0 samples in two regions, the strip window took the blocks of
+       one of them only (17 x 112 at 0.8983).
+     - minor
+     - A window port per tile cache, which looks up one block a cycle in a
+       tag array that the lookup leaves free, walks the next strip's start
+       (every block column that column 0 used), the zero edge of a strip
+       whose moving samples near the frame's right edge, and that edge one
+       strip down. Blocks whose sets are in use wait in a list of eight.
+     - ``cache_sets``, the ``region_edges`` pans: 32 x 114, 22 x 160 and 128
+       x 48 held to no lost cycle and 40 x 155 to none beyond a strip's first
+       column;
+       ``tall_frame``, the 17 x 112 pan held to no lost cycle; the campaign
+       of run 034
+     - passes (none lost; 204, 521 and 4 lost and 101 beyond column 0 on
+       the RTL of run 033)
+   * - A30
+     - With the windows, prefetches took sets whose blocks the strip's later
+       columns sampled again where their motion changed, since the keep
+       rule judged the cells' columns by the held cell's footprint alone
+       and the strip's rows by those used so far. With that rule the
+       windows left 73 cycles lost on 17 x 112, 11 on 32 x 114 and 8 on 22
+       x 160; with the new column rule but the rows used so far, 8 on 32 x
+       114, where the backward field's moving region begins 4 pixels above
+       the hole-filled rows, and 4 on 22 x 160.
+     - minor
+     - A prefetch keeps every block in the strip's rows, and its own rows
+       one block row beyond under vertical motion, at or right of the held
+       cell's block column moved left by the frame's lowest horizontal
+       sample offset. The frame's offsets are learned in the position
+       stages. Beyond one block row the next strip's first rows share the
+       sets and are needed first.
+     - ``cache_sets``, the ``region_edges`` pans; the campaign of run 034
+     - passes
    * - S1
      - At a frame's end the next block column is prefetched although no cell
        uses it, and the fills are still in flight when every tag is

@@ -276,49 +276,49 @@ within a strip of 16 rows or more, while the sampling offsets of the cells in fl
 within one frame span at most 48 pixels horizontally in each image. Beyond
 that span, misses stall the output, which stays correct.
 
-Within these conditions the block loses cycles where one strip ends and the
-next begins, and keeps the rate inside a strip. The following was measured on
-1,264 uniform pans
-(``vb`` = -``vf``) within these conditions, frames 16 to 3840 cells wide and
-48 to 160 rows tall with last strips of 16 to 32 rows, at ``LANES`` 4
-(Verification, section "Throughput campaign"). It is measured, not derived,
-and no bound has been derived.
+Within these conditions the block loses cycles at some strip boundaries.
+The following was measured on 1,264 uniform pans (``vb`` = -``vf``) within
+these conditions, frames 16 to 3840 cells wide and 48 to 160 rows tall with
+last strips of 16 to 32 rows, at ``LANES`` 4 (Verification, section
+"Throughput campaign", run 034). Every cycle that these pans lost lies within
+``8 + R`` cell columns of a strip's start or end, where ``R`` is the larger
+sample offset in cell columns; none was lost farther inside a strip. The
+figures are those of the campaign's pans. They are not bounds for the frames
+of each group, which can lose more, and no bound has been derived.
 
 .. list-table::
    :header-rows: 1
 
    * - Frames
+     - Pans
      - Pans at 1.0
-     - Most cycles lost at one strip boundary
-     - Lowest figure
+     - Most cycles that one strip boundary cost
    * - Width a multiple of 32 cells
-     - 187 of 331
-     - 95
-     - 0.9532
+     - 331
+     - 268
+     - 52
    * - Other widths, 40 cells and more
-     - 230 of 728
-     - 201
-     - 0.9445
+     - 728
+     - 350
+     - 111
    * - Other widths under 40 cells
-     - 88 of 205
-     - 149
-     - 0.8439
+     - 205
+     - 131
+     - 81
 
-Without motion the rate is 1.0 on every frame whose width is a multiple of
-32 cells, and other widths lose up to 48 cycles at a strip boundary, where
-the strip's last block columns and the next strip's first ones share cache
-sets. Under motion cells wait for fills at a strip's start where the rows at
-its edges and its middle rows sample more than one block column apart, or
-the frame's last column holds only hole-filled cells, and at a strip's end
-where the next strip's prefetch shares the fill port with the strip's last
-block columns. The figure of a frame therefore depends on its cells per
-strip. At 95 cycles a strip boundary, a frame 3840 cells wide, whose strips
-hold 122,880 cells, would lose under 0.1%; the four such pans of the campaign
-gave 1.0 three times and 0.99994. A narrow frame loses the most:
-0.8439 on a 22 x 160 frame at PHASE 130 with ``vf`` (-308, -7), whose moving
-cells sample 39 pixels from the hole-filled column that sets the strip
-window. One pan of the campaign (2496 x 80 cells) lost 7 cycles inside a
-strip, 47 columns after its start.
+Without motion every pan a multiple of 32 cells wide gave 1.0, and 10 of the
+51 pans of other widths lost cycles at a strip boundary, at most one fill
+latency (43 cycles). On a
+width that is not a multiple of 32 cells, a strip's last block columns share
+cache sets with the next strip's first ones, and the next strip's first
+cells wait for a fill once the strip before has read the set (36 x 48 at
+PHASE 166 under ``vf`` (-25, -175): 43 cycles, 0.9305, the campaign's lowest
+figure). Under motion a strip start also waits where the next strip's first
+blocks share sets with blocks that the strip before still reads in its own
+rows, which vertical motion and hole-filled edge rows bring about. The
+figure of a frame therefore depends on its cells per strip: at 111 cycles a
+strip boundary, a frame 3840 cells wide, whose strips hold 122,880 cells,
+would lose under 0.1%.
 
 A shorter last strip is held back by the fill ports. In a strip of ``R`` rows
 one block column holds ``4 R`` cells, and their footprints can reach

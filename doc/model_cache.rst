@@ -151,11 +151,21 @@ again.
 
 The end of a strip often uses sets that the start of the next one needs. A
 strip block is therefore not allocated while its set is busy, nor while the
-set holds a block of this strip's rows within two block columns of the cells,
-which they may not have queued yet. Such a block is kept in a short list, two
-per tag array, and looked up again as a single prefetch once its set is free
-and the block in it is no longer near the cells. Without the list, the first
-cells of each strip in a 48-pixel pan waited for one fill latency.
+set holds a block that the strip's cells may still use, which they may not
+have queued yet. Such a block is kept in a short list, two per tag array, and
+looked up again as a single prefetch once its set is free and the block in it
+is no longer kept. Without the list, the first cells of each strip in a
+48-pixel pan waited for one fill latency.
+
+Rows A29 and A30 of Design review added a window port after the model was
+run, and widened the keep rule to the blocks that the strip's later columns
+may sample. The port looks up a prefetch block in a tag array that the cell
+in the lookup leaves unused, allocates only a set that is not busy, and only
+with room in the request list. Beside a cell's demand it is the model's
+prefetch on the other set. Beside a cell's demand and the cell's own block
+ahead it makes three lookups in one cycle, which the model's two sets do not
+hold, so that case is not checked. The keep rule only withholds prefetches,
+which the model covers. The model was not run again.
 
 Left out
 --------

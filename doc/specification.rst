@@ -313,7 +313,8 @@ lookup apart from the 128 write enables.
   otherwise dropped.
 - Each tag array allocates at most one block per cycle. A block ahead that
   meets a demand miss in its array is dropped, and the next cell of the
-  column asks for it again.
+  column asks for it again. The window port (section "Prefetch") looks up
+  and allocates only in an array that the lookup leaves unused.
 - A cell that allocates commits only when the request list has room for four
   more blocks. The list counts a lookup's blocks only when they arrive, so
   in the cycle after an allocation a cell may allocate only when that
@@ -397,6 +398,17 @@ fills. So when a footprint first enters block column ``B``, the gather also
 requests the blocks of column ``B+1`` for the same rows. This spreads the 72
 beats over the 128 cycles of 4 cell columns, which is 56% of the fill port.
 
+The column ahead follows the cells' own samples, and under a uniform pan the
+cells of a strip sample in two regions. Cells that the projection reaches
+sample at the motion's offset. Cells that it does not reach get the zero
+vector from hole fill and sample at their own position. These are the rows
+at a strip's top or bottom under vertical motion, and the columns at the
+frame's edge that no source projects into: with a leftward motion of ``d``
+cell columns, the last ``d`` columns of every strip. Where a strip changes
+region, and where the next strip starts, the blocks of the other region have
+not been fetched, and one image's samples move by up to 48 pixels from one
+column to the next. Two mechanisms fetch them.
+
 The strip-start prefetch requests the blocks that the first columns of the
 next strip will sample. The plan computed them from the next strip's own
 vectors as they were ingested. The gather sees only filled vectors, in gather
@@ -411,44 +423,56 @@ leaves the next strip fewer than eight block rows, the window starts no lower
 than that strip's first block row. The window starts at the box's left edge
 when its two columns reach the middle rows' left edge. Otherwise it starts at
 the middle rows' left edge when their footprints span two block columns, and
-one column left of it when they span one. Under a uniform pan this is
-what the next strip starts with, and its first cells fetch the column after
-as their column ahead. Under vertical motion the rows at a strip's edges get
-the zero vector from hole fill, since candidates that land outside a strip
-are dropped, so the box's own left edge can lie where the moving rows do not
-sample. The freeze took the window from the box's left edge alone, and the
-next strip's first column then waited for every block of the moving rows
-(row A22). The window still falls short in three cases, all measured as
-throughput shortfalls (Verification, section "Throughput sweep"):
+one column left of it when they span one. These blocks take the lookup in
+cycles of their own (turns).
 
-- where the edge rows and the middle rows lie more than one column apart, the
-  edge rows' blocks are not fetched, and their demand fills queue behind the
-  prefetches already in the request list, because demand goes first only
-  within one lookup (the 17 x 112 pan of ``tall_frame``);
-- with an upward sample offset the next strip's first block row is one above
-  the window;
-- where the frame's last column holds only hole-filled cells, its blocks are
-  fetched by no prefetch and miss one after another at the strip's end, and
-  the next strip's first cell waits for a set that they hold (the 36 x 48 pan
-  of ``tall_frame``).
+Each tile cache also has a window port, which looks up one block a cycle in
+a tag array that the lookup leaves unused in that cycle, so it takes no
+lookup cycle. It walks windows, whole block columns over a range of block
+rows, row by row:
 
-The end of a strip often uses sets that the start of the next one needs. A
-strip block is therefore not allocated while its set is busy, nor while the
-set holds a block of this strip within two block columns of the cells. A
-block is of this strip when its row lies within the block rows that the
-strip's cells have used since its first cell. The freeze took these rows
-from column 0's box, which misses the rows of moving cells when column 0
-holds only hole-filled cells, and the prefetch then took sets that the
-strip's last cells still needed (row A21). The cells' columns are those
-of the cell at the lookup, which for a hole-filled cell lie where the moving
-cells do not sample; a strip prefetch started earlier than ``W - 8`` took
-sets that the moving cells still used for this reason (run 029). Such a
-block waits in a short list, two per tag array, and is looked up again once
-its set is free. Without the list the first cells of each strip of a 48-pixel
-pan waited for one fill latency (Tile cache model, section "Strip-start
-prefetch").
+- the next strip's start, pushed at column ``W - 16`` (column 1 on frames up
+  to 32 cells wide): every block column that column 0 of this strip used,
+  and the one that its column 1 reaches, over the rows that column 0 used
+  moved down one strip and the next strip's own rows;
+- a zero edge, pushed at the first cell of a strip (after its top cell) that
+  samples a block column or more right of itself and within three block
+  columns of the frame's right edge: the two block columns where the cells
+  of its row begin to sample their own position, over the strip's own rows.
+  No source lies right of the frame, so no candidate lands right of the
+  column at which that sample would cross the frame's edge, and the estimate
+  adds two pixels for the hole-filled column between;
+- that zero edge one strip down, pushed with the next strip's start when its
+  columns lie within the first four, where the next strip reaches them
+  within 16 cell columns.
 
-Prefetches take the lookup only in cycles in which the request list has
+A block whose set is busy or kept waits in a list of eight, which the port
+looks up again every other cycle until the block hits or is allocated, and
+which drops an entry at the second strip start after it entered. The port
+allocates only in a cycle after one without allocation and while the request
+list has room for the strip-start prefetch.
+
+The end of a strip often uses sets that the start of the next one needs. No
+prefetch allocates a set that is busy, nor one whose block the strip's cells
+may still use: a block whose row lies within the strip's rows and whose
+column lies at or right of the leftmost column that the strip's later cells
+can sample. The strip's rows are those that its cells have used since its
+first cell, and its own rows with one block row more above and below when
+the frame has vertical motion, where hole-filled cells sample. The leftmost
+column is that of the held cell moved left by the frame's lowest horizontal
+sample offset, and one more. The frame's lowest and highest offsets are
+learned from every cell as it passes the position stages, from the sample
+position before the clamp, and start from zero with each frame. The keep
+rule does not reach beyond one block row, because the next strip's first
+rows share the sets of the strip's top rows and the next strip needs them
+first: with the whole vertical offset, a 17 x 91 frame at PHASE 146 under
+``vf`` (-262, -458) fell from 0.9950 to 0.9365. A strip-start block of the
+turns whose set is still in use waits in a short list, two per tag array,
+and is looked up again once its set is free. Without the list the first
+cells of each strip of a 48-pixel pan waited for one fill latency (Tile
+cache model, section "Strip-start prefetch").
+
+Prefetch turns take the lookup only in cycles in which the request list has
 room. The next strip's prefetch needs room for eleven blocks, so that it
 allocates only while the list holds at most five, and leaves the rest to the
 blocks ahead of this strip's cells. These need 56% of the fill port at a
@@ -456,19 +480,27 @@ block column start, and the strip's up to 20 blocks (160 beats) share the
 other 44%. With the room of a lookup the prefetch took every cycle in which
 the list had room at the end of a strip, and the cells that started a new
 block column waited for the list to drain: 35 cycles in each window of a
-(32, 0) pixel pan (row A22).
+(32, 0) pixel pan (row A22). A turn is chosen a cycle ahead from the
+lookup's own allocations. The window port's allocation comes late in the
+cycle, and a turn that then finds too little room tries again.
 
 The plan states that with these rules the rate holds for fill latencies up
 to 32 cycles while the sample offsets of the cells in flight span at most 48
 pixels horizontally, which the 24-column projection limit gives for all
-content except opposing fast motions. The throughput sweep and campaign
-(Verification, sections "Throughput sweep" and "Throughput campaign") show
-that it holds inside strips but not at every strip start and strip end: most
-uniform pans within these conditions lose cycles there, up to 201 at one
-strip boundary, and frames that are not a multiple of 32 cells wide lose
-more. Interface, section "Throughput", gives the measured figures, and the
-pending list names the shortfall. Outside the conditions, misses stall the
-gather and the output stays correct.
+content except opposing fast motions. The throughput campaign (Verification,
+section "Throughput campaign") shows that it holds inside strips, and at most
+strip starts on frames a multiple of 32 cells wide, but not at every strip
+start. On other widths a strip's last block columns and the next strip's
+first ones lie in the same sets (block columns ``b`` and ``b + 8``): where
+the next strip's first cells use such a set while the last column of the
+strip before still reads it, they wait for one fill latency and its beats
+(the 36 x 48 pan of ``tall_frame`` and the 40 x 155 pan of ``cache_sets``). The
+direct-mapped cache of 8 block columns cannot avoid this, and a fill that
+is requested before its set is free would need its writes held until the
+set's last reader leaves, which the design does not have. Interface, section
+"Throughput", gives the measured figures, and the pending list names the
+shortfall. Outside the conditions, misses stall the gather and the output
+stays correct.
 
 Frame boundaries
 ~~~~~~~~~~~~~~~~
@@ -569,9 +601,20 @@ failing test, named in its commit and in Design review:
   change keeps the function, as an equivalence proof of the module before
   and after showed (run 033).
 
-The netlist of run 033 has 117,510 cells, 40,015 registers and 2,528 clock
-gates, with 46,328 um2 of area with the macros, as synthesis counts them
-(run 031: 116,037 cells, 39,999 registers, 2,547 clock gates, 46,206 um2;
+- Each tile cache has a window port that fetches the blocks of the other
+  region where a strip's cells change between the motion's offset and their
+  own position, at strip starts and at the zero edge of a strip, and every
+  prefetch keeps the blocks that the strip's later columns may sample,
+  bounded by the frame's sample offsets (rows A29 and A30). Both come from
+  uniform pans at the ports that lost cycles inside strips and at strip
+  starts, and from the ``region_edges`` pans of ``cache_sets``, which the RTL
+  of run 033 fails. The queued cell of each lookup keeps a multiplexer instead of a
+  clock gate, as the held cell does (run 034).
+
+The netlist of run 034 has 126,693 cells, 41,711 registers and 2,644 clock
+gates, with 47,413 um2 of area with the macros, as synthesis counts them
+(run 033: 117,510 cells, 40,015 registers, 2,528 clock gates, 46,328 um2;
+run 031: 116,037 cells, 39,999 registers, 2,547 clock gates, 46,206 um2;
 run 029: 114,787 cells, 39,695 registers, 2,546 clock gates, 46,049 um2;
 run 028: 114,355 cells, 39,663 registers, 2,544 clock gates, 46,028 um2;
 run 025: 114,096 cells, 39,621 registers, 2,540 clock gates, 45,992 um2).

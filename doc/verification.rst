@@ -221,8 +221,10 @@ Runs
        ``short_strip_1`` and ``short_strip_2``. The first two are held to
        1.0; Interface states no rate for strips under 16 rows, so the other
        two are printed only. The
-       figure of the (0, 4) pan, ``three_strips_vertical``, is held to 1.0,
-       and those of the last two pans to 0.898 and 0.930
+       figure of the (0, 4) pan, ``three_strips_vertical``, is held to 1.0.
+       The 17 x 112 pan must lose no cycle in the counted window, and the 36
+       x 48 pan, whose fourth cell of the last strip uses a set that the
+       strip before still reads, is held to 0.930
    * - ``cache_sets``
      - A 64 x 96 frame panned by (8, 4) pixels, then three small frames
        whose cell (0,0) samples pixels 13 to 15 of rows 5 to 7 of block
@@ -231,14 +233,23 @@ Runs
        fill's row 3 lands while the bank of row 3 and odd word columns is
        read in every cycle, then a 512 x 96 frame with the workload's pan
        and a 384 x 96 frame at PHASE 229 with ``vf`` (-60, 121), both under
-       the throughput conditions of Interface
+       the throughput conditions of Interface. Last, the four pans of
+       ``region_edges`` under the same conditions, whose strips change
+       region: 32 x 114 cells at PHASE 190 with ``vf`` (-242, -64), 22 x 160
+       at PHASE 130 with (-308, -7), 128 x 48 at PHASE 43 with (191, 23),
+       whose 16-row last strip is that of a 3840 x 48 frame under the same
+       motion, and 40 x 155 at PHASE 140 with (129, -105)
      - Blocks of rows 12 to 15, which share their sets between block
        columns 7 and 15, a first cell that waits for the last beat of
        its block, and a cell that needs a row whose bank write waits. The
        workload pan's figure, ``three_strips_workload_pan``, held to 0.999:
        the strip prefetch leaves the sets of the strip's last cells. The last
        frame's, ``block_column_pan``, held to 0.998: no block column of a
-       full strip loses a lookup cycle
+       full strip loses a lookup cycle. The cycles without a pixel beat in
+       the counted window of each ``region_edges`` pan: none in the first
+       three, and none in the fourth that ends beyond a strip's first
+       column, since its strip starts wait on sets that its last block
+       columns share with the first
    * - ``slow_core``
      - A 2 x 2050 frame and a 24 x 20 frame, random vectors, core clock at
        3 ns
@@ -684,7 +695,7 @@ script adds the loss at the worst strip boundary and any loss that lies
 away from strip boundaries (a cell column ``c`` with ``8 + R <= c < W - 8 -
 R``, where ``R`` is the larger sample offset in cell columns). A run with a
 figure but no STRIP lines ends the script with 2 (``no_strips.txt`` in
-``check-cases``). The campaign takes about 10 minutes on 8 threads and runs
+``check-cases``). The campaign takes about 16 minutes on 6 threads and runs
 outside CI.
 
 On the RTL of run 031 (``runs/032-throughput-campaign.csv``) 428 pans
@@ -696,8 +707,24 @@ Design review rows A27 and A28 give the causes and mends. On the RTL of run
 033 (``runs/033-throughput-campaign.csv``) 505 pans reach 1.0, 298 are
 higher and 3 lower (50 x 87 at PHASE 52 by 0.0024, two others by under
 0.00004), and one pan loses cycles inside a strip (7 cycles, 2496 x 80).
-Interface, section "Throughput", gives the figures by frame width. Every run
-passed its pixel check.
+Every run passed its pixel check.
+
+On the RTL of run 034 (``runs/034-throughput-campaign.csv``, rows A29 and
+A30) 749 pans reach 1.0, 642 are higher than on the RTL of run 033 and 47
+lower, by 0.0057 at most (232 x 149 at PHASE 30, ``vf`` (-208, -41)), and
+every run passed its pixel check. No cycle is lost farther than ``8 + R``
+cell columns from a strip's start or end. Counted from the GAP lines, 515
+pans lose cycles, 154 of them beyond a strip's first column: 2,185 cycles
+near strip starts on 112 pans and 796 near strip ends on 48. Interface,
+section "Throughput", gives the figures by frame width. The sweep of run 034
+(``runs/034-throughput-sweep.csv``) gives 165 of its 350 pans at 1.0, 173
+higher and 39 lower than in run 033, lowest 0.9620 (36 x 96 at PHASE 64,
+``vf`` (0, 64)). Among the lower ones, pans of the full 48-pixel offset on
+frames of 64 and 256 cells lose 27 cycles at each strip start where they
+gave 1.0 (64 x 96 at PHASE 128, ``vf`` (384, 0): 0.99297): the keep rule's
+column bound, one block column below the held cell's, keeps a block of the
+strip's bottom row whose set the next strip's first block needs. Without
+that column, 17 x 112 lost 24 cycles again; the column was kept.
 
 Limits
 ------

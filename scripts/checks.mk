@@ -90,7 +90,7 @@ check-scan: $(CHECK_CELLS)
 
 # THROUGHPUT SWEEP
 # Uniform pans under the throughput conditions of Interface, outside CI
-# (about 15 minutes on 8 threads). The bench is built afresh on every call.
+# (about 5 minutes on 6 threads). The bench is built afresh on every call.
 TPUT_DIR ?= build/throughput
 TPUT_JOBS ?= 8
 TPUT_CASES ?= tests/cases/throughput/pans.txt
