@@ -126,9 +126,9 @@ own figures are in ``figures.txt``.
 Results
 -------
 
-The figures below come from the ECO stage on the base of run 033 (the
-throughput mends of rows A27 and A28, with the flow's closing step), as ``make
-eco`` at commit ``bac1b1b`` wrote them to ``figures.txt``. Slack is in ps, from
+The figures below come from the ECO stage on the base of run 034 (the
+window port of rows A29 and A30, with the flow's closing step), as ``make
+eco`` at commit ``69a64ae`` wrote them to ``figures.txt``. Slack is in ps, from
 the router's extraction with the updated rules, in functional operation. The
 base held no banned cell: synthesis and every step of the layout flow, the
 closing step after routing among them, bar the cells that the update bans.
@@ -143,47 +143,56 @@ closing step after routing among them, bar the cells that the update bans.
      - 0
      - 0
    * - Setup WNS, SS
-     - -2.0
-     - +1.6
+     - -6.3
+     - -2.5
    * - Setup TNS, SS
-     - -5.7
-     - 0.0
+     - -15.9
+     - -4.6
    * - Hold WNS, SS
-     - 16.8
-     - 16.8
+     - 21.9
+     - 22.6
    * - Setup WNS, FF
-     - 101.5
-     - 101.5
+     - 98.7
+     - 98.7
    * - Hold WNS, FF
-     - 4.9
-     - 5.0
+     - 8.1
+     - 8.1
    * - Input buffers freed
      -
-     - 23
+     - 3
    * - DC clock gates swapped
      -
-     - 0
+     - 1
    * - Cells changed / added
      -
-     - 54 / 0
+     - 1 / 0
    * - Nets rerouted
      -
-     - 133
+     - 4
    * - Router DRC violations
      -
      - 0
    * - SLVT share
      -
-     - 12.8%
+     - 15.8%
    * - Run time of the stage
      -
-     - 53 s
+     - 85 s
 
-After the repair on global routes and detailed routing the ECO read +1.6 ps
-(TNS 0), so the routed repair did not run. The whole sign-off run of
-this ECO database ended in SIGNOFF PASS, with setup +4.3 ps at SS, hold
-+6.3 ps at FF, no electrical miss, and the frozen outline, pins and macros
-kept (``runs/033-throughput-mends-signoff.rst``).
+After detailed routing the ECO read -6.6 ps, and the routed repair took it
+to -2.5 ps (TNS -4.6 ps) on three ends of the previous image's lookup loop,
+after which its rounds gained too little and were taken back. The sign-off
+command reads these ends with its own extraction: its slack check on this
+database, run alone, read +5.2 ps of setup and +7.1 ps of hold.
+The whole sign-off run of this ECO database ended in SIGNOFF PASS, with
+setup +5.2 ps at SS, hold +7.1 ps at FF, no electrical miss, and the frozen
+outline, pins and macros kept
+(``runs/034-window-port-signoff.rst``).
+
+On the base of run 033 the stage went from -2.0 ps to +1.6 ps without the
+routed repair, and the whole sign-off run of that ECO database ended in
+SIGNOFF PASS with setup +4.3 ps at SS and hold +6.3 ps at FF
+(``runs/033-throughput-mends-signoff.rst``).
 
 On the base of run 031 the stage went from -4.3 ps to +1.1 ps without the
 routed repair, and the whole sign-off run of that ECO database ended in

@@ -488,9 +488,10 @@ The plan states that with these rules the rate holds for fill latencies up
 to 32 cycles while the sample offsets of the cells in flight span at most 48
 pixels horizontally, which the 24-column projection limit gives for all
 content except opposing fast motions. The throughput campaign (Verification,
-section "Throughput campaign") shows that it holds inside strips, and at most
-strip starts on frames a multiple of 32 cells wide, but not at every strip
-start. On other widths a strip's last block columns and the next strip's
+section "Throughput campaign") lost no cycle farther than ``8 + R`` cell
+columns from a strip's start or end, where ``R`` is the larger sample offset
+in cell columns, but lost cycles at many strip boundaries. On widths that
+are not a multiple of 32 cells a strip's last block columns and the next strip's
 first ones lie in the same sets (block columns ``b`` and ``b + 8``): where
 the next strip's first cells use such a set while the last column of the
 strip before still reads it, they wait for one fill latency and its beats

@@ -509,6 +509,11 @@ equivalent (93). Survivors 26 and 104 are those above. It drew other mutants
 than run 028 and not mutant 1 of that run, which stays listed untried on this
 bench. The 512 x 96 frame of ``cache_sets`` gives 0.99994 on row A22.
 
+In the whole sign-off run of run 034 (rows A29 and A30) the check caught 29
+of 30 mutants over all modules and 19 of 20 in control logic. The survivors
+are the sample stage's ready (28) and the read register of forward field
+bank 3 (109, numbered 104 before), the two listed as pending.
+
 The retried strip-start prefetch matters only when the sets that the first
 blocks of the next strip need are still in use at the end of a strip. We ran
 248 uniform pans under the throughput conditions of Interface, on frames 36
@@ -521,7 +526,7 @@ passes today can see it.
 Throughput sweep
 ----------------
 
-``make throughput`` (outside CI, about 5 minutes on 8 threads) builds the
+``make throughput`` (outside CI, about 5 minutes on 6 threads) builds the
 bench once in the simulator and runs its ``pan`` test on the 350 pans of
 ``tests/cases/throughput/pans.txt``: frames of three strips, 36, 64, 100,
 256 and 3840 cells wide (3840 cells are the 7680 pixels of an 8K line),

@@ -500,6 +500,59 @@ DRC the detailed router's.
      - 0
      - 63,707
      - :doc:`033-throughput-mends-signoff`
+   * - 034, first
+     - RTL with the window port, 126,833 cells
+     - GDS; closing left the queued cell's clock gate enables short
+     - -7.5
+     - -34
+     - 1.9
+     - 6,871 tracks
+     - 0
+     - 63,707
+     - :doc:`034-window-port-signoff`
+   * - 034, gates
+     - as 034 first, queued cell and strip registers without clock gates
+     - GDS; the next image's lookup short after placement moved it
+     - -69.4
+     - -8,760
+     - 4.4
+     - 7,561 tracks
+     - 0
+     - 63,707
+     - :doc:`034-window-port-signoff`
+   * - 034, narrow
+     - commit ``94f8a41``, narrower lookup cells, pipelined port, 127,297 cells
+     - GDS; hold short at FF
+     - -0.2
+     - -0.2
+     - -5.7
+     - 3,196 tracks
+     - 0
+     - 63,707
+     - :doc:`034-window-port-signoff`
+   * - 034
+     - commit ``69a64ae``, as 034 narrow with the queued cell without clock
+       gates, 126,693 cells
+     - GDS in a fresh clone with the closing step's slew margin, and the whole
+       sign-off run (SIGNOFF PASS, setup +10.8 ps, hold +6.7 ps)
+     - 2.4
+     - 0
+     - 7.2
+     - 4,429 tracks
+     - 0
+     - 63,707
+     - :doc:`034-window-port-signoff`
+   * - 034 ECO
+     - as 034
+     - ECO stage on run 034, routed repair to -2.5 ps in its own view, and its
+       whole sign-off run (SIGNOFF PASS, setup +5.2 ps, hold +7.1 ps)
+     - -2.5
+     - -4.6
+     - 8.1
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`034-window-port-signoff`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
