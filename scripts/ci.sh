@@ -5,6 +5,11 @@ set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
+# A full disk fails the steps after the layout at their first write, so
+# the free space is printed before the steps and after a failed one.
+free_space() { df -h --output=avail,target build/ | tail -1; }
+echo "free space: $(free_space)"
+
 steps=(check-cases eco-cases function layout early layout-checks equivalence check-targets)
 passed=0
 failed=0
@@ -20,6 +25,7 @@ for step in "${steps[@]}"; do
   echo "$result $step ($(( $(date +%s) - start )) s)"
   if [ "$result" = FAIL ]; then
     tail -25 "build/ci/$step.log"
+    echo "free space: $(free_space)"
   fi
 done
 
