@@ -21,6 +21,7 @@ module cache_tags
   input  logic [5:0]                queue_number,   // number of the next pushed cell
   input  logic                      queue_full,
   input  logic                      queue_empty,
+  input  logic                      queue_shallow,
   input  logic                      release_cell,
   input  logic [3:0][6:0]           release_set,    // per tag array
   input  logic                      probe_load,
@@ -42,6 +43,9 @@ module cache_tags
   input  logic                      clear_valid,
   input  logic [6:0]                clear_set,
   output logic [127:0]              pending,
+  output logic [3:0]                hold_valid,     // per tag array
+  output logic [3:0][6:0]           hold_set,
+  output logic [3:0][5:0]           hold_number,    // last cell that reads the old block
 
   // FRAME END
   input  logic                      close,          // the frame's last cell waits at the output
@@ -289,9 +293,12 @@ module cache_tags
 
   logic [3:0][3:0]       row_valid;       // [array][bx[2:1]]
   logic [3:0][3:0]       row_busy;
+  logic [3:0][3:0]       row_pending;
   logic [3:0][3:0][12:0] row_tag;
   logic [3:0]            demand_hit;
   logic [3:0]            demand_busy;
+  logic [3:0]            early;           // a demand miss may take a set that queued cells still read
+  logic [3:0]            arming;          // an early fill's last reader is being read
   logic [3:0]            ahead_busy;
   logic [3:0]            demand_new;
   logic [3:0]            ahead_new;
@@ -306,12 +313,14 @@ module cache_tags
       for (int c = 0; c < 4; c++) begin
         row_valid[a][c] = 1'b0;
         row_busy[a][c] = 1'b0;
+        row_pending[a][c] = 1'b0;
         row_tag[a][c] = '0;
         for (int r = 0; r < 8; r++) begin
           logic [6:0] set;
           set = {2'(c), 1'(a >> 1), 3'(r), 1'(a)};
           row_valid[a][c] = row_valid[a][c] | (index.row[a][r] & line_valid[set]);
           row_busy[a][c] = row_busy[a][c] | (index.row[a][r] & line_busy[set]);
+          row_pending[a][c] = row_pending[a][c] | (index.row[a][r] & pending[set]);
           row_tag[a][c] = row_tag[a][c] | ({13{index.row[a][r]}} & line_tag[set]);
         end
       end
@@ -345,10 +354,12 @@ module cache_tags
                       (commit_ref[a] & (commit_ref_set[a] == ahead_set[a]));
       owner[a] = {owner_tag[12:6], demand_set[a][6:4]};
       owner_row_near[a] = near_row({owner_tag[5:0], demand_set[a][3:0]}, keep_top, keep_bottom);
+      early[a] = demand & queue_shallow & !row_pending[a][demand_column] & !demand_written &
+                 !(commit_ref[a] & (commit_ref_set[a] == demand_set[a])) & !hold_valid[a] & !arming[a];
       kept[a] = demand_busy[a] | (!demand & owner_valid & near_column(owner[a], keep_from) & owner_row_near[a]);
-      stall[a] = demand & demand_valid[a] & !demand_hit[a] & demand_busy[a];
+      stall[a] = demand & demand_valid[a] & !demand_hit[a] & demand_busy[a] & !early[a];
       dropped[a] = !demand & demand_valid[a] & !demand_hit[a] & kept[a];
-      demand_new[a] = demand_valid[a] & !demand_hit[a] & !kept[a];
+      demand_new[a] = demand_valid[a] & !demand_hit[a] & (!kept[a] | early[a]);
       ahead_new[a] = ahead_valid[a] & !ahead_hit & !ahead_busy[a];
     end
   end
@@ -391,7 +402,7 @@ module cache_tags
   logic [3:0] cell_new;
   logic       cell_commit;
 
-  assign cell_new = demand_valid & ~demand_hit & ~demand_busy;
+  assign cell_new = demand_valid & ~demand_hit & (~demand_busy | early);
   assign cell_commit = held_valid & (!held.sof | flushed) & !(|stall) & (alloc_room | !(|{cell_new, ahead_new})) &
                        !queue_full;
   assign load = !held_valid | (cell_commit & demand);
@@ -479,6 +490,58 @@ module cache_tags
       held <= in_cell;
       held_index <= entries(in_cell.blocks);
       held_side <= in_side;
+    end
+  end
+
+  // EARLY FILLS
+  // A demand miss on a set whose block queued cells still read, and is not
+  // pending, takes the set at once rather than stalling until the last of
+  // those cells has left. Its fill is requested as usual, and its beats wait
+  // before the bank writes until that cell has left the queue, and the cells
+  // queued up to it do not wait for the new block. The last reader is the
+  // set's stamp, read in the cycle after the commit, before the new stamp
+  // lands, and a reader that left meanwhile arms no hold. This is done only
+  // while the queue holds at most 40 cells, so that the reader leaves no
+  // more than a few cycles after the 32-cycle fill latency. A held fill
+  // stops every later response, and with a deeper queue the stall costs no
+  // output cycle.
+  logic [3:0][5:0] reader;
+  logic [3:0]      reader_gone;
+  logic            popped;
+  logic [5:0]      popped_number;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      reader[a] = line_stamp[commit_ref_set[a]];
+      reader_gone[a] = (popped & (popped_number == reader[a])) | (release_cell & (release_number == reader[a]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arming <= 4'd0;
+      popped <= 1'b0;
+      hold_valid <= 4'd0;
+    end else begin
+      arming <= {4{commit & demand}} & demand_valid & ~demand_hit & demand_busy & early;
+      popped <= release_cell;
+      for (int a = 0; a < 4; a++) begin
+        if (arming[a]) begin
+          hold_valid[a] <= !reader_gone[a];
+        end else if (release_cell && (release_number == hold_number[a])) begin
+          hold_valid[a] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    popped_number <= release_number;
+    for (int a = 0; a < 4; a++) begin
+      if (arming[a]) begin
+        hold_set[a] <= commit_ref_set[a];
+        hold_number[a] <= reader[a];
+      end
     end
   end
 

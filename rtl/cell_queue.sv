@@ -12,6 +12,7 @@ module cell_queue
   output logic [5:0]           push_number,
   output logic                 full,
   output logic                 empty,
+  output logic                 shallow,        // an early fill may be armed
   input  logic [127:0]         pending,
   input  logic                 clear_valid,    // block completed
   input  logic [6:0]           clear_set,
@@ -19,6 +20,9 @@ module cell_queue
   input  logic [7:0]           filled_rows,    // its rows in the banks
   input  logic [6:0]           finish_set,     // oldest block waiting for its writes
   input  logic [7:0]           finish_rows,
+  input  logic [3:0]           hold_valid,     // early fill per tag array
+  input  logic [3:0][6:0]      hold_set,
+  input  logic [3:0][5:0]      hold_number,    // last cell that reads the old block
   input  logic                 credit,    // room behind the data read
   output logic                 pop,
   output sample_t              pop_sample,
@@ -31,6 +35,7 @@ module cell_queue
 );
 
   localparam int DEPTH = 64;
+  localparam int SHALLOW = 40;            // most cells queued for an early fill
 
   // STORAGE
   // A cell is numbered by its slot, which the tags use as its last-use
@@ -47,6 +52,7 @@ module cell_queue
   logic       second_valid;
   logic       second_load;
   logic [$bits(sample_t)+SIDE_BITS-1:0] second;
+  logic [5:0] second_number;
 
   assign push_number = write_index;
   // The tags push a cell one cycle after its lookup, so the push of this
@@ -78,6 +84,7 @@ module cell_queue
       second_valid <= 1'b0;
       head_valid <= 1'b0;
       release_number <= 6'd0;
+      shallow <= 1'b1;
     end else begin
       if (push) begin
         write_index <= write_index + 6'd1;
@@ -92,6 +99,7 @@ module cell_queue
       end
       stored <= second_load ? stored_kept - 7'd1 : stored_kept;
       queued <= pop ? queued_kept - 7'd1 : queued_kept;
+      shallow <= pop ? (queued_kept <= 7'(SHALLOW + 1)) : (queued_kept <= 7'(SHALLOW));
       if (head_load) begin
         head_valid <= 1'b1;
       end else if (pop) begin
@@ -149,6 +157,7 @@ module cell_queue
   always_ff @(posedge clk) begin
     if (second_load) begin
       second <= {next_sample, next_side};
+      second_number <= read_index;
       second_blocks <= next_valid;
       second_set <= next_set;
       second_rows <= next_rows;
@@ -166,9 +175,18 @@ module cell_queue
   // PENDING BLOCKS OF THE HEAD
   // The pending bits of the second cell's blocks are read as it waits, and
   // a block completed in the meantime is cleared, so the head's pending
-  // bits come from flops. A set used by a queued cell is never allocated
-  // again, so the bits only fall.
+  // bits come from flops. A set is allocated again while queued cells still
+  // read it only by an early fill, which those cells, up to the hold's last
+  // reader, do not wait for. Otherwise the bits only fall.
   logic [3:0] head_pending;
+  logic [3:0] old_reader;                 // the second cell reads a held set's old block
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      old_reader[a] = hold_valid[a] & (hold_set[a] == second_set[a]) &
+                      (6'(second_number - release_number) <= 6'(hold_number[a] - release_number));
+    end
+  end
 
   assign probe_load = head_load;
   assign probe_valid = second_blocks;
@@ -177,7 +195,7 @@ module cell_queue
   always_ff @(posedge clk) begin
     for (int a = 0; a < 4; a++) begin
       if (head_load) begin
-        head_pending[a] <= second_blocks[a] & pending[second_set[a]] &
+        head_pending[a] <= second_blocks[a] & pending[second_set[a]] & !old_reader[a] &
                            !(clear_valid & (clear_set == second_set[a]));
       end else if (clear_valid && (clear_set == release_set[a])) begin
         head_pending[a] <= 1'b0;

@@ -16,6 +16,8 @@ module fill_receive (
   output logic [7:0]        filled_rows,  // rows of the head block in the banks
   output logic [6:0]        finish_set,   // oldest block with all beats launched
   output logic [7:0]        finish_rows,  // its rows in the banks
+  input  logic [3:0]        hold_valid,   // early fills whose old readers are queued
+  input  logic [3:0][6:0]   hold_set,
 
   // BANK WRITES
   output logic [15:0]       write_valid,
@@ -82,9 +84,22 @@ module fill_receive (
   logic [15:0]  reserved;
   logic [15:0][6:0] reserved_set;
 
+  // The beats of an early fill wait here until the last cell that reads the
+  // set's old block has left the queue, and hold the response port through
+  // the skid buffer. That cell's bank read comes two cycles after it leaves,
+  // ahead of the first write, which comes three cycles after the launch.
+  logic held;
+
+  always_comb begin
+    held = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      held = held | (hold_valid[a] & (hold_set[a] == head_set));
+    end
+  end
+
   assign candidate_valid = (skid_count != 2'd0) | accepted;
   assign candidate = (skid_count != 2'd0) ? skid[skid_head] : edge_data;
-  assign launch = candidate_valid & !reserved[{row, 1'b0}] & !reserved[{row, 1'b1}];
+  assign launch = candidate_valid & !held & !reserved[{row, 1'b0}] & !reserved[{row, 1'b1}];
   assign from_skid = launch & (skid_count != 2'd0);
   assign to_skid = accepted & ((skid_count != 2'd0) | !launch);
   assign skid_next = skid_count + {1'b0, to_skid} - {1'b0, from_skid};

@@ -134,6 +134,7 @@ module tile_cache
   logic [SIDE_BITS-1:0] queue_side;
   logic                 queue_full;
   logic                 queue_empty;
+  logic                 queue_shallow;
   logic                 pop;
   logic [5:0]           queue_number;
   logic [3:0][6:0]      release_set;
@@ -154,6 +155,9 @@ module tile_cache
   logic                 clear_valid;
   logic [6:0]           clear_set;
   logic [127:0]         pending;
+  logic [3:0]           hold_valid;       // early fills
+  logic [3:0][6:0]      hold_set;
+  logic [3:0][5:0]      hold_number;
   logic                 closing;
   logic                 prefetching;
 
@@ -173,6 +177,7 @@ module tile_cache
     .queue_number  (queue_number),
     .queue_full    (queue_full),
     .queue_empty   (queue_empty),
+    .queue_shallow (queue_shallow),
     .release_cell  (pop),
     .release_set   (release_set),
     .probe_load    (probe_load),
@@ -192,6 +197,9 @@ module tile_cache
     .clear_valid   (clear_valid),
     .clear_set     (clear_set),
     .pending       (pending),
+    .hold_valid    (hold_valid),
+    .hold_set      (hold_set),
+    .hold_number   (hold_number),
     .close         (closing),
     .prefetching   (prefetching)
   );
@@ -252,6 +260,8 @@ module tile_cache
     .filled_rows (filled_rows),
     .finish_set  (finish_set),
     .finish_rows (finish_rows),
+    .hold_valid  (hold_valid),
+    .hold_set    (hold_set),
     .write_valid (write_valid),
     .write_addr  (write_addr),
     .write_data  (write_data),
@@ -276,6 +286,7 @@ module tile_cache
     .push_number   (queue_number),
     .full          (queue_full),
     .empty         (queue_empty),
+    .shallow       (queue_shallow),
     .pending       (pending),
     .clear_valid   (clear_valid),
     .clear_set     (clear_set),
@@ -283,6 +294,9 @@ module tile_cache
     .filled_rows   (filled_rows),
     .finish_set    (finish_set),
     .finish_rows   (finish_rows),
+    .hold_valid    (hold_valid),
+    .hold_set      (hold_set),
+    .hold_number   (hold_number),
     .credit        (credit),
     .pop           (pop),
     .pop_sample    (pop_sample),
