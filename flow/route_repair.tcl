@@ -124,6 +124,115 @@ if { [llength $closing_moved] + [llength $closing_gates] > 0 } {
   closing_reroute [concat $closing_moved $closing_gates] $closing_drc_report
   set closing_start [closing_time moved]
 }
+
+# HOLD BUFFERS ON THE FILL INPUTS
+# Repair before routing aims 20 ps above hold (HOLD_SLACK_MARGIN). A fill
+# input register whose clock comes late at FF but early at SS, against the
+# mean arrival that the port budgets count from, as at the end of a long
+# clock wire, takes that margin in buffers that cost two to three times
+# their delay in setup at SS, where the window is narrow. On run 035 the
+# registers of prev_fill_rsp_data[190] and [191] held five and six hold
+# buffers, +19 ps of hold at FF and -18 ps of setup at SS. Where such a
+# register misses the setup margin, hold buffers between its port and its
+# D pin are taken out while the fast corner keeps the hold margin without
+# their delay, and the nets that they joined are routed again.
+proc closing_trim_hold { setup_margin hold_margin } {
+  set block [ord::get_db_block]
+  set nets {}
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" || ![regexp {^(prev|next)_fill_rsp_} [$bterm getName]] } {
+      continue
+    }
+    set net [$bterm getNet]
+    set chain {}
+    set end ""
+    while { $net ne "NULL" } {
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend sinks $iterm
+        }
+      }
+      if { [llength $sinks] != 1 } {
+        break
+      }
+      set sink [lindex $sinks 0]
+      set inst [$sink getInst]
+      if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+        set end $sink
+        break
+      }
+      lappend chain $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+    if { $end eq "" } {
+      continue
+    }
+    set d_pin [get_pins "[[$end getInst] getName]/[[$end getMTerm] getName]"]
+    set setup [get_property $d_pin slack_max]
+    set hold [get_property $d_pin slack_min]
+    if { ![string is double -strict $setup] || ![string is double -strict $hold]
+         || $setup >= $setup_margin } {
+      continue
+    }
+    set budget [expr {$hold - $hold_margin}]
+    foreach inst $chain {
+      if { ![string match hold* [$inst getName]] } {
+        continue
+      }
+      set delay 0.0
+      foreach edge {rise fall} {
+        set in [get_property [get_pins [$inst getName]/A] arrival_min_$edge]
+        set out [get_property [get_pins [$inst getName]/Y] arrival_min_$edge]
+        if { ![string is double -strict $in] || ![string is double -strict $out] } {
+          set delay $budget
+        } else {
+          set delay [expr {max($delay, $out - $in)}]
+        }
+      }
+      if { $delay >= $budget } {
+        continue
+      }
+      set budget [expr {$budget - $delay}]
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm Y] getNet]
+      # The port's own buffer is kept from repair and stays so.
+      foreach iterm [$output_net getITerms] {
+        set sink [$iterm getInst]
+        if { $sink ne $inst } {
+          set kept [$sink isDoNotTouch]
+          $sink setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $input_net
+          $sink setDoNotTouch $kept
+        }
+      }
+      [$inst findITerm A] disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      lappend nets $input_net
+      incr removed
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "closing: $removed hold buffers taken off fill inputs"
+  return $removed
+}
+
+global_route -start_incremental -allow_congestion
+set closing_trimmed [closing_trim_hold $closing_setup_margin $closing_hold_margin]
+global_route -end_incremental
+if { $closing_trimmed > 0 } {
+  detailed_route -output_drc $closing_drc_report
+  set closing_start [closing_time trimmed]
+}
+
 set closing_setup [tcl::mathfunc::min [dict get $closing_start slow setup] [dict get $closing_start fast setup]]
 set closing_hold [tcl::mathfunc::min [dict get $closing_start slow hold] [dict get $closing_start fast hold]]
 
