@@ -1781,9 +1781,10 @@ module frc_tb;
     // rows and the moving rows sample two block columns apart, and the rate
     // must hold in every cycle. A frame 36 cells wide has a 16-row last strip
     // whose fourth cell uses a cache set that the last column of the strip
-    // before still holds, on a width that is not a multiple of 32 cells. The
-    // pending list names that shortfall, so its figure is held to what the
-    // design reaches (0.9305).
+    // before still reads, on a width that is not a multiple of 32 cells. An
+    // early fill can write the set only once that column's cell has left, a
+    // few cells ahead. The pending list names that shortfall, so the figure
+    // is held to what the design reaches (0.9863; 0.9305 without early fills).
     begin
       int width[2] = '{17, 36};
       int height[2] = '{112, 48};
@@ -1797,8 +1798,8 @@ module frc_tb;
                  last_figure, width[i], height[i], phase[i], vx[i], vy[i]);
         if (i == 0 && last_lost != 0)
           fail($sformatf("%0d cycles lost on a %0d x %0d pan", last_lost, width[i], height[i]));
-        if (i == 1 && last_figure < 0.930)
-          fail($sformatf("throughput %0.4f below 0.930 on a %0d x %0d pan", last_figure, width[i], height[i]));
+        if (i == 1 && last_figure < 0.986)
+          fail($sformatf("throughput %0.4f below 0.986 on a %0d x %0d pan", last_figure, width[i], height[i]));
       end
     end
     check_counters(10);
@@ -1924,8 +1925,10 @@ module frc_tb;
   // edge rows of a strip do so from its first column. Each pan must keep one
   // pixel per lane in every cycle of the counted window, but for the 40 x 155
   // frame, whose last block columns share cache sets with the next strip's
-  // first ones: there the strip starts wait for a fill, and only the cycles
-  // lost beyond a strip's first column are held to none. The 128 x 48 frame
+  // first ones: there each strip start waits for an early fill, and the
+  // pending list names the shortfall. Its four strip starts are held to the
+  // 64 cycles that the design loses (about 200 without early fills), and
+  // the cycles lost beyond a strip's first column to none. The 128 x 48 frame
   // has the 16-row last strip of a 3840 x 48 frame under the same motion.
   // The frames follow those of cache_sets, after frame count done.
   task automatic region_edges(int done);
@@ -1940,6 +1943,9 @@ module frc_tb;
       $display("region_edges_%0d pixels_per_lane_cycle %0.5f, %0d cycles lost, %0d beyond column 0 (%0d x %0d, PHASE %0d, vf (%0d, %0d))",
                i, last_figure, last_lost, last_lost_inside, width[i], height[i], phase[i], vx[i], vy[i]);
       if (width[i] == 40) begin
+        if (last_lost > 64)
+          fail($sformatf("%0d cycles lost at the strip starts of a %0d x %0d pan (%0.5f)", last_lost, width[i],
+                         height[i], last_figure));
         if (last_lost_inside != 0)
           fail($sformatf("%0d cycles lost beyond the first column of a strip on a %0d x %0d pan", last_lost_inside,
                          width[i], height[i]));
