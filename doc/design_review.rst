@@ -7,7 +7,7 @@ reported only faults it could show. The throughput figures in the failing
 cases of rows O1 to B3 come from small cycle models written for the review
 and are estimates. Every fix is in the Specification.
 
-Rows A1 to A30 record the architecture changes made while the design was
+Rows A1 to A31 record the architecture changes made while the design was
 built, in the same form: the case in which the plan's version failed or cost
 too much, the change, and what covers it. Their figures come from the runs,
 model runs, syntheses and commits that each row names. An independent pass
@@ -618,6 +618,25 @@ table.
        sets and are needed first.
      - ``cache_sets``, the ``region_edges`` pans; the campaign of run 034
      - passes
+   * - A31
+     - On widths that are not a multiple of 32 cells a strip's last block
+       columns and the next strip's first ones share cache sets. The next
+       strip's first cell that needed such a set stalled the lookup until
+       the last cell reading the old block had left the queue, and then
+       waited for the whole fill: 36 x 48 at PHASE 166 under ``vf`` (-25,
+       -175) lost 43 cycles at its last strip's start (0.9305), 40 x 155 at
+       PHASE 140 under (129, -105) 204 cycles over four strip starts
+       (0.9602).
+     - minor
+     - A demand miss on a set that queued cells still read, whose block is
+       not pending, takes the set at once while the queue holds at most 40
+       cells. Its fill is requested at once, its beats wait before the bank
+       writes until the set's last reader has left, and the cells queued up
+       to that reader do not wait for it.
+     - ``tall_frame``, the 36 x 48 pan held to 0.986; ``cache_sets``, the
+       40 x 155 pan held to 64 cycles lost; the campaign of run 035
+     - passes (0.9863 and 64 cycles); the shortfall to 1.0 stays in the
+       pending list
    * - S1
      - At a frame's end the next block column is prefetched although no cell
        uses it, and the fills are still in flight when every tag is

@@ -344,6 +344,9 @@ corners. A DC clock gate whose enable misses the 15 ps setup margin takes
 each vector, fill and pixel output that leaves the block through logic after
 its last register are moved to their pin (``flow/port_gates.tcl``), with every
 other cell locked, and the nets of moved and swapped cells are routed again.
+A fill input register that misses the setup margin loses the hold buffers
+on its input chain that the fast corner does not need for the 6 ps hold
+margin, and the nets they joined are routed again (see below).
 Where setup or hold is then missed, input buffers on failing paths are
 freed, and the routed repair of the tool include repairs setup at 15 ps and
 hold at 6 ps with the flow's dont-use list, routes the touched nets again
@@ -387,3 +390,19 @@ tool include reached +0.3 ps of setup and +1.9 ps of hold in the step's view
 on the same layout, and the flow's final report read +1.69 ps and +0.60 ps. At the fill input registers it keeps less hold than its
 margin where more hold would cost the setup margin (1.5 ps at some ends),
 because the window between their two budgets is narrow.
+
+Repair before routing aims 20 ps above hold. A fill input register whose
+clock comes late at FF but early at SS against the mean arrival that the
+port budgets count from, as at the end of a long clock wire, takes that
+margin in buffers that cost two to three times their delay in setup at SS.
+On a layout of run 035 that was not adopted, the register of
+``prev_fill_rsp_data[190]`` held six hold buffers, +19.1 ps of hold at FF
+and -18.5 ps of setup at SS, and 202 of the 327 failing ends were such
+registers. The closing step now takes hold buffers off the input chain of a
+fill input register under the setup margin, as long as the fast corner keeps
+the hold margin without their delay. Tried outside the flow on that layout's
+final database, it took 243 buffers off and left the register above at +10.1
+ps of setup and +7.6 ps of hold. In the flow it runs before the routed repair,
+and on that layout it found none: the repair itself added those buffers,
+against a hold miss of -17.7 ps at FF as routed, and the step does not hold
+the repair back. On the adopted layout of run 035 it took 41 buffers off.

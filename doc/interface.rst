@@ -280,7 +280,7 @@ Within these conditions the block loses cycles at some strip boundaries.
 The following was measured on 1,264 uniform pans (``vb`` = -``vf``) within
 these conditions, frames 16 to 3840 cells wide and 48 to 160 rows tall with
 last strips of 16 to 32 rows, at ``LANES`` 4 (Verification, section
-"Throughput campaign", run 034). Every cycle that these pans lost lies within
+"Throughput campaign", run 035). Every cycle that these pans lost lies within
 ``8 + R`` cell columns of a strip's start or end, where ``R`` is the larger
 sample offset in cell columns; none was lost farther inside a strip. The
 figures are those of the campaign's pans. They are not bounds for the frames
@@ -299,26 +299,27 @@ of each group, which can lose more, and no bound has been derived.
      - 52
    * - Other widths, 40 cells and more
      - 728
-     - 350
-     - 111
+     - 351
+     - 77
    * - Other widths under 40 cells
      - 205
-     - 131
+     - 132
      - 81
 
 Without motion every pan a multiple of 32 cells wide gave 1.0, and 10 of the
-51 pans of other widths lost cycles at a strip boundary, at most one fill
-latency (43 cycles). On a
+51 pans of other widths lost cycles at a strip boundary, at most 24 cycles. On a
 width that is not a multiple of 32 cells, a strip's last block columns share
-cache sets with the next strip's first ones, and the next strip's first
-cells wait for a fill once the strip before has read the set (36 x 48 at
-PHASE 166 under ``vf`` (-25, -175): 43 cycles, 0.9305, the campaign's lowest
-figure). Under motion a strip start also waits where the next strip's first
-blocks share sets with blocks that the strip before still reads in its own
-rows, which vertical motion and hole-filled edge rows bring about. The
-figure of a frame therefore depends on its cells per strip: at 111 cycles a
-strip boundary, a frame 3840 cells wide, whose strips hold 122,880 cells,
-would lose under 0.1%.
+cache sets with the next strip's first ones. The next strip's block is
+requested as soon as its first cell needs it, but it can be written only once
+the last cell that reads the old block has left, a few cells ahead (36 x 48
+at PHASE 166 under ``vf`` (-25, -175): 8 cycles, 0.9863). Under motion a
+strip start also waits where the next strip's first blocks share sets with
+blocks that the strip before still reads in its own rows, which vertical
+motion and hole-filled edge rows bring about. The campaign's lowest figure
+is 0.9449 (34 x 146 at PHASE 21 under ``vf`` (-173, 76)). The figure of a
+frame therefore depends on its cells per strip: at 81 cycles a strip
+boundary, a frame 3840 cells wide, whose strips hold 122,880 cells, would
+lose under 0.1%.
 
 A shorter last strip is held back by the fill ports. In a strip of ``R`` rows
 one block column holds ``4 R`` cells, and their footprints can reach

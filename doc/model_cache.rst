@@ -167,6 +167,15 @@ ahead it makes three lookups in one cycle, which the model's two sets do not
 hold, so that case is not checked. The keep rule only withholds prefetches,
 which the model covers. The model was not run again.
 
+Row A31 added early fills: a demand miss may take a set that queued cells
+still read, and the fill's bank writes wait until the last of them has left.
+The model's ownership rule, that a busy set is never reallocated, does not
+hold for them, and the model has no early fill, so it checks neither the hold
+nor the rule that the queued cells up to the last reader ignore the new
+block. The model was not extended or run for them. The bench cases of row
+A31, the bench runs through the sign-off command and the campaign of run 035
+exercise them at the ports.
+
 Left out
 --------
 

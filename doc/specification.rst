@@ -285,7 +285,7 @@ the 64-cell queue. When the lookup commits a cell, every set that the cell
 uses takes the cell's number as its stamp and becomes live. When the queue
 head leaves, each of its sets whose stamp still holds the head's number stops
 being live. A set is busy while it is valid and live, or pending, and a busy
-set is never reallocated. The queue head and the cell behind it count against
+set is reallocated only by an early fill (section "Early fills"). The queue head and the cell behind it count against
 the depth, so a number is not reused while its cell is still queued.
 
 The plan kept a 7-bit count of the queued cells per set instead. Every one of
@@ -308,7 +308,7 @@ forwarded to the next lookup wherever they name its sets, which keeps the
 lookup apart from the 128 write enables.
 
 - A demand miss on a busy set stalls the whole cell, with no partial update,
-  and retries in the next cycle.
+  and retries in the next cycle, unless it takes the set for an early fill.
 - A prefetch never stalls. It allocates only a set that is not busy and is
   otherwise dropped.
 - Each tag array allocates at most one block per cycle. A block ahead that
@@ -388,6 +388,37 @@ rows, since every stage delays the rows that a waiting cell reads (commit
 ``4a8234f``). A block stops being pending when its last beat has arrived and
 neither a write buffer nor the fan-out stage holds a word of its set. Blocks
 finish in request order.
+
+Early fills
+~~~~~~~~~~~
+
+A demand miss whose set is busy only because queued cells still read its
+block takes the set at once, rather than stalling until the last of those
+cells has left. The set must not be pending, and the tag array must have no
+other early fill. The new tag is written and the fill is requested as usual.
+Its beats wait in front of the fan-out stage until the set's last reader has
+left the queue, so the skid buffer fills and ``*_fill_rsp_ready`` falls. The
+last reader is the set's stamp, which is read in the cycle after the commit,
+before the new cell's stamp lands. When that cell has already left, no hold is
+armed. The cells queued up to the last reader use the old block and do not
+wait for the new one. Since a held fill stops every later response, a demand
+miss takes a set this way only while the queue holds at most 40 cells. The
+last reader then lies at most 8 cells beyond what the 32-cycle fill latency
+covers while a cell leaves every cycle. With a deeper queue the stall costs
+no output cycle.
+
+The last reader's bank read comes two cycles after it leaves the queue. The
+first write of a beat launched in the next cycle comes after that read.
+Responses keep request order, and every fill that a cell up to the last reader
+waits for was requested before the early fill, so the hold cannot wait on
+itself.
+
+We added early fills for the strip starts of frames whose width is not a
+multiple of 32 cells, where the next strip's first cells use the sets of the
+strip's last block columns (row A31). There the new block can be written only
+once the strip's last column has read the old one, a few cells ahead of the
+first cell that needs it. The 36 x 48 pan of ``tall_frame`` lost 43 cycles at
+one strip start without them and loses 8 with them.
 
 Prefetch
 ~~~~~~~~
@@ -492,13 +523,14 @@ section "Throughput campaign") lost no cycle farther than ``8 + R`` cell
 columns from a strip's start or end, where ``R`` is the larger sample offset
 in cell columns, but lost cycles at many strip boundaries. On widths that
 are not a multiple of 32 cells a strip's last block columns and the next strip's
-first ones lie in the same sets (block columns ``b`` and ``b + 8``): where
+first ones lie in the same sets (block columns ``b`` and ``b + 8``). Where
 the next strip's first cells use such a set while the last column of the
-strip before still reads it, they wait for one fill latency and its beats
-(the 36 x 48 pan of ``tall_frame`` and the 40 x 155 pan of ``cache_sets``). The
-direct-mapped cache of 8 block columns cannot avoid this, and a fill that
-is requested before its set is free would need its writes held until the
-set's last reader leaves, which the design does not have. Interface, section
+strip before still reads it, an early fill requests the block at once, but
+its rows are written only after the last reader has left, a few cells ahead,
+at one beat a cycle (the 36 x 48 pan of ``tall_frame`` loses 8 cycles, the
+40 x 155 pan of ``cache_sets`` 14 to 22 at each strip start). The
+direct-mapped cache of 8 block columns and its in-order fill port cannot
+avoid this wait. Interface, section
 "Throughput", gives the measured figures, and the pending list names the
 shortfall. Outside the conditions, misses stall the gather and the output
 stays correct.
@@ -611,10 +643,16 @@ failing test, named in its commit and in Design review:
   starts, and from the ``region_edges`` pans of ``cache_sets``, which the RTL
   of run 033 fails. The queued cell of each lookup keeps a multiplexer instead of a
   clock gate, as the held cell does (run 034).
+- A demand miss may take a set that queued cells still read, with its fill's
+  bank writes held until the last of them has left (row A31). It comes from
+  the two uniform pans of the last throughput issue that stayed below 1.0 at
+  strip starts, and from the bench bounds of those pans, which the RTL of run
+  034 fails.
 
-The netlist of run 034 has 126,693 cells, 41,711 registers and 2,644 clock
-gates, with 47,413 um2 of area with the macros, as synthesis counts them
-(run 033: 117,510 cells, 40,015 registers, 2,528 clock gates, 46,328 um2;
+The netlist of run 035 has 133,167 cells, 41,859 registers and 2,653 clock
+gates, with 48,013 um2 of area with the macros, as synthesis counts them
+(run 034: 126,693 cells, 41,711 registers, 2,644 clock gates, 47,413 um2;
+run 033: 117,510 cells, 40,015 registers, 2,528 clock gates, 46,328 um2;
 run 031: 116,037 cells, 39,999 registers, 2,547 clock gates, 46,206 um2;
 run 029: 114,787 cells, 39,695 registers, 2,546 clock gates, 46,049 um2;
 run 028: 114,355 cells, 39,663 registers, 2,544 clock gates, 46,028 um2;
