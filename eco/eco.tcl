@@ -224,6 +224,37 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $freed_buffers input buffers freed for repair"
 
+# OUTPUT BUFFERS AND THE CORE RESET'S INPUT BUFFER FREED FOR REPAIR
+# On the ECO of run 035 sign-off read -1.5 ps from core_rst_n to
+# prev_fill_req_valid and prev_fill_rsp_ready, through the reset's kept input
+# buffer and the ports' kept output buffers (BUFx6f and BUFx4), where the
+# routed repair found nothing it could change. The same rule as for the
+# inputs frees them.
+set freed_outputs 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set inst ""
+  if {[$bterm getIoType] eq "OUTPUT" && [regexp {^(prev_fill_|next_fill_|pix_|vec_ready)} $name]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+  } elseif {$name eq "core_rst_n" && [llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+  }
+  if {$inst ne "" && [regexp {^BUF} [[$inst getMaster] getName]] && [$inst isDoNotTouch]
+      && [output_slack $inst] < $eco_setup_margin} {
+    $inst setDoNotTouch 0
+    incr freed_outputs
+  }
+}
+puts "eco: $freed_outputs output and reset buffers freed for repair"
+
 # CLOCK GATES ON FAILING ENABLES
 # As in the flow's closing step: a DC clock gate takes about 70 to 85 ps of
 # enable setup at SS, against 45 to 55 ps for ICGx4 and ICGx5, and repair
@@ -355,10 +386,16 @@ detailed_route -output_drc [file join $results eco_drc.rpt] -verbose 1
 # previous-frame cache's lookup paths, which the updated wires slow and one
 # pass of repair on global routes did not mend; on a later base the repair
 # took the routed ECO from -2.0 ps to -0.3 ps.
+#
+# Sign-off's extraction read the port paths of the ECO of run 035 2.8 ps worse
+# than this view: from core_rst_n to prev_fill_req_valid, +1.3 ps here and
+# -1.5 ps at sign-off, where no repair had run. The repair therefore also
+# runs where setup is met by less than that gap.
+set eco_signoff_gap 3.0
 set routed [extract_and_report routed]
 set routed_setup [tcl::mathfunc::min [dict get $routed slow setup_wns] [dict get $routed fast setup_wns]]
 set routed_hold [tcl::mathfunc::min [dict get $routed slow hold_wns] [dict get $routed fast hold_wns]]
-if {$routed_setup < 0.0 || $routed_hold < 0.0} {
+if {$routed_setup < $eco_signoff_gap || $routed_hold < 0.0} {
   source $::env(ECO_ROUTED_REPAIR)
   routed_repair $rules $extract_args $eco_setup_margin 3 [file join $results eco_drc.rpt]
 }
