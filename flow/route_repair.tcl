@@ -130,12 +130,11 @@ if { [llength $closing_moved] + [llength $closing_gates] > 0 } {
 # input register whose clock comes late at FF but early at SS, against the
 # mean arrival that the port budgets count from, as at the end of a long
 # clock wire, takes that margin in buffers that cost two to three times
-# their delay in setup at SS, where the window is narrow. On run 035 the
-# registers of prev_fill_rsp_data[190] and [191] held five and six hold
-# buffers, +19 ps of hold at FF and -18 ps of setup at SS. Where such a
+# their delay in setup at SS, where the window is narrow. Where such a
 # register misses the setup margin, hold buffers between its port and its
 # D pin are taken out while the fast corner keeps the hold margin without
-# their delay, and the nets that they joined are routed again.
+# their delay, and the nets that they joined are routed again. Buffers that
+# the routed repair below adds are not revisited.
 proc closing_trim_hold { setup_margin hold_margin } {
   set block [ord::get_db_block]
   set nets {}
