@@ -126,10 +126,10 @@ own figures are in ``figures.txt``.
 Results
 -------
 
-The figures below come from the ECO stage on the base of run 034 (the
-window port of rows A29 and A30, with the flow's closing step), as ``make
-eco`` at commit ``69a64ae`` wrote them to ``figures.txt``. Slack is in ps, from
-the router's extraction with the updated rules, in functional operation. The
+The figures below come from the ECO stage on the base of run 035 (the
+early fills of row A31, with the flow's closing step), as ``make eco`` at
+commit ``f0acd51`` wrote them to ``figures.txt``. Slack is in ps, from the
+router's extraction with the updated rules, in functional operation. The
 base held no banned cell: synthesis and every step of the layout flow, the
 closing step after routing among them, bar the cells that the update bans.
 
@@ -143,50 +143,55 @@ closing step after routing among them, bar the cells that the update bans.
      - 0
      - 0
    * - Setup WNS, SS
-     - -6.3
-     - -2.5
+     - 0.5
+     - 9.1
    * - Setup TNS, SS
-     - -15.9
-     - -4.6
+     - 0.0
+     - 0.0
    * - Hold WNS, SS
-     - 21.9
-     - 22.6
+     - 20.5
+     - 20.5
    * - Setup WNS, FF
-     - 98.7
-     - 98.7
+     - 96.3
+     - 101.2
    * - Hold WNS, FF
-     - 8.1
-     - 8.1
+     - 4.0
+     - 4.0
    * - Input buffers freed
      -
-     - 3
+     - 48, and 5 output and reset buffers
    * - DC clock gates swapped
      -
-     - 1
+     - 0
    * - Cells changed / added
      -
-     - 1 / 0
+     - 115 / 0
    * - Nets rerouted
      -
-     - 4
+     - 237
    * - Router DRC violations
      -
      - 0
    * - SLVT share
      -
-     - 15.8%
+     - 12.6%
    * - Run time of the stage
      -
-     - 85 s
+     - 54 s
 
-After detailed routing the ECO read -6.6 ps, and the routed repair took it
-to -2.5 ps (TNS -4.6 ps) on three ends of the previous image's lookup loop,
-after which its rounds gained too little and were taken back. The sign-off
-command reads these ends with its own extraction: its slack check on this
-database, run alone, read +5.2 ps of setup and +7.1 ps of hold.
-The whole sign-off run of this ECO database ended in SIGNOFF PASS, with
-setup +5.2 ps at SS, hold +7.1 ps at FF, no electrical miss, and the frozen
-outline, pins and macros kept
+The repair on global routes reached +9.1 ps, so the routed repair did not
+run. Before commit ``f0acd51`` the stage kept the port output buffers and
+the core reset's input buffer from repair and ended at +1.3 ps in its own
+view (35 cells changed), and the whole sign-off run of that database failed
+its slack check by 1.5 ps on the paths from ``core_rst_n`` to
+``prev_fill_req_valid`` and ``prev_fill_rsp_ready``
+(``runs/035-early-fill-signoff.rst``). The whole sign-off run of the ECO database of commit ``f0acd51`` ended in
+SIGNOFF PASS with setup +8.5 ps at SS, hold +4.1 ps at FF, no electrical miss,
+and the frozen outline, pins and macros kept.
+
+On the base of run 034 the stage went from -6.3 ps to -2.5 ps with the
+routed repair, and the whole sign-off run of that ECO database ended in
+SIGNOFF PASS with setup +5.2 ps at SS and hold +7.1 ps at FF
 (``runs/034-window-port-signoff.rst``).
 
 On the base of run 033 the stage went from -2.0 ps to +1.6 ps without the

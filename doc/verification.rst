@@ -224,7 +224,7 @@ Runs
        figure of the (0, 4) pan, ``three_strips_vertical``, is held to 1.0.
        The 17 x 112 pan must lose no cycle in the counted window, and the 36
        x 48 pan, whose fourth cell of the last strip uses a set that the
-       strip before still reads, is held to 0.930
+       strip before still reads, is held to 0.986
    * - ``cache_sets``
      - A 64 x 96 frame panned by (8, 4) pixels, then three small frames
        whose cell (0,0) samples pixels 13 to 15 of rows 5 to 7 of block
@@ -247,9 +247,9 @@ Runs
        frame's, ``block_column_pan``, held to 0.998: no block column of a
        full strip loses a lookup cycle. The cycles without a pixel beat in
        the counted window of each ``region_edges`` pan: none in the first
-       three, and none in the fourth that ends beyond a strip's first
-       column, since its strip starts wait on sets that its last block
-       columns share with the first
+       three. In the fourth, whose strip starts wait on sets that its last
+       block columns share with the first, none beyond a strip's first
+       column and at most 64 in all
    * - ``slow_core``
      - A 2 x 2050 frame and a 24 x 20 frame, random vectors, core clock at
        3 ns
@@ -263,8 +263,8 @@ slow fills of ``fill_sweep``, and the fill latency of ``frames``.
 Results
 -------
 
-The sign-off command's bench check at commit ``03f4d34`` passes all twelve
-runs, with 4.3 s of simulation in total. The core cycles of each run are
+The sign-off command's bench check in the base sign-off run of run 035
+(commit ``e310814``) passes all twelve runs. The core cycles of each run are
 taken from its log.
 
 .. list-table::
@@ -274,40 +274,40 @@ taken from its log.
      - Core cycles
      - Result
    * - ``workload``
-     - 8,083
+     - 8,076
      - passes, ``pixels_per_lane_cycle`` 1.000
    * - ``stress``
-     - 10,840
+     - 10,806
      - passes
    * - ``core_reset``
-     - 47,448
+     - 47,559
      - passes
    * - ``fabric_reset``
-     - 25,208
-     - passes, 22 frames of the sweep on the values before the reset and 20 waiting for CFG_VALID
+     - 24,495
+     - passes
    * - ``registers``
      - 4,512
      - passes
    * - ``frames``
-     - 29,302
+     - 29,086
      - passes
    * - ``projection``
-     - 7,857
-     - passes
+     - 67,245
+     - passes, ``last_strip_pan_17`` 1.00000 and ``last_strip_pan_25`` 0.99971
    * - ``fill_sweep``
-     - 24,343
+     - 24,208
      - passes
    * - ``proj_hazards``
-     - 13,188
+     - 13,150
      - passes
    * - ``tall_frame``
-     - 105,988
-     - passes, ``strip_window_pan`` 0.9968, ``strip_pan_0`` 0.8983, ``strip_pan_1`` 0.9305 and the other held figures 1.0000. ``short_strip_1`` 0.5401 and ``short_strip_2`` 0.4491 have no bound
+     - 120,228
+     - passes, ``strip_pan_1`` 0.9863 and the other held figures 1.0000. ``short_strip_1`` 0.5333 and ``short_strip_2`` 0.4858 have no bound
    * - ``cache_sets``
-     - 59,363
-     - passes, ``three_strips_workload_pan`` 0.99994
+     - 121,884
+     - passes, ``three_strips_workload_pan`` 0.99979, ``block_column_pan`` 1.00000, ``region_edges`` 0 lost cycles in the first three pans and 64 in the fourth (0.98716)
    * - ``slow_core``
-     - 5,808
+     - 5,758
      - passes
 
 The directed cases gave the following. Those of the second review were run
@@ -725,11 +725,23 @@ section "Throughput", gives the figures by frame width. The sweep of run 034
 (``runs/034-throughput-sweep.csv``) gives 165 of its 350 pans at 1.0, 173
 higher and 39 lower than in run 033, lowest 0.9620 (36 x 96 at PHASE 64,
 ``vf`` (0, 64)). Among the lower ones, pans of the full 48-pixel offset on
-frames of 64 and 256 cells lose 27 cycles at each strip start where they
-gave 1.0 (64 x 96 at PHASE 128, ``vf`` (384, 0): 0.99297): the keep rule's
+frames of 64 and 256 cells lose 29 cycles at the counted strip start where
+they gave 1.0 (64 x 96 at PHASE 128, ``vf`` (384, 0): 0.99297): the keep rule's
 column bound, one block column below the held cell's, keeps a block of the
 strip's bottom row whose set the next strip's first block needs. Without
 that column, 17 x 112 lost 24 cycles again; the column was kept.
+
+On the RTL of run 035 (``runs/035-throughput-campaign.csv``, row A31) 751
+pans reach 1.0, 194 are higher than on the RTL of run 034 and 6 lower, by
+0.0044 at most (104 x 58 at PHASE 212, ``vf`` (-216, 94)). Each of the six
+starts its second strip 8 to 35 cycles earlier, which moves the start of the
+counted window, and ends its frame 3 to 32 cycles earlier, in scratch
+builds of the bench with the trace of each strip. The pans lost 13,432
+cycles in all against 22,511, and every run passed its pixel check. No cycle
+is lost farther than ``8 + R`` cell columns from a strip's start or end. The
+sweep of run 035 (``runs/035-throughput-sweep.csv``) gives 165 of its 350
+pans at 1.0, 74 higher than in run 034 and none lower, lowest 0.9628 (36 x
+96 at PHASE 128, ``vf`` (-128, 16)).
 
 Limits
 ------
@@ -745,10 +757,11 @@ Limits
   is taken and before its own first beat is offered.
 - Throughput is held to 1.0 in ``workload``, in the 16- and 21-row last
   strips, the (0, 4) pan and ``strip_end_pan`` of ``tall_frame``, to 0.995
-  in its ``strip_window_pan``, to 0.898 and 0.930 in its ``strip_pan_0``
-  and ``strip_pan_1``, to 0.997 in the two last-strip pans of
-  ``projection``, and to 0.999 and 0.998 in the 512 x 96 and 384 x 96
-  frames of ``cache_sets``. Other runs print their figures without a check.
+  in its ``strip_window_pan``, to no lost cycle in its ``strip_pan_0`` and
+  to 0.986 in its ``strip_pan_1``, to 0.997 in the two last-strip pans of
+  ``projection``, to 0.999 and 0.998 in the 512 x 96 and 384 x 96 frames of
+  ``cache_sets``, and to no lost cycle in three ``region_edges`` pans and 64
+  cycles in the fourth. Other runs print their figures without a check.
   The throughput sweep (350 pans) and the campaign (1,264 pans) run outside
   the bench and outside CI, and most of their pans stay below 1.0. Last
   strips of 17, 19 and 30 rows have no bench case of their own.

@@ -553,6 +553,61 @@ DRC the detailed router's.
      - 0
      - 63,707
      - :doc:`034-window-port-signoff`
+   * - 035, first
+     - commit ``bd1c981``, early fills, 133,167 cells
+     - GDS; hold short of the closing step's margin at FF
+     - 2.8
+     - 0
+     - 0.4
+     - 3,512 tracks
+     - 0
+     - 63,707
+     - :doc:`035-early-fill-signoff`
+   * - 035, folded
+     - commit ``fd58136`` (not adopted), stamp read over the array's sets and
+       the early-fill bar folded into each set, 128,624 cells
+     - GDS; fill input registers short after hold buffers
+     - -18.5
+     - -1,618
+     - 7.7
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`035-early-fill-signoff`
+   * - 035
+     - commit ``e310814``, as 035 first with the closing step's hold trim
+     - GDS in a fresh clone, and the whole sign-off run (SIGNOFF PASS,
+       setup +0.7 ps, hold +3.1 ps)
+     - 2.85
+     - 0
+     - 3.14
+     - 3,512 tracks
+     - 0
+     - 63,707
+     - :doc:`035-early-fill-signoff`
+   * - 035 ECO, first
+     - as 035
+     - ECO stage at commit ``e310814``, +1.3 ps in its own view, and its whole
+       sign-off run (SIGNOFF FAIL, setup -1.5 ps on two outputs from
+       ``core_rst_n``)
+     - 1.3
+     - 0
+     - 4.0
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`035-early-fill-signoff`
+   * - 035 ECO
+     - as 035
+     - ECO stage on run 035 (commit ``f0acd51``), repair to +9.1 ps in its own
+       view, and its whole sign-off run (SIGNOFF PASS, setup +8.5 ps, hold +4.1 ps)
+     - 9.1
+     - 0
+     - 4.0
+     - n/a
+     - 0
+     - 63,707
+     - :doc:`035-early-fill-signoff`
 
 Run 005 took 100 s on 8 threads: floorplan 6 s, placement 11 s, tree 11 s,
 global route 6 s, detailed route 5 s and the finish with the GDS 61 s. It
